@@ -1,0 +1,726 @@
+=============================
+Caloocan-RX specification
+=============================
+
+Caloocan-RX is the receive bank of a HaLow access point. It takes one 16 MHz
+channel as 16 Msps complex samples, splits it into sixteen 1 MHz IEEE 802.11ah
+(S1G) primaries and decodes every station's packets into bytes for the MAC.
+It is one flat block, ``caloocan_rx``, in IHP SG13G2 at 144 MHz, with ten SRAMs.
+The ports, registers and the outcome of every request are given in the
+interface specification (``doc/interface.rst``). This document describes how the
+block works, the sizes and margins behind it, and its floorplan and clocking.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+=========
+
+Samples arrive on ``clk_adc`` and cross into ``clk_core`` through an 8-entry
+sample FIFO with Gray pointers. The channelizer runs a 128-tap polyphase filter
+(16 branches of 8 taps) and a 16-point FFT once per 16 input samples, which we
+call a frame (1 us, 144 ``clk_core`` cycles). Each frame gives one 1 MHz sample
+for each of the sixteen channels. The ring writer stores channel ``c``'s sample
+in sample ring ``c/4`` (port A). While a channel searches, its 64 ring words are
+the sync unit's history. The sync unit reads the lagged sample from port A in
+the cycle after each write, keeps a leaky autocorrelation per channel and, on a
+short training field, reports coarse frequency and symbol timing.
+
+Once timing is known the ring writer drops each guard interval and fills two
+32-word symbol slots in turn. A completed symbol enters the scheduler's ready
+queue. The scheduler owns the time-shared pair: the demodulator works on symbol
+``k+1`` while the decoder works on symbol ``k``, and one such step of the pair
+is a slot. The demodulator reads the symbol from port B, derotates it, runs a
+32-point FFT, equalizes, tracks phase on the two pilots, demaps to soft bits and
+deinterleaves them into the soft buffer. The decoder depunctures, restores the
+channel's path metrics, runs the add-compare-select (ACS) array over the kept
+overlap and the new trellis steps, traces back, descrambles and packs bytes
+into 32-bit words for the MAC stream.
+
+Channel contexts (path metrics, overlap soft bits, demodulator and output
+state) live in the context SRAM and are swapped at every slot, so one pair
+serves all sixteen channels.
+
+Frame format
+============
+
+The receiver handles the S1G 1 MHz single-stream PPDU of IEEE Std 802.11-2020,
+Clause 23 (S1G PHY specification), with BCC coding, long guard interval and
+no traveling pilots. The figures below are the ones that the model and the RTL
+use. They are typed in from the standard's Clause 23 and Clause 17 (OFDM PHY
+specification) and are listed here so that the model and the RTL share one copy.
+
+.. list-table:: OFDM parameters (1 MHz)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - FFT size, sample rate
+     - 32, 1 Msps (subcarrier spacing 31.25 kHz)
+   * - Used subcarriers
+     - -13 to -1 and 1 to 13 (26)
+   * - Pilot subcarriers
+     - -7 and 7
+   * - Data subcarriers
+     - the other 24, taken in increasing index order
+   * - Symbol
+     - 40 us: guard interval of 8 samples, then 32 samples
+
+The preamble and the fields are laid out as follows, with ``t0`` the first
+sample after the short training field.
+
+.. list-table:: PPDU layout, in samples from the start of the packet
+   :header-rows: 1
+
+   * - Field
+     - Start
+     - Length
+     - Content
+   * - STF
+     - t0 - 160
+     - 160
+     - period of 8 samples (tones at multiples of 4)
+   * - LTF1, first part
+     - t0
+     - 80
+     - double guard interval of 16, then two long training symbols
+   * - LTF1, second part
+     - t0 + 80
+     - 80
+     - two symbols of 8 + 32, each a long training symbol (LTF-A, LTF-B)
+   * - SIG
+     - t0 + 160
+     - 240
+     - six symbols, MCS10 (BPSK, rate 1/2, two-fold repetition)
+   * - Data
+     - t0 + 400
+     - 40 per symbol
+     - SERVICE, PSDU, tail and pad, scrambled and BCC coded
+
+The long training sequence on subcarriers -16 to 15 is::
+
+   0 0 0 1 -1 1 -1 -1 1 -1 1 1 -1 1 1 1 0 -1 -1 -1 1 -1 -1 -1 1 -1 1 1 1 -1 0 0
+
+The receiver uses only the second part of LTF1. Its two symbols sit on the
+same 40-sample grid as SIG and data, so every symbol of the packet is handled
+alike. The first part is left for the sync unit's timing to settle.
+
+SIG field
+---------
+
+SIG carries 36 bits, sent first-bit-first in this order: NSTS (2), short GI (1),
+coding (2), STBC (1), reserved (1), MCS (4), aggregation (1), length (9),
+response indication (2), smoothing (1), traveling pilots (1), NDP indication
+(1), CRC (4) and tail (6). Multi-bit fields are sent least significant bit
+first. The CRC is the four most significant bits of the eight-bit HT-SIG CRC
+(polynomial x^8 + x^2 + x + 1, initial state all ones, output inverted) computed
+over the first 26 bits.
+
+Each SIG symbol carries 6 bits. The encoder (rate 1/2, below) gives 12 coded
+bits ``c``. They are sent twice, the second copy XORed with the pattern
+``1 0 0 0 0 1 0 1 0 1 1 1``, and the 24 bits are interleaved as BPSK.
+
+The receiver accepts a packet only if the CRC is correct, NSTS, short GI,
+coding, STBC, aggregation and traveling pilots are all 0, MCS is 0 to 7 and
+length is 1 to 511. Any other SIG returns the channel to search and is counted
+in ``SIG_ERRORS``. No byte of such a packet is sent.
+
+Data field
+----------
+
+.. list-table:: Rates (24 data subcarriers)
+   :header-rows: 1
+
+   * - MCS
+     - Modulation
+     - Rate
+     - Coded bits per subcarrier
+     - Data bits per symbol (N)
+   * - 0
+     - BPSK
+     - 1/2
+     - 1
+     - 12
+   * - 1
+     - QPSK
+     - 1/2
+     - 2
+     - 24
+   * - 2
+     - QPSK
+     - 3/4
+     - 2
+     - 36
+   * - 3
+     - 16-QAM
+     - 1/2
+     - 4
+     - 48
+   * - 4
+     - 16-QAM
+     - 3/4
+     - 4
+     - 72
+   * - 5
+     - 64-QAM
+     - 2/3
+     - 6
+     - 96
+   * - 6
+     - 64-QAM
+     - 3/4
+     - 6
+     - 108
+   * - 7
+     - 64-QAM
+     - 5/6
+     - 6
+     - 120
+
+The data field holds 16 SERVICE bits (all zero), ``8 x length`` PSDU bits
+(each byte least significant bit first), 6 tail bits and pad bits up to
+``N_SYM x N``, with ``N_SYM = ceil((16 + 8 x length + 6) / N)``. It is scrambled
+by the generator x^7 + x^4 + 1 from a non-zero seed, and the tail bits are set
+to zero after scrambling. The receiver recovers the scrambler state from the
+first 7 received SERVICE bits, which equal the scrambler's output.
+
+The convolutional encoder has K = 7 and generators 133 (output A) and 171
+(output B), octal, starting and ending in state 0. Puncturing follows Clause 17:
+
+.. list-table:: Puncturing, in steps of one input bit
+   :header-rows: 1
+
+   * - Rate
+     - Period (steps)
+     - Sent, in order
+   * - 1/2
+     - 1
+     - A0 B0
+   * - 2/3
+     - 2
+     - A0 B0 A1
+   * - 3/4
+     - 3
+     - A0 B0 A1 B2
+   * - 5/6
+     - 5
+     - A0 B0 A1 B2 A3 B4
+
+Every N in the rate table is a multiple of its puncturing period, so each
+symbol starts at the start of a period.
+
+The interleaver is that of Clause 17 with 8 columns and ``3 x NBPSCS`` rows
+(``s = max(NBPSCS / 2, 1)``): coded bit ``k`` of a symbol goes to position
+``j``, where ``i = Nrow (k mod 8) + floor(k / 8)`` and
+``j = s floor(i / s) + (i + NCBPS - floor(8 i / NCBPS)) mod s``. Position ``j``
+is bit ``j mod NBPSCS`` of data subcarrier ``floor(j / NBPSCS)``.
+
+Constellations are the Gray mappings of Clause 17. On each axis, bit ``b0`` is
+1 for a positive value. For 16-QAM ``b1`` is 1 on the inner level. For 64-QAM
+``b1`` is 1 on the two inner levels and ``b2`` on levels 3 and 5. 16-QAM and
+64-QAM carry the first half of a subcarrier's bits on I and the rest on Q.
+
+Pilots at -7 and 7 in symbol ``n`` (``n = 0`` for the first SIG symbol) carry
+``p(n) x (1, -1)`` for even ``n`` and ``p(n) x (-1, 1)`` for odd ``n``, where
+``p(n)`` is +1 where the Clause 17 scrambler sequence from the all-ones state
+gives 0, and -1 where it gives 1 (period 127).
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Relation
+     - Logic
+   * - clk_core
+     - 144 MHz
+     - 6.944 ns
+     - main
+     - four gated regions, scheduler, context port, MAC output, register block
+   * - clk_cfg
+     - 72 MHz
+     - 13.888 ns
+     - synchronous to clk_core, edge-aligned at the pins
+     - AXI4-Lite slave
+   * - clk_adc
+     - 16 MHz
+     - 62.5 ns
+     - asynchronous
+     - sample capture and FIFO write side
+
+Paths between ``clk_cfg`` and ``clk_core`` are timed as synchronous. The
+registers that the receive path uses live in the ``clk_core`` domain. An AXI
+access reaches them as a request that toggles a ``clk_cfg`` flop and is seen by
+``clk_core`` one cycle later. The toggle, address and data flops on the
+``clk_cfg`` side have no asynchronous reset, so no ``clk_cfg`` flop with an
+asynchronous reset drives ``clk_core`` logic. Only the sample FIFO's Gray
+pointers and single-bit levels cross ``clk_adc``, each through a two-flop
+synchronizer behind a wrapper.
+
+Resets
+------
+
+Each clock has its own active-low reset, asserted asynchronously and released
+through a two-flop synchronizer on its clock. In ``test_mode`` the synchronizer
+is bypassed and the pin drives the flops directly.
+
+.. list-table:: What each reset does when it is asserted alone
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves running
+   * - rst_core_n
+     - every ``clk_core`` flop: scheduler, all four regions, context port, MAC
+       output, register block (bank select and thresholds return to their reset
+       values). Both sample FIFO pointers: the write side sees the reset through
+       a synchronizer on ``clk_adc`` and clears its pointer. The AXI slave holds
+       ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low, and ends an
+       access that was already accepted with SLVERR.
+     - the AXI slave's own state, the ``clk_adc`` capture register
+   * - rst_cfg_n
+     - the AXI slave and its half of the register bridge. The ``clk_core`` half
+       sees the reset through a synchronizer on ``clk_core`` and drops a request
+       that has not yet been applied.
+     - all receive-path registers, the coefficient bank select, traffic
+   * - rst_adc_n
+     - the capture register and the FIFO write pointer at once. A synchronizer
+       on the ungated ``clk_core`` branch raises a clear request, which is held
+       until the channelizer region is clocked and has cleared the read
+       pointer. FIFO reads are blocked until then. The channelizer sees a gap
+       in the samples.
+     - everything on ``clk_core`` and ``clk_cfg``
+
+A sample gap longer than one frame makes the channelizer's output meaningless
+for 8 frames, so a reset of ``rst_adc_n`` alone turns every channel back to
+search, and a packet in flight ends as described for ``mac_tx_active`` (abort
+status on the MAC stream if its bytes have started).
+
+Every reset must be held low for at least 250 ns, four ``clk_adc`` periods,
+with all three clocks running. This lets the slowest synchronizer that a reset
+must pass (``rst_core_n`` into ``clk_adc``) see it, and is far longer than any
+``clk_core`` or ``clk_cfg`` pipeline that the reset clears asynchronously. After
+``rst_core_n`` is released the channelizer zeroes the delay line (64 cycles)
+before it accepts samples. No port accepts a transfer while the logic behind it
+is in reset. An access in the first cycle after a reset ends is served normally.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_enable`` and
+``test_mode`` are 1 and all three clock pins run at 25 MHz. There are eight
+chains, six on ``clk_core``, one on ``clk_cfg`` and one on ``clk_adc``, so no
+chain mixes clocks. Clock gates have a test enable driven by ``test_mode``.
+No chain ends on a synchronizer's first stage.
+
+Units
+=====
+
+Names of the instances are those of the floorplan and the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Region
+     - SRAMs
+   * - u_sample_fifo
+     - sample_fifo
+     - clk_adc side, read side in channelizer
+     - none
+   * - u_channelizer
+     - channelizer
+     - channelizer
+     - u_delay_line; reads u_coef_store
+   * - u_ring_writer
+     - ring_writer
+     - channelizer
+     - u_ring0 to u_ring3, port A
+   * - u_sync
+     - sync_detector
+     - sync
+     - none
+   * - u_demod
+     - demodulator
+     - demodulator
+     - u_ring0 to u_ring3 port B, u_estimates
+   * - u_soft_buffer
+     - soft_buffer
+     - demodulator
+     - none
+   * - u_decoder
+     - decoder
+     - decoder
+     - u_survivor0, u_survivor1
+   * - u_scheduler
+     - scheduler
+     - ungated
+     - none
+   * - u_context_port
+     - context_port
+     - ungated
+     - u_contexts
+   * - u_coef_port
+     - coef_port
+     - ungated
+     - u_coef_store
+   * - u_mac_out
+     - mac_output
+     - ungated
+     - none
+   * - u_core_regs, u_cfg_bridge
+     - core_regs, cfg_bridge
+     - ungated
+     - none
+   * - u_axi_slave
+     - axi_slave
+     - clk_cfg
+     - none
+   * - u_cg_chan, u_cg_sync, u_cg_demod, u_cg_dec
+     - region_clock_gate
+     - ungated (enable flop and gate)
+     - none
+
+Sample FIFO
+-----------
+
+``adc_data`` and ``adc_valid`` are registered on ``clk_adc``. A valid sample is
+written into an 8-entry, 24-bit flop array and the write pointer advances. The
+pointers are 4-bit Gray counts, each crossing through a two-flop synchronizer.
+When the FIFO is full the sample is dropped and ``FIFO_OVERFLOWS`` counts it
+(a full FIFO can only happen while the channelizer is stopped). The read side
+presents the oldest sample to the channelizer, which pops it.
+
+Channelizer
+-----------
+
+The channelizer computes, for frame ``m`` (newest input sample ``x[16 m]``) and
+channel ``k`` (centred at ``k + 0.5`` MHz for ``k`` below 8 and ``k - 15.5`` MHz
+otherwise)::
+
+   y_k[m] = (-1)^m  sum_p  e^(j 2 pi k p / 16)  e^(j pi p / 16)
+                    sum_q  (-1)^q  h[16 q + p]  x[16 m - 16 q - p]
+
+with ``p`` from 0 to 15 and ``q`` from 0 to 7. This is the odd-stacked bank: the
+half-bin rotation ``e^(j pi p / 16)`` on the branch outputs, the sign ``(-1)^q``
+on the taps and the sign ``(-1)^m`` per frame together put bin ``k`` on the
+centre of channel ``k``. ``h[i]`` is the loaded prototype (16-bit, value
+``h / 32768``). The default prototype, written by the model, has a DC gain of 8,
+so a station of amplitude ``a`` at the ADC gives about ``8 a`` in the ring.
+
+One complex-by-real multiply-accumulate runs per cycle, 128 per frame. The delay
+line holds 128 samples as 64 words of two 24-bit samples. New samples are
+written as pairs, and each frame's reads start with the oldest tap group, so a
+pair is only overwritten after it has been read. A branch sum is rounded to 18
+bits, rotated by a 16-entry table, and fed to the 16-point FFT, which uses one
+radix-2 butterfly with a two-stage multiplier and works on frame ``m - 1`` while
+the multiply-accumulate works on frame ``m``. Outputs are rounded and saturated
+to 16 bits each for I and Q. The coefficient bank is read from the active bank,
+and a bank swap that has been requested takes effect between frames.
+
+After ``rst_core_n`` or a sample gap the first 8 frames are marked invalid, and
+neither the ring writer nor the sync unit acts on them.
+
+When ``mac_tx_active`` rises, the channelizer feeds zeros in place of samples
+for 64 frames (the filter's length, 4 us), so that every sample that arrived
+before the transmission reaches the rings. The scheduler then closes the
+channelizer and sync gates. When ``mac_tx_active`` falls they open, the delay
+line is zeroed and every channel starts in search.
+
+Ring writer
+-----------
+
+The ring writer owns port A of the four rings. Channel ``c`` has words
+``64 (c mod 4)`` to ``64 (c mod 4) + 63`` of ring ``c / 4``. Each ring word is
+``{Q[15:0], I[15:0]}``.
+
+In search, the channel's samples go round the 32 words of the free slot (the
+slot not holding a kept symbol; slot 0 if none). In the cycle after each write
+the writer reads the sample 8 frames older from the same slot and hands both
+to the sync unit.
+
+On detection the sync unit gives the grid start ``g = t0 + 80`` as a frame
+number. Symbol ``s`` of the packet (LTF-A is 0, LTF-B 1, SIG 2 to 7, data from
+8) covers frames ``g + 40 s`` to ``g + 40 s + 39``. The first 6 frames of each
+are dropped and the next 32 are written to the symbol's slot, which alternates
+starting with the free slot. The last two frames of the guard interval are
+kept in the window, so a timing error of up to two samples either way stays
+inside the guard interval. After its 32nd sample the symbol is complete and is
+reported to the scheduler with its channel, slot and kind.
+
+A slot is kept from completion until the scheduler releases it (when the
+demodulator has read it, or when the symbol is dropped). If a sample is about
+to be written into a kept slot, the writer reports an overrun for the channel
+and the packet ends with overrun status (interface specification, MAC stream).
+
+The scheduler tells the writer the number of data symbols once SIG has been
+decoded. After the last data symbol, or at once if it has already passed it,
+the channel returns to search. It also returns to search on a SIG error, an
+abort or an overrun.
+
+Sync unit
+---------
+
+For each channel in search, with 8 frames of history, the sync unit updates
+on every valid frame::
+
+   c = y[m] conj(y[m-8]) / 256
+   p = |y[m]|^2 / 256
+   C = C + (c - C) / 8
+   P = P + (p - P) / 8
+
+The test is ``|C| >= T P`` and ``P >= F``, where ``|C|`` is taken as
+``max(|Re|, |Im|) + min(|Re|, |Im|) / 2``, ``T = DETECT_THRESHOLD / 16`` and
+``F = DETECT_FLOOR``. After 32 frames in a row that pass, the channel is on the
+plateau. The first frame on the plateau whose ``|C|`` is below ``T P / 2`` is the
+drop frame ``m_d``. Then ``t0 = m_d - D``, where ``D`` (``SYNC_DROP_DELAY`` in the
+package) is set by the model. The coarse frequency is the angle of ``C`` from
+the frame before the drop, divided by 8, as a signed 16-bit fraction of a full
+turn per sample (``2 pi / 65536`` radians a step). A CORDIC in vectoring mode,
+shared by all channels, computes the angle. A plateau of more than 240 frames
+without a drop returns the channel to search.
+
+The result stays in the sync unit, one register per channel, until the
+demodulator takes it at the packet's LTF-A. A new detection on a channel whose
+previous packet is still queued therefore cannot disturb that packet.
+
+Scheduler
+---------
+
+The scheduler keeps a ready queue of up to 32 completed symbols (two slots a
+channel) in the order of completion. At the start of each slot it hands the
+demodulator the oldest eligible symbol. An LTF or SIG symbol is always
+eligible. A data symbol is eligible only once its packet's SIG result is in
+(finding R4). The decoder takes, in the same slot, the SIG or data symbol that
+the demodulator finished in the previous slot. A slot starts when both units
+are idle and there is work, and it lasts until both are done. The longest slot
+since the last clear is held in ``SLOT_MAX``.
+
+When the decoder reports SIG, the scheduler either records the MCS and the
+number of data symbols and passes the count to the ring writer, or, on a SIG
+error, returns the channel to search and drops its queued symbols. Each data
+symbol handed out counts down the remainder. One that arrives when the count is
+already zero is dropped. The last is marked for the decoder, which then
+finishes the packet.
+
+Regions and gating: the channelizer and sync gates are open except during a
+transmission (after the 4 us flush). The demodulator and decoder gates open
+when there is queued or pending work and close when the queue is empty and
+both are idle, with no handoff, traceback or output word pending. Each enable
+is held in a flop of the ungated branch beside its gate. A wake request is
+registered, passed to the enable flop and latched in the gate, so the region
+clocks within four cycles of the request. A transfer across a gated region's
+edge completes only in a cycle in which both sides are clocked, and the
+ungated side qualifies valid with the region's enable flop.
+
+When ``mac_tx_active`` rises, a packet that is still on the air (its last data
+symbol not yet complete at the end of the flush) is aborted: its channel
+returns to search, its queued symbols are dropped and, if its bytes have
+started, it ends with ``mac_last`` and abort status. A packet whose last symbol
+is complete is finished during the transmission. The demodulator and decoder
+stay clocked until every such packet has been output, and only then close.
+The 60 us latency target therefore holds for every packet that was complete
+before the transmission.
+
+Demodulator
+-----------
+
+For each symbol the demodulator reads context word 13 of the channel (or, at a
+packet's LTF-A, takes the frequency from the sync unit and starts the phase at
+0), reads the 32 samples from port B, derotates sample ``n`` by
+``-(phase + n x frequency)`` with a 16-bit phase and a sine table, and runs a
+32-point FFT (one radix-2 butterfly, two-stage multiplier). The FFT is
+``Y[k] = sum_n y[n] e^(-j 2 pi k n / 32)``.
+
+* LTF-A: ``H_A[k] = L[k] Y[k]`` for the 26 used subcarriers, written to the
+  estimates SRAM.
+* LTF-B: ``H[k] = (H_A[k] + L[k] Y[k]) / 2``, written back. The mean of
+  ``|H|^2`` sets the channel's soft-bit scale (a power of two), kept in the
+  context.
+* SIG and data: ``Z[k] = Y[k] conj(H[k])``. The pilot sum
+  ``S = sum Z[k] P_k(n)`` over the two pilots gives the phase error
+  ``theta = angle(S)`` (CORDIC). Data subcarriers are rotated by ``-theta``
+  and demapped with channel-state weighting: on an axis with value ``z`` and
+  half-spacing ``a = |H|^2 / sqrt(Kmod)`` the soft bits are ``b0 = z``,
+  ``b1 = 2a - |z|`` (16-QAM) or ``b1 = 4a - |z|`` and ``b2 = 2a - ||z| - 4a|``
+  (64-QAM). They are scaled by the channel's soft-bit scale, rounded and
+  saturated to 3-bit signed values from -3 to 3, positive for a 1.
+* Deinterleaving writes each soft bit to its coded-bit position in the soft
+  buffer. For SIG, the two copies are combined (the second one negated where
+  the pattern has a 1) into 12 values.
+* Phase loop: the next symbol starts at ``phase + 40 x frequency + theta``,
+  and ``frequency`` grows by ``theta / 64``. Word 13 is written back.
+
+The demodulator then releases the ring slot. Its part of a slot must stay
+within 320 cycles.
+
+Soft buffer
+-----------
+
+Two banks of 144 three-bit values, one written by the demodulator and one read
+by the decoder, swapped at each slot start. Values are in coded-bit order of
+the symbol (after deinterleaving, before depuncturing).
+
+Decoder
+-------
+
+The decoder is a K = 7 Viterbi decoder with ``NUM_ACS`` add-compare-select
+units (64, so one trellis step a cycle). Branch metrics come from the 3-bit soft
+values, with punctured positions set to 0. Path metrics are 8 bits with
+modulo normalization. Decisions go to one survivor window, one 64-bit word a
+step, while the traceback reads the other.
+
+For a data symbol of ``N`` new steps the decoder restores the path metrics and
+the ``V`` overlap steps kept from the previous symbol (``V = 0`` for the first
+data symbol, at most ``L`` for the rate), runs the array over the ``V + N``
+steps, and traces back from the best state. The oldest ``V + N - L`` steps (if
+positive) are output. The path metrics at the start of the newest ``L`` steps
+are saved with those steps' soft values, which become the next overlap. For the
+packet's last symbol the traceback starts from state 0 and every step is
+output. Output bits are descrambled, the SERVICE bits are dropped, the PSDU
+bytes are packed four to a word (first byte in bits 7:0) and written to the MAC
+output. Bits after the PSDU are dropped.
+
+For SIG, symbols 0 to 4 only store their 12 soft values in the context. At
+symbol 5 the array runs 36 steps from state 0, the traceback starts from state
+0, and the 36 bits go to the scheduler with the CRC and field checks.
+
+.. list-table:: Overlap L per rate (set by the model study, finding R1)
+   :header-rows: 1
+
+   * - Rate
+     - L (steps)
+     - Stored soft values
+   * - 1/2
+     - 36
+     - 72
+   * - 2/3
+     - 54
+     - 81
+   * - 3/4
+     - 72
+     - 96
+   * - 5/6
+     - 85
+     - 102
+
+The context has 320 bits for overlap soft values (five words, 106 values of
+3 bits), which bounds L. The decoder's part of a slot is
+``(64 / NUM_ACS) (V + N)`` array cycles, about 26 context accesses, the
+traceback (``V + N`` cycles, overlapped with the next symbol's array run on the
+other window) and output.
+
+MAC output
+----------
+
+An 8-word FIFO of ``{data, channel, last, status}`` in the ungated region. The
+port signals ``mac_data``, ``mac_valid``, ``mac_channel``, ``mac_last`` and
+``mac_status`` come straight from flops placed beside the east pins. It also
+sends the abort or overrun word for a packet whose bytes have started. When the
+FIFO is full the decoder waits, and the slot grows.
+
+Register block and coefficient port
+-----------------------------------
+
+The AXI4-Lite slave runs on ``clk_cfg`` and passes each access to the register
+block on ``clk_core`` through the bridge. Coefficient accesses go through two
+register stages on ``clk_core`` (the store is about 1.8 mm from the AXI pins)
+to the coefficient port, which serves the channelizer's reads first and AXI
+accesses in the free cycles. The coefficient store is clocked from the
+ungated branch, so a coefficient write never waits on a closed gate.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Map
+   * - u_delay_line
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - word ``w``: samples ``2w`` and ``2w+1`` of the 128-sample history, each
+       ``{Q[11:0], I[11:0]}``, in bits 23:0 and 47:24
+   * - u_coef_store
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - bank ``b`` tap ``i`` at ``128 b + i``
+   * - u_ring0 to u_ring3
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - channel ``4r + j`` at ``64 j`` to ``64 j + 63``: slot 0 then slot 1
+   * - u_estimates
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - channel ``c`` at ``16 c``: words 0 to 12 hold two subcarriers each (used
+       subcarriers in increasing order), ``{Q, I}`` of 16 bits
+   * - u_contexts
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - channel ``c`` at ``16 c``: words 0 to 7 path metrics (state ``8w + i`` in
+       bits ``8i + 7 : 8i``), 8 to 12 overlap or SIG soft values, 13
+       demodulator state, 14 decoder output state, 15 spare
+   * - u_survivor0, u_survivor1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - word ``t``: the 64 decisions of trellis step ``t`` of the window
+
+Every SRAM sits behind a wrapper. The BIST pins are tied off, ``A_DLY`` and
+``B_DLY`` are tied to 1, byte masks are tied high since every write is a whole
+word, and read data is registered at the macro pins with no logic in between.
+No unit reads a word that it has not written since reset.
+
+Sizes and margins
+=================
+
+Slot and throughput
+-------------------
+
+Sixteen stations at 64-QAM rate 5/6 with the long guard interval bring 16
+symbols every 40 us, one every 360 cycles. The slot must stay below that with
+margin, so its limit is 340 cycles. The decoder's share is
+``(64 / NUM_ACS)(N + L) + 26``. At rate 5/6 (N = 120, L = 85) that is 231
+cycles with 64 units and 436 with 32, so ``NUM_ACS`` is 64. With 32 units L
+could be at most 37, which the model study shows costs too much (finding R1).
+
+Latency
+-------
+
+A packet's last byte must leave within 60 us of its last sample. The budget
+with all sixteen channels busy and aligned is: 4 us of filter delay and ring
+writing, 15 slots of other channels (15 x 340 cycles, 35.4 us), its own
+demodulator and decoder slots (4.7 us) and the last traceback and output
+(about 1.5 us), about 46 us in all.
+
+Ring deadline
+-------------
+
+Symbol ``n+2`` starts to overwrite symbol ``n``'s slot 48 us after symbol ``n``
+is complete. The worst wait is 15 slots and its own, 40.2 us.
+
+Floorplan and clocking
+======================
+
+The floorplan, clock structure and power grid are described in the physical
+design notes (``doc/physical.rst``).
+
+Verification
+============
+
+The reference model (``model/``) generates the test packets and the ADC sample
+streams, and gives the expected bytes. The top-level testbench
+(``tb/caloocan_rx_tb.sv``) drives the ports only, at the periods of the clocks,
+and checks every byte, channel, ``mac_last`` and status word against the
+model's. Its workload run (sixteen stations at MCS 7, long guard interval,
+aligned packets) prints the two bench figures:
+
+``symbol_cycles``
+   ``SLOT_MAX`` read over AXI at the end of the workload: the longest slot, in
+   ``clk_core`` cycles.
+
+``last_byte_ns``
+   The longest time, over the workload's packets, from the rising ``clk_adc``
+   edge that presents a packet's last sample to the rising ``clk_core`` edge
+   on which its ``mac_last`` word is taken.
