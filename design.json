@@ -1,0 +1,58 @@
+{
+  "top": "caloocan_rx",
+  "files": [
+    "rtl/caloocan_rx_pkg.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/region_clock_gate.sv",
+    "rtl/sram_sp_64x64.sv",
+    "rtl/sram_sp_256x16.sv",
+    "rtl/sram_sp_256x64.sv",
+    "rtl/sram_dp_256x32.sv",
+    "rtl/caloocan_rx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 6.944, "target_ns": 6.944},
+    {"port": "clk_cfg", "period_ns": 13.888, "target_ns": 13.888},
+    {"port": "clk_adc", "period_ns": 62.5, "target_ns": 62.5}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_cfg_n", "active": "low", "sync": false},
+    {"port": "rst_adc_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "caloocan_rx_tb",
+    "files": ["tb/caloocan_rx_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=rates",
+      "+test=lone",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_adc",
+      "+test=reset_min",
+      "+test=mac_stall",
+      "+test=tx_active",
+      "+test=tx_sweep",
+      "+test=coef_swap"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/make_cases.py",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/caloocan_rx_func.sdc"]},
+  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,222 @@
+=====================
+Design review results
+=====================
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. A second
+review of the plan followed. Each finding below has its failing case, its
+severity, the fix (or the reason for none) and the test or run that covers it.
+The last group lists faults found while the design was being built.
+
+Bench runs are the ``+test=`` runs of the top-level testbench. A finding whose
+test is not yet passing is listed in ``tb/pending`` or ``signoff/pending``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 64-QAM rate 5/6 a symbol is 120 trellis steps and the overlap needs
+       about 90. With 32 ACS units a slot is 2 x 210 + 26 = 446 cycles against
+       340, and sixteen aligned stations miss the ring deadline in the second
+       data symbol.
+     - high
+     - The slot formula ``(64 / NUM_ACS)(N + L) + 26`` is in the specification,
+       and ``NUM_ACS`` is chosen by the slot first (64), by size only among
+       values that fit. L per rate comes from the model study, bounded by the
+       context's 320 bits of overlap.
+     - model overlap study (``runs/overlap_study.rst``), ``symbol_cycles`` of
+       the workload run
+   * - R2
+     - A plain polyphase bank with a 16-point FFT puts bin k at k MHz, so each
+       bin holds halves of two stations.
+     - high
+     - Odd-stacked bank: half-bin rotation of the branch outputs, sign on
+       alternate tap groups and on alternate frames.
+     - ``rates`` run (every channel, including 0, 7, 8 and 15, decoded from
+       stations at their true centres)
+   * - R3
+     - With 15 channels queued, the last symbol's slot is overwritten by the
+       sync history about 1 us after the packet ends, while the demodulator
+       reads it 35.4 us later.
+     - high
+     - The slot with the last symbol is kept until read, and the sync history
+       runs in the other slot.
+     - ``workload`` run (sixteen aligned packets ending in the same symbol)
+   * - R4
+     - A lone channel's first data symbol is complete before its SIG result is
+       in the context, and would be demodulated with no rate set.
+     - medium
+     - A data symbol is eligible only once its packet's SIG result is in.
+     - ``workload`` (preambles end together) and ``lone`` runs
+   * - R5
+     - Enable flops clocked at the gates' level sit about 2 ns from every other
+       sink, against the 0.6 ns skew limit.
+     - high
+     - The enable flop is an ordinary balanced leaf of the ungated branch,
+       placed beside its gate, inside the gate's wrapper.
+     - trunk report and the enable paths of the ``func`` timing report (after
+       the clock tree)
+   * - R6
+     - With one station, the last sample makes "no station mid-packet" true
+       while symbols are still in flight, and closing the decoder gate with its
+       valid high makes the ungated MAC stage take one word many times.
+     - high
+     - The pair's gates close only with nothing queued or pending. A transfer
+       across a region's edge completes only when both sides are clocked.
+     - ``lone`` run (last byte within 60 us), ``tx_sweep`` run (transmissions
+       at stepped offsets, no word lost or repeated)
+   * - R7
+     - A transmission during a packet left the context at its next symbol, so
+       later samples were decoded as that packet.
+     - high
+     - Packets on the air are aborted (abort status if their bytes have
+       started), packets complete before the transmission are finished.
+     - ``tx_active`` run
+   * - R8
+     - ``rst_cfg_n`` alone reset the bank select and reached ``clk_core`` flops
+       through untimed reset paths.
+     - high
+     - Receive-path registers live on ``clk_core`` and reset only with
+       ``rst_core_n``. The ``clk_cfg`` flops that drive ``clk_core`` have no
+       asynchronous reset.
+     - ``reset_cfg`` run, crossings check
+   * - R9
+     - Coefficient writes met a closed channelizer gate, and the slave took
+       writes during ``rst_core_n``.
+     - medium
+     - The coefficient store and its port are on the ungated branch. The AXI
+       ready outputs are low during ``rst_core_n``.
+     - ``coef_swap`` run (full load and read-back during a transmission),
+       ``reset_core`` run
+   * - R10
+     - 6,000 decoder cells need about 0.14 mm2 against 0.11 mm2 between the
+       survivor windows.
+     - medium
+     - The decoder area is at least 330 um high and is sized from the trial
+       synthesis.
+     - floorplan study and placed density map in ``runs/``
+   * - R11
+     - Rotated macros would have their Metal4 supply strips parallel to the
+       Metal5 straps, with no vias.
+     - medium
+     - Every macro is placed R0 or MX.
+     - CI floorplan check, grid check
+   * - R12
+     - SRAM input hold at the slow corner is up to 1.05 ns and the SRAM clock
+       can be at most 0.6 ns early.
+     - medium
+     - About 1,000 delay cells are budgeted in front of the macros, and hold is
+       repaired at both corners.
+     - post-tree and routed hold at both corners
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A 20 us ``mac_ready`` stall with sixteen busy channels lets symbol n+2
+       overwrite symbol n's slot before it is read, and the mixed symbol's
+       bytes left with good status.
+     - high
+     - The ring writer reports a write into a kept slot, and the packet ends
+       with overrun status. The interface specification gives the longest
+       stall that loses nothing.
+     - ``mac_stall`` run
+   * - S2
+     - A new detection on a channel whose last symbol is still queued wrote
+       the new frequency into the only context, and the old symbol was
+       derotated with it.
+     - high
+     - Detection results stay in the sync unit until the demodulator takes
+       them at the new packet's LTF-A, which is queued after the old symbol.
+     - ``rates`` run (a second packet right after the first on one channel)
+   * - S3
+     - Closing the channelizer gate when ``mac_tx_active`` rises left the last
+       symbol of a complete packet about three samples short in the ring.
+     - medium
+     - The channelizer is fed zeros for 64 frames (4 us) before its gate
+       closes.
+     - ``tx_active`` run (transmission 1 us after a packet's last sample)
+   * - S4
+     - Packets held during a long transmission missed the 60 us target, which
+       the requirements do not exempt.
+     - high
+     - The demodulator and decoder stay clocked until every complete packet is
+       out, and the exemption is removed.
+     - ``tx_active`` run (latency checked for every complete packet)
+   * - S5
+     - ``rst_adc_n`` alone cleared the FIFO read pointer, a ``clk_core`` flop,
+       asynchronously while the channelizer was running.
+     - high
+     - ``rst_adc_n`` reaches ``clk_core`` through a synchronizer on the
+       ungated branch, and the request is held until the channelizer region
+       clears the read side synchronously. Reads are blocked until then.
+     - ``reset_adc`` and ``reset_min`` runs, crossings check
+   * - S6
+     - With 3.1 ns of output delay and up to 3.0 ns of clock insertion, the MAC
+       outputs have about 0.5 ns for clock-to-output and wire.
+     - high
+     - The MAC output ports come straight from flops placed beside the pins.
+       Those flops are to be clocked early (about 2.4 ns) within the skew
+       window when the clock tree is built.
+     - ``func`` timing at the slow corner after the clock tree
+
+Found during design
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - After ``rst_core_n`` alone, the ``clk_core`` copy of the AXI request
+       toggle returns to 0 while the ``clk_cfg`` toggle keeps its value, so a
+       phantom access would be applied.
+     - high
+     - After either reset, each side of the bridge first copies the other
+       side's toggle and only then acts on changes.
+     - ``reset_core`` and ``reset_min`` runs
+   * - D2
+     - The sync unit's leaky sums read ring words that were never written
+       after reset, and an unknown value never leaves a leaky sum.
+     - medium
+     - The ring writer hands a lagged sample to the sync unit only once the
+       channel has 8 samples of history, and the delay line is zeroed after
+       reset.
+     - gate-level simulation from random starts
+   * - D3
+     - The MAC status in the plan cannot say how many bytes of a packet's last
+       word are valid.
+     - medium
+     - ``mac_status`` gives the byte count on a good last word and a code on
+       an abort, overrun or reset word.
+     - every bench run
+   * - D4
+     - An abort word sent when ``mac_tx_active`` rises could overtake words of
+       the same packet still in the decoder.
+     - medium
+     - Abort words are sent at a slot boundary, when the decoder is idle.
+     - ``tx_active`` and ``tx_sweep`` runs

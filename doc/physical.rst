@@ -1,0 +1,97 @@
+=====================================
+Floorplan, clocking and power
+=====================================
+
+This part of the specification places the block. The numbers that come from a
+run name it, and the runs are kept in ``runs/``.
+
+Die and keep-out
+================
+
+The die is a 1.4:1 rectangle sized so that standard cells and macros fill 54%
+of the core at the start of placement. The ten macros take 0.836 mm2. The
+outline is fixed at RTL freeze from the measured cell area. The floorplan
+study (``runs/floorplan_study.rst``) sizes it from the trial synthesis.
+
+The chip's process and temperature monitor sits at the die's hot spot, in a
+150 um square centred 40% from the west edge and 45% from the south. No cell
+is placed there, and Metal1 to Metal4 are blocked over it. Signals and the
+clock trunk pass it on Metal5 or go round it.
+
+Macros
+======
+
+Each SRAM has all its pins on one long edge and its supply strips on vertical
+Metal4. Every macro is placed R0 or MX, so that the horizontal Metal5 straps
+cross those strips. Nine macros are about 700 to 785 um wide, so they take
+five rows of two, with the coefficient store as a third in one row. Every row
+sits on a die edge facing the core, faces another row across a logic channel,
+or stands back to back with one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros (pins facing)
+     - Logic in front of the pins
+   * - North edge
+     - u_delay_line, u_coef_store, u_ring0 (south)
+     - channelizer at the west end of the north channel, ring writer and sync
+       along it
+   * - Second row, across the north channel (about 200 um)
+     - u_ring1, u_ring2 (north)
+     - the same channel
+   * - Third row, back to back with the second
+     - u_ring3, u_estimates (south)
+     - demodulator in the middle band, east of the keep-out
+   * - South edge
+     - u_contexts west of the clock pin, u_survivor0 east of it (north)
+     - scheduler, the four gates and the context port beside the clock pin
+   * - Above u_survivor0, across the decoder area (at least 330 um)
+     - u_survivor1 (south)
+     - ACS array, branch metrics and traceback
+
+Pins
+====
+
+The ADC pins, ``clk_adc`` and ``rst_adc_n`` enter at the west end of the north
+channel. The MAC pins are at the east end of the decoder area, and the AXI
+pins, ``clk_cfg`` and ``rst_cfg_n`` at the east end of the middle band.
+``clk_core`` enters mid-south, with ``rst_core_n``, the scan ports and
+``test_mode`` beside it.
+
+Clock structure
+===============
+
+``clk_core`` runs north from its pin on a planned trunk to the four regional
+gates (``u_cg_chan``, ``u_cg_sync``, ``u_cg_demod``, ``u_cg_dec``) and to the
+ungated branch of the scheduler, context port, coefficient port, register
+block and MAC output. The gates sit together near the trunk root beside the
+scheduler, and their clock pins must arrive within a 0.25 ns window. Each
+gated net then feeds a tree in its region. The target insertion delay is
+3.0 ns at most, SRAM clock pins included, with skew of 0.6 ns at most within
+each clock and between ``clk_core`` and ``clk_cfg`` sinks. SRAM clock pins are
+leaves of their region's tree and arrive no later than the flops that capture
+their read data.
+
+The enable flop of each gate is a balanced leaf of the ungated branch, placed
+beside the gate. The enable path then has about 3.6 ns of slack against the
+early gate clock.
+
+The MAC output flops drive the east pins directly. With 3.1 ns of output
+delay, the data must reach the pin 3.64 ns after the clock edge at the block's
+pin, so these flops are clocked early, at about 2.4 ns, which is still inside
+the 0.6 ns skew window.
+
+At least 85% of ``clk_core`` flops sit behind a gate. The ungated logic is the
+scheduler, the context and coefficient ports, the register block and bridge,
+the MAC output and the enable flops.
+
+Power
+=====
+
+Metal1 rails are strapped by horizontal Metal5 and vertical TopMetal1 straps,
+and Metal5 straps cross every SRAM's Metal4 supply strips. The block's supply
+pins are its TopMetal1 straps. Static drop is held to 3% per rail, with feed
+points where the chip's TopMetal2 straps cross the TopMetal1 straps, assumed at
+a 200 um pitch (integration notes).
