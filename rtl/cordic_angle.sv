@@ -1,0 +1,159 @@
+// Angle of a complex value by an iterative vectoring CORDIC.
+// On start the value is turned into the right half-plane, then shifted left
+// in five steps (16, 8, 4, 2, 1) as far as the headroom allows, so that small
+// values keep their accuracy, and then rotated towards the real axis, one
+// micro-rotation a cycle, while the angles of the rotations are summed. The
+// angle is a signed fraction of a turn (32768 is half a turn) and is valid
+// with done, 23 cycles after start.
+module cordic_angle #(
+  parameter int WIDTH = 24
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    start,
+  input  logic signed [WIDTH-1:0] value_real,
+  input  logic signed [WIDTH-1:0] value_imag,
+  output logic                    busy,
+  output logic                    done,
+  output logic signed [15:0]      angle
+);
+
+  localparam int ITERATIONS = 16;
+  localparam int NORMALIZE_STEPS = 5;
+
+  // Three bits on top hold the negated most negative value and the CORDIC
+  // gain of 1.65 (a normalized value fits in WORK_WIDTH - 2 bits).
+  localparam int WORK_WIDTH = WIDTH + 3;
+
+  // arctangent of 2^-i in 2^-18 turns
+  function automatic logic [17:0] arctangent(input logic [3:0] step);
+    case (step)
+      4'd0: arctangent = 18'd32768;
+      4'd1: arctangent = 18'd19344;
+      4'd2: arctangent = 18'd10221;
+      4'd3: arctangent = 18'd5188;
+      4'd4: arctangent = 18'd2604;
+      4'd5: arctangent = 18'd1303;
+      4'd6: arctangent = 18'd652;
+      4'd7: arctangent = 18'd326;
+      4'd8: arctangent = 18'd163;
+      4'd9: arctangent = 18'd81;
+      4'd10: arctangent = 18'd41;
+      4'd11: arctangent = 18'd20;
+      4'd12: arctangent = 18'd10;
+      4'd13: arctangent = 18'd5;
+      4'd14: arctangent = 18'd3;
+      default: arctangent = 18'd1;
+    endcase
+  endfunction
+
+  logic signed [WORK_WIDTH-1:0] x;
+  logic signed [WORK_WIDTH-1:0] y;
+  logic signed [17:0]           z;
+  logic                         normalizing;
+  logic [3:0]                   step;
+  logic                         finish;
+
+  // normalization candidates
+  logic [NORMALIZE_STEPS-1:0]   shift_fits;
+  logic signed [WORK_WIDTH-1:0] x_candidate [NORMALIZE_STEPS];
+  logic signed [WORK_WIDTH-1:0] y_candidate [NORMALIZE_STEPS];
+
+  for (genvar n = 0; n < NORMALIZE_STEPS; n++) begin : g_normalize
+    localparam int AMOUNT = 16 >> n;
+    localparam int TOP = WORK_WIDTH - 3 - AMOUNT;
+
+    if (TOP >= 0) begin : g_fits
+      logic signed [WORK_WIDTH-1:0] x_top;
+      logic signed [WORK_WIDTH-1:0] y_top;
+
+      assign x_top = x >>> TOP;
+      assign y_top = y >>> TOP;
+      assign shift_fits[n] = (x_top == '0 || x_top == '1) && (y_top == '0 || y_top == '1);
+    end else begin : g_too_far
+      assign shift_fits[n] = 1'b0;
+    end
+
+    assign x_candidate[n] = x <<< AMOUNT;
+    assign y_candidate[n] = y <<< AMOUNT;
+  end
+
+  logic signed [WORK_WIDTH-1:0] start_real;
+  logic signed [WORK_WIDTH-1:0] start_imag;
+  logic signed [WORK_WIDTH-1:0] x_shifted;
+  logic signed [WORK_WIDTH-1:0] y_shifted;
+  logic signed [15:0]           z_rounded;
+
+  assign start_real = WORK_WIDTH'(value_real);
+  assign start_imag = WORK_WIDTH'(value_imag);
+  assign x_shifted = x >>> step;
+  assign y_shifted = y >>> step;
+  assign z_rounded = 16'((z + 18'sd2) >>> 2);
+
+  // control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      normalizing <= 1'b0;
+      step <= 4'd0;
+      finish <= 1'b0;
+    end else begin
+      finish <= busy && !normalizing && step == 4'(ITERATIONS - 1);
+      if (start && !busy) begin
+        busy <= 1'b1;
+        normalizing <= 1'b1;
+        step <= 4'd0;
+      end else if (busy && normalizing) begin
+        normalizing <= step != 4'(NORMALIZE_STEPS - 1);
+        step <= step == 4'(NORMALIZE_STEPS - 1) ? 4'd0 : step + 4'd1;
+      end else if (busy) begin
+        busy <= step != 4'(ITERATIONS - 1);
+        step <= step + 4'd1;
+      end
+    end
+  end
+
+  // pre-rotation, normalization and micro-rotations
+  always_ff @(posedge clk) begin
+    if (start && !busy) begin
+      if (value_real < 0) begin
+        x <= -start_real;
+        y <= -start_imag;
+        z <= 18'sh20000;
+      end else begin
+        x <= start_real;
+        y <= start_imag;
+        z <= 18'sd0;
+      end
+    end else if (busy && normalizing) begin
+      if (shift_fits[step[2:0]]) begin
+        x <= x_candidate[step[2:0]];
+        y <= y_candidate[step[2:0]];
+      end
+    end else if (busy) begin
+      if (y >= 0) begin
+        x <= x + y_shifted;
+        y <= y - x_shifted;
+        z <= z + arctangent(step);
+      end else begin
+        x <= x - y_shifted;
+        y <= y + x_shifted;
+        z <= z - arctangent(step);
+      end
+    end
+  end
+
+  // result, rounded to 2^-16 turns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      angle <= 16'sd0;
+    end else begin
+      done <= finish;
+      if (finish) begin
+        angle <= z_rounded;
+      end
+    end
+  end
+
+endmodule
