@@ -1,0 +1,267 @@
+// Radix-2 decimation-in-time FFT with one butterfly, in place in a flop memory.
+// Samples are loaded in natural order and stored at their bit-reversed
+// position, so the bins come out in natural order. The butterfly reads two
+// words a cycle and writes them back four cycles later, and each stage waits
+// for the previous one to drain, so a transform takes
+// log2(POINTS) (POINTS / 2 + 3) + 1 cycles from start to done.
+// The engine does not scale: WIDTH must hold the largest output.
+module fft_engine #(
+  parameter int POINTS = 32,
+  parameter int WIDTH = 22
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // load, natural sample order, only while idle
+  input  logic                              load,
+  input  logic [$clog2(POINTS)-1:0]         load_index,
+  input  logic signed [WIDTH-1:0]           load_real,
+  input  logic signed [WIDTH-1:0]           load_imag,
+
+  // transform
+  input  logic                              start,
+  output logic                              busy,
+  output logic                              done,
+
+  // bins, natural order, combinational from the memory
+  input  logic [$clog2(POINTS)-1:0]         read_index,
+  output logic signed [WIDTH-1:0]           read_real,
+  output logic signed [WIDTH-1:0]           read_imag
+);
+
+  localparam int INDEX_BITS = $clog2(POINTS);
+  localparam int STAGES = INDEX_BITS;
+  localparam int BUTTERFLIES = POINTS / 2;
+  localparam int DRAIN = 2;
+  localparam int TWIDDLE_WIDTH = 16;
+  localparam int TWIDDLE_FRACTION = 14;
+  localparam int PRODUCT_WIDTH = WIDTH + TWIDDLE_WIDTH + 1;
+
+  // e^(-j 2 pi k / 32) in Q2.14
+  function automatic logic signed [15:0] twiddle_cosine(input logic [3:0] k);
+    case (k)
+      4'd0: twiddle_cosine = 16'sd16384;
+      4'd1: twiddle_cosine = 16'sd16069;
+      4'd2: twiddle_cosine = 16'sd15137;
+      4'd3: twiddle_cosine = 16'sd13623;
+      4'd4: twiddle_cosine = 16'sd11585;
+      4'd5: twiddle_cosine = 16'sd9102;
+      4'd6: twiddle_cosine = 16'sd6270;
+      4'd7: twiddle_cosine = 16'sd3196;
+      4'd8: twiddle_cosine = 16'sd0;
+      4'd9: twiddle_cosine = -16'sd3196;
+      4'd10: twiddle_cosine = -16'sd6270;
+      4'd11: twiddle_cosine = -16'sd9102;
+      4'd12: twiddle_cosine = -16'sd11585;
+      4'd13: twiddle_cosine = -16'sd13623;
+      4'd14: twiddle_cosine = -16'sd15137;
+      default: twiddle_cosine = -16'sd16069;
+    endcase
+  endfunction
+
+  function automatic logic signed [15:0] twiddle_sine(input logic [3:0] k);
+    case (k)
+      4'd0: twiddle_sine = 16'sd0;
+      4'd1: twiddle_sine = 16'sd3196;
+      4'd2: twiddle_sine = 16'sd6270;
+      4'd3: twiddle_sine = 16'sd9102;
+      4'd4: twiddle_sine = 16'sd11585;
+      4'd5: twiddle_sine = 16'sd13623;
+      4'd6: twiddle_sine = 16'sd15137;
+      4'd7: twiddle_sine = 16'sd16069;
+      4'd8: twiddle_sine = 16'sd16384;
+      4'd9: twiddle_sine = 16'sd16069;
+      4'd10: twiddle_sine = 16'sd15137;
+      4'd11: twiddle_sine = 16'sd13623;
+      4'd12: twiddle_sine = 16'sd11585;
+      4'd13: twiddle_sine = 16'sd9102;
+      4'd14: twiddle_sine = 16'sd6270;
+      default: twiddle_sine = 16'sd3196;
+    endcase
+  endfunction
+
+  function automatic logic [INDEX_BITS-1:0] bit_reverse(input logic [INDEX_BITS-1:0] value);
+    for (int i = 0; i < INDEX_BITS; i++) begin
+      bit_reverse[i] = value[INDEX_BITS-1-i];
+    end
+  endfunction
+
+  logic signed [WIDTH-1:0] memory_real [POINTS];
+  logic signed [WIDTH-1:0] memory_imag [POINTS];
+
+  // sequencer
+  logic                          running;
+  logic                          draining;
+  logic [$clog2(STAGES)-1:0]     stage;
+  logic [INDEX_BITS-2:0]         butterfly;
+  logic [1:0]                    drain_count;
+  logic                          last_stage;
+
+  assign last_stage = stage == ($clog2(STAGES))'(STAGES - 1);
+  assign busy = running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      draining <= 1'b0;
+      stage <= '0;
+      butterfly <= '0;
+      drain_count <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start && !running) begin
+        running <= 1'b1;
+        draining <= 1'b0;
+        stage <= '0;
+        butterfly <= '0;
+      end else if (running && !draining) begin
+        butterfly <= butterfly + 1'b1;
+        if (butterfly == (INDEX_BITS - 1)'(BUTTERFLIES - 1)) begin
+          draining <= 1'b1;
+          drain_count <= 2'(DRAIN);
+        end
+      end else if (running) begin
+        drain_count <= drain_count - 2'd1;
+        if (drain_count == 2'd0) begin
+          draining <= 1'b0;
+          stage <= stage + 1'b1;
+          if (last_stage) begin
+            running <= 1'b0;
+            done <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // butterfly addresses and twiddle
+  logic                     issue;
+  logic [INDEX_BITS-1:0]    span;
+  logic [INDEX_BITS-1:0]    position;
+  logic [INDEX_BITS-1:0]    top_index;
+  logic [INDEX_BITS-1:0]    bottom_index;
+  logic [$clog2(STAGES)-1:0] stage_shift;
+  logic [3:0]               twiddle_index;
+
+  assign issue = running && !draining;
+  assign span = (INDEX_BITS)'(1) << stage;
+  assign position = (INDEX_BITS)'(butterfly) & (span - 1'b1);
+  assign top_index = (((INDEX_BITS)'(butterfly) - position) << 1) + position;
+  assign bottom_index = top_index + span;
+  assign stage_shift = ($clog2(STAGES))'(STAGES - 1) - stage;
+  assign twiddle_index = 4'(position << stage_shift) << (5 - STAGES);
+
+  // operand registers
+  logic                     operand_valid;
+  logic [INDEX_BITS-1:0]    operand_top;
+  logic [INDEX_BITS-1:0]    operand_bottom;
+  logic signed [WIDTH-1:0]  operand_top_real;
+  logic signed [WIDTH-1:0]  operand_top_imag;
+  logic signed [WIDTH-1:0]  operand_bottom_real;
+  logic signed [WIDTH-1:0]  operand_bottom_imag;
+  logic signed [15:0]       operand_twiddle_real;
+  logic signed [15:0]       operand_twiddle_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_top <= top_index;
+    operand_bottom <= bottom_index;
+    operand_top_real <= memory_real[top_index];
+    operand_top_imag <= memory_imag[top_index];
+    operand_bottom_real <= memory_real[bottom_index];
+    operand_bottom_imag <= memory_imag[bottom_index];
+    operand_twiddle_real <= twiddle_cosine(twiddle_index);
+    operand_twiddle_imag <= -twiddle_sine(twiddle_index);
+  end
+
+  // bottom times twiddle
+  logic signed [PRODUCT_WIDTH-1:0] product_real;
+  logic signed [PRODUCT_WIDTH-1:0] product_imag;
+
+  complex_multiplier #(
+    .A_WIDTH(WIDTH),
+    .B_WIDTH(TWIDDLE_WIDTH)
+  ) u_multiplier (
+    .clk(clk),
+    .a_real(operand_bottom_real),
+    .a_imag(operand_bottom_imag),
+    .b_real(operand_twiddle_real),
+    .b_imag(operand_twiddle_imag),
+    .product_real(product_real),
+    .product_imag(product_imag)
+  );
+
+  // top and addresses beside the multiplier
+  logic [1:0]               pipe_valid;
+  logic [INDEX_BITS-1:0]    pipe_top [2];
+  logic [INDEX_BITS-1:0]    pipe_bottom [2];
+  logic signed [WIDTH-1:0]  pipe_real [2];
+  logic signed [WIDTH-1:0]  pipe_imag [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_valid <= '0;
+    end else begin
+      pipe_valid <= {pipe_valid[0], operand_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_top[0] <= operand_top;
+    pipe_bottom[0] <= operand_bottom;
+    pipe_real[0] <= operand_top_real;
+    pipe_imag[0] <= operand_top_imag;
+    pipe_top[1] <= pipe_top[0];
+    pipe_bottom[1] <= pipe_bottom[0];
+    pipe_real[1] <= pipe_real[0];
+    pipe_imag[1] <= pipe_imag[0];
+  end
+
+  // sum and difference
+  logic signed [WIDTH+2:0]  turned_real;
+  logic signed [WIDTH+2:0]  turned_imag;
+  logic signed [WIDTH-1:0]  sum_real;
+  logic signed [WIDTH-1:0]  sum_imag;
+  logic signed [WIDTH-1:0]  difference_real;
+  logic signed [WIDTH-1:0]  difference_imag;
+
+  assign turned_real = (WIDTH + 3)'((product_real + (PRODUCT_WIDTH)'(1 << (TWIDDLE_FRACTION - 1))) >>> TWIDDLE_FRACTION);
+  assign turned_imag = (WIDTH + 3)'((product_imag + (PRODUCT_WIDTH)'(1 << (TWIDDLE_FRACTION - 1))) >>> TWIDDLE_FRACTION);
+  assign sum_real = WIDTH'(pipe_real[1] + turned_real);
+  assign sum_imag = WIDTH'(pipe_imag[1] + turned_imag);
+  assign difference_real = WIDTH'(pipe_real[1] - turned_real);
+  assign difference_imag = WIDTH'(pipe_imag[1] - turned_imag);
+
+  // memory writes
+  logic [INDEX_BITS-1:0] load_position;
+
+  assign load_position = bit_reverse(load_index);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < POINTS; i++) begin
+      if (pipe_valid[1] && pipe_top[1] == (INDEX_BITS)'(i)) begin
+        memory_real[i] <= sum_real;
+        memory_imag[i] <= sum_imag;
+      end else if (pipe_valid[1] && pipe_bottom[1] == (INDEX_BITS)'(i)) begin
+        memory_real[i] <= difference_real;
+        memory_imag[i] <= difference_imag;
+      end else if (load && !running && load_position == (INDEX_BITS)'(i)) begin
+        memory_real[i] <= load_real;
+        memory_imag[i] <= load_imag;
+      end
+    end
+  end
+
+  // bins
+  assign read_real = memory_real[read_index];
+  assign read_imag = memory_imag[read_index];
+
+endmodule
