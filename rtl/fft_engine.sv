@@ -4,10 +4,15 @@
 // words a cycle and writes them back four cycles later, and each stage waits
 // for the previous one to drain, so a transform takes
 // log2(POINTS) (POINTS / 2 + 3) + 1 cycles from start to done.
-// The engine does not scale: WIDTH must hold the largest output.
+// Without SCALE, WIDTH must hold the largest output. With SCALE every stage
+// halves its outputs, so the bins come out divided by POINTS.
+// While idle, the butterfly's complex multiplier is lent out through the
+// multiply port (tie multiply low if unused).
 module fft_engine #(
   parameter int POINTS = 32,
-  parameter int WIDTH = 22
+  parameter int WIDTH = 22,
+  parameter int TWIDDLE_WIDTH = 16,
+  parameter bit SCALE = 1'b0
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -26,18 +31,27 @@ module fft_engine #(
   // bins, natural order, combinational from the memory
   input  logic [$clog2(POINTS)-1:0]         read_index,
   output logic signed [WIDTH-1:0]           read_real,
-  output logic signed [WIDTH-1:0]           read_imag
+  output logic signed [WIDTH-1:0]           read_imag,
+
+  // multiplier access while idle, product = a b / 2^(TWIDDLE_WIDTH-2)
+  input  logic                              multiply,
+  input  logic signed [WIDTH-1:0]           multiply_a_real,
+  input  logic signed [WIDTH-1:0]           multiply_a_imag,
+  input  logic signed [TWIDDLE_WIDTH-1:0]   multiply_b_real,
+  input  logic signed [TWIDDLE_WIDTH-1:0]   multiply_b_imag,
+  output logic                              product_valid,
+  output logic signed [WIDTH+2:0]           product_real,
+  output logic signed [WIDTH+2:0]           product_imag
 );
 
   localparam int INDEX_BITS = $clog2(POINTS);
   localparam int STAGES = INDEX_BITS;
   localparam int BUTTERFLIES = POINTS / 2;
   localparam int DRAIN = 2;
-  localparam int TWIDDLE_WIDTH = 16;
-  localparam int TWIDDLE_FRACTION = 14;
+  localparam int TWIDDLE_FRACTION = TWIDDLE_WIDTH - 2;
   localparam int PRODUCT_WIDTH = WIDTH + TWIDDLE_WIDTH + 1;
 
-  // e^(-j 2 pi k / 32) in Q2.14
+  // cos and sin of 2 pi k / 32 in Q2.14
   function automatic logic signed [15:0] twiddle_cosine(input logic [3:0] k);
     case (k)
       4'd0: twiddle_cosine = 16'sd16384;
@@ -78,6 +92,12 @@ module fft_engine #(
       4'd14: twiddle_sine = 16'sd6270;
       default: twiddle_sine = 16'sd3196;
     endcase
+  endfunction
+
+  function automatic logic signed [TWIDDLE_WIDTH-1:0] twiddle_round(input logic signed [15:0] value);
+    logic signed [16:0] rounded;
+    rounded = 17'(value) + 17'((1 << (16 - TWIDDLE_WIDTH)) >> 1);
+    twiddle_round = TWIDDLE_WIDTH'(rounded >>> (16 - TWIDDLE_WIDTH));
   endfunction
 
   function automatic logic [INDEX_BITS-1:0] bit_reverse(input logic [INDEX_BITS-1:0] value);
@@ -160,14 +180,17 @@ module fft_engine #(
   logic signed [WIDTH-1:0]  operand_top_imag;
   logic signed [WIDTH-1:0]  operand_bottom_real;
   logic signed [WIDTH-1:0]  operand_bottom_imag;
-  logic signed [15:0]       operand_twiddle_real;
-  logic signed [15:0]       operand_twiddle_imag;
+  logic signed [TWIDDLE_WIDTH-1:0] operand_twiddle_real;
+  logic signed [TWIDDLE_WIDTH-1:0] operand_twiddle_imag;
+  logic                     operand_lent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
+      operand_lent <= 1'b0;
     end else begin
       operand_valid <= issue;
+      operand_lent <= multiply && !running;
     end
   end
 
@@ -176,15 +199,22 @@ module fft_engine #(
     operand_bottom <= bottom_index;
     operand_top_real <= memory_real[top_index];
     operand_top_imag <= memory_imag[top_index];
-    operand_bottom_real <= memory_real[bottom_index];
-    operand_bottom_imag <= memory_imag[bottom_index];
-    operand_twiddle_real <= twiddle_cosine(twiddle_index);
-    operand_twiddle_imag <= -twiddle_sine(twiddle_index);
+    if (running) begin
+      operand_bottom_real <= memory_real[bottom_index];
+      operand_bottom_imag <= memory_imag[bottom_index];
+      operand_twiddle_real <= twiddle_round(twiddle_cosine(twiddle_index));
+      operand_twiddle_imag <= -twiddle_round(twiddle_sine(twiddle_index));
+    end else begin
+      operand_bottom_real <= multiply_a_real;
+      operand_bottom_imag <= multiply_a_imag;
+      operand_twiddle_real <= multiply_b_real;
+      operand_twiddle_imag <= multiply_b_imag;
+    end
   end
 
   // bottom times twiddle
-  logic signed [PRODUCT_WIDTH-1:0] product_real;
-  logic signed [PRODUCT_WIDTH-1:0] product_imag;
+  logic signed [PRODUCT_WIDTH-1:0] full_real;
+  logic signed [PRODUCT_WIDTH-1:0] full_imag;
 
   complex_multiplier #(
     .A_WIDTH(WIDTH),
@@ -195,12 +225,13 @@ module fft_engine #(
     .a_imag(operand_bottom_imag),
     .b_real(operand_twiddle_real),
     .b_imag(operand_twiddle_imag),
-    .product_real(product_real),
-    .product_imag(product_imag)
+    .product_real(full_real),
+    .product_imag(full_imag)
   );
 
   // top and addresses beside the multiplier
   logic [1:0]               pipe_valid;
+  logic [1:0]               pipe_lent;
   logic [INDEX_BITS-1:0]    pipe_top [2];
   logic [INDEX_BITS-1:0]    pipe_bottom [2];
   logic signed [WIDTH-1:0]  pipe_real [2];
@@ -209,8 +240,10 @@ module fft_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
+      pipe_lent <= '0;
     end else begin
       pipe_valid <= {pipe_valid[0], operand_valid};
+      pipe_lent <= {pipe_lent[0], operand_lent};
     end
   end
 
@@ -228,17 +261,30 @@ module fft_engine #(
   // sum and difference
   logic signed [WIDTH+2:0]  turned_real;
   logic signed [WIDTH+2:0]  turned_imag;
+  logic signed [WIDTH+3:0]  wide_sum_real;
+  logic signed [WIDTH+3:0]  wide_sum_imag;
+  logic signed [WIDTH+3:0]  wide_difference_real;
+  logic signed [WIDTH+3:0]  wide_difference_imag;
   logic signed [WIDTH-1:0]  sum_real;
   logic signed [WIDTH-1:0]  sum_imag;
   logic signed [WIDTH-1:0]  difference_real;
   logic signed [WIDTH-1:0]  difference_imag;
 
-  assign turned_real = (WIDTH + 3)'((product_real + (PRODUCT_WIDTH)'(1 << (TWIDDLE_FRACTION - 1))) >>> TWIDDLE_FRACTION);
-  assign turned_imag = (WIDTH + 3)'((product_imag + (PRODUCT_WIDTH)'(1 << (TWIDDLE_FRACTION - 1))) >>> TWIDDLE_FRACTION);
-  assign sum_real = WIDTH'(pipe_real[1] + turned_real);
-  assign sum_imag = WIDTH'(pipe_imag[1] + turned_imag);
-  assign difference_real = WIDTH'(pipe_real[1] - turned_real);
-  assign difference_imag = WIDTH'(pipe_imag[1] - turned_imag);
+  assign turned_real = (WIDTH + 3)'((full_real + (PRODUCT_WIDTH)'(1 << (TWIDDLE_FRACTION - 1))) >>> TWIDDLE_FRACTION);
+  assign turned_imag = (WIDTH + 3)'((full_imag + (PRODUCT_WIDTH)'(1 << (TWIDDLE_FRACTION - 1))) >>> TWIDDLE_FRACTION);
+  assign wide_sum_real = (WIDTH + 4)'(pipe_real[1]) + (WIDTH + 4)'(turned_real) + (WIDTH + 4)'(SCALE);
+  assign wide_sum_imag = (WIDTH + 4)'(pipe_imag[1]) + (WIDTH + 4)'(turned_imag) + (WIDTH + 4)'(SCALE);
+  assign wide_difference_real = (WIDTH + 4)'(pipe_real[1]) - (WIDTH + 4)'(turned_real) + (WIDTH + 4)'(SCALE);
+  assign wide_difference_imag = (WIDTH + 4)'(pipe_imag[1]) - (WIDTH + 4)'(turned_imag) + (WIDTH + 4)'(SCALE);
+  assign sum_real = WIDTH'(wide_sum_real >>> SCALE);
+  assign sum_imag = WIDTH'(wide_sum_imag >>> SCALE);
+  assign difference_real = WIDTH'(wide_difference_real >>> SCALE);
+  assign difference_imag = WIDTH'(wide_difference_imag >>> SCALE);
+
+  // lent product
+  assign product_valid = pipe_lent[1];
+  assign product_real = turned_real;
+  assign product_imag = turned_imag;
 
   // memory writes
   logic [INDEX_BITS-1:0] load_position;
