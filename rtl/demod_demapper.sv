@@ -1,0 +1,121 @@
+// Soft bits of one equalized subcarrier
+module demod_demapper (
+  input  logic [1:0]         modulation,
+  input  logic [3:0]         scale,
+  input  logic signed [17:0] value_real,
+  input  logic signed [17:0] value_imag,
+  input  logic [13:0]        power,
+  output logic [17:0]        values,
+  output logic signed [5:0]  fine_real
+);
+
+  localparam logic [1:0] MOD_BPSK = 2'd0;
+  localparam logic [1:0] MOD_QPSK = 2'd1;
+  localparam logic [1:0] MOD_QAM16 = 2'd2;
+
+  // Values go to quarter values units first: a half-spacing at the mean channel
+  // power becomes about 8, so the values value of an inner point is about 2.
+  logic [1:0]  level_shift;
+  logic [3:0]  quarter_shift;
+  logic [13:0] spacing;
+
+  always_comb begin
+    case (modulation)
+      MOD_BPSK, MOD_QPSK: level_shift = 2'd0;
+      MOD_QAM16: level_shift = 2'd1;
+      default: level_shift = 2'd2;
+    endcase
+  end
+
+  assign spacing = power >> level_shift;
+  assign quarter_shift = (scale > 4'(3) + 4'(level_shift)) ? scale - 4'd3 - 4'(level_shift) : 4'd0;
+
+  function automatic logic signed [10:0] to_quarter(input logic signed [18:0] value, input logic [3:0] shift);
+    logic signed [18:0] half;
+    logic signed [18:0] shifted;
+    half = 19'((20'sd1 <<< shift) >>> 1);
+    shifted = (value + half) >>> shift;
+    if (shifted > 19'sd511) begin
+      to_quarter = 11'sd511;
+    end else if (shifted < -19'sd511) begin
+      to_quarter = -11'sd511;
+    end else begin
+      to_quarter = 11'(shifted);
+    end
+  endfunction
+
+  function automatic logic [2:0] to_soft(input logic signed [12:0] value);
+    logic signed [12:0] rounded;
+    rounded = (value + 13'sd2) >>> 2;
+    if (rounded > 13'sd3) begin
+      to_soft = 3'sd3;
+    end else if (rounded < -13'sd3) begin
+      to_soft = -3'sd3;
+    end else begin
+      to_soft = 3'(rounded);
+    end
+  endfunction
+
+  logic signed [10:0] quarter_real;
+  logic signed [10:0] quarter_imag;
+  logic signed [10:0] quarter_spacing;
+
+  assign quarter_real = to_quarter(19'(value_real), quarter_shift);
+  assign quarter_imag = to_quarter(19'(value_imag), quarter_shift);
+  assign quarter_spacing = to_quarter(19'(spacing), quarter_shift);
+
+  // bits of each axis
+  logic signed [12:0] magnitude_real;
+  logic signed [12:0] magnitude_imag;
+  logic signed [12:0] two_spacing;
+  logic signed [12:0] four_spacing;
+  logic signed [12:0] inner_real;
+  logic signed [12:0] inner_imag;
+  logic signed [12:0] middle_real;
+  logic signed [12:0] middle_imag;
+  logic signed [12:0] outer_real;
+  logic signed [12:0] outer_imag;
+
+  assign magnitude_real = quarter_real < 0 ? -13'(quarter_real) : 13'(quarter_real);
+  assign magnitude_imag = quarter_imag < 0 ? -13'(quarter_imag) : 13'(quarter_imag);
+  assign two_spacing = 13'(quarter_spacing) <<< 1;
+  assign four_spacing = 13'(quarter_spacing) <<< 2;
+  assign middle_real = magnitude_real - four_spacing;
+  assign middle_imag = magnitude_imag - four_spacing;
+  assign inner_real = (modulation == MOD_QAM16 ? two_spacing : four_spacing) - magnitude_real;
+  assign inner_imag = (modulation == MOD_QAM16 ? two_spacing : four_spacing) - magnitude_imag;
+  assign outer_real = two_spacing - (middle_real < 0 ? -middle_real : middle_real);
+  assign outer_imag = two_spacing - (middle_imag < 0 ? -middle_imag : middle_imag);
+
+  // bits in subcarrier order, I half first
+  always_comb begin
+    values = '0;
+    case (modulation)
+      MOD_BPSK: begin
+        values[2:0] = to_soft(13'(quarter_real));
+      end
+      MOD_QPSK: begin
+        values[2:0] = to_soft(13'(quarter_real));
+        values[5:3] = to_soft(13'(quarter_imag));
+      end
+      MOD_QAM16: begin
+        values[2:0] = to_soft(13'(quarter_real));
+        values[5:3] = to_soft(inner_real);
+        values[8:6] = to_soft(13'(quarter_imag));
+        values[11:9] = to_soft(inner_imag);
+      end
+      default: begin
+        values[2:0] = to_soft(13'(quarter_real));
+        values[5:3] = to_soft(inner_real);
+        values[8:6] = to_soft(outer_real);
+        values[11:9] = to_soft(13'(quarter_imag));
+        values[14:12] = to_soft(inner_imag);
+        values[17:15] = to_soft(outer_imag);
+      end
+    endcase
+  end
+
+  // SIG values are combined before rounding
+  assign fine_real = quarter_real > 11'sd31 ? 6'sd31 : (quarter_real < -11'sd31 ? -6'sd31 : 6'(quarter_real));
+
+endmodule
