@@ -4,6 +4,9 @@
 // words a cycle and writes them back four cycles later, and each stage waits
 // for the previous one to drain, so a transform takes
 // log2(POINTS) (POINTS / 2 + 3) + 1 cycles from start to done.
+// The memory is split into two banks by the parity of the address. The two
+// words of a butterfly differ in one address bit, so they always sit in
+// different banks, and each bank needs one read and one write port.
 // Without SCALE, WIDTH must hold the largest output. With SCALE every stage
 // halves its outputs, so the bins come out divided by POINTS.
 // While idle, the butterfly's complex multiplier is lent out through the
@@ -28,7 +31,7 @@ module fft_engine #(
   output logic                              busy,
   output logic                              done,
 
-  // bins, natural order, combinational from the memory
+  // bins, natural order, combinational from the memory while idle
   input  logic [$clog2(POINTS)-1:0]         read_index,
   output logic signed [WIDTH-1:0]           read_real,
   output logic signed [WIDTH-1:0]           read_imag,
@@ -106,8 +109,15 @@ module fft_engine #(
     end
   endfunction
 
-  logic signed [WIDTH-1:0] memory_real [POINTS];
-  logic signed [WIDTH-1:0] memory_imag [POINTS];
+  localparam int DEPTH = POINTS / 2;
+
+  // bank and word of an address
+  function automatic logic bank_of(input logic [INDEX_BITS-1:0] index);
+    bank_of = ^index;
+  endfunction
+
+  logic signed [WIDTH-1:0] bank_real [2][DEPTH];
+  logic signed [WIDTH-1:0] bank_imag [2][DEPTH];
 
   // sequencer
   logic                          running;
@@ -172,6 +182,31 @@ module fft_engine #(
   assign stage_shift = ($clog2(STAGES))'(STAGES - 1) - stage;
   assign twiddle_index = 4'(position << stage_shift) << (5 - STAGES);
 
+  // bank reads, the butterfly's pair while running, else the read port's bin
+  logic                    top_bank;
+  logic [INDEX_BITS-2:0]   read_word [2];
+  logic signed [WIDTH-1:0] word_real [2];
+  logic signed [WIDTH-1:0] word_imag [2];
+
+  assign top_bank = bank_of(top_index);
+
+  for (genvar b = 0; b < 2; b++) begin : g_read
+    always_comb begin
+      if (!running) begin
+        read_word[b] = read_index[INDEX_BITS-1:1];
+      end else if (top_bank == 1'(b)) begin
+        read_word[b] = top_index[INDEX_BITS-1:1];
+      end else begin
+        read_word[b] = bottom_index[INDEX_BITS-1:1];
+      end
+    end
+    assign word_real[b] = bank_real[b][read_word[b]];
+    assign word_imag[b] = bank_imag[b][read_word[b]];
+  end
+
+  assign read_real = word_real[bank_of(read_index)];
+  assign read_imag = word_imag[bank_of(read_index)];
+
   // operand registers
   logic                     operand_valid;
   logic [INDEX_BITS-1:0]    operand_top;
@@ -197,11 +232,11 @@ module fft_engine #(
   always_ff @(posedge clk) begin
     operand_top <= top_index;
     operand_bottom <= bottom_index;
-    operand_top_real <= memory_real[top_index];
-    operand_top_imag <= memory_imag[top_index];
+    operand_top_real <= word_real[top_bank];
+    operand_top_imag <= word_imag[top_bank];
     if (running) begin
-      operand_bottom_real <= memory_real[bottom_index];
-      operand_bottom_imag <= memory_imag[bottom_index];
+      operand_bottom_real <= word_real[!top_bank];
+      operand_bottom_imag <= word_imag[!top_bank];
       operand_twiddle_real <= twiddle_round(twiddle_cosine(twiddle_index));
       operand_twiddle_imag <= -twiddle_round(twiddle_sine(twiddle_index));
     end else begin
@@ -286,28 +321,45 @@ module fft_engine #(
   assign product_real = turned_real;
   assign product_imag = turned_imag;
 
-  // memory writes
+  // bank writes, the butterfly's pair or a loaded sample
   logic [INDEX_BITS-1:0] load_position;
+  logic                  write_top_bank;
 
   assign load_position = bit_reverse(load_index);
+  assign write_top_bank = bank_of(pipe_top[1]);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < POINTS; i++) begin
-      if (pipe_valid[1] && pipe_top[1] == (INDEX_BITS)'(i)) begin
-        memory_real[i] <= sum_real;
-        memory_imag[i] <= sum_imag;
-      end else if (pipe_valid[1] && pipe_bottom[1] == (INDEX_BITS)'(i)) begin
-        memory_real[i] <= difference_real;
-        memory_imag[i] <= difference_imag;
-      end else if (load && !running && load_position == (INDEX_BITS)'(i)) begin
-        memory_real[i] <= load_real;
-        memory_imag[i] <= load_imag;
+  for (genvar b = 0; b < 2; b++) begin : g_write
+    logic                    write_enable;
+    logic [INDEX_BITS-2:0]   write_word;
+    logic signed [WIDTH-1:0] write_real;
+    logic signed [WIDTH-1:0] write_imag;
+
+    always_comb begin
+      write_enable = pipe_valid[1];
+      if (!pipe_valid[1]) begin
+        write_enable = load && !running && bank_of(load_position) == 1'(b);
+        write_word = load_position[INDEX_BITS-1:1];
+        write_real = load_real;
+        write_imag = load_imag;
+      end else if (write_top_bank == 1'(b)) begin
+        write_word = pipe_top[1][INDEX_BITS-1:1];
+        write_real = sum_real;
+        write_imag = sum_imag;
+      end else begin
+        write_word = pipe_bottom[1][INDEX_BITS-1:1];
+        write_real = difference_real;
+        write_imag = difference_imag;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (write_enable && write_word == (INDEX_BITS - 1)'(i)) begin
+          bank_real[b][i] <= write_real;
+          bank_imag[b][i] <= write_imag;
+        end
       end
     end
   end
-
-  // bins
-  assign read_real = memory_real[read_index];
-  assign read_imag = memory_imag[read_index];
 
 endmodule
