@@ -478,13 +478,26 @@ on every valid frame::
 The test is ``|C| >= T P`` and ``P >= F``, where ``|C|`` is taken as
 ``max(|Re|, |Im|) + min(|Re|, |Im|) / 2``, ``T = DETECT_THRESHOLD / 16`` and
 ``F = DETECT_FLOOR``. After 32 frames in a row that pass, the channel is on the
-plateau. The first frame on the plateau whose ``|C|`` is below ``T P / 2`` is the
-drop frame ``m_d``. Then ``t0 = m_d - D``, where ``D`` (``SYNC_DROP_DELAY`` in the
-package) is set by the model. The coarse frequency is the angle of ``C`` from
-the frame before the drop, divided by 8, as a signed 16-bit fraction of a full
-turn per sample (``2 pi / 65536`` radians a step). A CORDIC in vectoring mode,
-shared by all channels, computes the angle. A plateau of more than 240 frames
-without a drop returns the channel to search.
+plateau. The first frame on the plateau whose ``|C|`` is below ``T P`` is the
+drop frame ``m_d``. Then ``t0 = m_d - D``, where ``D`` is 5 (``SYNC_DROP_DELAY``
+in the package). A plateau of more than 240 frames without a drop returns the
+channel to search.
+
+The coarse frequency is the angle of ``C`` on the frame that completes the 32
+passes, divided by 8, as a signed 16-bit fraction of a full turn per sample
+(``2 pi / 65536`` radians a step). The channel holds it until its drop frame.
+We take the angle there, inside the short training field, because within two
+frames of the field's end ``C`` turns towards the long training field, and an
+angle taken near the drop is several kHz off. A CORDIC in vectoring mode,
+shared by all channels, computes the angle.
+
+``D`` comes from the model. At 30 dB SNR, offsets up to 10 kHz and echoes up
+to 1 us, the drop falls 2.2 to 4.2 frames after ``t0`` (1st to 99th
+percentile) at the default threshold, so each 32-sample window starts 3 to 5
+samples into its symbol. The windows stay clear of intersymbol interference
+for starts from 2 to 7 samples. A drop test at ``T P / 2`` would come up to
+nine frames late on channels with a strong echo, whose long training field
+keeps ``|C|`` above that level.
 
 The result stays in the sync unit, one register per channel, until the
 demodulator takes it at the packet's LTF-A. A new detection on a channel whose
