@@ -1,0 +1,189 @@
+// Depuncturing and branch metrics, one trellis step ahead of the ACS array.
+// The first kept_steps steps of a run take their values from the overlap
+// register, the rest from the soft buffer in blocks of 12 values (every rate
+// period fits in a block). Punctured positions get the value 0. The branch
+// metric of expected outputs (a, b) counts the magnitude of every soft value
+// whose sign disagrees, so it lies between 0 and 8.
+module decoder_branch (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // run control
+  input  logic         begin_run,
+  input  logic         sig_run,
+  input  logic [1:0]   rate,
+  input  logic [7:0]   kept_steps,
+  input  logic [7:0]   total_steps,
+  input  logic         hold,
+  output logic [7:0]   next_step,
+  output logic         busy,
+
+  // soft buffer read bank
+  input  logic [431:0] soft_data,
+
+  // overlap register
+  input  logic [5:0]   head_values,
+  input  logic [35:0]  first_block,
+  output logic         overlap_consume,
+  output logic         overlap_consume_two,
+  output logic [2:0]   overlap_first,
+  output logic [2:0]   overlap_second,
+  output logic         overlap_rotate,
+
+  // ACS array
+  input  logic         step_done,
+  output logic [15:0]  branch_metric,
+  output logic         branch_valid,
+  output logic [7:0]   branch_step
+);
+
+  logic        running;
+  logic [2:0]  phase;
+  logic [3:0]  block;
+  logic [3:0]  offset;
+  logic        issue;
+  logic        from_kept;
+  logic        from_head;
+  logic        has_a;
+  logic        has_b;
+  logic        phase_last;
+  logic [1:0]  count;
+  logic [4:0]  offset_sum;
+  logic [35:0] soft_blocks [12];
+  logic [35:0] source_block;
+  logic [2:0]  block_values [12];
+  logic [2:0]  value_a;
+  logic [2:0]  value_b;
+  logic [2:0]  cost_a [2];
+  logic [2:0]  cost_b [2];
+  logic [15:0] metrics;
+
+  // puncturing pattern per rate period
+  always_comb begin
+    has_a = 1'b1;
+    has_b = 1'b1;
+    phase_last = 1'b1;
+    case (rate)
+      2'd1: begin
+        has_b = phase == 3'd0;
+        phase_last = phase == 3'd1;
+      end
+      2'd2: begin
+        has_a = phase != 3'd2;
+        has_b = phase != 3'd1;
+        phase_last = phase == 3'd2;
+      end
+      2'd3: begin
+        has_a = phase == 3'd0 || phase == 3'd1 || phase == 3'd3;
+        has_b = phase == 3'd0 || phase == 3'd2 || phase == 3'd4;
+        phase_last = phase == 3'd4;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign count = {1'b0, has_a} + {1'b0, has_b};
+  assign offset_sum = {1'b0, offset} + {3'd0, count};
+
+  // source of the step's values
+  assign from_kept = next_step < kept_steps;
+  assign from_head = from_kept && !sig_run;
+
+  for (genvar b = 0; b < 12; b++) begin : g_soft_block
+    assign soft_blocks[b] = soft_data[36*b +: 36];
+  end
+
+  assign source_block = (from_kept && sig_run) ? first_block : soft_blocks[block];
+
+  for (genvar v = 0; v < 12; v++) begin : g_block_value
+    assign block_values[v] = source_block[3*v +: 3];
+  end
+
+  always_comb begin
+    value_a = 3'd0;
+    value_b = 3'd0;
+    if (from_head) begin
+      if (has_a) begin
+        value_a = head_values[2:0];
+      end
+      if (has_b) begin
+        value_b = has_a ? head_values[5:3] : head_values[2:0];
+      end
+    end else begin
+      if (has_a) begin
+        value_a = block_values[offset];
+      end
+      if (has_b) begin
+        value_b = block_values[offset + {3'd0, has_a}];
+      end
+    end
+  end
+
+  // branch metrics
+  assign cost_a[0] = value_a[2] ? 3'd0 : value_a;
+  assign cost_a[1] = value_a[2] ? -value_a : 3'd0;
+  assign cost_b[0] = value_b[2] ? 3'd0 : value_b;
+  assign cost_b[1] = value_b[2] ? -value_b : 3'd0;
+
+  for (genvar i = 0; i < 4; i++) begin : g_branch
+    assign metrics[4*i +: 4] = {1'b0, cost_a[i/2]} + {1'b0, cost_b[i%2]};
+  end
+
+  // overlap register
+  assign overlap_consume = issue && !sig_run;
+  assign overlap_consume_two = has_a && has_b;
+  assign overlap_first = has_a ? value_a : value_b;
+  assign overlap_second = value_b;
+  assign overlap_rotate = issue && sig_run && from_kept && offset_sum == 5'd12;
+
+  // step sequencing
+  assign issue = running && !hold && (!branch_valid || step_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      next_step <= 8'd0;
+      phase <= 3'd0;
+      block <= 4'd0;
+      offset <= 4'd0;
+    end else if (begin_run) begin
+      running <= total_steps != 8'd0;
+      next_step <= 8'd0;
+      phase <= 3'd0;
+      block <= 4'd0;
+      offset <= 4'd0;
+    end else if (issue) begin
+      running <= next_step + 8'd1 != total_steps;
+      next_step <= next_step + 8'd1;
+      phase <= phase_last ? 3'd0 : phase + 3'd1;
+      if (!from_head) begin
+        if (offset_sum == 5'd12) begin
+          offset <= 4'd0;
+          if (!from_kept) begin
+            block <= block + 4'd1;
+          end
+        end else begin
+          offset <= offset_sum[3:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_valid <= 1'b0;
+      branch_metric <= 16'd0;
+      branch_step <= 8'd0;
+    end else if (issue) begin
+      branch_valid <= 1'b1;
+      branch_metric <= metrics;
+      branch_step <= next_step;
+    end else if (step_done) begin
+      branch_valid <= 1'b0;
+    end
+  end
+
+  assign busy = running || branch_valid;
+
+endmodule
