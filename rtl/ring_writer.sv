@@ -1,0 +1,379 @@
+// Ring writer: stores each channel's samples through port A of the rings.
+// A channel in search writes its samples round the free slot and reads the
+// sample 8 frames older in the next cycle for the sync unit. After a
+// detection it follows the symbol grid: frames 6 to 37 of each 40-frame symbol
+// go to the symbol's slot, the two slots alternate, and every completed symbol
+// is reported to the scheduler. A write that would hit a kept slot is dropped
+// and reported as an overrun, and the channel returns to search.
+module ring_writer (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // channelizer output
+  input  logic         in_valid,
+  input  logic [3:0]   in_channel,
+  input  logic [31:0]  in_sample,
+  input  logic [15:0]  in_frame,
+  input  logic         in_frame_ok,
+  input  logic         restart,
+
+  // ring port A
+  output logic [3:0]   ring_enable,
+  output logic [3:0]   ring_write,
+  output logic [31:0]  ring_address,
+  output logic [127:0] ring_write_data,
+  input  logic [127:0] ring_read_data,
+
+  // sync unit
+  output logic         lag_valid,
+  output logic [3:0]   lag_channel,
+  output logic [31:0]  lag_current,
+  output logic [31:0]  lag_past,
+  output logic [15:0]  search_mask,
+  output logic [15:0]  channel_busy,
+  input  logic         detect_valid,
+  input  logic [3:0]   detect_channel,
+  input  logic [15:0]  detect_grid,
+
+  // scheduler
+  output logic         symbol_valid,
+  output logic [3:0]   symbol_channel,
+  output logic         symbol_slot,
+  output logic [3:0]   symbol_tag,
+  output logic         overrun_valid,
+  output logic [3:0]   overrun_channel,
+  input  logic [31:0]  slot_kept,
+  input  logic         count_valid,
+  input  logic [3:0]   count_channel,
+  input  logic [8:0]   count_symbols,
+  input  logic         stop_valid,
+  input  logic [3:0]   stop_channel
+);
+
+  import caloocan_rx_pkg::*;
+
+  localparam int HISTORY = 8;
+  localparam int FIRST_WRITE = GUARD_SKIP;
+  localparam int LAST_WRITE = GUARD_SKIP + 31;
+
+  // Per channel state. In search, position is the next write position in the
+  // slot and step counts valid history samples up to 8. On the grid, position
+  // is the frame within the symbol (negative while waiting for the grid
+  // start), step is the symbol tag, and remaining counts data symbols still to
+  // come once the count is known (before that it counts down from 0).
+  logic                     grid_mode [NUM_CHANNELS];
+  logic                     slot [NUM_CHANNELS];
+  logic signed [7:0]        position [NUM_CHANNELS];
+  logic [3:0]               step [NUM_CHANNELS];
+  logic signed [9:0]        remaining [NUM_CHANNELS];
+  logic                     count_known [NUM_CHANNELS];
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      search_mask[c] = !grid_mode[c];
+      channel_busy[c] = grid_mode[c];
+    end
+  end
+
+  // sample of this cycle
+  logic                     here_grid;
+  logic                     here_slot;
+  logic signed [7:0]        here_position;
+  logic [3:0]               here_step;
+  logic signed [9:0]        here_remaining;
+  logic                     here_known;
+  logic                     kept_here;
+  logic                     kept_other;
+
+  assign here_grid = grid_mode[in_channel];
+  assign here_slot = slot[in_channel];
+  assign here_position = position[in_channel];
+  assign here_step = step[in_channel];
+  assign here_remaining = remaining[in_channel];
+  assign here_known = count_known[in_channel];
+  assign kept_here = slot_kept[{in_channel, here_slot}];
+  assign kept_other = slot_kept[{in_channel, ~here_slot}];
+
+  logic                     next_grid;
+  logic                     next_slot;
+  logic signed [7:0]        next_position;
+  logic [3:0]               next_step;
+  logic signed [9:0]        next_remaining;
+  logic                     do_write;
+  logic                     do_lag;
+  logic                     write_slot;
+  logic [4:0]               write_offset;
+  logic                     completes;
+  logic                     overruns;
+
+  always_comb begin
+    next_grid = here_grid;
+    next_slot = here_slot;
+    next_position = here_position;
+    next_step = here_step;
+    next_remaining = here_remaining;
+    do_write = 1'b0;
+    do_lag = 1'b0;
+    write_slot = here_slot;
+    write_offset = here_position[4:0];
+    completes = 1'b0;
+    overruns = 1'b0;
+
+    if (!here_grid) begin
+      // search: move to the other slot if this one is kept, wait if both are
+      if (in_frame_ok) begin
+        if (!kept_here || !kept_other) begin
+          do_write = 1'b1;
+          write_slot = kept_here ? ~here_slot : here_slot;
+          do_lag = !kept_here && here_step == 4'(HISTORY);
+          next_slot = write_slot;
+          next_position = 8'(here_position[4:0] + 5'd1);
+          if (kept_here) begin
+            next_step = 4'd1;
+          end else if (here_step != 4'(HISTORY)) begin
+            next_step = here_step + 4'd1;
+          end
+        end else begin
+          next_step = 4'd0;
+        end
+      end
+    end else if (here_position < 0) begin
+      // waiting for the grid start
+      next_position = here_position + 8'sd1;
+    end else begin
+      // symbol grid
+      next_position = here_position == 8'(SYMBOL_FRAMES - 1) ? 8'sd0 : here_position + 8'sd1;
+      if (here_position >= 8'(FIRST_WRITE) && here_position <= 8'(LAST_WRITE)) begin
+        write_offset = 5'(here_position - 8'(FIRST_WRITE));
+        if (kept_here) begin
+          overruns = 1'b1;
+          next_grid = 1'b0;
+          next_step = 4'd0;
+        end else begin
+          do_write = 1'b1;
+          if (here_position == 8'(LAST_WRITE)) begin
+            completes = 1'b1;
+            next_slot = ~here_slot;
+            if (here_step != TAG_DATA) begin
+              next_step = here_step + 4'd1;
+            end
+            if (here_step >= TAG_DATA_FIRST) begin
+              next_remaining = here_remaining - 10'sd1;
+              if (here_known && here_remaining <= 10'sd1) begin
+                next_grid = 1'b0;
+                next_step = 4'd0;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // frame of each channel's next sample, for the grid start
+  logic [15:0] last_frame;
+  logic [3:0]  last_channel;
+  logic [15:0] detect_next_frame;
+  logic [15:0] detect_wait;
+  logic signed [7:0] detect_position;
+
+  logic [15:0] latest_frame;
+  logic [3:0]  latest_channel;
+
+  assign latest_frame = in_valid ? in_frame : last_frame;
+  assign latest_channel = in_valid ? in_channel : last_channel;
+  assign detect_next_frame = detect_channel > latest_channel ? latest_frame : latest_frame + 16'd1;
+  assign detect_wait = detect_grid - detect_next_frame;
+
+  // A grid start that has already passed starts at once.
+  always_comb begin
+    if (detect_wait[15]) begin
+      detect_position = 8'sd0;
+    end else if (detect_wait > 16'd128) begin
+      detect_position = -8'sd128;
+    end else begin
+      detect_position = 8'(-detect_wait);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_frame <= 16'd0;
+      last_channel <= 4'd0;
+    end else if (in_valid) begin
+      last_frame <= in_frame;
+      last_channel <= in_channel;
+    end
+  end
+
+  // Channel state update. Commands of the same cycle act on the state that
+  // the sample has just produced, with restart, stop, count, detection in
+  // falling order of priority.
+  logic                     count_base_grid;
+  logic signed [9:0]        count_base_remaining;
+  logic signed [9:0]        count_sum;
+  logic                     detect_base_grid;
+  logic                     detect_base_slot;
+  logic                     detect_free_slot;
+  logic                     sample_here_count;
+  logic                     sample_here_detect;
+
+  assign sample_here_count = in_valid && in_channel == count_channel;
+  assign sample_here_detect = in_valid && in_channel == detect_channel;
+  assign count_base_grid = sample_here_count ? next_grid : grid_mode[count_channel];
+  assign count_base_remaining = sample_here_count ? next_remaining : remaining[count_channel];
+  assign count_sum = count_base_remaining + 10'(count_symbols);
+  assign detect_base_grid = sample_here_detect ? next_grid : grid_mode[detect_channel];
+  assign detect_base_slot = sample_here_detect ? next_slot : slot[detect_channel];
+  assign detect_free_slot = slot_kept[{detect_channel, detect_base_slot}] ? ~detect_base_slot : detect_base_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        grid_mode[c] <= 1'b0;
+        slot[c] <= 1'b0;
+        position[c] <= 8'sd0;
+        step[c] <= 4'd0;
+        remaining[c] <= 10'sd0;
+        count_known[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (restart || (stop_valid && stop_channel == 4'(c))) begin
+          grid_mode[c] <= 1'b0;
+          step[c] <= 4'd0;
+        end else if (count_valid && count_channel == 4'(c) && count_base_grid) begin
+          if (sample_here_count) begin
+            slot[c] <= next_slot;
+            position[c] <= next_position;
+            step[c] <= next_step;
+          end
+          remaining[c] <= count_sum;
+          count_known[c] <= 1'b1;
+          if (count_sum <= 10'sd0) begin
+            grid_mode[c] <= 1'b0;
+            step[c] <= 4'd0;
+          end
+        end else if (detect_valid && detect_channel == 4'(c) && !detect_base_grid) begin
+          grid_mode[c] <= 1'b1;
+          slot[c] <= detect_free_slot;
+          position[c] <= detect_position;
+          step[c] <= 4'd0;
+          remaining[c] <= 10'sd0;
+          count_known[c] <= 1'b0;
+        end else if (in_valid && in_channel == 4'(c)) begin
+          grid_mode[c] <= next_grid;
+          slot[c] <= next_slot;
+          position[c] <= next_position;
+          step[c] <= next_step;
+          remaining[c] <= next_remaining;
+        end
+      end
+    end
+  end
+
+  // scheduler pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_valid <= 1'b0;
+      symbol_channel <= 4'd0;
+      symbol_slot <= 1'b0;
+      symbol_tag <= 4'd0;
+      overrun_valid <= 1'b0;
+      overrun_channel <= 4'd0;
+    end else begin
+      symbol_valid <= in_valid && completes && !restart;
+      overrun_valid <= in_valid && overruns && !restart;
+      if (in_valid) begin
+        symbol_channel <= in_channel;
+        symbol_slot <= here_slot;
+        symbol_tag <= here_step;
+        overrun_channel <= in_channel;
+      end
+    end
+  end
+
+  // Port A: the write in the cycle after the sample, the lag read in the next.
+  logic        port_enable;
+  logic        port_write;
+  logic [1:0]  port_ring;
+  logic [7:0]  port_address;
+  logic [31:0] port_data;
+  logic        read_pending;
+  logic [1:0]  read_ring;
+  logic [7:0]  read_address;
+  logic [3:0]  read_channel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_enable <= 1'b0;
+      port_write <= 1'b0;
+      read_pending <= 1'b0;
+    end else if (in_valid && do_write && !restart) begin
+      port_enable <= 1'b1;
+      port_write <= 1'b1;
+      read_pending <= do_lag;
+    end else begin
+      port_enable <= read_pending;
+      port_write <= 1'b0;
+      read_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      port_ring <= in_channel[3:2];
+      port_address <= {in_channel[1:0], write_slot, write_offset};
+      port_data <= in_sample;
+      read_ring <= in_channel[3:2];
+      read_address <= {in_channel[1:0], write_slot, write_offset - 5'(HISTORY)};
+      read_channel <= in_channel;
+    end else if (read_pending) begin
+      port_address <= read_address;
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      ring_enable[r] = port_enable && port_ring == 2'(r);
+      ring_write[r] = port_write && port_ring == 2'(r);
+      ring_address[8*r +: 8] = port_address;
+      ring_write_data[32*r +: 32] = port_data;
+    end
+  end
+
+  // lag pipeline: read data arrives two cycles after the read
+  logic        lag_stage_valid [3];
+  logic [1:0]  lag_stage_ring [3];
+  logic [3:0]  lag_stage_channel [3];
+  logic [31:0] lag_stage_sample [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        lag_stage_valid[i] <= 1'b0;
+      end
+    end else begin
+      lag_stage_valid[0] <= read_pending && !restart;
+      lag_stage_valid[1] <= lag_stage_valid[0] && !restart;
+      lag_stage_valid[2] <= lag_stage_valid[1] && !restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lag_stage_ring[0] <= read_ring;
+    lag_stage_channel[0] <= read_channel;
+    lag_stage_sample[0] <= port_data;
+    for (int i = 1; i < 3; i++) begin
+      lag_stage_ring[i] <= lag_stage_ring[i-1];
+      lag_stage_channel[i] <= lag_stage_channel[i-1];
+      lag_stage_sample[i] <= lag_stage_sample[i-1];
+    end
+  end
+
+  assign lag_valid = lag_stage_valid[2];
+  assign lag_channel = lag_stage_channel[2];
+  assign lag_current = lag_stage_sample[2];
+  assign lag_past = ring_read_data[32*lag_stage_ring[2] +: 32];
+
+endmodule

@@ -1,0 +1,139 @@
+// Lag products of the sync unit on one shared multiplier.
+// For the lag at the head of the queue the multiplier forms, one a cycle,
+// the six products of y[m] conj(y[m-8]) and |y[m]|^2, which are summed and
+// divided by 256. The head is popped with its last product, so a new lag
+// starts every six cycles.
+module sync_correlator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               flush,
+
+  // queue head: current {Q, I}, past {Q, I}
+  input  logic               head_valid,
+  input  logic [31:0]        head_current,
+  input  logic [31:0]        head_past,
+  output logic               head_pop,
+
+  output logic               result_valid,
+  output logic signed [24:0] correlation_real,
+  output logic signed [24:0] correlation_imag,
+  output logic [23:0]        power
+);
+
+  localparam logic [2:0] LAST_STEP = 3'd5;
+
+  logic signed [15:0] current_real;
+  logic signed [15:0] current_imag;
+  logic signed [15:0] past_real;
+  logic signed [15:0] past_imag;
+
+  assign current_real = head_current[15:0];
+  assign current_imag = head_current[31:16];
+  assign past_real = head_past[15:0];
+  assign past_imag = head_past[31:16];
+
+  // product order: re = ac + bd, im = bc - ad, power = aa + bb
+  logic [2:0] step;
+
+  assign head_pop = head_valid && step == LAST_STEP;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 3'd0;
+    end else if (flush) begin
+      step <= 3'd0;
+    end else if (head_valid) begin
+      step <= step == LAST_STEP ? 3'd0 : step + 3'd1;
+    end
+  end
+
+  // operands
+  logic signed [15:0] operand_a;
+  logic signed [15:0] operand_b;
+  logic               operand_valid;
+  logic [2:0]         operand_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_step <= 3'd0;
+    end else begin
+      operand_valid <= head_valid && !flush;
+      operand_step <= step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (step)
+      3'd0: begin
+        operand_a <= current_real;
+        operand_b <= past_real;
+      end
+      3'd1: begin
+        operand_a <= current_imag;
+        operand_b <= past_imag;
+      end
+      3'd2: begin
+        operand_a <= current_imag;
+        operand_b <= past_real;
+      end
+      3'd3: begin
+        operand_a <= current_real;
+        operand_b <= past_imag;
+      end
+      3'd4: begin
+        operand_a <= current_real;
+        operand_b <= current_real;
+      end
+      default: begin
+        operand_a <= current_imag;
+        operand_b <= current_imag;
+      end
+    endcase
+  end
+
+  // product
+  logic signed [31:0] product;
+  logic               product_valid;
+  logic [2:0]         product_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_step <= 3'd0;
+    end else begin
+      product_valid <= operand_valid && !flush;
+      product_step <= operand_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= operand_a * operand_b;
+  end
+
+  // sums
+  logic signed [32:0] first_product;
+  logic signed [32:0] sum;
+
+  assign sum = product_step == 3'd3 ? first_product - product : first_product + product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= product_valid && product_step == LAST_STEP && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      case (product_step)
+        3'd0, 3'd2, 3'd4: first_product <= 33'(product);
+        3'd1: correlation_real <= 25'(sum >>> 8);
+        3'd3: correlation_imag <= 25'(sum >>> 8);
+        default: power <= 24'(sum >>> 8);
+      endcase
+    end
+  end
+
+endmodule
