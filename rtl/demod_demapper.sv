@@ -1,10 +1,13 @@
-// Soft bits of one equalized subcarrier
+// Soft values of one equalized subcarrier, two pipeline stages
 module demod_demapper (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               load,
   input  logic [1:0]         modulation,
-  input  logic [3:0]         scale,
+  input  logic [3:0]         quarter_shift,
   input  logic signed [17:0] value_real,
   input  logic signed [17:0] value_imag,
-  input  logic [13:0]        power,
+  input  logic [14:0]        power,
   output logic [17:0]        values,
   output logic signed [5:0]  fine_real
 );
@@ -13,22 +16,17 @@ module demod_demapper (
   localparam logic [1:0] MOD_QPSK = 2'd1;
   localparam logic [1:0] MOD_QAM16 = 2'd2;
 
-  // Values go to quarter values units first: a half-spacing at the mean channel
-  // power becomes about 8, so the values value of an inner point is about 2.
-  logic [1:0]  level_shift;
-  logic [3:0]  quarter_shift;
-  logic [13:0] spacing;
+  // Values go to quarter soft units first: the half-spacing at the mean channel
+  // power becomes about 8, so the soft value of an inner point is about 2.
+  logic [14:0] spacing;
 
   always_comb begin
     case (modulation)
-      MOD_BPSK, MOD_QPSK: level_shift = 2'd0;
-      MOD_QAM16: level_shift = 2'd1;
-      default: level_shift = 2'd2;
+      MOD_BPSK, MOD_QPSK: spacing = power;
+      MOD_QAM16: spacing = power >> 1;
+      default: spacing = power >> 2;
     endcase
   end
-
-  assign spacing = power >> level_shift;
-  assign quarter_shift = (scale > 4'(3) + 4'(level_shift)) ? scale - 4'd3 - 4'(level_shift) : 4'd0;
 
   function automatic logic signed [10:0] to_quarter(input logic signed [18:0] value, input logic [3:0] shift);
     logic signed [18:0] half;
@@ -56,13 +54,29 @@ module demod_demapper (
     end
   endfunction
 
+  // first stage: quarter soft units
+  logic               loaded;
   logic signed [10:0] quarter_real;
   logic signed [10:0] quarter_imag;
   logic signed [10:0] quarter_spacing;
 
-  assign quarter_real = to_quarter(19'(value_real), quarter_shift);
-  assign quarter_imag = to_quarter(19'(value_imag), quarter_shift);
-  assign quarter_spacing = to_quarter(19'(spacing), quarter_shift);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+    end else begin
+      loaded <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      quarter_real <= to_quarter(19'(value_real), quarter_shift);
+      quarter_imag <= to_quarter(19'(value_imag), quarter_shift);
+      quarter_spacing <= to_quarter(19'(spacing), quarter_shift);
+    end
+  end
+
+  // second stage: soft values
 
   // bits of each axis
   logic signed [12:0] magnitude_real;
@@ -88,31 +102,33 @@ module demod_demapper (
   assign outer_imag = two_spacing - (middle_imag < 0 ? -middle_imag : middle_imag);
 
   // bits in subcarrier order, I half first
-  always_comb begin
-    values = '0;
-    case (modulation)
-      MOD_BPSK: begin
-        values[2:0] = to_soft(13'(quarter_real));
-      end
-      MOD_QPSK: begin
-        values[2:0] = to_soft(13'(quarter_real));
-        values[5:3] = to_soft(13'(quarter_imag));
-      end
-      MOD_QAM16: begin
-        values[2:0] = to_soft(13'(quarter_real));
-        values[5:3] = to_soft(inner_real);
-        values[8:6] = to_soft(13'(quarter_imag));
-        values[11:9] = to_soft(inner_imag);
-      end
-      default: begin
-        values[2:0] = to_soft(13'(quarter_real));
-        values[5:3] = to_soft(inner_real);
-        values[8:6] = to_soft(outer_real);
-        values[11:9] = to_soft(13'(quarter_imag));
-        values[14:12] = to_soft(inner_imag);
-        values[17:15] = to_soft(outer_imag);
-      end
-    endcase
+  always_ff @(posedge clk) begin
+    if (loaded) begin
+      values <= '0;
+      case (modulation)
+        MOD_BPSK: begin
+          values[2:0] <= to_soft(13'(quarter_real));
+        end
+        MOD_QPSK: begin
+          values[2:0] <= to_soft(13'(quarter_real));
+          values[5:3] <= to_soft(13'(quarter_imag));
+        end
+        MOD_QAM16: begin
+          values[2:0] <= to_soft(13'(quarter_real));
+          values[5:3] <= to_soft(inner_real);
+          values[8:6] <= to_soft(13'(quarter_imag));
+          values[11:9] <= to_soft(inner_imag);
+        end
+        default: begin
+          values[2:0] <= to_soft(13'(quarter_real));
+          values[5:3] <= to_soft(inner_real);
+          values[8:6] <= to_soft(outer_real);
+          values[11:9] <= to_soft(13'(quarter_imag));
+          values[14:12] <= to_soft(inner_imag);
+          values[17:15] <= to_soft(outer_imag);
+        end
+      endcase
+    end
   end
 
   // SIG values are combined before rounding

@@ -1,30 +1,35 @@
 // OFDM demodulator, one symbol of one channel per start.
 // The 32 samples of the symbol are read from the ring, derotated by the
-// channel's phase and frequency and transformed by the FFT engine. The LTF
-// symbols set the channel estimates; SIG and data symbols are equalized,
+// channel's phase and frequency and transformed by the FFT engine. At LTF-A
+// the samples are read once more beforehand to set the channel's input gain. The LTF
+// symbols set the channel estimates, and SIG and data symbols are equalized,
 // turned by the pilot phase and demapped into soft values at their coded-bit
-// positions. The FFT engine's multiplier is borrowed for every other product,
-// so one subcarrier takes three cycles.
+// positions. Every product goes through the FFT engine's multiplier, so a
+// subcarrier takes three cycles.
 //
 // Fixed-point formats (frequency and phases in 2^-16 turns)
 //
 //   ring sample y                 16-bit I and Q
-//   sine table                    12-bit, Q10, 256 steps a turn
-//   FFT input                     2 y e^-j(phase + n frequency), 18-bit
-//   bins Y                        18-bit, Y / 16 (every stage halves)
+//   input gain G                  4-bit, y 2^G saturated to 18 bits, set at LTF-A
+//   sine table                    12-bit, Q10, 512 steps a turn
+//   FFT input                     y 2^G e^-j(phase + n frequency), 18-bit
+//   bins Y                        18-bit, Y 2^G / 32 (every stage halves)
 //   LTF-A estimate                16-bit, L Y saturated
 //   LTF-B raw estimate            18-bit, (H_A + L Y) / 2
 //   estimate exponent e           signed 5-bit, set at LTF-B
 //   estimate H                    raw estimate 2^-e, 12-bit (16-bit fields)
 //   scaled bin                    Y 2^-e, 18-bit
-//   equalized Z                   scaled bin conj(H) / 1024, 18-bit
-//   pilot sum                     22-bit
-//   rotation                      e^-j theta times sqrt(Kmod) / 2^q, Q10, 12-bit
-//   channel power h2              |H|^2 / 1024, 14-bit
-//   soft-bit scale S              4-bit, 2^S about the mean of h2
+//   equalized Z                   scaled bin conj(H) / 256, 18-bit
+//   pilot sum                     19-bit
+//   rotation                      e^-j theta sqrt(Kmod) / 2^q, Q10, 12-bit
+//   channel power h2              |H|^2 / 256, 15-bit
+//   soft-bit scale S              4-bit, 2^S near the mean of h2
 //   demapper                      z and h2 / 2^q in quarter soft units, 11-bit
 //   soft value                    3-bit, -3 to 3
 //   SIG sums                      7-bit, quarter soft units
+//
+// Here q is 0 for BPSK and QPSK, 1 for 16-QAM and 2 for 64-QAM, so that a
+// constellation level a of the rotated value is h2 / 2^q.
 module demodulator
   import caloocan_rx_pkg::*;
 (
@@ -68,23 +73,24 @@ module demodulator
   localparam logic [1:0] MOD_QAM16 = 2'd2;
   localparam logic [1:0] MOD_QAM64 = 2'd3;
 
-  // long training sequence on used subcarriers -13 to 13, 1 for +1
+  // long training sequence on used subcarriers -13 to 13, bit u set for +1
   localparam logic [25:0] LTF_POSITIVE = 26'b01110100010001110110100101;
 
   // SIG second copy pattern, bit k for coded bit k
   localparam logic [11:0] SIG_PATTERN = 12'b111010100001;
 
   // sqrt(Kmod) / 2^q in Q10
+  localparam logic signed [11:0] GAIN_BPSK = 12'sd1024;
   localparam logic signed [11:0] GAIN_QPSK = 12'sd1448;
   localparam logic signed [11:0] GAIN_QAM16 = 12'sd1619;
   localparam logic signed [11:0] GAIN_QAM64 = 12'sd1659;
 
-  // smallest estimate exponent
   localparam logic signed [4:0] EXPONENT_MIN = -5'sd8;
 
   typedef enum logic [3:0] {
     IDLE,
     CONTEXT_READ,
+    MEASURE,
     SAMPLES,
     TRANSFORM,
     LTF_A,
@@ -100,15 +106,12 @@ module demodulator
     FINISH
   } state_t;
 
-  state_t     state;
-  logic [7:0] step;
-
   // used subcarrier u (0 to 25) to FFT bin
   function automatic logic [4:0] used_bin(input logic [4:0] used);
     used_bin = used < 5'd13 ? used + 5'd19 : used - 5'd12;
   endfunction
 
-  // data subcarrier (0 to 23) to used subcarrier, skipping pilots at 6 and 19
+  // data subcarrier (0 to 23) to used subcarrier, skipping the pilots at 6 and 19
   function automatic logic [4:0] data_used(input logic [4:0] data);
     data_used = data + 5'(data >= 5'd6) + 5'(data >= 5'd18);
   endfunction
@@ -125,6 +128,34 @@ module demodulator
     end else begin
       saturate_18 = 18'(value);
     end
+  endfunction
+
+  // A rotated sample stays within a magnitude of 2^17 when each part does
+  // within 92681, so the halving butterflies cannot overflow.
+  function automatic logic signed [17:0] saturate_input(input logic signed [20:0] value);
+    if (value > 21'sd92681) begin
+      saturate_input = 18'sd92681;
+    end else if (value < -21'sd92681) begin
+      saturate_input = -18'sd92681;
+    end else begin
+      saturate_input = 18'(value);
+    end
+  endfunction
+
+  function automatic logic signed [17:0] amplify(input logic [15:0] value, input logic [3:0] shift);
+    logic signed [24:0] shifted;
+    shifted = 25'(signed'(value)) <<< shift;
+    if (shifted > 25'sd131071) begin
+      amplify = 18'sd131071;
+    end else if (shifted < -25'sd131071) begin
+      amplify = -18'sd131071;
+    end else begin
+      amplify = 18'(shifted);
+    end
+  endfunction
+
+  function automatic logic signed [17:0] saturate_quadruple(input logic signed [17:0] value);
+    saturate_quadruple = saturate_18(21'(value) <<< 2);
   endfunction
 
   function automatic logic signed [15:0] saturate_16(input logic signed [18:0] value);
@@ -147,23 +178,24 @@ module demodulator
   endfunction
 
   // job
-  logic [3:0]  job_channel;
-  logic        job_slot;
-  logic [3:0]  job_tag;
-  logic [1:0]  modulation;
-  logic        job_sig;
+  logic [3:0] job_channel;
+  logic       job_slot;
+  logic [3:0] job_tag;
+  logic [1:0] modulation;
+  logic       job_ltf;
+  logic       job_sig;
 
-  // channel state (context word 13)
+  // channel state, context word 13
   logic signed [15:0] frequency;
   logic [15:0]        symbol_phase;
   logic [6:0]         pilot_state;
   logic               pilot_odd;
   logic signed [4:0]  exponent;
   logic [3:0]         scale;
+  logic [3:0]         input_gain;
 
-  logic [63:0] context_word;
-
-  assign context_word = {15'd0, scale, exponent, pilot_odd, pilot_state, symbol_phase, frequency};
+  assign ctx_address = {job_channel, CTX_DEMOD};
+  assign ctx_write_data = {11'd0, input_gain, scale, exponent, pilot_odd, pilot_state, symbol_phase, frequency};
 
   // FFT engine and its lent multiplier
   logic               fft_load;
@@ -171,11 +203,10 @@ module demodulator
   logic signed [17:0] fft_load_real;
   logic signed [17:0] fft_load_imag;
   logic               fft_start;
-  logic               fft_busy;
   logic               fft_done;
   logic [4:0]         fft_read_index;
-  logic signed [17:0] bin_real;
-  logic signed [17:0] bin_imag;
+  logic signed [17:0] fft_read_real;
+  logic signed [17:0] fft_read_imag;
   logic               multiply;
   logic signed [17:0] multiply_a_real;
   logic signed [17:0] multiply_a_imag;
@@ -198,11 +229,11 @@ module demodulator
     .load_real(fft_load_real),
     .load_imag(fft_load_imag),
     .start(fft_start),
-    .busy(fft_busy),
+    .busy(),
     .done(fft_done),
     .read_index(fft_read_index),
-    .read_real(bin_real),
-    .read_imag(bin_imag),
+    .read_real(fft_read_real),
+    .read_imag(fft_read_imag),
     .multiply(multiply),
     .multiply_a_real(multiply_a_real),
     .multiply_a_imag(multiply_a_imag),
@@ -227,38 +258,36 @@ module demodulator
 
   // pilot phase
   logic               cordic_start;
-  logic               cordic_busy;
   logic               cordic_done;
   logic signed [15:0] theta;
-  logic signed [21:0] pilot_real;
-  logic signed [21:0] pilot_imag;
+  logic signed [18:0] pilot_real;
+  logic signed [18:0] pilot_imag;
 
   cordic_angle #(
-    .WIDTH(22)
+    .WIDTH(19)
   ) u_cordic (
     .clk(clk),
     .rst_n(rst_n),
     .start(cordic_start),
     .value_real(pilot_real),
     .value_imag(pilot_imag),
-    .busy(cordic_busy),
+    .busy(),
     .done(cordic_done),
     .angle(theta)
   );
 
   // sequencer
+  state_t     state;
   state_t     next_state;
+  logic [7:0] step;
   logic [4:0] load_count;
-  logic       last_load;
-
-  assign last_load = product_valid && load_count == 5'd31;
 
   always_comb begin
     next_state = state;
     case (state)
       IDLE: begin
         if (start) begin
-          next_state = tag == TAG_LTF_A ? SAMPLES : CONTEXT_READ;
+          next_state = tag == TAG_LTF_A ? MEASURE : CONTEXT_READ;
         end
       end
       CONTEXT_READ: begin
@@ -266,8 +295,13 @@ module demodulator
           next_state = SAMPLES;
         end
       end
+      MEASURE: begin
+        if (step == 8'd36) begin
+          next_state = SAMPLES;
+        end
+      end
       SAMPLES: begin
-        if (last_load) begin
+        if (product_valid && load_count == 5'd31) begin
           next_state = TRANSFORM;
         end
       end
@@ -283,12 +317,12 @@ module demodulator
         end
       end
       LTF_A: begin
-        if (step == 8'd25) begin
+        if (step == 8'd27) begin
           next_state = CONTEXT_WRITE;
         end
       end
       LTF_B_SUM: begin
-        if (step == 8'd28) begin
+        if (step == 8'd29) begin
           next_state = LTF_B_EXPONENT;
         end
       end
@@ -296,12 +330,12 @@ module demodulator
         next_state = LTF_B_WRITE;
       end
       LTF_B_WRITE: begin
-        if (step == 8'd29) begin
+        if (step == 8'd31) begin
           next_state = CONTEXT_WRITE;
         end
       end
       PILOTS: begin
-        if (step == 8'd8) begin
+        if (step == 8'd9) begin
           next_state = ANGLE;
         end
       end
@@ -316,7 +350,7 @@ module demodulator
         end
       end
       SUBCARRIERS: begin
-        if (step == 8'd84) begin
+        if (step == 8'd85) begin
           next_state = job_sig ? SIG_WRITE : CONTEXT_WRITE;
         end
       end
@@ -348,29 +382,13 @@ module demodulator
 
   assign done = state == FINISH;
 
-  // job and channel state
-  logic signed [15:0] next_phase;
-  logic signed [15:0] next_frequency;
-  logic               pilot_bit;
-  logic signed [15:0] theta_used;
-
-  assign theta_used = (job_tag == TAG_LTF_A || job_tag == TAG_LTF_B) ? 16'sd0 : theta;
-
-  assign pilot_bit = pilot_state[6] ^ pilot_state[3];
-  assign next_phase = symbol_phase + (frequency <<< 5) + (frequency <<< 3) + theta_used;
-  assign next_frequency = frequency + 16'((17'(theta_used) + 17'sd32) >>> 6);
-
-  logic [23:0] magnitude_sum;
-  logic [17:0] power_sum;
-  logic [20:0] power_rounded;
-
-  assign power_rounded = ((21'(power_sum) << 3) - 21'(power_sum)) >> 7;
-
+  // job, and channel state at LTF-A
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
       job_channel <= channel;
       job_slot <= slot;
       job_tag <= tag;
+      job_ltf <= tag == TAG_LTF_A || tag == TAG_LTF_B;
       job_sig <= tag >= TAG_SIG_FIRST && tag <= TAG_SIG_LAST;
       if (tag < TAG_DATA_FIRST) begin
         modulation <= MOD_BPSK;
@@ -382,14 +400,36 @@ module demodulator
           default: modulation <= MOD_QAM64;
         endcase
       end
-      if (tag == TAG_LTF_A) begin
-        frequency <= detect_frequency[16*channel +: 16];
-        symbol_phase <= '0;
-        pilot_state <= '1;
-        pilot_odd <= 1'b0;
-        exponent <= '0;
-        scale <= '0;
-      end
+    end
+  end
+
+  // estimate exponent and soft-bit scale from the LTF-B sums
+  logic [23:0] magnitude_sum;
+  logic [19:0] power_sum;
+  logic [22:0] power_root_two;
+
+  // the mean of 26 values times sqrt(2), so that the leading one rounds log2
+  assign power_root_two = ((23'(power_sum) << 3) - 23'(power_sum)) >> 7;
+
+  // phase loop
+  logic signed [15:0] theta_used;
+  logic [15:0]        next_phase;
+  logic signed [15:0] next_frequency;
+  logic               pilot_bit;
+
+  assign theta_used = job_ltf ? 16'sd0 : theta;
+  assign next_phase = symbol_phase + 16'(frequency <<< 5) + 16'(frequency <<< 3) + theta_used;
+  assign next_frequency = frequency + 16'((17'(theta_used) + 17'sd32) >>> 6);
+  assign pilot_bit = pilot_state[6] ^ pilot_state[3];
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start && tag == TAG_LTF_A) begin
+      frequency <= detect_frequency[16*channel +: 16];
+      symbol_phase <= '0;
+      pilot_state <= '1;
+      pilot_odd <= 1'b0;
+      exponent <= '0;
+      scale <= '0;
     end
 
     if (state == CONTEXT_READ && ctx_read_valid) begin
@@ -399,8 +439,23 @@ module demodulator
       pilot_odd <= ctx_read_data[39];
       exponent <= ctx_read_data[44:40];
       scale <= ctx_read_data[48:45];
+      input_gain <= ctx_read_data[52:49];
     end
 
+    // The gain brings the mean of |I| + |Q| to between 2^13 and 2^14, which
+    // keeps the peaks of a data symbol below 92681.
+    if (state == MEASURE && step == 8'd36) begin
+      if (leading_one(level_sum) >= 5'd18) begin
+        input_gain <= '0;
+      end else if (leading_one(level_sum) <= 5'd10) begin
+        input_gain <= 4'd8;
+      end else begin
+        input_gain <= 4'(5'd18 - leading_one(level_sum));
+      end
+    end
+
+    // The exponent brings the mean of |Re| + |Im| over the 26 estimates to
+    // between 315 and 630, so peaks up to 2047 fit the 12-bit estimate.
     if (state == LTF_B_EXPONENT) begin
       if (magnitude_sum < 24'd32) begin
         exponent <= EXPONENT_MIN;
@@ -409,15 +464,14 @@ module demodulator
       end
     end
 
-    if (state == LTF_B_WRITE && step == 8'd29) begin
-      scale <= 4'(leading_one(24'(power_rounded)));
+    if (state == LTF_B_WRITE && step == 8'd31) begin
+      scale <= 4'(leading_one(24'(power_root_two)));
     end
 
-    // phase loop
     if (state == CONTEXT_WRITE && step == 8'd0) begin
       symbol_phase <= next_phase;
       frequency <= next_frequency;
-      if (job_tag >= TAG_SIG_FIRST) begin
+      if (!job_ltf) begin
         pilot_state <= {pilot_state[5:0], pilot_bit};
         pilot_odd <= ~pilot_odd;
       end
@@ -435,23 +489,22 @@ module demodulator
       end else if (state == IDLE && start && tag != TAG_LTF_A) begin
         ctx_request <= 1'b1;
         ctx_write <= 1'b0;
-      end else if (state == CONTEXT_WRITE && !ctx_request && step == 8'd1) begin
+      end else if (state == CONTEXT_WRITE && step == 8'd1) begin
         ctx_request <= 1'b1;
         ctx_write <= 1'b1;
       end
     end
   end
 
-  assign ctx_address = {job_channel, CTX_DEMOD};
-  assign ctx_write_data = context_word;
-
-  // ring reads and derotation
-  logic       ring_issue;
-  logic [3:0] sample_pipe;
+  // ring reads: address in step n, sample in n + 4, table output beside it
+  logic        ring_issue;
+  logic [3:0]  sample_pipe;
+  logic [7:0]  ring_word;
   logic [31:0] sample;
   logic [15:0] oscillator;
 
-  assign ring_issue = state == SAMPLES && step < 8'd32;
+  assign ring_issue = (state == MEASURE || state == SAMPLES) && step < 8'd32;
+  assign ring_word = {job_channel[1:0], job_slot, step[4:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,10 +515,6 @@ module demodulator
       sample_pipe <= {sample_pipe[2:0], ring_issue};
     end
   end
-
-  logic [7:0] ring_word;
-
-  assign ring_word = {job_channel[1:0], job_slot, step[4:0]};
 
   always_ff @(posedge clk) begin
     if (ring_issue) begin
@@ -481,6 +530,22 @@ module demodulator
     end
   end
 
+  // level of the LTF-A samples
+  logic [23:0] level_sum;
+  logic [15:0] level_real;
+  logic [15:0] level_imag;
+
+  assign level_real = sample[15] ? -sample[15:0] : sample[15:0];
+  assign level_imag = sample[31] ? -sample[31:16] : sample[31:16];
+
+  always_ff @(posedge clk) begin
+    if (state != MEASURE) begin
+      level_sum <= '0;
+    end else if (sample_pipe[3]) begin
+      level_sum <= level_sum + 24'(level_real) + 24'(level_imag);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_count <= '0;
@@ -492,8 +557,62 @@ module demodulator
   end
 
   assign fft_start = state == TRANSFORM && step == 8'd0;
+  assign table_phase = state == SAMPLES ? oscillator : theta;
 
-  // scaled bins and estimates from the FFT memory
+  // subcarrier schedule, in periods of three cycles
+  logic [1:0] period_cycle;
+  logic [4:0] period;
+  logic       read_slot;
+  logic       equalize_slot;
+  logic       rotate_slot;
+  logic       capture_slot;
+  logic       demap_slot;
+  logic       demapped_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_cycle <= '0;
+      period <= '0;
+      demapped_slot <= 1'b0;
+    end else begin
+      demapped_slot <= demap_slot;
+      if (state != SUBCARRIERS) begin
+        period_cycle <= '0;
+        period <= '0;
+      end else if (period_cycle == 2'd2) begin
+        period_cycle <= '0;
+        period <= period + 5'd1;
+      end else begin
+        period_cycle <= period_cycle + 2'd1;
+      end
+    end
+  end
+
+  // Subcarrier i has its estimate read in period i, its product with the bin
+  // in i + 1, rotation and power products in i + 2, demapping in i + 4 and
+  // its soft values written in i + 4 and i + 5.
+  assign read_slot = state == SUBCARRIERS && period <= 5'd23 && period_cycle == 2'd0;
+  assign equalize_slot = state == SUBCARRIERS && period >= 5'd1 && period <= 5'd24 && period_cycle == 2'd0;
+  assign rotate_slot = state == SUBCARRIERS && period >= 5'd2 && period <= 5'd25;
+  assign capture_slot = state == SUBCARRIERS && period >= 5'd3 && period <= 5'd26;
+  assign demap_slot = state == SUBCARRIERS && period >= 5'd4 && period <= 5'd27 && period_cycle == 2'd0;
+
+  // bins, read one cycle after the index and registered
+  logic signed [17:0] bin_real;
+  logic signed [17:0] bin_imag;
+
+  always_ff @(posedge clk) begin
+    case (state)
+      LTF_A, LTF_B_WRITE: fft_read_index <= used_bin(step[4:0]);
+      LTF_B_SUM: fft_read_index <= used_bin(5'(step - 8'd1));
+      PILOTS: fft_read_index <= step == 8'd1 ? 5'd25 : 5'd7;
+      default: fft_read_index <= used_bin(data_used(period));
+    endcase
+    bin_real <= fft_read_real;
+    bin_imag <= fft_read_imag;
+  end
+
+  // scaled bins and estimates
   logic signed [17:0] scaled_real;
   logic signed [17:0] scaled_imag;
   logic signed [11:0] estimate_real;
@@ -509,65 +628,24 @@ module demodulator
     .narrow_imag(estimate_imag)
   );
 
-  // subcarrier counters
-  logic [1:0] period_cycle;
-  logic [4:0] period;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      period_cycle <= '0;
-      period <= '0;
-    end else if (state != SUBCARRIERS) begin
-      period_cycle <= '0;
-      period <= '0;
-    end else if (period_cycle == 2'd2) begin
-      period_cycle <= '0;
-      period <= period + 5'd1;
-    end else begin
-      period_cycle <= period_cycle + 2'd1;
-    end
-  end
-
-  // subcarrier pipeline: estimate read in period p, product with the bin in
-  // p + 1, rotation and power in p + 2, demap in p + 4, writes in p + 4, p + 5
-  logic [4:0] read_data_index;
-  logic [4:0] equalize_index;
-  logic       read_slot;
-  logic       equalize_slot;
-  logic       rotate_slot;
-  logic       capture_slot;
-  logic       demap_slot;
-
-  assign read_data_index = period;
-  assign equalize_index = period - 5'd1;
-  assign read_slot = state == SUBCARRIERS && period < 5'd24 && period_cycle == 2'd0;
-  assign equalize_slot = state == SUBCARRIERS && period >= 5'd1 && period <= 5'd24;
-  assign rotate_slot = state == SUBCARRIERS && period >= 5'd2 && period <= 5'd25;
-  assign capture_slot = state == SUBCARRIERS && period >= 5'd3 && period <= 5'd26;
-  assign demap_slot = state == SUBCARRIERS && period >= 5'd4 && period <= 5'd27 && period_cycle == 2'd0;
-
-  // estimate of the word on est_read_data, low or high half
-  logic [4:0]         estimate_used;
+  // stored estimate of a pilot or of the subcarrier being equalized
+  logic [4:0]         equalize_used;
+  logic               stored_high;
   logic signed [11:0] stored_real;
   logic signed [11:0] stored_imag;
-
-  always_comb begin
-    case (state)
-      PILOTS: estimate_used = step == 8'd3 ? 5'd6 : 5'd19;
-      default: estimate_used = data_used(equalize_index);
-    endcase
-  end
-
-  assign stored_real = estimate_used[0] ? est_read_data[43:32] : est_read_data[11:0];
-  assign stored_imag = estimate_used[0] ? est_read_data[59:48] : est_read_data[27:16];
-
   logic signed [11:0] held_real;
   logic signed [11:0] held_imag;
   logic signed [11:0] previous_real;
   logic signed [11:0] previous_imag;
 
+  assign equalize_used = data_used(period - 5'd1);
+  assign stored_high = state == PILOTS ? step != 8'd3 : equalize_used[0];
+
+  assign stored_real = stored_high ? est_read_data[43:32] : est_read_data[11:0];
+  assign stored_imag = stored_high ? est_read_data[59:48] : est_read_data[27:16];
+
   always_ff @(posedge clk) begin
-    if (equalize_slot && period_cycle == 2'd0) begin
+    if (state == SUBCARRIERS && period_cycle == 2'd0) begin
       held_real <= stored_real;
       held_imag <= stored_imag;
       previous_real <= held_real;
@@ -575,30 +653,24 @@ module demodulator
     end
   end
 
-  // FFT read index
-  always_comb begin
-    case (state)
-      LTF_A, LTF_B_WRITE: fft_read_index = used_bin(step[4:0]);
-      LTF_B_SUM: fft_read_index = used_bin(5'(step - 8'd3));
-      PILOTS: fft_read_index = step == 8'd3 ? 5'd25 : 5'd7;
-      default: fft_read_index = used_bin(data_used(equalize_index));
-    endcase
-  end
-
   // captured products
+  logic signed [17:0] pilot_minus_real;
+  logic signed [17:0] pilot_minus_imag;
+  logic signed [17:0] pilot_plus_real;
+  logic signed [17:0] pilot_plus_imag;
+  logic signed [11:0] rotation_real;
+  logic signed [11:0] rotation_imag;
   logic signed [17:0] equalized_real;
   logic signed [17:0] equalized_imag;
   logic signed [17:0] rotated_real;
   logic signed [17:0] rotated_imag;
-  logic [13:0]        power;
-  logic signed [11:0] rotation_real;
-  logic signed [11:0] rotation_imag;
+  logic [14:0]        power;
 
   // multiplier operands
   always_comb begin
     multiply = 1'b0;
-    multiply_a_real = 18'(signed'(sample[15:0])) <<< 1;
-    multiply_a_imag = 18'(signed'(sample[31:16])) <<< 1;
+    multiply_a_real = amplify(sample[15:0], input_gain);
+    multiply_a_imag = amplify(sample[31:16], input_gain);
     multiply_b_real = cosine;
     multiply_b_imag = -sine;
     case (state)
@@ -606,16 +678,16 @@ module demodulator
         multiply = sample_pipe[3];
       end
       LTF_B_WRITE: begin
-        multiply = step < 8'd26;
-        multiply_a_real = 18'(estimate_real);
-        multiply_a_imag = 18'(estimate_imag);
+        multiply = step >= 8'd2 && step <= 8'd27;
+        multiply_a_real = 18'(estimate_real) <<< 2;
+        multiply_a_imag = 18'(estimate_imag) <<< 2;
         multiply_b_real = estimate_real;
         multiply_b_imag = -estimate_imag;
       end
       PILOTS: begin
         multiply = step == 8'd3 || step == 8'd4;
-        multiply_a_real = scaled_real;
-        multiply_a_imag = scaled_imag;
+        multiply_a_real = saturate_quadruple(scaled_real);
+        multiply_a_imag = saturate_quadruple(scaled_imag);
         multiply_b_real = stored_real;
         multiply_b_imag = -stored_imag;
       end
@@ -624,7 +696,7 @@ module demodulator
         multiply_a_real = 18'(cosine);
         multiply_a_imag = -18'(sine);
         case (modulation)
-          MOD_BPSK: multiply_b_real = 12'sd1024;
+          MOD_BPSK: multiply_b_real = GAIN_BPSK;
           MOD_QPSK: multiply_b_real = GAIN_QPSK;
           MOD_QAM16: multiply_b_real = GAIN_QAM16;
           default: multiply_b_real = GAIN_QAM64;
@@ -635,8 +707,8 @@ module demodulator
         case (period_cycle)
           2'd0: begin
             multiply = equalize_slot;
-            multiply_a_real = scaled_real;
-            multiply_a_imag = scaled_imag;
+            multiply_a_real = saturate_quadruple(scaled_real);
+            multiply_a_imag = saturate_quadruple(scaled_imag);
             multiply_b_real = stored_real;
             multiply_b_imag = -stored_imag;
           end
@@ -649,8 +721,8 @@ module demodulator
           end
           default: begin
             multiply = rotate_slot;
-            multiply_a_real = 18'(previous_real);
-            multiply_a_imag = 18'(previous_imag);
+            multiply_a_real = 18'(previous_real) <<< 2;
+            multiply_a_imag = 18'(previous_imag) <<< 2;
             multiply_b_real = previous_real;
             multiply_b_imag = -previous_imag;
           end
@@ -661,15 +733,23 @@ module demodulator
     endcase
   end
 
-  // products
+  // pilot sum with the polarity of symbol n
+  logic pilot_negative;
+
+  assign pilot_negative = pilot_odd ^ pilot_bit;
+
   always_ff @(posedge clk) begin
     if (state == PILOTS && step == 8'd6) begin
-      pilot_real <= (pilot_odd ^ pilot_bit) ? -22'(product_real) : 22'(product_real);
-      pilot_imag <= (pilot_odd ^ pilot_bit) ? -22'(product_imag) : 22'(product_imag);
+      pilot_minus_real <= saturate_18(product_real);
+      pilot_minus_imag <= saturate_18(product_imag);
     end
     if (state == PILOTS && step == 8'd7) begin
-      pilot_real <= (pilot_odd ^ pilot_bit) ? pilot_real + 22'(product_real) : pilot_real - 22'(product_real);
-      pilot_imag <= (pilot_odd ^ pilot_bit) ? pilot_imag + 22'(product_imag) : pilot_imag - 22'(product_imag);
+      pilot_plus_real <= saturate_18(product_real);
+      pilot_plus_imag <= saturate_18(product_imag);
+    end
+    if (state == PILOTS && step == 8'd8) begin
+      pilot_real <= pilot_negative ? 19'(pilot_plus_real) - 19'(pilot_minus_real) : 19'(pilot_minus_real) - 19'(pilot_plus_real);
+      pilot_imag <= pilot_negative ? 19'(pilot_plus_imag) - 19'(pilot_minus_imag) : 19'(pilot_minus_imag) - 19'(pilot_plus_imag);
     end
     if (state == ROTATION && step == 8'd4) begin
       rotation_real <= 12'(product_real);
@@ -684,62 +764,79 @@ module demodulator
       rotated_imag <= saturate_18(product_imag);
     end
     if (capture_slot && period_cycle == 2'd2) begin
-      power <= product_real > 21'sd16383 ? 14'd16383 : 14'(product_real);
+      power <= 15'(product_real);
     end
   end
 
-  assign cordic_start = state == PILOTS && step == 8'd8;
-  assign table_phase = state == SAMPLES ? oscillator : theta;
+  assign cordic_start = state == PILOTS && step == 8'd9;
 
-  // estimates and sums for the LTF symbols
+  // LTF estimates
+  logic [4:0]         ltf_used;
   logic signed [15:0] ltf_real;
   logic signed [15:0] ltf_imag;
-  logic signed [15:0] ltf_low_real;
-  logic signed [15:0] ltf_low_imag;
-  logic [4:0]         sum_used;
-  logic signed [15:0] first_real;
-  logic signed [15:0] first_imag;
-  logic signed [18:0] raw_real;
-  logic signed [18:0] raw_imag;
-  logic [18:0]        raw_magnitude_real;
-  logic [18:0]        raw_magnitude_imag;
+  logic signed [15:0] low_real;
+  logic signed [15:0] low_imag;
 
-  assign ltf_real = saturate_16(LTF_POSITIVE[step[4:0]] ? 19'(bin_real) : -19'(bin_real));
-  assign ltf_imag = saturate_16(LTF_POSITIVE[step[4:0]] ? 19'(bin_imag) : -19'(bin_imag));
-  assign sum_used = 5'(step - 8'd3);
-  assign first_real = sum_used[0] ? est_read_data[47:32] : est_read_data[15:0];
-  assign first_imag = sum_used[0] ? est_read_data[63:48] : est_read_data[31:16];
-  assign raw_real = ((LTF_POSITIVE[sum_used] ? 19'(bin_real) : -19'(bin_real)) + 19'(first_real) + 19'sd1) >>> 1;
-  assign raw_imag = ((LTF_POSITIVE[sum_used] ? 19'(bin_imag) : -19'(bin_imag)) + 19'(first_imag) + 19'sd1) >>> 1;
-
-  assign raw_magnitude_real = raw_real < 0 ? 19'(-raw_real) : 19'(raw_real);
-  assign raw_magnitude_imag = raw_imag < 0 ? 19'(-raw_imag) : 19'(raw_imag);
-
-  assign fft_load = (state == SAMPLES && product_valid) || (state == LTF_B_SUM && step >= 8'd3);
-  assign fft_load_index = state == SAMPLES ? load_count : bit_reverse(used_bin(sum_used));
-  assign fft_load_real = state == SAMPLES ? 18'(product_real) : 18'(raw_real);
-  assign fft_load_imag = state == SAMPLES ? 18'(product_imag) : 18'(raw_imag);
+  assign ltf_used = 5'(step - 8'd2);
+  assign ltf_real = saturate_16(LTF_POSITIVE[ltf_used] ? 19'(bin_real) : -19'(bin_real));
+  assign ltf_imag = saturate_16(LTF_POSITIVE[ltf_used] ? 19'(bin_imag) : -19'(bin_imag));
 
   always_ff @(posedge clk) begin
     if (state == LTF_A) begin
-      ltf_low_real <= ltf_real;
-      ltf_low_imag <= ltf_imag;
+      low_real <= ltf_real;
+      low_imag <= ltf_imag;
     end
     if (state == LTF_B_WRITE) begin
-      ltf_low_real <= 16'(estimate_real);
-      ltf_low_imag <= 16'(estimate_imag);
+      low_real <= 16'(estimate_real);
+      low_imag <= 16'(estimate_imag);
     end
+  end
+
+  // LTF-B average, written back over the bins
+  logic [4:0]         sum_used;
+  logic signed [15:0] first_real;
+  logic signed [15:0] first_imag;
+  logic               raw_valid;
+  logic [4:0]         raw_bin;
+  logic signed [17:0] raw_real;
+  logic signed [17:0] raw_imag;
+  logic [17:0]        raw_magnitude_real;
+  logic [17:0]        raw_magnitude_imag;
+
+  assign sum_used = 5'(step - 8'd3);
+  assign first_real = sum_used[0] ? est_read_data[47:32] : est_read_data[15:0];
+  assign first_imag = sum_used[0] ? est_read_data[63:48] : est_read_data[31:16];
+  assign raw_magnitude_real = raw_real < 0 ? 18'(-raw_real) : 18'(raw_real);
+  assign raw_magnitude_imag = raw_imag < 0 ? 18'(-raw_imag) : 18'(raw_imag);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_valid <= 1'b0;
+    end else begin
+      raw_valid <= state == LTF_B_SUM && step >= 8'd3 && step <= 8'd28;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    raw_bin <= used_bin(sum_used);
+    raw_real <= 18'(((LTF_POSITIVE[sum_used] ? 19'(bin_real) : -19'(bin_real)) + 19'(first_real) + 19'sd1) >>> 1);
+    raw_imag <= 18'(((LTF_POSITIVE[sum_used] ? 19'(bin_imag) : -19'(bin_imag)) + 19'(first_imag) + 19'sd1) >>> 1);
     if (state == TRANSFORM) begin
       magnitude_sum <= '0;
       power_sum <= '0;
     end
-    if (state == LTF_B_SUM && step >= 8'd3) begin
+    if (raw_valid) begin
       magnitude_sum <= magnitude_sum + 24'(raw_magnitude_real) + 24'(raw_magnitude_imag);
     end
-    if (state == LTF_B_WRITE && step >= 8'd3 && step <= 8'd28) begin
-      power_sum <= power_sum + 18'(product_real);
+    if (state == LTF_B_WRITE && step >= 8'd5 && step <= 8'd30) begin
+      power_sum <= power_sum + 20'(product_real);
     end
   end
+
+  assign fft_load = (state == SAMPLES && product_valid) || raw_valid;
+  assign fft_load_index = state == SAMPLES ? load_count : bit_reverse(raw_bin);
+  assign fft_load_real = state == SAMPLES ? saturate_input(product_real) : raw_real;
+  assign fft_load_imag = state == SAMPLES ? saturate_input(product_imag) : raw_imag;
 
   // estimates SRAM
   always_ff @(posedge clk or negedge rst_n) begin
@@ -751,11 +848,11 @@ module demodulator
       est_write <= 1'b0;
       case (state)
         LTF_A, LTF_B_WRITE: begin
-          est_enable <= step[0] && step <= 8'd25;
+          est_enable <= step[0] && step >= 8'd3 && step <= 8'd27;
           est_write <= 1'b1;
         end
         LTF_B_SUM: begin
-          est_enable <= !step[0] && step < 8'd26;
+          est_enable <= !step[0] && step <= 8'd24;
         end
         PILOTS: begin
           est_enable <= step <= 8'd1;
@@ -772,12 +869,12 @@ module demodulator
   always_ff @(posedge clk) begin
     case (state)
       LTF_A: begin
-        est_address <= {job_channel, step[4:1]};
-        est_write_data <= {ltf_imag, ltf_real, ltf_low_imag, ltf_low_real};
+        est_address <= {job_channel, ltf_used[4:1]};
+        est_write_data <= {ltf_imag, ltf_real, low_imag, low_real};
       end
       LTF_B_WRITE: begin
-        est_address <= {job_channel, step[4:1]};
-        est_write_data <= {16'(estimate_imag), 16'(estimate_real), ltf_low_imag, ltf_low_real};
+        est_address <= {job_channel, ltf_used[4:1]};
+        est_write_data <= {16'(estimate_imag), 16'(estimate_real), low_imag, low_real};
       end
       LTF_B_SUM: begin
         est_address <= {job_channel, step[4:1]};
@@ -786,21 +883,36 @@ module demodulator
         est_address <= {job_channel, step == 8'd0 ? 4'd3 : 4'd9};
       end
       default: begin
-        est_address <= {job_channel, 4'(data_used(read_data_index) >> 1)};
+        est_address <= {job_channel, 4'(data_used(period) >> 1)};
       end
     endcase
   end
 
   // demapping and deinterleaving
-  logic [2:0]         column;
-  logic [1:0]         row;
-  logic [17:0]        demapper_values;
-  logic signed [5:0]  fine_real;
-  logic [47:0]        positions;
+  logic [3:0]        demap_shift;
+  logic [17:0]       demapper_values;
+  logic signed [5:0] fine_real;
+  logic [2:0]        column;
+  logic [1:0]        row;
+  logic [47:0]       positions;
+
+  // Quarter soft units: a level at the mean power, 2^(S-q), becomes 8.
+  always_ff @(posedge clk) begin
+    if (state == ROTATION) begin
+      case (modulation)
+        MOD_QAM16: demap_shift <= scale > 4'd4 ? scale - 4'd4 : 4'd0;
+        MOD_QAM64: demap_shift <= scale > 4'd5 ? scale - 4'd5 : 4'd0;
+        default: demap_shift <= scale > 4'd3 ? scale - 4'd3 : 4'd0;
+      endcase
+    end
+  end
 
   demod_demapper u_demapper (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(demap_slot),
     .modulation(modulation),
-    .scale(scale),
+    .quarter_shift(demap_shift),
     .value_real(rotated_real),
     .value_imag(rotated_imag),
     .power(power),
@@ -819,7 +931,7 @@ module demodulator
     if (state != SUBCARRIERS) begin
       column <= '0;
       row <= '0;
-    end else if (demap_slot) begin
+    end else if (demapped_slot) begin
       if (row == 2'd2) begin
         row <= '0;
         column <= column + 3'd1;
@@ -829,24 +941,22 @@ module demodulator
     end
   end
 
-  // soft values of the last subcarrier, written two a cycle
-  logic [17:0] demapped;
+  // soft values of a subcarrier, written two a cycle
   logic [47:0] demapped_positions;
   logic        demapped_valid;
   logic [1:0]  pair;
-  logic [2:0]  pairs;
+  logic [1:0]  last_pair;
 
   always_comb begin
     case (modulation)
-      MOD_BPSK, MOD_QPSK: pairs = 3'd1;
-      MOD_QAM16: pairs = 3'd2;
-      default: pairs = 3'd3;
+      MOD_BPSK, MOD_QPSK: last_pair = 2'd0;
+      MOD_QAM16: last_pair = 2'd1;
+      default: last_pair = 2'd2;
     endcase
   end
 
   always_ff @(posedge clk) begin
-    if (demap_slot) begin
-      demapped <= demapper_values;
+    if (demapped_slot) begin
       demapped_positions <= positions;
     end
   end
@@ -856,34 +966,36 @@ module demodulator
       demapped_valid <= 1'b0;
       pair <= '0;
     end else begin
-      if (demap_slot) begin
+      if (demapped_slot) begin
         demapped_valid <= !job_sig;
         pair <= '0;
       end else if (demapped_valid) begin
         pair <= pair + 2'd1;
-        if (3'(pair) + 3'd1 == pairs) begin
+        if (pair == last_pair) begin
           demapped_valid <= 1'b0;
         end
       end
     end
   end
 
-  // SIG copies summed in quarter units
+  // SIG copies summed in quarter units, the second negated where the pattern is 1
   logic signed [6:0] sig_sum [12];
+  logic [7:0]        sig_coded;
   logic [3:0]        sig_position;
   logic              sig_negate;
-  logic [7:0]        sig_coded;
+  logic signed [6:0] sig_updated;
 
   assign sig_coded = positions[7:0];
   assign sig_position = sig_coded >= 8'd12 ? 4'(sig_coded - 8'd12) : 4'(sig_coded);
   assign sig_negate = sig_coded >= 8'd12 && SIG_PATTERN[sig_position];
+  assign sig_updated = sig_sum[sig_position] + (sig_negate ? -7'(fine_real) : 7'(fine_real));
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 12; k++) begin
       if (state == ROTATION) begin
         sig_sum[k] <= '0;
-      end else if (demap_slot && job_sig && sig_position == 4'(k)) begin
-        sig_sum[k] <= sig_sum[k] + (sig_negate ? -7'(fine_real) : 7'(fine_real));
+      end else if (demapped_slot && job_sig && sig_position == 4'(k)) begin
+        sig_sum[k] <= sig_updated;
       end
     end
   end
@@ -900,7 +1012,7 @@ module demodulator
     end
   endfunction
 
-  // soft buffer ports, two of six used
+  // soft buffer ports, two of the six used
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_write <= '0;
@@ -927,8 +1039,8 @@ module demodulator
     end else begin
       soft_index[7:0] <= demapped_positions[16*pair +: 8];
       soft_index[15:8] <= demapped_positions[16*pair+8 +: 8];
-      soft_value[2:0] <= demapped[6*pair +: 3];
-      soft_value[5:3] <= demapped[6*pair+3 +: 3];
+      soft_value[2:0] <= demapper_values[6*pair +: 3];
+      soft_value[5:3] <= demapper_values[6*pair+3 +: 3];
     end
   end
 
