@@ -403,7 +403,9 @@ module demodulator
     end
   end
 
-  // estimate exponent and soft-bit scale from the LTF-B sums
+  // input gain from the LTF-A level, estimate exponent and soft-bit scale
+  // from the LTF-B sums
+  logic [23:0] level_sum;
   logic [23:0] magnitude_sum;
   logic [19:0] power_sum;
   logic [22:0] power_root_two;
@@ -531,7 +533,6 @@ module demodulator
   end
 
   // level of the LTF-A samples
-  logic [23:0] level_sum;
   logic [15:0] level_real;
   logic [15:0] level_imag;
 
