@@ -19,7 +19,7 @@ module acs_array #(
   input  logic         load,
   input  logic [63:0]  load_data,
   input  logic         rotate,
-  output logic [63:0]  metric_word,
+  output logic [127:0] metric_words,
 
   // decisions of the last completed step, bit j for state j
   output logic [63:0]  decision
@@ -117,6 +117,6 @@ module acs_array #(
     end
   end
 
-  assign metric_word = metrics[63:0];
+  assign metric_words = metrics[127:0];
 
 endmodule

@@ -101,8 +101,12 @@ module decoder
   // run parameters
   logic [1:0]  rate;
   logic [7:0]  overlap_steps;
+  logic [7:0]  setup_total;
+  logic [7:0]  setup_save;
+  logic [7:0]  setup_next_kept;
+  logic [7:0]  setup_output;
+  logic [1:0]  setup_head;
   logic [7:0]  total_steps;
-  logic [7:0]  save_step;
   logic [7:0]  next_kept_steps;
   logic [7:0]  output_steps;
   logic [1:0]  head;
@@ -119,12 +123,12 @@ module decoder
   logic [63:0] trellis_write_data;
   logic        trellis_accept;
   logic        trellis_read_valid;
+  logic [63:0] context_read_data;
   logic        context_idle;
 
   // pipeline
   logic        begin_run;
   logic        hold;
-  logic [7:0]  next_step;
   logic        branch_busy;
   logic [15:0] branch_metric;
   logic        branch_valid;
@@ -137,10 +141,14 @@ module decoder
   logic        branch_rotate;
   logic [5:0]  head_values;
   logic [35:0] first_block;
+  logic [127:0] overlap_words;
   logic [63:0] overlap_word;
   logic        overlap_load;
   logic        overlap_rotate;
+  logic        overlap_rotate_pending;
+  logic [127:0] metric_words;
   logic [63:0] metric_word;
+  logic        metric_rotate_pending;
   logic        metric_load;
   logic [63:0] metric_load_data;
   logic        metric_rotate;
@@ -176,48 +184,65 @@ module decoder
   logic [8:0]  sig_result_symbols;
   logic        back_busy;
 
-  // run parameters of the symbol
-  assign rate = sig_run ? 2'd0 : mcs_rate(symbol_mcs);
+  // run parameters, registered at setup
   assign overlap_steps = rate_overlap(rate);
 
   always_comb begin
     if (sig_run) begin
-      total_steps = SIG_STEPS;
-      save_step = 8'd0;
-      next_kept_steps = 8'd0;
-      output_steps = SIG_STEPS;
+      setup_total = SIG_STEPS;
+      setup_save = 8'd0;
+      setup_next_kept = 8'd0;
+      setup_output = SIG_STEPS;
     end else begin
-      total_steps = {1'b0, kept_steps} + {1'b0, mcs_data_bits(symbol_mcs)};
-      if (total_steps > overlap_steps) begin
-        save_step = total_steps - overlap_steps;
-        next_kept_steps = overlap_steps;
+      setup_total = {1'b0, kept_steps} + {1'b0, mcs_data_bits(symbol_mcs)};
+      if (setup_total > overlap_steps) begin
+        setup_save = setup_total - overlap_steps;
+        setup_next_kept = overlap_steps;
       end else begin
-        save_step = 8'd0;
-        next_kept_steps = total_steps;
+        setup_save = 8'd0;
+        setup_next_kept = setup_total;
       end
-      output_steps = symbol_last ? total_steps : save_step;
+      setup_output = symbol_last ? setup_total : setup_save;
     end
   end
 
   // head of the kept values: L - V values per rate, 0, 24 or 48
   always_comb begin
-    head = 2'd0;
+    setup_head = 2'd0;
     if (rate == 2'd0 && kept_steps == 7'd12) begin
-      head = 2'd2;
+      setup_head = 2'd2;
     end
     if (rate == 2'd0 && kept_steps == 7'd24) begin
-      head = 2'd1;
+      setup_head = 2'd1;
     end
     if (rate == 2'd2 && kept_steps == 7'd36) begin
-      head = 2'd2;
+      setup_head = 2'd2;
     end
   end
 
-  assign save_metrics = !sig_run && !symbol_last && (first_data || save_step != 8'd0);
-  assign save_overlap = !sig_run && !symbol_last;
-  assign search_best = !sig_run && !symbol_last && output_steps != 8'd0;
-  assign handoff_needed = output_steps != 8'd0;
-  assign wait_back_end = sig_run || symbol_last;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_steps <= 8'd0;
+      next_kept_steps <= 8'd0;
+      output_steps <= 8'd0;
+      head <= 2'd0;
+      save_metrics <= 1'b0;
+      save_overlap <= 1'b0;
+      search_best <= 1'b0;
+      handoff_needed <= 1'b0;
+      wait_back_end <= 1'b0;
+    end else if (front_state == FRONT_SETUP) begin
+      total_steps <= setup_total;
+      next_kept_steps <= setup_next_kept;
+      output_steps <= setup_output;
+      head <= setup_head;
+      save_metrics <= !sig_run && !symbol_last && (first_data || setup_save != 8'd0);
+      save_overlap <= !sig_run && !symbol_last;
+      search_best <= !sig_run && !symbol_last && setup_output != 8'd0;
+      handoff_needed <= setup_output != 8'd0;
+      wait_back_end <= sig_run || symbol_last;
+    end
+  end
 
   // trellis side
   always_ff @(posedge clk or negedge rst_n) begin
@@ -226,6 +251,7 @@ module decoder
       symbol_channel <= 4'd0;
       symbol_mcs <= 3'd0;
       symbol_last <= 1'b0;
+      rate <= 2'd0;
       sig_run <= 1'b0;
       first_data <= 1'b0;
       first_word <= 4'd0;
@@ -249,6 +275,7 @@ module decoder
             symbol_channel <= channel;
             symbol_mcs <= mcs;
             symbol_last <= last;
+            rate <= tag == TAG_SIG_LAST ? 2'd0 : mcs_rate(mcs);
             sig_run <= tag == TAG_SIG_LAST;
             first_data <= tag == TAG_DATA_FIRST;
             request_count <= 4'd0;
@@ -299,7 +326,7 @@ module decoder
           if (trellis_read_valid) begin
             receive_count <= receive_count + 4'd1;
             if (!sig_run && receive_count == 4'd12) begin
-              kept_steps <= ctx_read_data[63:57];
+              kept_steps <= context_read_data[63:57];
             end
           end
           if (receive_count == read_total && init_count == 4'd8) begin
@@ -333,10 +360,10 @@ module decoder
           if (trellis_accept) begin
             overlap_count <= overlap_count + 3'd1;
           end
-          if (search_count != 4'd10) begin
+          if (search_count != 4'd12) begin
             search_count <= search_count + 4'd1;
           end
-          if ((!save_overlap || overlap_count == 3'd5) && (!search_best || search_count == 4'd10)) begin
+          if ((!save_overlap || overlap_count == 3'd5) && (!search_best || search_count == 4'd12)) begin
             front_state <= handoff_needed ? FRONT_HANDOFF : FRONT_WAIT;
           end
         end
@@ -364,10 +391,25 @@ module decoder
   end
 
   assign begin_run = front_state == FRONT_SETUP;
-  assign hold = save_metrics && !metrics_saved && next_step == save_step;
   assign init_load = front_state == FRONT_LOAD && init_count != 4'd8;
   assign search_valid = front_state == FRONT_FINISH && search_best && search_count < 4'd8;
   assign handoff = front_state == FRONT_HANDOFF && !back_busy;
+
+  // A word is rotated out in the cycle after its write is accepted, so that
+  // the 512 metric and 320 overlap flops are not steered by the port's grant.
+  // Until then the next word is one position up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metric_rotate_pending <= 1'b0;
+      overlap_rotate_pending <= 1'b0;
+    end else begin
+      metric_rotate_pending <= front_state == FRONT_SAVE && trellis_accept;
+      overlap_rotate_pending <= front_state == FRONT_FINISH && trellis_accept;
+    end
+  end
+
+  assign metric_word = metric_rotate_pending ? metric_words[127:64] : metric_words[63:0];
+  assign overlap_word = overlap_rotate_pending ? overlap_words[127:64] : overlap_words[63:0];
 
   // context requests of the trellis side
   always_comb begin
@@ -417,24 +459,26 @@ module decoder
     .output_write_data(output_write_data),
     .output_accept(output_accept),
     .output_read_valid(output_read_valid),
+    .read_data(context_read_data),
     .idle(context_idle),
     .ctx_request(ctx_request),
     .ctx_write(ctx_write),
     .ctx_address(ctx_address),
     .ctx_write_data(ctx_write_data),
     .ctx_grant(ctx_grant),
-    .ctx_read_valid(ctx_read_valid)
+    .ctx_read_valid(ctx_read_valid),
+    .ctx_read_data(ctx_read_data)
   );
 
-  // restored words: metrics 0..7, then overlap 8..12
+  // Restored words are metrics 0..7, then overlap 8..12. A packet starts in
+  // state 0, and every other state starts 64 above it, which keeps the metric
+  // spread below 128.
   assign metric_load = init_load || (trellis_read_valid && !sig_run && receive_count < 4'd8);
-  assign metric_load_data = init_load ? (init_count == 4'd0 ? {{7{8'd64}}, 8'd0} : {8{8'd64}}) : ctx_read_data;
+  assign metric_load_data = init_load ? (init_count == 4'd0 ? {{7{8'd64}}, 8'd0} : {8{8'd64}}) : context_read_data;
   assign overlap_load = trellis_read_valid && (sig_run || receive_count >= 4'd8);
 
-  // The start state is not known in a packet's first steps. Every other state
-  // starts 64 above state 0, which keeps the metric spread below 128.
-  assign metric_rotate = (front_state == FRONT_SAVE && trellis_accept) || search_valid;
-  assign overlap_rotate = branch_rotate || (front_state == FRONT_FINISH && trellis_accept);
+  assign metric_rotate = metric_rotate_pending || search_valid;
+  assign overlap_rotate = branch_rotate || overlap_rotate_pending;
 
   // depuncturing and branch metrics
   decoder_branch u_branch (
@@ -445,8 +489,9 @@ module decoder
     .rate(rate),
     .kept_steps({1'b0, kept_steps}),
     .total_steps(total_steps),
+    .hold_enable(save_metrics && !metrics_saved),
+    .hold_step(setup_save),
     .hold(hold),
-    .next_step(next_step),
     .busy(branch_busy),
     .soft_data(soft_data),
     .head_values(head_values),
@@ -465,9 +510,9 @@ module decoder
   decoder_overlap u_overlap (
     .clk(clk),
     .load(overlap_load),
-    .load_data(ctx_read_data),
+    .load_data(context_read_data),
     .rotate(overlap_rotate),
-    .word(overlap_word),
+    .words(overlap_words),
     .consume(overlap_consume),
     .consume_two(overlap_consume_two),
     .first_value(overlap_first),
@@ -488,7 +533,7 @@ module decoder
     .load(metric_load),
     .load_data(metric_load_data),
     .rotate(metric_rotate),
-    .metric_word(metric_word),
+    .metric_words(metric_words),
     .decision(decision)
   );
 
@@ -498,7 +543,7 @@ module decoder
     .clear(begin_run),
     .valid(search_valid),
     .word(search_count[2:0]),
-    .metrics(metric_word),
+    .metrics(metric_words[63:0]),
     .best_state(best_state)
   );
 
@@ -603,7 +648,7 @@ module decoder
     .ctx_write_data(output_write_data),
     .ctx_accept(output_accept),
     .ctx_read_valid(output_read_valid),
-    .ctx_read_data(ctx_read_data),
+    .ctx_read_data(context_read_data),
     .pop(pop),
     .chunk(chunk),
     .word_valid(word_valid),

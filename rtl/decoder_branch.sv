@@ -14,8 +14,9 @@ module decoder_branch (
   input  logic [1:0]   rate,
   input  logic [7:0]   kept_steps,
   input  logic [7:0]   total_steps,
-  input  logic         hold,
-  output logic [7:0]   next_step,
+  input  logic         hold_enable,
+  input  logic [7:0]   hold_step,
+  output logic         hold,
   output logic         busy,
 
   // soft buffer read bank
@@ -38,11 +39,14 @@ module decoder_branch (
 );
 
   logic        running;
+  logic [7:0]  next_step;
+  logic        from_kept;
+  logic        at_hold_step;
+  logic [7:0]  step_after;
   logic [2:0]  phase;
   logic [3:0]  block;
   logic [3:0]  offset;
   logic        issue;
-  logic        from_kept;
   logic        from_head;
   logic        has_a;
   logic        has_b;
@@ -87,7 +91,6 @@ module decoder_branch (
   assign offset_sum = {1'b0, offset} + {3'd0, count};
 
   // source of the step's values
-  assign from_kept = next_step < kept_steps;
   assign from_head = from_kept && !sig_run;
 
   for (genvar b = 0; b < 12; b++) begin : g_soft_block
@@ -135,27 +138,36 @@ module decoder_branch (
   assign overlap_consume_two = has_a && has_b;
   assign overlap_first = has_a ? value_a : value_b;
   assign overlap_second = value_b;
-  assign overlap_rotate = issue && sig_run && from_kept && offset_sum == 5'd12;
+  assign overlap_rotate = issue && sig_run && from_kept && offset == 4'd10;
 
-  // step sequencing
+  // Step sequencing. The comparisons on the step number are made a step ahead
+  // into flops, since issue steers every overlap and branch register.
+  assign hold = hold_enable && at_hold_step;
   assign issue = running && !hold && (!branch_valid || step_done);
+  assign step_after = next_step + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      from_kept <= 1'b0;
+      at_hold_step <= 1'b0;
       next_step <= 8'd0;
       phase <= 3'd0;
       block <= 4'd0;
       offset <= 4'd0;
     end else if (begin_run) begin
-      running <= total_steps != 8'd0;
+      running <= 1'b1;
+      from_kept <= kept_steps != 8'd0;
+      at_hold_step <= hold_step == 8'd0;
       next_step <= 8'd0;
       phase <= 3'd0;
       block <= 4'd0;
       offset <= 4'd0;
     end else if (issue) begin
-      running <= next_step + 8'd1 != total_steps;
-      next_step <= next_step + 8'd1;
+      running <= step_after != total_steps;
+      from_kept <= step_after < kept_steps;
+      at_hold_step <= step_after == hold_step;
+      next_step <= step_after;
       phase <= phase_last ? 3'd0 : phase + 3'd1;
       if (!from_head) begin
         if (offset_sum == 5'd12) begin

@@ -2,6 +2,8 @@
 // Each side asks with a request that is taken into the port register when it
 // is free, the trellis side first. Reads of one side are never in flight
 // together with reads of the other, so every read_valid has a single owner.
+// Read data is registered here before it fans out to the metric and overlap
+// registers, because it comes from the context port across the block.
 module decoder_context (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,6 +24,7 @@ module decoder_context (
   output logic        output_accept,
   output logic        output_read_valid,
 
+  output logic [63:0] read_data,
   output logic        idle,
 
   // context port
@@ -30,7 +33,8 @@ module decoder_context (
   output logic [7:0]  ctx_address,
   output logic [63:0] ctx_write_data,
   input  logic        ctx_grant,
-  input  logic        ctx_read_valid
+  input  logic        ctx_read_valid,
+  input  logic [63:0] ctx_read_data
 );
 
   logic       register_free;
@@ -85,8 +89,24 @@ module decoder_context (
     end
   end
 
-  assign trellis_read_valid = ctx_read_valid && !read_owner_output;
-  assign output_read_valid = ctx_read_valid && read_owner_output;
-  assign idle = !ctx_request && reads_in_flight == 4'd0 && !trellis_request && !output_request;
+  // read data register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trellis_read_valid <= 1'b0;
+      output_read_valid <= 1'b0;
+    end else begin
+      trellis_read_valid <= ctx_read_valid && !read_owner_output;
+      output_read_valid <= ctx_read_valid && read_owner_output;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctx_read_valid) begin
+      read_data <= ctx_read_data;
+    end
+  end
+
+  assign idle = !ctx_request && reads_in_flight == 4'd0 && !trellis_request && !output_request
+                && !trellis_read_valid && !output_read_valid;
 
 endmodule

@@ -11,7 +11,7 @@ module decoder_overlap (
   input  logic         load,
   input  logic [63:0]  load_data,
   input  logic         rotate,
-  output logic [63:0]  word,
+  output logic [127:0] words,
 
   // consumption, one or two values a step
   input  logic         consume,
@@ -91,6 +91,6 @@ module decoder_overlap (
   end
 
   assign first_block = values[35:0];
-  assign word = values[63:0];
+  assign words = values[127:0];
 
 endmodule
