@@ -335,7 +335,7 @@ module demodulator
         end
       end
       PILOTS: begin
-        if (step == 8'd9) begin
+        if (step == 8'd8) begin
           next_state = ANGLE;
         end
       end
@@ -655,10 +655,6 @@ module demodulator
   end
 
   // captured products
-  logic signed [17:0] pilot_minus_real;
-  logic signed [17:0] pilot_minus_imag;
-  logic signed [17:0] pilot_plus_real;
-  logic signed [17:0] pilot_plus_imag;
   logic signed [11:0] rotation_real;
   logic signed [11:0] rotation_imag;
   logic signed [17:0] equalized_real;
@@ -666,6 +662,16 @@ module demodulator
   logic signed [17:0] rotated_real;
   logic signed [17:0] rotated_imag;
   logic [14:0]        power;
+
+  // pilot at -7 is p(n) for even n and -p(n) for odd n, and the one at 7 its negative
+  logic pilot_negative;
+
+  always_comb begin
+    pilot_negative = pilot_odd ^ pilot_bit;
+    if (step == 8'd4) begin
+      pilot_negative = !pilot_negative;
+    end
+  end
 
   // multiplier operands
   always_comb begin
@@ -689,8 +695,8 @@ module demodulator
         multiply = step == 8'd3 || step == 8'd4;
         multiply_a_real = saturate_quadruple(scaled_real);
         multiply_a_imag = saturate_quadruple(scaled_imag);
-        multiply_b_real = stored_real;
-        multiply_b_imag = -stored_imag;
+        multiply_b_real = pilot_negative ? -stored_real : stored_real;
+        multiply_b_imag = pilot_negative ? stored_imag : -stored_imag;
       end
       ROTATION: begin
         multiply = step == 8'd1;
@@ -734,23 +740,15 @@ module demodulator
     endcase
   end
 
-  // pilot sum with the polarity of symbol n
-  logic pilot_negative;
-
-  assign pilot_negative = pilot_odd ^ pilot_bit;
-
+  // Pilot sum: the pilot values of symbol n enter as the sign of the estimate.
   always_ff @(posedge clk) begin
     if (state == PILOTS && step == 8'd6) begin
-      pilot_minus_real <= saturate_18(product_real);
-      pilot_minus_imag <= saturate_18(product_imag);
+      pilot_real <= 19'(saturate_18(product_real));
+      pilot_imag <= 19'(saturate_18(product_imag));
     end
     if (state == PILOTS && step == 8'd7) begin
-      pilot_plus_real <= saturate_18(product_real);
-      pilot_plus_imag <= saturate_18(product_imag);
-    end
-    if (state == PILOTS && step == 8'd8) begin
-      pilot_real <= pilot_negative ? 19'(pilot_plus_real) - 19'(pilot_minus_real) : 19'(pilot_minus_real) - 19'(pilot_plus_real);
-      pilot_imag <= pilot_negative ? 19'(pilot_plus_imag) - 19'(pilot_minus_imag) : 19'(pilot_minus_imag) - 19'(pilot_plus_imag);
+      pilot_real <= pilot_real + 19'(saturate_18(product_real));
+      pilot_imag <= pilot_imag + 19'(saturate_18(product_imag));
     end
     if (state == ROTATION && step == 8'd4) begin
       rotation_real <= 12'(product_real);
@@ -769,7 +767,7 @@ module demodulator
     end
   end
 
-  assign cordic_start = state == PILOTS && step == 8'd9;
+  assign cordic_start = state == PILOTS && step == 8'd8;
 
   // LTF estimates
   logic [4:0]         ltf_used;
