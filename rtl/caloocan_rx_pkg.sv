@@ -17,7 +17,7 @@ package caloocan_rx_pkg;
   localparam int GRID_OFFSET = 80;
   localparam int SYMBOL_FRAMES = 40;
   localparam int GUARD_SKIP = 6;
-  localparam int SYNC_DROP_DELAY = 6;
+  localparam int SYNC_DROP_DELAY = 5;
 
   // context words of a channel
   localparam logic [3:0] CTX_METRICS = 4'd0;
