@@ -5,7 +5,8 @@
 // end (traceback, output, SIG check) then works on that window while the next
 // symbol's run fills the other. done waits for the previous symbol's back end,
 // and for its own on a packet's last symbol and on SIG, so that nothing is
-// left pending when the scheduler closes the decoder's clock.
+// left pending when the scheduler closes the decoder's clock. A start with an
+// LTF tag runs no symbol and only drains the back end before done.
 module decoder
   import caloocan_rx_pkg::*;
 #(
@@ -305,7 +306,8 @@ module decoder
               read_total <= 4'd13;
               init_count <= 4'd8;
             end else begin
-              done <= 1'b1;
+              front_state <= FRONT_WAIT;
+              waiting_back_end <= 1'b1;
             end
           end
         end
