@@ -320,16 +320,25 @@ module ring_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_ring <= 2'd0;
+      port_address <= 8'd0;
+      read_channel <= 4'd0;
+    end else if (in_valid) begin
       port_ring <= in_channel[3:2];
       port_address <= {in_channel[1:0], write_slot, write_offset};
-      port_data <= in_sample;
-      read_ring <= in_channel[3:2];
-      read_address <= {in_channel[1:0], write_slot, write_offset - 5'(HISTORY)};
       read_channel <= in_channel;
     end else if (read_pending) begin
       port_address <= read_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      port_data <= in_sample;
+      read_ring <= in_channel[3:2];
+      read_address <= {in_channel[1:0], write_slot, write_offset - 5'(HISTORY)};
     end
   end
 
@@ -352,21 +361,23 @@ module ring_writer (
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         lag_stage_valid[i] <= 1'b0;
+        lag_stage_channel[i] <= 4'd0;
       end
     end else begin
       lag_stage_valid[0] <= read_pending && !restart;
       lag_stage_valid[1] <= lag_stage_valid[0] && !restart;
       lag_stage_valid[2] <= lag_stage_valid[1] && !restart;
+      lag_stage_channel[0] <= read_channel;
+      lag_stage_channel[1] <= lag_stage_channel[0];
+      lag_stage_channel[2] <= lag_stage_channel[1];
     end
   end
 
   always_ff @(posedge clk) begin
     lag_stage_ring[0] <= read_ring;
-    lag_stage_channel[0] <= read_channel;
     lag_stage_sample[0] <= port_data;
     for (int i = 1; i < 3; i++) begin
       lag_stage_ring[i] <= lag_stage_ring[i-1];
-      lag_stage_channel[i] <= lag_stage_channel[i-1];
       lag_stage_sample[i] <= lag_stage_sample[i-1];
     end
   end

@@ -257,7 +257,7 @@ module sync_detector (
   // shared CORDIC, lowest pending channel first
   logic        cordic_take;
   logic [3:0]  cordic_channel;
-  logic        cordic_busy;
+  logic        cordic_running;
   logic        cordic_done;
   logic signed [15:0] cordic_angle_value;
   logic [3:0]  lowest_pending;
@@ -273,7 +273,7 @@ module sync_detector (
   end
 
   assign cordic_channel = lowest_pending;
-  assign cordic_take = pending != 16'd0 && !cordic_busy;
+  assign cordic_take = pending != 16'd0 && !cordic_running;
 
   cordic_angle #(
     .WIDTH(25)
@@ -283,10 +283,22 @@ module sync_detector (
     .start(cordic_take),
     .value_real(entry_real[cordic_channel]),
     .value_imag(entry_imag[cordic_channel]),
-    .busy(cordic_busy),
+    .busy(),
     .done(cordic_done),
     .angle(cordic_angle_value)
   );
+
+  // The next angle starts only once this one is out, so that angle_channel
+  // still names it at done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_running <= 1'b0;
+    end else if (cordic_take) begin
+      cordic_running <= 1'b1;
+    end else if (cordic_done) begin
+      cordic_running <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (cordic_take) begin
