@@ -1,8 +1,4 @@
 // Coded-bit positions of the bits of one data subcarrier
-// Data subcarrier d = 3 column + row carries bit p at coded-bit position
-// 8 (row NBPSC + p') + column, where p' is p turned by column within its group
-// of s bits. This is the inverse of the interleaver for 8 columns, worked out
-// so that no division is needed.
 module demod_deinterleaver (
   input  logic [1:0]  modulation,
   input  logic [2:0]  column,
@@ -27,6 +23,9 @@ module demod_deinterleaver (
     endcase
   end
 
+  // Subcarrier d = 3 column + row carries bit p at coded-bit position
+  // 8 (row NBPSC + p') + column, where p' is p turned by column within its
+  // group of s bits. This is the interleaver's inverse without a division.
   assign column_mod_three = 2'(column % 3'd3);
   assign row_base = 5'(row) * 5'(bits_per_subcarrier);
 

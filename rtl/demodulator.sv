@@ -1,11 +1,10 @@
 // OFDM demodulator, one symbol of one channel per start.
-// The 32 samples of the symbol are read from the ring, derotated by the
-// channel's phase and frequency and transformed by the FFT engine. At LTF-A
-// the samples are read once more beforehand to set the channel's input gain. The LTF
-// symbols set the channel estimates, and SIG and data symbols are equalized,
-// turned by the pilot phase and demapped into soft values at their coded-bit
-// positions. Every product goes through the FFT engine's multiplier, so a
-// subcarrier takes three cycles.
+// The 32 ring samples of a symbol are derotated and transformed. LTF symbols
+// set the channel estimates, and SIG and data symbols are equalized, turned by
+// the pilot phase and demapped into soft values at their coded-bit positions.
+// At LTF-A the samples are read twice, first to set the channel's input gain.
+// Every product goes through the FFT engine's multiplier, so a subcarrier
+// takes three cycles.
 //
 // Fixed-point formats (frequency and phases in 2^-16 turns)
 //
@@ -194,6 +193,7 @@ module demodulator
   logic [3:0]         scale;
   logic [3:0]         input_gain;
 
+  // word 13 from bit 0: frequency, phase, pilot state, odd symbol, exponent, scale, gain
   assign ctx_address = {job_channel, CTX_DEMOD};
   assign ctx_write_data = {11'd0, input_gain, scale, exponent, pilot_odd, pilot_state, symbol_phase, frequency};
 
@@ -286,8 +286,10 @@ module demodulator
     next_state = state;
     case (state)
       IDLE: begin
-        if (start) begin
-          next_state = tag == TAG_LTF_A ? MEASURE : CONTEXT_READ;
+        if (start && tag == TAG_LTF_A) begin
+          next_state = MEASURE;
+        end else if (start) begin
+          next_state = CONTEXT_READ;
         end
       end
       CONTEXT_READ: begin
@@ -350,8 +352,10 @@ module demodulator
         end
       end
       SUBCARRIERS: begin
-        if (step == 8'd85) begin
-          next_state = job_sig ? SIG_WRITE : CONTEXT_WRITE;
+        if (step == 8'd85 && job_sig) begin
+          next_state = SIG_WRITE;
+        end else if (step == 8'd85) begin
+          next_state = CONTEXT_WRITE;
         end
       end
       SIG_WRITE: begin

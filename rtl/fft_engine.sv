@@ -1,20 +1,14 @@
 // Radix-2 decimation-in-time FFT with one butterfly, in place in a flop memory.
-// Samples are loaded in natural order and stored at their bit-reversed
-// position, so the bins come out in natural order. The butterfly reads two
-// words a cycle and writes them back four cycles later, and each stage waits
-// for the previous one to drain, so a transform takes
-// log2(POINTS) (POINTS / 2 + 3) + 1 cycles from start to done.
-// The memory is split into two banks by the parity of the address. The two
-// words of a butterfly differ in one address bit, so they always sit in
-// different banks, and each bank needs one read and one write port.
-// Without SCALE, WIDTH must hold the largest output. With SCALE every stage
-// halves its outputs, so the bins come out divided by POINTS.
-// While idle, the butterfly's complex multiplier is lent out through the
-// multiply port (tie multiply low if unused).
+// Samples are loaded in natural order at their bit-reversed position, and each
+// stage waits for the previous one to drain, so a transform takes
+// log2(POINTS) (POINTS / 2 + 3) + 1 cycles from start to done. The memory is
+// split into two banks by address parity: the two words of a butterfly differ
+// in one address bit, so each bank needs only one read and one write port.
 module fft_engine #(
   parameter int POINTS = 32,
   parameter int WIDTH = 22,
   parameter int TWIDDLE_WIDTH = 16,
+  // halve at every stage, else WIDTH must hold the largest bin
   parameter bit SCALE = 1'b0
 ) (
   input  logic                              clk,
@@ -36,7 +30,7 @@ module fft_engine #(
   output logic signed [WIDTH-1:0]           read_real,
   output logic signed [WIDTH-1:0]           read_imag,
 
-  // multiplier access while idle, product = a b / 2^(TWIDDLE_WIDTH-2)
+  // multiplier lent out while idle, product = a b / 2^(TWIDDLE_WIDTH-2)
   input  logic                              multiply,
   input  logic signed [WIDTH-1:0]           multiply_a_real,
   input  logic signed [WIDTH-1:0]           multiply_a_imag,
