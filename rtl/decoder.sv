@@ -609,7 +609,7 @@ module decoder
     .start(handoff),
     .steps(total_steps),
     .output_steps(output_steps),
-    .start_state(wait_back_end ? 6'd0 : best_state),
+    .start_state((sig_run || symbol_last) ? 6'd0 : best_state),
     .busy(trace_busy),
     .read_request(trace_request),
     .read_address(trace_address),
