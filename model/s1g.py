@@ -15,7 +15,7 @@ SIG_BITS = 36
 SERVICE_BITS = 16
 TAIL_BITS = 6
 
-# IEEE Std 802.11-2020, 23.3.8.2.2.1.3 (S1G LTF definition), subcarriers -16..15
+# IEEE Std 802.11-2020, Clause 23 (S1G PHY specification), 1 MHz LTF, subcarriers -16..15
 LTF_SEQUENCE = np.array(
     [0, 0, 0, 1, -1, 1, -1, -1, 1, -1, 1, 1, -1, 1, 1, 1, 0,
      -1, -1, -1, 1, -1, -1, -1, 1, -1, 1, 1, 1, -1, 0, 0], dtype=float)
@@ -40,7 +40,8 @@ MCS_TABLE = {
     7: (6, 3, 120),
 }
 
-# IEEE Std 802.11-2020, 17.3.5.6 (Convolutional encoder), kept positions per period
+# IEEE Std 802.11-2020, Clause 17 (OFDM PHY specification), Convolutional encoder:
+# kept positions per puncturing period
 PUNCTURE = {
     0: (np.array([1]), np.array([1])),
     1: (np.array([1, 1]), np.array([1, 0])),
@@ -51,7 +52,7 @@ RATE_NAMES = {0: "1/2", 1: "2/3", 2: "3/4", 3: "5/6"}
 
 SIG_REPEAT_PATTERN = np.array([1, 0, 0, 0, 0, 1, 0, 1, 0, 1, 1, 1], dtype=np.uint8)
 
-# IEEE Std 802.11-2020, 17.3.5.8 (Subcarrier modulation mapping), Gray levels
+# IEEE Std 802.11-2020, Clause 17, Subcarrier modulation mapping: Gray levels
 QAM_LEVELS = {
     1: {(0,): -1, (1,): 1},
     2: {(0, 0): -3, (0, 1): -1, (1, 1): 1, (1, 0): 3},
@@ -65,7 +66,7 @@ def bin_index(k):
     return np.asarray(k) % FFT_SIZE
 
 
-# Scrambler and pilot polarity
+# Scrambler and pilot polarity, IEEE Std 802.11-2020, Clause 17 (data scrambler, pilot subcarriers)
 
 def scrambler_sequence(state, count):
     """Output of x^7 + x^4 + 1 from a 7-bit state (x1 in bit 0)."""
@@ -188,7 +189,7 @@ def viterbi_decode(soft):
     return bits[0] if single else bits
 
 
-# Interleaver, IEEE Std 802.11-2020, 17.3.5.7 (Data interleaving)
+# Interleaver, IEEE Std 802.11-2020, Clause 17, Data interleaving
 
 def interleaver_positions(bits_per_subcarrier):
     coded_per_symbol = 24 * bits_per_subcarrier
@@ -231,7 +232,8 @@ def data_tones(points, symbol):
 # SIG field
 
 def crc4(bits):
-    """Four most significant bits of the HT-SIG CRC (IEEE Std 802.11-2020, 19.3.9.4.4)."""
+    """Four most significant bits of the HT-SIG CRC (IEEE Std 802.11-2020, Clause 19, CRC calculation
+    for HT-SIG), first bit c7."""
     register = [1] * 8
     for bit in bits:
         feedback = bit ^ register[7]
