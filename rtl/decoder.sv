@@ -106,11 +106,12 @@ module decoder
   logic [7:0]  setup_save;
   logic [7:0]  setup_next_kept;
   logic [7:0]  setup_output;
-  logic [1:0]  setup_head;
   logic [7:0]  total_steps;
   logic [7:0]  next_kept_steps;
   logic [7:0]  output_steps;
-  logic [1:0]  head;
+  logic        partial_overlap;
+  logic [6:0]  overlap_values;
+  logic [6:0]  compact_count;
   logic        save_metrics;
   logic        save_overlap;
   logic        search_best;
@@ -140,7 +141,8 @@ module decoder
   logic [2:0]  overlap_first;
   logic [2:0]  overlap_second;
   logic        branch_rotate;
-  logic [5:0]  head_values;
+  logic [7:0]  values_consumed;
+  logic        compact;
   logic [35:0] first_block;
   logic [127:0] overlap_words;
   logic [63:0] overlap_word;
@@ -188,6 +190,16 @@ module decoder
   // run parameters, registered at setup
   assign overlap_steps = rate_overlap(rate);
 
+  // soft values in the L overlap steps of the rate
+  always_comb begin
+    case (rate)
+      2'd0: overlap_values = 7'(2 * OVERLAP_HALF);
+      2'd1: overlap_values = 7'(3 * OVERLAP_TWO_THIRDS / 2);
+      2'd2: overlap_values = 7'(4 * OVERLAP_THREE_QUARTERS / 3);
+      default: overlap_values = 7'(6 * OVERLAP_FIVE_SIXTHS / 5);
+    endcase
+  end
+
   always_comb begin
     if (sig_run) begin
       setup_total = SIG_STEPS;
@@ -207,26 +219,12 @@ module decoder
     end
   end
 
-  // head of the kept values: L - V values per rate, 0, 24 or 48
-  always_comb begin
-    setup_head = 2'd0;
-    if (rate == 2'd0 && kept_steps == 7'd12) begin
-      setup_head = 2'd2;
-    end
-    if (rate == 2'd0 && kept_steps == 7'd24) begin
-      setup_head = 2'd1;
-    end
-    if (rate == 2'd2 && kept_steps == 7'd36) begin
-      setup_head = 2'd2;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total_steps <= 8'd0;
       next_kept_steps <= 8'd0;
       output_steps <= 8'd0;
-      head <= 2'd0;
+      partial_overlap <= 1'b0;
       save_metrics <= 1'b0;
       save_overlap <= 1'b0;
       search_best <= 1'b0;
@@ -236,7 +234,7 @@ module decoder
       total_steps <= setup_total;
       next_kept_steps <= setup_next_kept;
       output_steps <= setup_output;
-      head <= setup_head;
+      partial_overlap <= setup_total < overlap_steps;
       save_metrics <= !sig_run && !symbol_last && (first_data || setup_save != 8'd0);
       save_overlap <= !sig_run && !symbol_last;
       search_best <= !sig_run && !symbol_last && setup_output != 8'd0;
@@ -263,6 +261,7 @@ module decoder
       save_count <= 4'd0;
       overlap_count <= 3'd0;
       search_count <= 4'd0;
+      compact_count <= 7'd0;
       metrics_saved <= 1'b0;
       waiting_back_end <= 1'b0;
       kept_steps <= 7'd0;
@@ -328,7 +327,7 @@ module decoder
           if (trellis_read_valid) begin
             receive_count <= receive_count + 4'd1;
             if (!sig_run && receive_count == 4'd12) begin
-              kept_steps <= context_read_data[63:57];
+              kept_steps <= context_read_data[63] ? context_read_data[62:56] : overlap_steps[6:0];
             end
           end
           if (receive_count == read_total && init_count == 4'd8) begin
@@ -345,6 +344,7 @@ module decoder
             front_state <= FRONT_SAVE;
           end else if (!branch_busy) begin
             front_state <= FRONT_FINISH;
+            compact_count <= (save_overlap && partial_overlap) ? overlap_values - values_consumed[6:0] : 7'd0;
           end
         end
 
@@ -359,6 +359,9 @@ module decoder
         end
 
         FRONT_FINISH: begin
+          if (compact) begin
+            compact_count <= compact_count >= 7'd2 ? compact_count - 7'd2 : 7'd0;
+          end
           if (trellis_accept) begin
             overlap_count <= overlap_count + 3'd1;
           end
@@ -435,10 +438,11 @@ module decoder
         trellis_write_data = metric_word;
       end
       FRONT_FINISH: begin
-        trellis_request = save_overlap && overlap_count != 3'd5;
+        trellis_request = save_overlap && compact_count == 7'd0 && overlap_count != 3'd5;
         trellis_word = CTX_OVERLAP + {1'b0, overlap_count};
         if (overlap_count == 3'd4) begin
-          trellis_write_data = {next_kept_steps[6:0], overlap_word[56:0]};
+          trellis_write_data = partial_overlap ? {1'b1, next_kept_steps[6:0], overlap_word[55:0]}
+                                               : {1'b0, overlap_word[62:0]};
         end
       end
       default: begin
@@ -479,6 +483,10 @@ module decoder
   assign metric_load_data = init_load ? (init_count == 4'd0 ? {{7{8'd64}}, 8'd0} : {8{8'd64}}) : context_read_data;
   assign overlap_load = trellis_read_valid && (sig_run || receive_count >= 4'd8);
 
+  // A run shorter than L leaves its values at the tail. They are shifted down
+  // to position 0 before the save, so the next symbol finds them at the head.
+  assign compact = front_state == FRONT_FINISH && compact_count != 7'd0;
+
   assign metric_rotate = metric_rotate_pending || search_valid;
   assign overlap_rotate = branch_rotate || overlap_rotate_pending;
 
@@ -496,13 +504,13 @@ module decoder
     .hold(hold),
     .busy(branch_busy),
     .soft_data(soft_data),
-    .head_values(head_values),
     .first_block(first_block),
     .overlap_consume(overlap_consume),
     .overlap_consume_two(overlap_consume_two),
     .overlap_first(overlap_first),
     .overlap_second(overlap_second),
     .overlap_rotate(branch_rotate),
+    .values_consumed(values_consumed),
     .step_done(step_done),
     .branch_metric(branch_metric),
     .branch_valid(branch_valid),
@@ -515,13 +523,11 @@ module decoder
     .load_data(context_read_data),
     .rotate(overlap_rotate),
     .words(overlap_words),
-    .consume(overlap_consume),
-    .consume_two(overlap_consume_two),
+    .consume(overlap_consume || compact),
+    .consume_two(compact ? compact_count >= 7'd2 : overlap_consume_two),
     .first_value(overlap_first),
     .second_value(overlap_second),
     .rate(rate),
-    .head(head),
-    .head_values(head_values),
     .first_block(first_block)
   );
 

@@ -22,14 +22,14 @@ module decoder_branch (
   // soft buffer read bank
   input  logic [431:0] soft_data,
 
-  // overlap register
-  input  logic [5:0]   head_values,
+  // overlap register, kept values from position 0
   input  logic [35:0]  first_block,
   output logic         overlap_consume,
   output logic         overlap_consume_two,
   output logic [2:0]   overlap_first,
   output logic [2:0]   overlap_second,
   output logic         overlap_rotate,
+  output logic [7:0]   values_consumed,
 
   // ACS array
   input  logic         step_done,
@@ -108,10 +108,10 @@ module decoder_branch (
     value_b = 3'd0;
     if (from_head) begin
       if (has_a) begin
-        value_a = head_values[2:0];
+        value_a = first_block[2:0];
       end
       if (has_b) begin
-        value_b = has_a ? head_values[5:3] : head_values[2:0];
+        value_b = has_a ? first_block[5:3] : first_block[2:0];
       end
     end else begin
       if (has_a) begin
@@ -152,6 +152,7 @@ module decoder_branch (
       from_kept <= 1'b0;
       at_hold_step <= 1'b0;
       next_step <= 8'd0;
+      values_consumed <= 8'd0;
       phase <= 3'd0;
       block <= 4'd0;
       offset <= 4'd0;
@@ -160,6 +161,7 @@ module decoder_branch (
       from_kept <= kept_steps != 8'd0;
       at_hold_step <= hold_step == 8'd0;
       next_step <= 8'd0;
+      values_consumed <= 8'd0;
       phase <= 3'd0;
       block <= 4'd0;
       offset <= 4'd0;
@@ -168,6 +170,7 @@ module decoder_branch (
       from_kept <= step_after < kept_steps;
       at_hold_step <= step_after == hold_step;
       next_step <= step_after;
+      values_consumed <= values_consumed + {6'd0, count};
       phase <= phase_last ? 3'd0 : phase + 3'd1;
       if (!from_head) begin
         if (offset_sum == 5'd12) begin

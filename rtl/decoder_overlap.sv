@@ -1,10 +1,12 @@
 // Overlap soft values of the channel in trellis order, one 3-bit value per
 // position, as a 320-bit register that is loaded and saved as five context
 // words. During a data run every consumed value shifts in at the tail, the
-// last of the L overlap positions of the rate, so after the run the register
+// last of the overlap positions of the rate, so after the run the register
 // holds the newest L steps' values ending there. The kept values of the
-// previous symbol are read at the head (position 0, 24 or 48) and shift out.
-module decoder_overlap (
+// previous symbol start at position 0 and shift out as they are consumed.
+module decoder_overlap
+  import caloocan_rx_pkg::*;
+(
   input  logic         clk,
 
   // word access
@@ -19,10 +21,14 @@ module decoder_overlap (
   input  logic [2:0]   first_value,
   input  logic [2:0]   second_value,
   input  logic [1:0]   rate,
-  input  logic [1:0]   head,
-  output logic [5:0]   head_values,
   output logic [35:0]  first_block
 );
+
+  // last overlap position per rate: L steps of 2, 3/2, 4/3 and 6/5 values
+  localparam int TAIL_HALF = 2 * OVERLAP_HALF - 1;
+  localparam int TAIL_TWO_THIRDS = 3 * OVERLAP_TWO_THIRDS / 2 - 1;
+  localparam int TAIL_THREE_QUARTERS = 4 * OVERLAP_THREE_QUARTERS / 3 - 1;
+  localparam int TAIL_FIVE_SIXTHS = 6 * OVERLAP_FIVE_SIXTHS / 5 - 1;
 
   logic [319:0] values;
   logic [319:0] shifted;
@@ -38,34 +44,34 @@ module decoder_overlap (
     case (rate)
       2'd0: begin
         if (consume_two) begin
-          shifted[3*70 +: 3] = first_value;
-          shifted[3*71 +: 3] = second_value;
+          shifted[3*(TAIL_HALF-1) +: 3] = first_value;
+          shifted[3*TAIL_HALF +: 3] = second_value;
         end else begin
-          shifted[3*71 +: 3] = first_value;
+          shifted[3*TAIL_HALF +: 3] = first_value;
         end
       end
       2'd1: begin
         if (consume_two) begin
-          shifted[3*79 +: 3] = first_value;
-          shifted[3*80 +: 3] = second_value;
+          shifted[3*(TAIL_TWO_THIRDS-1) +: 3] = first_value;
+          shifted[3*TAIL_TWO_THIRDS +: 3] = second_value;
         end else begin
-          shifted[3*80 +: 3] = first_value;
+          shifted[3*TAIL_TWO_THIRDS +: 3] = first_value;
         end
       end
       2'd2: begin
         if (consume_two) begin
-          shifted[3*94 +: 3] = first_value;
-          shifted[3*95 +: 3] = second_value;
+          shifted[3*(TAIL_THREE_QUARTERS-1) +: 3] = first_value;
+          shifted[3*TAIL_THREE_QUARTERS +: 3] = second_value;
         end else begin
-          shifted[3*95 +: 3] = first_value;
+          shifted[3*TAIL_THREE_QUARTERS +: 3] = first_value;
         end
       end
       default: begin
         if (consume_two) begin
-          shifted[3*100 +: 3] = first_value;
-          shifted[3*101 +: 3] = second_value;
+          shifted[3*(TAIL_FIVE_SIXTHS-1) +: 3] = first_value;
+          shifted[3*TAIL_FIVE_SIXTHS +: 3] = second_value;
         end else begin
-          shifted[3*101 +: 3] = first_value;
+          shifted[3*TAIL_FIVE_SIXTHS +: 3] = first_value;
         end
       end
     endcase
@@ -79,15 +85,6 @@ module decoder_overlap (
     end else if (consume) begin
       values <= shifted;
     end
-  end
-
-  // read positions
-  always_comb begin
-    case (head)
-      2'd1: head_values = values[3*24 +: 6];
-      2'd2: head_values = values[3*48 +: 6];
-      default: head_values = values[5:0];
-    endcase
   end
 
   assign first_block = values[35:0];

@@ -3,7 +3,9 @@
 // and the state follows the words as they return. Bits of the output steps
 // enter a shift register at bit 0, so that after the traceback the oldest
 // step is in bit 0 and the output side takes them eight at a time.
-module decoder_traceback (
+module decoder_traceback
+  import caloocan_rx_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -24,8 +26,19 @@ module decoder_traceback (
   output logic [35:0] first_bits
 );
 
-  // longest output, the last symbol at rate 5/6: 85 + 120 steps
-  localparam int BUFFER_BITS = 205;
+  // longest output, a packet's last symbol of L + N steps
+  function automatic int longest_output();
+    int longest;
+    longest = 0;
+    for (int m = 0; m < 8; m++) begin
+      if (int'(rate_overlap(mcs_rate(3'(m)))) + int'(mcs_data_bits(3'(m))) > longest) begin
+        longest = int'(rate_overlap(mcs_rate(3'(m)))) + int'(mcs_data_bits(3'(m)));
+      end
+    end
+    return longest;
+  endfunction
+
+  localparam int BUFFER_BITS = longest_output();
 
   logic                   issuing;
   logic [2:0]             in_flight;
