@@ -2,7 +2,8 @@
 // For the lag at the head of the queue the multiplier forms, one a cycle,
 // the six products of y[m] conj(y[m-8]) and |y[m]|^2, which are summed and
 // divided by 256. The head is popped with its last product, so a new lag
-// starts every six cycles.
+// starts every six cycles. The multiplier takes two stages, each with one
+// byte of the second operand, and adds the halves in the second.
 module sync_correlator (
   input  logic               clk,
   input  logic               rst_n,
@@ -92,23 +93,33 @@ module sync_correlator (
     endcase
   end
 
-  // product
+  // product in two stages
+  logic signed [23:0] partial_high;
+  logic signed [24:0] partial_low;
+  logic               partial_valid;
+  logic [2:0]         partial_step;
   logic signed [31:0] product;
   logic               product_valid;
   logic [2:0]         product_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_step <= 3'd0;
       product_valid <= 1'b0;
       product_step <= 3'd0;
     end else begin
-      product_valid <= operand_valid && !flush;
-      product_step <= operand_step;
+      partial_valid <= operand_valid && !flush;
+      partial_step <= operand_step;
+      product_valid <= partial_valid && !flush;
+      product_step <= partial_step;
     end
   end
 
   always_ff @(posedge clk) begin
-    product <= operand_a * operand_b;
+    partial_high <= operand_a * $signed(operand_b[15:8]);
+    partial_low <= operand_a * $signed({1'b0, operand_b[7:0]});
+    product <= 32'(partial_high <<< 8) + 32'(partial_low);
   end
 
   // sums

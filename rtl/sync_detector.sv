@@ -97,22 +97,35 @@ module sync_detector (
   logic signed [24:0] entry_real [NUM_CHANNELS];
   logic signed [24:0] entry_imag [NUM_CHANNELS];
 
-  // state of the channel being updated
+  // state of the channel being updated, read in the cycle of the products
+  logic               read_valid;
   logic [3:0]         read_channel;
-  logic               read_fresh;
+  logic               read_parity;
   logic signed [24:0] stored_real;
   logic signed [24:0] stored_imag;
   logic [23:0]        stored_power;
   logic [7:0]         stored_run;
   logic               stored_plateau;
 
-  assign read_channel = correlation_channel;
-  assign read_fresh = fresh[read_channel];
-  assign stored_real = read_fresh ? 25'sd0 : average_real[read_channel];
-  assign stored_imag = read_fresh ? 25'sd0 : average_imag[read_channel];
-  assign stored_power = read_fresh ? 24'd0 : average_power[read_channel];
-  assign stored_run = read_fresh ? 8'd0 : run[read_channel];
-  assign stored_plateau = !read_fresh && plateau[read_channel];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= correlation_valid && !restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (correlation_valid) begin
+      read_channel <= correlation_channel;
+      read_parity <= correlation_parity;
+      stored_real <= fresh[correlation_channel] ? 25'sd0 : average_real[correlation_channel];
+      stored_imag <= fresh[correlation_channel] ? 25'sd0 : average_imag[correlation_channel];
+      stored_power <= fresh[correlation_channel] ? 24'd0 : average_power[correlation_channel];
+      stored_run <= fresh[correlation_channel] ? 8'd0 : run[correlation_channel];
+      stored_plateau <= !fresh[correlation_channel] && plateau[correlation_channel];
+    end
+  end
 
   // leaky averages
   logic signed [25:0] step_real;
@@ -129,19 +142,6 @@ module sync_detector (
   assign next_imag = 25'(26'(stored_imag) + step_imag);
   assign next_power = 24'($signed({1'b0, stored_power}) + step_power);
 
-  // magnitude estimate: max + min / 2
-  logic [24:0] absolute_real;
-  logic [24:0] absolute_imag;
-  logic [24:0] larger;
-  logic [24:0] smaller;
-  logic [25:0] magnitude;
-
-  assign absolute_real = next_real < 0 ? 25'(-next_real) : 25'(next_real);
-  assign absolute_imag = next_imag < 0 ? 25'(-next_imag) : 25'(next_imag);
-  assign larger = absolute_real > absolute_imag ? absolute_real : absolute_imag;
-  assign smaller = absolute_real > absolute_imag ? absolute_imag : absolute_real;
-  assign magnitude = 26'(larger) + 26'(smaller >> 1);
-
   // test stage: threshold times power, one threshold bit a cycle
   logic               test_busy;
   logic [2:0]         test_step;
@@ -153,6 +153,7 @@ module sync_detector (
   logic [25:0]        test_magnitude;
   logic [7:0]         test_run;
   logic               test_plateau;
+  logic [4:0]         test_threshold;
   logic [28:0]        test_product;
   logic               test_decide;
 
@@ -165,7 +166,7 @@ module sync_detector (
     end else if (restart) begin
       test_busy <= 1'b0;
       test_step <= 3'd0;
-    end else if (correlation_valid) begin
+    end else if (read_valid) begin
       test_busy <= 1'b1;
       test_step <= 3'd0;
     end else if (test_busy) begin
@@ -174,19 +175,34 @@ module sync_detector (
     end
   end
 
+  // magnitude estimate: max + min / 2
+  logic [24:0] absolute_real;
+  logic [24:0] absolute_imag;
+  logic [24:0] larger;
+  logic [24:0] smaller;
+
+  assign absolute_real = test_real < 0 ? 25'(-test_real) : 25'(test_real);
+  assign absolute_imag = test_imag < 0 ? 25'(-test_imag) : 25'(test_imag);
+  assign larger = absolute_real > absolute_imag ? absolute_real : absolute_imag;
+  assign smaller = absolute_real > absolute_imag ? absolute_imag : absolute_real;
+
   always_ff @(posedge clk) begin
-    if (correlation_valid) begin
-      test_channel <= correlation_channel;
-      test_parity <= correlation_parity;
+    if (read_valid) begin
+      test_channel <= read_channel;
+      test_parity <= read_parity;
       test_real <= next_real;
       test_imag <= next_imag;
       test_power <= next_power;
-      test_magnitude <= magnitude;
       test_run <= stored_run;
       test_plateau <= stored_plateau;
+      test_threshold <= threshold;
       test_product <= 29'd0;
     end else if (test_busy && test_step != 3'd5) begin
-      test_product <= (test_product << 1) + (threshold[3'd4 - test_step] ? 29'(test_power) : 29'd0);
+      test_product <= (test_product << 1) + (test_threshold[4] ? 29'(test_power) : 29'd0);
+      test_threshold <= test_threshold << 1;
+    end
+    if (test_busy && test_step == 3'd0) begin
+      test_magnitude <= 26'(larger) + 26'(smaller >> 1);
     end
   end
 
@@ -254,14 +270,14 @@ module sync_detector (
     end
   end
 
-  // shared CORDIC, lowest pending channel first
+  // shared CORDIC, lowest pending channel first, chosen a cycle ahead
+  logic        cordic_choose;
   logic        cordic_take;
   logic [3:0]  cordic_channel;
   logic        cordic_running;
   logic        cordic_done;
   logic signed [15:0] cordic_angle_value;
   logic [3:0]  lowest_pending;
-  logic [3:0]  angle_channel;
 
   always_comb begin
     lowest_pending = 4'd0;
@@ -272,8 +288,7 @@ module sync_detector (
     end
   end
 
-  assign cordic_channel = lowest_pending;
-  assign cordic_take = pending != 16'd0 && !cordic_running;
+  assign cordic_choose = pending != 16'd0 && !cordic_running && !cordic_take;
 
   cordic_angle #(
     .WIDTH(25)
@@ -288,23 +303,26 @@ module sync_detector (
     .angle(cordic_angle_value)
   );
 
-  // The next angle starts only once this one is out, so that angle_channel
-  // still names it at done.
+  // The next channel is chosen only once this angle is out, so that
+  // cordic_channel still names it at done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cordic_take <= 1'b0;
+      cordic_channel <= 4'd0;
       cordic_running <= 1'b0;
-    end else if (cordic_take) begin
-      cordic_running <= 1'b1;
-    end else if (cordic_done) begin
-      cordic_running <= 1'b0;
+    end else begin
+      cordic_take <= cordic_choose;
+      if (cordic_choose) begin
+        cordic_channel <= lowest_pending;
+      end
+      if (cordic_take) begin
+        cordic_running <= 1'b1;
+      end else if (cordic_done) begin
+        cordic_running <= 1'b0;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cordic_take) begin
-      angle_channel <= cordic_channel;
-    end
-  end
 
   // flags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -321,7 +339,7 @@ module sync_detector (
         end else begin
           if (detection && test_channel == 4'(c)) begin
             pending[c] <= 1'b1;
-          end else if (cordic_take && cordic_channel == 4'(c)) begin
+          end else if (cordic_choose && lowest_pending == 4'(c)) begin
             pending[c] <= 1'b0;
           end
           if ((clear_channel || write_back) && test_channel == 4'(c)) begin
@@ -353,7 +371,7 @@ module sync_detector (
         detect_grid <= drop_frame + 16'(GRID_OFFSET - SYNC_DROP_DELAY);
       end
       if (cordic_done) begin
-        detect_frequency[16*angle_channel +: 16] <= cordic_angle_value >>> 3;
+        detect_frequency[16*cordic_channel +: 16] <= cordic_angle_value >>> 3;
       end
     end
   end
