@@ -55,7 +55,7 @@ def encode(bits):
 
 def channel_soft(coded, rate, ebn0_db, step, rng):
     """Punctured BPSK in AWGN, 3-bit soft values, zeros at punctured positions."""
-    packets, steps, _ = coded.shape
+    steps = coded.shape[1]
     keep_a, keep_b = s1g.PUNCTURE[rate]
     period = len(keep_a)
     mask = np.stack([np.tile(keep_a, steps // period), np.tile(keep_b, steps // period)], axis=1).astype(bool)
@@ -182,7 +182,6 @@ def study(packets, seed):
         payload = slice(s1g.SERVICE_BITS, s1g.SERVICE_BITS + 8 * PSDU_BYTES)
         names = ["full"] + overlaps
         packet_errors = {name: np.zeros(len(grid)) for name in names}
-        bit_errors = {name: np.zeros(len(grid)) for name in names}
         for index, ebn0 in enumerate(grid):
             bits = rng.integers(0, 2, (packets, steps), dtype=np.uint8)
             bits[:, -s1g.TAIL_BITS:] = 0
@@ -194,13 +193,12 @@ def study(packets, seed):
             for name in names:
                 wrong = decoded[name][:, payload] != bits[:, payload]
                 packet_errors[name][index] = wrong.any(axis=1).mean()
-                bit_errors[name][index] = wrong.mean()
-        results[rate] = (mcs, steps_per_symbol, grid, packet_errors, bit_errors)
+        results[rate] = (mcs, steps_per_symbol, grid, packet_errors)
     return results
 
 
 def overlap_cost(results, rate, overlap):
-    mcs, steps_per_symbol, grid, packet_errors, bit_errors = results[rate]
+    grid, packet_errors = results[rate][2:4]
     full = crossing(grid, packet_errors["full"])
     nearest = int(np.argmin(np.abs(np.log10(np.maximum(packet_errors["full"], 1e-9)) - np.log10(TARGET_PER))))
     loss = crossing(grid, packet_errors[overlap]) - full
@@ -239,7 +237,7 @@ def write_report(path, results, packets, seed, runtime):
     lines.append("")
     header = ("Rate", "MCS", "N", "L", "Soft values", "Loss (dB)", "PER ratio")
     rows = []
-    for rate, (mcs, steps_per_symbol, grid, packet_errors, bit_errors) in results.items():
+    for rate, (mcs, steps_per_symbol, grid, packet_errors) in results.items():
         full = crossing(grid, packet_errors["full"])
         nearest = int(np.argmin(np.abs(np.log10(np.maximum(packet_errors["full"], 1e-9)) - np.log10(TARGET_PER))))
         rows.append((s1g.RATE_NAMES[rate], str(mcs), str(steps_per_symbol), "full",
@@ -293,7 +291,7 @@ def write_report(path, results, packets, seed, runtime):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--packets", type=int, default=4000)
+    parser.add_argument("--packets", type=int, default=6000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--report", default=os.path.join(os.path.dirname(__file__), "..", "runs", "overlap_study.rst"))
     args = parser.parse_args()

@@ -11,7 +11,6 @@ SYMBOL_SAMPLES = 40
 STF_SAMPLES = 160
 LTF_SAMPLES = 160
 SIG_SYMBOLS = 6
-SIG_BITS = 36
 SERVICE_BITS = 16
 TAIL_BITS = 6
 
@@ -474,7 +473,6 @@ class Receiver:
         """Mean error power over SIG and data, relative to the constellation."""
         if not self.train():
             return np.inf
-        references = []
         coded = bcc_encode(sig_bits(mcs, len(psdu))).reshape(-1)
         positions = interleaver_positions(1)
         for n in range(SIG_SYMBOLS):

@@ -15,7 +15,6 @@ LAG = 8
 PLATEAU_FRAMES = 32
 PLATEAU_LIMIT = 240
 GRID_OFFSET = 80
-GUARD_SKIP = 6
 DETECT_THRESHOLD = 10
 DETECT_FLOOR = 256
 SYNC_DROP_DELAY = 5
@@ -117,8 +116,6 @@ def grid_of(drop, delay=SYNC_DROP_DELAY):
     return drop - delay + GRID_OFFSET
 
 
-
-
 # Calibration
 
 def trial(rng, clean, codes, two_paths=None, psdu_length=24, mcs=7):
@@ -127,15 +124,15 @@ def trial(rng, clean, codes, two_paths=None, psdu_length=24, mcs=7):
     psdu = rng.integers(0, 256, psdu_length, dtype=np.uint8).tobytes()
     seed = int(rng.integers(1, 128))
     baseband = s1g.transmit(psdu, mcs, seed)
-    lead = int(rng.integers(4000, 4016))
-    lines = lead + 16 * len(baseband) + 2000
+    start = int(rng.integers(4000, 4016))
+    lines = start + 16 * len(baseband) + 2000
     composite = channelizer.Composite(lines, rng, snr_db=200.0 if clean else 30.0)
     paths = [(0, 1.0)]
     if two_paths or (two_paths is None and not clean and rng.random() < 0.5):
         delay = int(rng.integers(1, 17)) if two_paths is None else two_paths
         paths.append((delay, rng.uniform(0.2, 0.7) * np.exp(2j * np.pi * rng.random())))
     offset = 0.0 if clean else rng.uniform(-10e3, 10e3)
-    station = channelizer.Station(baseband, channel, lead, frequency_offset_hz=offset, paths=tuple(paths))
+    station = channelizer.Station(baseband, channel, start, frequency_offset_hz=offset, paths=tuple(paths))
     if not clean:
         for neighbour in ((channel + 1) % 16, (channel - 1) % 16):
             other = s1g.transmit(rng.integers(0, 256, 60, dtype=np.uint8).tobytes(), 7, 5)
