@@ -160,10 +160,11 @@ less the 40.2 us worst wait, less the 8-word FIFO), and with one station
 active it is about 75 us. Longer stalls end the affected packets with overrun
 status. They are never delivered with wrong bytes.
 
-``mac_tx_active`` may change on any cycle. A packet whose last data symbol is
-complete 4 us after it rises is finished and delivered during the
-transmission. Other packets on the air are aborted. Detection restarts on every
-channel when it falls.
+``mac_tx_active`` may change on any cycle. A packet whose last sample arrived
+at least 1 us before it rises is finished and delivered during the
+transmission, within the usual 60 us. A packet that is still on the air is
+aborted, and one that ends less than 1 us before the rise may be either.
+Detection restarts on every channel when it falls.
 
 AXI4-Lite
 =========
@@ -207,7 +208,7 @@ register block and the coefficient port are on the ungated branch.
    * - 0x00C
      - DETECT
      - RW
-     - 0x0100_000A
+     - 0x0100_000C
      - [4:0] DETECT_THRESHOLD (sixteenths); [31:16] DETECT_FLOOR
    * - 0x010
      - CHANNEL_ENABLE

@@ -102,6 +102,13 @@ The long training sequence on subcarriers -16 to 15 is::
 
    0 0 0 1 -1 1 -1 -1 1 -1 1 1 -1 1 1 1 0 -1 -1 -1 1 -1 -1 -1 1 -1 1 1 1 -1 0 0
 
+The long training sequence is typed in from the standard's table. The model
+also fixes a few bits that the receiver does not check: the reserved and
+smoothing bits of SIG are sent as 1, and the STF tones carry the signs of the
+model's table. The receiver needs only the STF's 8-sample period. These
+figures, and the CRC's bit order (c7 sent first), have not been compared with
+the standard's test vectors.
+
 The receiver uses only the second part of LTF1. Its two symbols sit on the
 same 40-sample grid as SIG and data, so every symbol of the packet is handled
 alike. The first part is left for the sync unit's timing to settle.
@@ -179,8 +186,9 @@ Data field
      - 120
 
 The data field holds 16 SERVICE bits (all zero), ``8 x length`` PSDU bits
-(each byte least significant bit first), 6 tail bits and pad bits up to
-``N_SYM x N``, with ``N_SYM = ceil((16 + 8 x length + 6) / N)``. It is scrambled
+(each byte least significant bit first), pad bits and 6 tail bits, so that
+the field fills ``N_SYM x N`` bits and the encoder ends in state 0 at the end
+of the last symbol, with ``N_SYM = ceil((16 + 8 x length + 6) / N)``. It is scrambled
 by the generator x^7 + x^4 + 1 from a non-zero seed, and the tail bits are set
 to zero after scrambling. The receiver recovers the scrambler state from the
 first 7 received SERVICE bits, which equal the scrambler's output.
@@ -428,10 +436,14 @@ After ``rst_core_n`` or a sample gap the first 8 frames are marked invalid, and
 neither the ring writer nor the sync unit acts on them.
 
 When ``mac_tx_active`` rises, the channelizer feeds zeros in place of samples
-for 64 frames (the filter's length, 4 us), so that every sample that arrived
-before the transmission reaches the rings. The scheduler then closes the
-channelizer and sync gates. When ``mac_tx_active`` falls they open, the delay
-line is zeroed and every channel starts in search.
+for two more frames and then raises ``flush_done``. A frame's output is centred
+64 samples (4 us) behind its newest sample, so these two frames carry every
+channel sample up to the rise, and the zeros fall only on the outermost 32
+taps. A packet whose last sample arrived at least 1 us before the rise
+therefore has its last symbol complete in the ring at ``flush_done``. The
+scheduler then closes the channelizer and sync gates. When ``mac_tx_active``
+falls they open, the delay line is zeroed and every channel starts in search.
+A transmission shorter than the flush still completes the flush.
 
 Ring writer
 -----------
@@ -611,14 +623,14 @@ symbol 5 the array runs 36 steps from state 0, the traceback starts from state
      - L (steps)
      - Stored soft values
    * - 1/2
-     - 36
-     - 72
+     - 53
+     - 106
    * - 2/3
-     - 54
-     - 81
+     - 70
+     - 105
    * - 3/4
-     - 72
-     - 96
+     - 78
+     - 104
    * - 5/6
      - 85
      - 102

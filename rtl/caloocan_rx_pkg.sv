@@ -32,9 +32,9 @@ package caloocan_rx_pkg;
   localparam logic [3:0] STATUS_RESET_ABORT = 4'b0110;
 
   // overlap per rate: 1/2, 2/3, 3/4, 5/6
-  localparam logic [7:0] OVERLAP_HALF = 8'd36;
-  localparam logic [7:0] OVERLAP_TWO_THIRDS = 8'd54;
-  localparam logic [7:0] OVERLAP_THREE_QUARTERS = 8'd72;
+  localparam logic [7:0] OVERLAP_HALF = 8'd53;
+  localparam logic [7:0] OVERLAP_TWO_THIRDS = 8'd70;
+  localparam logic [7:0] OVERLAP_THREE_QUARTERS = 8'd78;
   localparam logic [7:0] OVERLAP_FIVE_SIXTHS = 8'd85;
 
   // rate of an MCS: 0 = 1/2, 1 = 2/3, 2 = 3/4, 3 = 5/6
