@@ -163,13 +163,13 @@ module channelizer_filter (
   // rounded branch sums
   logic signed [ACCUMULATOR_WIDTH-1:0] finished_real;
   logic signed [ACCUMULATOR_WIDTH-1:0] finished_imag;
-  logic signed [ACCUMULATOR_WIDTH-1:0] rounded_real;
-  logic signed [ACCUMULATOR_WIDTH-1:0] rounded_imag;
+  logic signed [17:0]                  rounded_real;
+  logic signed [17:0]                  rounded_imag;
 
   assign finished_real = accumulator_real[stage_half[4]];
   assign finished_imag = accumulator_imag[stage_half[4]];
-  assign rounded_real = (finished_real + ACCUMULATOR_WIDTH'(1 << (ROUND_SHIFT - 1))) >>> ROUND_SHIFT;
-  assign rounded_imag = (finished_imag + ACCUMULATOR_WIDTH'(1 << (ROUND_SHIFT - 1))) >>> ROUND_SHIFT;
+  assign rounded_real = 18'((finished_real + ACCUMULATOR_WIDTH'(1 << (ROUND_SHIFT - 1))) >>> ROUND_SHIFT);
+  assign rounded_imag = 18'((finished_imag + ACCUMULATOR_WIDTH'(1 << (ROUND_SHIFT - 1))) >>> ROUND_SHIFT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,8 +183,8 @@ module channelizer_filter (
 
   always_ff @(posedge clk) begin
     branch_index <= stage_branch[4];
-    branch_real <= 18'(rounded_real);
-    branch_imag <= 18'(rounded_imag);
+    branch_real <= rounded_real;
+    branch_imag <= rounded_imag;
   end
 
 endmodule
