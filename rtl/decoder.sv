@@ -369,7 +369,11 @@ module decoder
             search_count <= search_count + 4'd1;
           end
           if ((!save_overlap || overlap_count == 3'd5) && (!search_best || search_count == 4'd12)) begin
-            front_state <= handoff_needed ? FRONT_HANDOFF : FRONT_WAIT;
+            if (handoff_needed) begin
+              front_state <= FRONT_HANDOFF;
+            end else begin
+              front_state <= FRONT_WAIT;
+            end
           end
         end
 

@@ -157,8 +157,10 @@ module decoder_output
           if (step) begin
             remaining <= remaining - {4'd0, chunk_bits};
           end
-          if (remaining == 8'd0 || past_psdu) begin
-            state <= last_symbol ? OUTPUT_FLUSH : OUTPUT_WRITE;
+          if ((remaining == 8'd0 || past_psdu) && last_symbol) begin
+            state <= OUTPUT_FLUSH;
+          end else if (remaining == 8'd0 || past_psdu) begin
+            state <= OUTPUT_WRITE;
           end
         end
         OUTPUT_WRITE: begin
