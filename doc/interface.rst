@@ -121,7 +121,9 @@ Sample input
 A sample is taken on each rising ``clk_adc`` edge with ``adc_valid`` high. The
 sample rate must be 16 Msps with gaps of at most one sample between frames.
 Samples are ignored while ``rst_adc_n`` or ``rst_core_n`` is asserted, and from
-``mac_tx_active`` rising until it falls.
+``mac_tx_active`` rising until it falls. Samples that arrive while the
+channelizer is stopped are dropped at the sample FIFO and counted in
+``FIFO_OVERFLOWS``.
 
 MAC stream
 ==========
@@ -203,8 +205,9 @@ register block and the coefficient port are on the ungated branch.
      - STATUS
      - RO
      - 0
-     - [0] swap_pending; [4] active_bank; [8] tx_active as seen; [19:16]
-       region clocks on (channelizer, sync, demodulator, decoder)
+     - [0] swap_pending; [4] active_bank; [8] tx_active as seen; [16]
+       channelizer, [17] sync, [18] demodulator and [19] decoder clock
+       enabled
    * - 0x00C
      - DETECT
      - RW
@@ -244,7 +247,8 @@ register block and the coefficient port are on the ungated branch.
      - FIFO_OVERFLOWS
      - RO, write clears
      - 0
-     - samples dropped at a full sample FIFO
+     - samples dropped at a full sample FIFO. The FIFO fills, and drops
+       samples, whenever the channelizer is stopped (during a transmission)
    * - 0x400 to 0x5FC
      - COEFFICIENT[0:127]
      - RW
