@@ -1,10 +1,9 @@
 // Channelizer: 128-tap odd-stacked polyphase filter bank with a 16-point FFT.
-// Samples are taken from the FIFO in pairs and written into the delay line
-// block of their frame (8 blocks of 8 words). A frame's pass starts once its
-// block is complete, and the next frame's pairs overwrite the oldest block only
-// behind the pass's reads. After reset and when a transmission ends the delay
-// line is zeroed first. During a transmission zeros replace the samples for
-// FLUSH_FRAMES frames, and flush_done is raised once they have left.
+// Samples are written in pairs into the delay line block of their frame. A
+// frame's pass starts once its block is complete, and the next frame's pairs
+// overwrite the oldest block only behind the pass's reads. During a
+// transmission zeros replace the samples for FLUSH_FRAMES frames, and the delay
+// line is zeroed after reset and after each transmission.
 module channelizer (
   input  logic        clk,
   input  logic        rst_n,

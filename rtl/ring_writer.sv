@@ -1,10 +1,9 @@
 // Ring writer: stores each channel's samples through port A of the rings.
-// A channel in search writes its samples round the free slot and reads the
-// sample 8 frames older in the next cycle for the sync unit. After a
-// detection it follows the symbol grid: frames 6 to 37 of each 40-frame symbol
-// go to the symbol's slot, the two slots alternate, and every completed symbol
-// is reported to the scheduler. A write that would hit a kept slot is dropped
-// and reported as an overrun, and the channel returns to search.
+// In search a channel's samples go round the free slot, and the sample 8
+// frames older is read back in the next cycle for the sync unit. After a
+// detection frames 6 to 37 of each 40-frame symbol go to alternating slots,
+// and each completed symbol is reported to the scheduler. A write that would
+// hit a kept slot is dropped as an overrun and the channel returns to search.
 module ring_writer (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,10 +1,9 @@
 // Sample FIFO from clk_adc into the channelizer region.
-// The capture register and an 8-entry flop array are written on clk_adc, and
-// the channelizer reads the oldest entry through the synchronized Gray write
-// pointer. A reset of the clk_adc side alone raises a clear request on the
-// ungated clk_core branch, which the read side serves on an edge where the
-// channelizer region is clocked, and which also holds the write side off until
-// both pointers agree again.
+// Samples are written into an 8-entry flop array on clk_adc and read by the
+// channelizer through the synchronized Gray write pointer. A reset of the
+// clk_adc side alone raises a clear request on the ungated clk_core branch,
+// which the read side serves on an edge where its region is clocked. The
+// request also holds the write side off until both pointers agree again.
 module sample_fifo (
   input  logic        adc_clk,
   input  logic        adc_rst_n,
