@@ -1,12 +1,11 @@
-// Viterbi decoder shared by all channels, K = 7, rates 1/2 to 5/6.
-// The trellis side restores the channel's path metrics and overlap from the
-// context, runs the ACS array over the kept and the new steps into one
-// survivor window and saves the newest L steps' metrics and values. The back
-// end (traceback, output, SIG check) then works on that window while the next
-// symbol's run fills the other. done waits for the previous symbol's back end,
-// and for its own on a packet's last symbol and on SIG, so that nothing is
-// left pending when the scheduler closes the decoder's clock. A start with an
-// LTF tag runs no symbol and only drains the back end before done.
+// Viterbi decoder shared by all channels (K = 7, rates 1/2 to 5/6). The trellis
+// side restores the channel's path metrics and overlap from the context, runs
+// the ACS array over the kept and the new steps into one survivor window and
+// saves the newest L steps' metrics and values. The back end (traceback,
+// output, SIG check) then works on that window while the next symbol's run
+// fills the other. done waits for the previous symbol's back end, and for its
+// own on a packet's last symbol, on SIG and on a start with an LTF tag (which
+// runs no symbol), so that nothing is left when the scheduler stops the clock.
 module decoder
   import caloocan_rx_pkg::*;
 #(
@@ -326,6 +325,8 @@ module decoder
           end
           if (trellis_read_valid) begin
             receive_count <= receive_count + 4'd1;
+            // Bit 63 of word 12 marks an overlap shorter than L, whose
+            // length in steps is then in bits 62:56.
             if (!sig_run && receive_count == 4'd12) begin
               kept_steps <= context_read_data[63] ? context_read_data[62:56] : overlap_steps[6:0];
             end
