@@ -75,7 +75,8 @@ module sync_detector (
     .power(power_sample)
   );
 
-  // The head stays until the result is out, six cycles apart.
+  // The popped lag's channel is held until its result, which comes before the
+  // next pop.
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       correlation_parity <= queue_head[68];
@@ -323,7 +324,6 @@ module sync_detector (
     end
   end
 
-
   // flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -353,7 +353,8 @@ module sync_detector (
     end
   end
 
-  // detection and frequencies
+  // A lag is decided within a frame of its arrival, so the parity of its
+  // frame tells whether the frame counter has moved on meanwhile.
   logic [15:0] drop_frame;
 
   assign drop_frame = frame[0] == test_parity ? frame : frame - 16'd1;
