@@ -41,7 +41,7 @@ module channelizer (
 
   // Four frames (4 us) of zeros bring the last samples before a transmission
   // through the filter's group delay into the rings.
-  localparam int FLUSH_FRAMES = 4;
+  localparam int FLUSH_FRAMES = 2;
   localparam int WARMUP_FRAMES = 8;
   localparam int SAMPLE_CYCLES = 9;
 
