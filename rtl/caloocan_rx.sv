@@ -409,11 +409,13 @@ module caloocan_rx #(
     .tx_active(tx_active),
     .flush_done(flush_done),
     .adc_reset_event(adc_reset_event),
+    .restart(chan_restart),
     .chan_enable_request(chan_enable_request),
     .sync_enable_request(sync_enable_request),
     .demod_enable_request(demod_enable_request),
     .dec_enable_request(dec_enable_request),
     .chan_enable(chan_enable),
+    .sync_enable(sync_enable),
     .demod_enable(demod_enable),
     .dec_enable(dec_enable),
     .symbol_valid(symbol_valid),
@@ -688,6 +690,16 @@ module caloocan_rx #(
   logic [1:0]  register_code;
   logic [31:0] register_read_data;
 
+  // rst_cfg_n seen on clk_core, so that the bridge drops a cut access
+  logic core_cfg_rst_n;
+
+  sync_bit u_rst_cfg_core (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .data_in(rst_cfg_n),
+    .data_out(core_cfg_rst_n)
+  );
+
   axi_slave u_axi_slave (
     .clk(clk_cfg),
     .rst_n(cfg_rst_n),
@@ -721,6 +733,7 @@ module caloocan_rx #(
   cfg_bridge u_cfg_bridge (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .cfg_rst_n(core_cfg_rst_n),
     .request_toggle(request_toggle),
     .request_write(request_write),
     .request_address(request_address),
