@@ -565,17 +565,20 @@ packet's LTF-A, takes the frequency from the sync unit and starts the phase at
 
 * LTF-A: ``H_A[k] = L[k] Y[k]`` for the 26 used subcarriers, written to the
   estimates SRAM.
-* LTF-B: ``H[k] = (H_A[k] + L[k] Y[k]) / 2``, written back. The mean of
-  ``|H|^2`` sets the channel's soft-bit scale (a power of two), kept in the
-  context.
+* LTF-B: ``H[k] = (H_A[k] + L[k] Y[k]) / 2``, written back. The channel's
+  soft-bit scale ``M`` is the largest power of two not above the mean of
+  ``|H|^2``, kept in the context.
 * SIG and data: ``Z[k] = Y[k] conj(H[k])``. The pilot sum
   ``S = sum Z[k] P_k(n)`` over the two pilots gives the phase error
   ``theta = angle(S)`` (CORDIC). Data subcarriers are rotated by ``-theta``
   and demapped with channel-state weighting: on an axis with value ``z`` and
   half-spacing ``a = |H|^2 / sqrt(Kmod)`` the soft bits are ``b0 = z``,
   ``b1 = 2a - |z|`` (16-QAM) or ``b1 = 4a - |z|`` and ``b2 = 2a - ||z| - 4a|``
-  (64-QAM). They are scaled by the channel's soft-bit scale, rounded and
-  saturated to 3-bit signed values from -3 to 3, positive for a 1.
+  (64-QAM). They are divided by the step ``M / (2 sqrt(Kmod))``, rounded and
+  saturated to 3-bit signed values from -3 to 3, positive for a 1. An inner
+  point of a subcarrier at the mean power is therefore 2 to 4 steps from its
+  decision boundary. At 1.4 steps the weak subcarriers of a faded 64-QAM symbol
+  round to 0, and packets at 30 dB can be lost.
 * Deinterleaving writes each soft bit to its coded-bit position in the soft
   buffer. For SIG, the two copies are combined (the second one negated where
   the pattern has a 1) into 12 values.

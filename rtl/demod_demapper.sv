@@ -17,7 +17,7 @@ module demod_demapper (
   localparam logic [1:0] MOD_QAM16 = 2'd2;
 
   // Values go to quarter soft units first: the half-spacing at the mean channel
-  // power becomes about 8, so the soft value of an inner point is about 2.
+  // power becomes 8 to 16, so the soft value of an inner point is 2 to 4.
   logic [14:0] spacing;
 
   always_comb begin

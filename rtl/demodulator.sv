@@ -22,7 +22,7 @@
 //   pilot sum                     19-bit
 //   rotation                      e^-j theta sqrt(Kmod) / 2^q, Q10, 12-bit
 //   channel power h2              |H|^2 / 256, 15-bit
-//   soft-bit scale S              4-bit, 2^S near the mean of h2
+//   soft-bit scale S              4-bit, 2^S the largest power of two not above the mean of h2
 //   demapper                      z and h2 / 2^q in quarter soft units, 11-bit
 //   soft value                    3-bit, -3 to 3
 //   SIG sums                      7-bit, quarter soft units
@@ -412,10 +412,10 @@ module demodulator
   logic [23:0] level_sum;
   logic [23:0] magnitude_sum;
   logic [19:0] power_sum;
-  logic [22:0] power_root_two;
+  logic [15:0] power_mean;
 
-  // the mean of 26 values times sqrt(2), so that the leading one rounds log2
-  assign power_root_two = ((23'(power_sum) << 3) - 23'(power_sum)) >> 7;
+  // the mean of 26 values, 0.3 percent high
+  assign power_mean = 16'((27'(power_sum) * 27'd79) >> 11);
 
   // phase loop
   logic signed [15:0] theta_used;
@@ -470,8 +470,11 @@ module demodulator
       end
     end
 
+    // The scale rounds log2 of the mean power down, so that an inner point at
+    // the mean power is 2 to 4 soft steps. With 1.4 steps the weak subcarriers
+    // of a faded 64-QAM symbol round to 0 and a 30 dB packet can fail.
     if (state == LTF_B_WRITE && step == 8'd31) begin
-      scale <= 4'(leading_one(24'(power_root_two)));
+      scale <= 4'(leading_one(24'(power_mean)));
     end
 
     if (state == CONTEXT_WRITE && step == 8'd0) begin
@@ -899,7 +902,7 @@ module demodulator
   logic [1:0]        row;
   logic [47:0]       positions;
 
-  // Quarter soft units: a level at the mean power, 2^(S-q), becomes 8.
+  // Quarter soft units: a level of 2^(S-q) becomes 8, one at the mean power 8 to 16.
   always_ff @(posedge clk) begin
     if (state == ROTATION) begin
       case (modulation)
