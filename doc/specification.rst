@@ -588,6 +588,15 @@ packet's LTF-A, takes the frequency from the sync unit and starts the phase at
 The demodulator then releases the ring slot. Its part of a slot must stay
 within 320 cycles.
 
+Fixed-point levels are set per packet. At LTF-A the samples are read twice,
+the first time to set the input gain ``2^G`` (``G`` from 0 to 8) that brings
+the mean of ``|I| + |Q|`` to between 2^13 and 2^14 for every symbol of the
+packet. At LTF-B the estimates, and after them the bins of SIG and data, are
+normalized by ``2^-e``, with the channel's exponent ``e`` set so that the mean
+of ``|Re| + |Im|`` over the 26 estimates lies between 315 and 630. ``G``, ``e``
+and ``M`` are kept in context word 13, whose layout is defined in the
+``demodulator`` module only.
+
 Soft buffer
 -----------
 
