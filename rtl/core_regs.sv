@@ -146,7 +146,7 @@ module core_regs (
     if (!rst_n) begin
       rx_enable <= 1'b1;
       bank_select <= 1'b0;
-      detect_threshold <= 5'd10;
+      detect_threshold <= 5'd12;
       detect_floor <= 16'h0100;
       channel_enable <= 16'hFFFF;
       slot_max_clear <= 1'b0;

@@ -5,7 +5,7 @@
 // is in) and the decoder gets the symbol that the demodulator finished in the
 // previous slot. We also drive the region enables, and turn a transmission,
 // an overrun or a sample gap into aborts that reach the MAC output between
-// slots.
+// slots, after a drain of the decoder's back end.
 module scheduler
   import caloocan_rx_pkg::*;
 (
@@ -151,6 +151,7 @@ module scheduler
   logic [2:0]  handoff_mcs;
   logic        handoff_last;
   logic [15:0] slot_cycles;
+  logic        back_end_pending;
 
   // transmission
   logic flush_seen;
@@ -256,6 +257,15 @@ module scheduler
   logic start_slot;
   logic start_data;
   logic slot_end;
+
+  // The decoder's done for a data symbol that is not the packet's last comes
+  // before that symbol's traceback and words. A start with an LTF tag runs
+  // no symbol and is done once they are out, so we send one before abort
+  // words and before the pair's clocks stop.
+  logic drain_start;
+
+  assign drain_start = ~slot_running & ~drop_go & back_end_pending & ~abort_valid
+                       & ((|abort_pending) | (~queue_changed & ~pick_valid & ~handoff_valid));
 
   assign abort_busy = abort_valid | (|abort_pending);
   assign decide = ~slot_running & ~abort_busy & ~queue_changed & ~drop_go;
@@ -547,6 +557,7 @@ module scheduler
       decoder_tag <= '0;
       decoder_mcs <= '0;
       decoder_last <= 1'b0;
+      back_end_pending <= 1'b0;
       handoff_valid <= 1'b0;
       handoff_channel <= '0;
       handoff_tag <= '0;
@@ -591,7 +602,19 @@ module scheduler
           decoder_tag <= handoff_tag;
           decoder_mcs <= handoff_mcs;
           decoder_last <= handoff_last;
+          if (handoff_tag >= TAG_DATA_FIRST) begin
+            back_end_pending <= ~handoff_last;
+          end else if (handoff_tag == TAG_SIG_LAST) begin
+            back_end_pending <= 1'b0;
+          end
         end
+      end else if (drain_start) begin
+        slot_running <= 1'b1;
+        dec_busy <= 1'b1;
+        decoder_start <= 1'b1;
+        decoder_tag <= TAG_LTF_A;
+        decoder_last <= 1'b0;
+        back_end_pending <= 1'b0;
       end else if (slot_end) begin
         slot_running <= 1'b0;
       end
@@ -628,7 +651,7 @@ module scheduler
       slot_cycles <= '0;
       slot_max <= '0;
     end else begin
-      if (start_slot) begin
+      if (start_slot | drain_start) begin
         slot_cycles <= 16'd1;
       end else if (slot_running & (slot_cycles != 16'hFFFF)) begin
         slot_cycles <= slot_cycles + 1'b1;
@@ -688,7 +711,7 @@ module scheduler
   end
 
   // abort words, sent between slots so that the decoder is idle
-  assign abort_send = ~abort_valid & ~slot_running & (|abort_pending);
+  assign abort_send = ~abort_valid & ~slot_running & ~back_end_pending & (|abort_pending);
 
   always_comb begin
     abort_next = '0;
@@ -725,7 +748,7 @@ module scheduler
   logic       pair_work;
   logic [1:0] pair_hold;
 
-  assign pair_work = (|entry_valid) | slot_running | handoff_valid;
+  assign pair_work = (|entry_valid) | slot_running | handoff_valid | back_end_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
