@@ -152,6 +152,7 @@ module scheduler
   logic        handoff_last;
   logic [15:0] slot_cycles;
   logic        back_end_pending;
+  logic        draining;
 
   // transmission
   logic flush_seen;
@@ -258,10 +259,10 @@ module scheduler
   logic start_data;
   logic slot_end;
 
-  // The decoder's done for a data symbol that is not the packet's last comes
-  // before that symbol's traceback and words. A start with an LTF tag runs
-  // no symbol and is done once they are out, so we send one before abort
-  // words and before the pair's clocks stop.
+  // The decoder may be done with a data symbol before that symbol's
+  // traceback and words are out. A start with an LTF tag runs no symbol and
+  // is done once they are, so we send one before abort words and before the
+  // pair's clocks stop. Such a drain is not a slot and stays out of slot_max.
   logic drain_start;
 
   assign drain_start = ~slot_running & ~drop_go & back_end_pending & ~abort_valid
@@ -558,6 +559,7 @@ module scheduler
       decoder_mcs <= '0;
       decoder_last <= 1'b0;
       back_end_pending <= 1'b0;
+      draining <= 1'b0;
       handoff_valid <= 1'b0;
       handoff_channel <= '0;
       handoff_tag <= '0;
@@ -583,6 +585,7 @@ module scheduler
 
       if (start_slot) begin
         slot_running <= 1'b1;
+        draining <= 1'b0;
         soft_swap <= 1'b1;
         handoff_valid <= 1'b0;
         if (start_demod) begin
@@ -603,13 +606,14 @@ module scheduler
           decoder_mcs <= handoff_mcs;
           decoder_last <= handoff_last;
           if (handoff_tag >= TAG_DATA_FIRST) begin
-            back_end_pending <= ~handoff_last;
+            back_end_pending <= 1'b1;
           end else if (handoff_tag == TAG_SIG_LAST) begin
             back_end_pending <= 1'b0;
           end
         end
       end else if (drain_start) begin
         slot_running <= 1'b1;
+        draining <= 1'b1;
         dec_busy <= 1'b1;
         decoder_start <= 1'b1;
         decoder_tag <= TAG_LTF_A;
@@ -658,8 +662,8 @@ module scheduler
       end
 
       if (slot_max_clear) begin
-        slot_max <= slot_end ? slot_cycles : 16'd0;
-      end else if (slot_end & (slot_cycles > slot_max)) begin
+        slot_max <= (slot_end & ~draining) ? slot_cycles : 16'd0;
+      end else if (slot_end & ~draining & (slot_cycles > slot_max)) begin
         slot_max <= slot_cycles;
       end
     end
