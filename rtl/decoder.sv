@@ -238,7 +238,7 @@ module decoder
       save_overlap <= !sig_run && !symbol_last;
       search_best <= !sig_run && !symbol_last && setup_output != 8'd0;
       handoff_needed <= setup_output != 8'd0;
-      wait_back_end <= sig_run || symbol_last;
+      wait_back_end <= sig_run;
     end
   end
 
