@@ -237,12 +237,13 @@ register block and the coefficient port are on the ungated branch.
      - ABORTS
      - RO, write clears
      - 0
-     - packets aborted by a transmission or by rst_adc_n
+     - packets on the air when a transmission or rst_adc_n ended them,
+       whether or not their bytes had started
    * - 0x030
      - OVERRUNS
      - RO, write clears
      - 0
-     - packets ended by overrun
+     - packets ended by an overrun, whether or not their bytes had started
    * - 0x034
      - FIFO_OVERFLOWS
      - RO, write clears
@@ -276,8 +277,10 @@ Ring ports A and B
 Coefficient bank swap against AXI writes
    Writing CONTROL with a new ``bank_select`` sets ``swap_pending``. The swap
    takes effect between two frames, and ``swap_pending`` then clears. A
-   coefficient write or read that arrives while ``swap_pending`` is set waits
-   (no ready) until the swap is done, and then goes to the new idle bank. A
+   coefficient write or read that arrives while ``swap_pending`` is set is
+   accepted, and its response waits until the swap is done. It then goes to
+   the new idle bank. Ready is not withheld, since that would put a
+   combinational path from the AXI inputs to the ready outputs. A
    coefficient access never reaches the bank in use. While the channelizer is
    stopped (during a transmission) a swap waits until it runs again, and
    coefficient accesses wait with it only if a swap is pending.
