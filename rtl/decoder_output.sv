@@ -209,8 +209,12 @@ module decoder_output
       if (byte_wanted) begin
         if (psdu_byte[1:0] == 2'd3 || byte_last) begin
           accumulator <= 24'd0;
+        end else if (psdu_byte[1:0] == 2'd0) begin
+          accumulator[7:0] <= new_byte;
+        end else if (psdu_byte[1:0] == 2'd1) begin
+          accumulator[15:8] <= new_byte;
         end else begin
-          accumulator[8*psdu_byte[1:0] +: 8] <= new_byte;
+          accumulator[23:16] <= new_byte;
         end
       end
     end
