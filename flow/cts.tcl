@@ -1,0 +1,339 @@
+# Clock tree: the clk_core trunk to the regional gates, then a tree on each tap
+source flow/settings.tcl
+read_stage place_detail.odb
+read_constraints func
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set regions {chan sync demod dec}
+
+proc microns {location} {
+  global dbu
+  return [lmap value $location {expr {$value / double($dbu)}}]
+}
+
+proc instance_output {name} {
+  global block
+  set inst [$block findInst $name]
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  error "$name drives no net"
+}
+
+# Leaf pins of a clock net, through the tree's buffers and inverters
+proc tree_sinks {net} {
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] ||
+        [string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[tree_sinks [instance_output [$inst getName]]]
+    } else {
+      lappend sinks "[$inst getName]/[[$term getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+# Earliest, mean and latest clock arrival at the leaves of a net, slow
+# corner, in ns. Arrivals are read after a timing update.
+proc leaf_arrivals {net} {
+  sta::worst_slack -max
+  set arrivals {}
+  foreach name [tree_sinks $net] {
+    set pin [sta::find_pin $name]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      if {[dict exists $corners slow]} {
+        lappend arrivals [expr {[dict get $corners slow] * 1e9}]
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no clock arrives at the leaves of [$net getName]"
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Register and SRAM clock pins whose edge is slower than limit at the slow
+# corner
+proc slow_clock_pins {limit} {
+  sta::worst_slack -max
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# gates and enable flops beside the scheduler
+set x_sum 0.0
+set y_sum 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match u_scheduler.* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    incr count
+  }
+}
+set hub [list [expr {round($x_sum / $count)}] [expr {round($y_sum / $count)}]]
+puts "clock hub at [microns $hub] um"
+
+set gate_spacing [expr {round(12.0 * $dbu)}]
+set row [expr {round($row_height * $dbu)}]
+set index 0
+foreach region $regions {
+  set gate [$block findInst u_cg_$region.u_cell]
+  if {$gate eq "NULL"} {
+    error "no clock gate u_cg_$region.u_cell"
+  }
+  set enable NULL
+  foreach term [[[$gate findITerm GATE] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set enable $term
+    }
+  }
+  set x [expr {[lindex $hub 0] + ($index - 1.5) * $gate_spacing}]
+  $gate setLocation [expr {round($x)}] [lindex $hub 1]
+  [$enable getInst] setLocation [expr {round($x)}] [expr {[lindex $hub 1] + $row}]
+  set gated_net($region) [[$gate findITerm GCLK] getNet]
+  incr index
+}
+
+# MAC output flops: the flops behind the mac_* outputs, through their port
+# buffers. An output driven by a tie cell has none.
+set mac_flops {}
+foreach port [$block getBTerms] {
+  if {![string match mac_* [$port getName]] || [$port getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "no driver behind [$port getName]"
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      lappend mac_flops [$driver getName]
+      break
+    }
+    set input [$driver findITerm A]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+}
+set mac_flops [lsort -unique $mac_flops]
+puts "clock: [llength $mac_flops] MAC output flops"
+
+# clk_core sinks: the gates, the MAC output flops and the ungated branch
+set gate_pins [lmap region $regions {sta::find_pin u_cg_$region.u_cell/CLK}]
+set mac_pins [lmap flop $mac_flops {sta::find_pin $flop/CLK}]
+set named [lmap pin [concat $gate_pins $mac_pins] {get_full_name $pin}]
+set ungated_pins {}
+foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+  if {[get_full_name $pin] ni $named} {
+    lappend ungated_pins $pin
+  }
+}
+set sinks [llength [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]]
+if {$sinks != [llength $named] + [llength $ungated_pins]} {
+  error "clk_core does not reach every gate and MAC output flop"
+}
+
+# Taps at the hub for the ungated branch and for the MAC output flops. The
+# tree builder skips a net that a buffer drives, so each tap is a pair of
+# inverters.
+proc add_tap {name pins location} {
+  global block dbu
+  set buffer [get_full_name [insert_buffer -net clk_core -load_pins $pins -buffer_cell sg13g2_buf_8 \
+    -location [microns $location] -buffer_name ${name}_tap -net_name $name]]
+  set buffer [$block findInst $buffer]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  odb::dbInst_destroy $buffer
+  set middle [odb::dbNet_create $block ${name}_inverted]
+  set master [[ord::get_db] findMaster sg13g2_inv_8]
+  foreach stage {first second} from [list $input $middle] to [list $middle $output] {
+    set inverter [odb::dbInst_create $block $master ${name}_tap_$stage]
+    $inverter setLocation {*}$location
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $from
+    [$inverter findITerm Y] connect $to
+  }
+  return ${name}_tap_first
+}
+set tap_instance(mac) [add_tap clk_core_mac $mac_pins $hub]
+set tap_instance(ungated) [add_tap clk_core_ungated $ungated_pins $hub]
+insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 -location [microns $hub] \
+  -buffer_name clk_core_hub -net_name clk_core_hub
+
+# Trunk from the mid-south pin to the hub, a buffer every trunk_step
+set trunk_step 300.0
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_location [list [$pin_box xCenter] [$pin_box yCenter]]
+set length [expr {(abs([lindex $hub 0] - [lindex $pin_location 0]) + \
+  abs([lindex $hub 1] - [lindex $pin_location 1])) / double($dbu)}]
+set stages [expr {max(1, int(ceil($length / $trunk_step)) - 1)}]
+for {set stage $stages} {$stage >= 1} {incr stage -1} {
+  set fraction [expr {($stage - 0.5) / $stages}]
+  set location [lmap from $pin_location to $hub {expr {$from + ($to - $from) * $fraction}}]
+  insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 -location [microns $location] \
+    -buffer_name clk_core_trunk_$stage -net_name clk_core_trunk_$stage
+}
+puts "clock: trunk of $stages buffers over $length um"
+detailed_placement
+
+proc tap_net {tap} {
+  global block gated_net tap_instance
+  switch $tap {
+    ungated - mac {
+      return [instance_output [string map {_first _second} $tap_instance($tap)]]
+    }
+    clk_cfg {
+      return [[$block findBTerm clk_cfg] getNet]
+    }
+    default {
+      return $gated_net($tap)
+    }
+  }
+}
+
+# A tree on each tap. The gated nets are listed too, since a net behind a
+# gate gets no tree otherwise. Each SRAM clock pin gets a buffer of its own,
+# since the builder's default groups SRAMs across the die on one.
+set tap_nets [list [tap_net ungated] [tap_net mac]]
+foreach region $regions {
+  lappend tap_nets $gated_net($region)
+}
+foreach port {clk_cfg clk_adc} {
+  lappend tap_nets [[$block findBTerm $port] getNet]
+}
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 1 -macro_clustering_max_diameter 50 \
+  -distance_between_buffers 500 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The builder hangs SRAMs from across the die on one buffer, so their clock
+# pins see a slow edge. Each slow clock pin gets a buffer beside it.
+set clock_slew 0.2
+foreach pin [slow_clock_pins $clock_slew] {
+  set term [sta::sta_to_db_pin $pin]
+  insert_buffer -net [get_full_name [$pin net]] -load_pins $pin -buffer_cell sg13g2_buf_8 \
+    -location [microns [lrange [$term getAvgXY] 1 2]] -buffer_name clock_pin_buffer
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Branch delays. The tree builder gives each tap a branch for its SRAMs and
+# one for its flops. Every flop branch is brought to the latest one, as
+# first built, by a chain of buffers ahead of its root, the SRAM branches to
+# sram_lead before that and the MAC output flops to mac_lead before it. A
+# chain only grows, so the target stays fixed. Legalization moves the tree
+# too, so the delay of one buffer, learnt from each pass, is kept to a
+# plausible range.
+set mac_lead 0.45
+set sram_lead 0.25
+set delay_cell sg13g2_buf_2
+set tolerance 0.04
+set lead [dict create flops 0.0 sram $sram_lead mac $mac_lead]
+set taps [concat $regions {ungated mac clk_cfg}]
+set branches {}
+foreach tap $taps {
+  foreach term [[tap_net $tap] getITerms] {
+    set inst [$term getInst]
+    if {[$term getIoType] ne "INPUT" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [$inst getName]
+    set macros 0
+    foreach sink [tree_sinks [instance_output $root]] {
+      if {[[[$block findInst [file dirname $sink]] getMaster] isBlock]} {
+        incr macros
+      }
+    }
+    set kind [expr {$tap eq "mac" ? "mac" : ($macros > 0 ? "sram" : "flops")}]
+    lappend branches [list $tap $root $kind]
+    set step($root) 0.1
+    set added($root) 0
+  }
+}
+
+set serial 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set report {}
+  foreach branch $branches {
+    lassign $branch tap root kind
+    set arrival [lindex [leaf_arrivals [instance_output $root]] 1]
+    if {$added($root) > 0} {
+      set step($root) [expr {min(0.2, max(0.06, ($arrival - $previous($root)) / $added($root)))}]
+    }
+    set previous($root) $arrival
+    lappend report [format "%s %s %.3f" $tap $kind $arrival]
+  }
+  puts "clock pass $pass: [join $report {, }] ns"
+  if {$pass == 1} {
+    set latest 0.0
+    foreach branch $branches {
+      lassign $branch tap root kind
+      if {$kind eq "flops" && $tap ne "clk_cfg"} {
+        set latest [expr {max($latest, $previous($root))}]
+      }
+    }
+  }
+  set inserted 0
+  foreach branch $branches {
+    lassign $branch tap root kind
+    set target [expr {$latest - [dict get $lead $kind]}]
+    set missing [expr {$target - $previous($root)}]
+    set added($root) 0
+    if {$missing < $tolerance || $pass == 4} {
+      continue
+    }
+    set added($root) [expr {max(1, round($missing / $step($root)))}]
+    set location [microns [[$block findInst $root] getLocation]]
+    for {set buffer 0} {$buffer < $added($root)} {incr buffer} {
+      incr serial
+      insert_buffer -net [[[[$block findInst $root] findITerm A] getNet] getName] \
+        -load_pins [sta::find_pin $root/A] -buffer_cell $delay_cell -location $location \
+        -buffer_name clock_delay_$serial
+    }
+    incr inserted $added($root)
+  }
+  if {$inserted == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set slow_pins [slow_clock_pins $clock_slew]
+foreach pin $slow_pins {
+  puts [format "clock slew: %s %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
+}
+puts "clock slew: [llength $slow_pins] clock pins over $clock_slew ns"
+
+check_placement -verbose
+foreach tap $taps {
+  puts [format "clock %s: earliest %.3f, mean %.3f, latest %.3f ns" $tap {*}[leaf_arrivals [tap_net $tap]]]
+}
+global_connect
+puts [slack_summary]
+write_stage cts.odb
