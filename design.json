@@ -102,7 +102,8 @@
       "+test=mac_stall",
       "+test=tx_active",
       "+test=tx_sweep",
-      "+test=coef_swap"
+      "+test=coef_swap",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,6 +52,24 @@ SETTLED = 100 * LINES_PER_US
 MID_AIR = 6 * LINES_PER_US
 RING_DEADLINE = 48 * LINES_PER_US
 
+# MAC stalls
+CORE_MHZ = 144
+SLOT_CYCLES = 276
+SLOT_LIMIT_CYCLES = 340
+CONTEXT_CYCLES = 26
+OUTPUT_FIFO_WORDS = 8
+LTF_START = 240 * LINES_PER_US
+# overlap steps per rate code
+OVERLAP_STEPS = {0: 53, 1: 70, 2: 78, 3: 85}
+# Sixteen busy channels keep a symbol queued for 16 slots, 30.7 us of the ring deadline. We leave
+# 2 us of the rest for the window's timing, so stalls up to 15 us lose nothing.
+SAFE_STALL = int(RING_DEADLINE / LINES_PER_US - 16 * SLOT_CYCLES / CORE_MHZ - 2) * LINES_PER_US
+# A stall holds the pair for certain once more output is queued than the MAC FIFO takes. Symbols
+# that completed within BACKLOG of the stall are decoded at most one per shortest slot, and the
+# pair stops within four of the longest slots.
+BACKLOG = 16 * LINES_PER_US
+STOP = int(np.ceil(4 * SLOT_LIMIT_CYCLES / CORE_MHZ)) * LINES_PER_US
+
 
 def us(value):
     return int(round(value * LINES_PER_US))
@@ -76,6 +94,7 @@ class Packet:
             self.paths = ((0, 1.0), (int(rng.integers(1, 17)), echo))
         self.samples = s1g.packet_samples(mcs, length)
         self.outcome = ARRIVES
+        self.overrun = False
 
     @property
     def last_line(self):
@@ -86,6 +105,24 @@ class Packet:
     def data_line(self):
         return self.first_line + LINES_PER_US * (s1g.STF_SAMPLES + s1g.LTF_SAMPLES
                                                  + s1g.SIG_SYMBOLS * s1g.SYMBOL_SAMPLES)
+
+    @property
+    def symbols(self):
+        """Symbols that the ring writer keeps: LTF-A, LTF-B, six of SIG and the data symbols."""
+        return 8 + s1g.symbol_count(self.mcs, self.length)
+
+    def symbol_done(self, symbol):
+        """Line at which the symbol leaves the air, within a few lines of its completion in the ring."""
+        return self.first_line + LTF_START + LINES_PER_US * s1g.SYMBOL_SAMPLES * (symbol + 1)
+
+    def output_words(self):
+        """Fewest whole words that a data symbol after the first one gives the MAC output."""
+        return s1g.MCS_TABLE[self.mcs][2] // 32
+
+    def shortest_slot(self):
+        """The decoder's share of a slot, in lines."""
+        _, rate, bits = s1g.MCS_TABLE[self.mcs]
+        return (bits + OVERLAP_STEPS[rate] + CONTEXT_CYCLES) / CORE_MHZ * LINES_PER_US
 
     def station(self):
         baseband = s1g.transmit(self.psdu, self.mcs, self.seed)
@@ -137,14 +174,46 @@ class Case:
                     done_before = packet.last_line + NEAR < line
                 elif code == READY_LOW:
                     high = min([l for l, c in events if c == READY_HIGH and l > line] + [self.lines])
-                    if packet.data_line < high + RING_DEADLINE and packet.last_line + OUTPUT_DONE > line:
+                    if high - line <= SAFE_STALL:
+                        continue
+                    if packet.first_line + LTF_START < high + RING_DEADLINE and packet.last_line + OUTPUT_DONE > line:
                         outcome = max(outcome, MAY_ARRIVE)
+                    if self.overwritten(packet, line, high):
+                        outcome = max(outcome, NEVER_COMPLETE)
+                        packet.overrun = True
                     continue
                 else:
                     continue
                 if not done_before and packet.first_line < line + SETTLED:
                     outcome = max(outcome, MAY_ARRIVE)
             packet.outcome = outcome
+
+    def pair_stopped(self, line):
+        """Whether a stall from this line is certain to hold the pair within STOP."""
+        pending = []
+        for packet in self.packets:
+            for symbol in range(9, packet.symbols - 1):
+                if line - BACKLOG <= packet.symbol_done(symbol) <= line:
+                    pending.append(packet)
+        decoded = 0
+        elapsed = 0.0
+        for packet in sorted(pending, key=lambda p: p.shortest_slot()):
+            elapsed += packet.shortest_slot()
+            if elapsed > BACKLOG:
+                break
+            decoded += 1
+        words = sorted(p.output_words() for p in pending)[:len(pending) - decoded]
+        return sum(words) > OUTPUT_FIFO_WORDS
+
+    def overwritten(self, packet, low, high):
+        """A symbol that completes while the pair is held stays kept until symbol n+2 overwrites it."""
+        if not self.pair_stopped(low):
+            return False
+        for symbol in range(packet.symbols - 2):
+            done = packet.symbol_done(symbol)
+            if done - NEAR >= low + STOP and done + NEAR + RING_DEADLINE <= high:
+                return True
+        return False
 
     # waveform and files
 
@@ -250,7 +319,10 @@ def check(case, samples, codes):
         if packet.outcome == ARRIVES and not good:
             raise SystemExit(f"{case.name}: channel {packet.channel} packet ending at line "
                              f"{packet.last_line} must arrive but the model does not decode it")
-        if packet.outcome == NEVER_COMPLETE and good:
+        if packet.overrun and not good:
+            raise SystemExit(f"{case.name}: channel {packet.channel} packet ending at line "
+                             f"{packet.last_line} is lost to a stall but the model does not decode it either")
+        if packet.outcome == NEVER_COMPLETE and good and not packet.overrun:
             raise SystemExit(f"{case.name}: channel {packet.channel} packet ending at line "
                              f"{packet.last_line} must not complete but the model finishes it")
         if packet.outcome == MAY_ARRIVE:
@@ -272,12 +344,26 @@ def workload(seed):
 
 def rates(seed):
     case = Case("rates", seed, MAX_LINES)
+    # Every other packet has a symbol that completes 3 us before the last one of channel 3's first
+    # packet, which therefore waits behind fifteen others while a second station starts on channel 3.
+    end = us(780)
     for mcs in range(8):
         for channel in (mcs, 15 - mcs):
-            symbols = int(case.rng.integers(1, 11))
+            symbols = int(case.rng.integers(2, 6) if channel == 3 else case.rng.integers(1, 11))
             length = int(case.rng.integers(max(longest_psdu(mcs, symbols - 1), 0) + 1,
                                            longest_psdu(mcs, symbols) + 1))
-            case.packet(channel, mcs, length, first_line=us(20) + int(case.rng.integers(0, us(400))))
+            if channel == 3:
+                first = case.packet(channel, mcs, length, last_line=end)
+                continue
+            samples = s1g.packet_samples(mcs, length)
+            choices = [end - us(3) + us(40) * step for step in range(8 + s1g.symbol_count(mcs, length))]
+            choices = [line for line in choices if line - LINES_PER_US * (samples - 1) >= us(20)
+                       and line < case.lines - us(41)]
+            case.packet(channel, mcs, length, last_line=int(case.rng.choice(choices)))
+    mcs = int(case.rng.integers(4, 8))
+    second = case.packet(3, mcs, longest_psdu(mcs, 2), first_line=end + us(1) + int(case.rng.integers(0, us(8))))
+    first.frequency_offset_hz = -8e3
+    second.frequency_offset_hz = 8e3
     return case
 
 
@@ -324,14 +410,30 @@ def reset_min(seed):
 
 def mac_stall(seed):
     case = Case("mac_stall", seed, MAX_LINES)
+    # The stall starts as the sixteen second data symbols complete, and every packet has the fourth
+    # data symbol that would overwrite the second.
     for channel in range(16):
-        case.packet(channel, 7, 40, first_line=us(20))
-    stall = us(20 + 560 + 40)
+        case.packet(channel, 7, longest_psdu(7, 4), first_line=us(20))
+    stall = us(20 + 560 + 80)
     case.event(stall, READY_LOW)
-    case.event(stall + us(20), READY_HIGH)
+    case.event(stall + SAFE_STALL, READY_HIGH)
     case.event(stall + us(80), READY_RANDOM)
     for channel in range(16):
-        case.packet(channel, 7, 40, first_line=us(720) + us(2 * channel))
+        case.packet(channel, 7, 30, first_line=us(745) + us(2 * channel))
+    return case
+
+
+def overrun(seed):
+    case = Case("overrun", seed, MAX_LINES)
+    # The stall starts 15 us after the sixteen second data symbols complete, so the pair is held
+    # before the third ones complete, and it lasts until the fifth ones overwrite them.
+    for channel in range(16):
+        case.packet(channel, 7, longest_psdu(7, 5), first_line=us(20))
+    stall = us(20 + 560 + 80 + 15)
+    case.event(stall, READY_LOW)
+    case.event(stall + us(80), READY_HIGH)
+    for channel in range(16):
+        case.packet(channel, 7, 10, first_line=us(790) + us(2 * channel))
     return case
 
 
@@ -398,6 +500,7 @@ SCENARIOS = [
     ("tx_active", tx_active),
     ("tx_sweep", tx_sweep),
     ("coef_swap", coef_swap),
+    ("overrun", overrun),
 ]
 
 
@@ -413,9 +516,10 @@ def generate(folder, verbose=True):
         case.write(os.path.join(folder, name), samples)
         if verbose:
             counts = [sum(p.outcome == o for p in case.packets) for o in (ARRIVES, MAY_ARRIVE, NEVER_COMPLETE)]
+            stalled = sum(p.overrun for p in case.packets)
             print(f"{name:10s} {case.lines:6d} lines, {len(case.packets):2d} packets "
                   f"(outcome 0/1/2: {counts[0]}/{counts[1]}/{counts[2]}, model decodes "
-                  f"{counts[0]}/{case.optional_decoded}/0), {len(case.events)} events, ADC peak {case.peak:.0f}")
+                  f"{counts[0]}/{case.optional_decoded}/{stalled}), {len(case.events)} events, ADC peak {case.peak:.0f}")
 
 
 def tree(folder):
