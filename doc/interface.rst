@@ -156,11 +156,13 @@ word has been sent, so every packet that has started ends with ``mac_last``.
 A packet whose SIG is in error is never started.
 
 A stall of ``mac_ready`` loses nothing as long as no ring slot is overwritten
-before it is read. With all sixteen channels busy at 64-QAM rate 5/6, the
-longest stall that loses nothing is about 7 us (the ring deadline of 48 us
-less the 40.2 us worst wait, less the 8-word FIFO), and with one station
-active it is about 75 us. Longer stalls end the affected packets with overrun
-status. They are never delivered with wrong bytes.
+before it is read. Symbol ``n+2`` of a channel starts to overwrite symbol
+``n``'s slot 49 us after symbol ``n`` is complete. With all sixteen channels
+busy at 64-QAM rate 5/6, symbol ``n`` may wait behind 15 others, 15 slots of
+276 cycles (28.7 us, the workload run's slot), so the longest stall that loses
+nothing is about 20 us. With one station active it is about 45 us. Longer
+stalls end the affected packets with overrun status. They are never
+delivered with wrong bytes.
 
 ``mac_tx_active`` may change on any cycle. A packet whose last sample arrived
 at least 1 us before it rises is finished and delivered during the

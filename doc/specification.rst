@@ -734,8 +734,10 @@ demodulator and decoder slots (4.7 us) and the last traceback and output
 Ring deadline
 -------------
 
-Symbol ``n+2`` starts to overwrite symbol ``n``'s slot 48 us after symbol ``n``
-is complete. The worst wait is 15 slots and its own, 40.2 us.
+Symbol ``n+2`` starts to overwrite symbol ``n``'s slot 49 us after symbol ``n``
+is complete (its first written frame is 49 frames after ``n``'s last). The
+worst wait is 15 slots and its own: 40.2 us at the 340-cycle limit, 30.7 us
+at the workload run's 276-cycle slot.
 
 Floorplan and clocking
 ======================
