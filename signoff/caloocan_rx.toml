@@ -27,6 +27,23 @@ sdc = ["constraints/caloocan_rx_func.sdc"]
 name = "shift"
 sdc = ["constraints/caloocan_rx_shift.sdc"]
 
+# Port budgets in scan shift: the tester's, a quarter of the 40 ns shift
+# period on each side, since the specification gives port budgets for func only
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Scan ports in func: each chain's ports carry the budget of its clock's
+# interface in the SDC (mac_* for clk_core, cfg_* for clk_cfg, adc_* for
+# clk_adc); these are the tightest of the three
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [2.0, 3.1]
+output_ns = [0.0, 3.1]
+
 # asynchronous inputs and the sample FIFO crossing
 [[crossing]]
 scheme = "reset"
