@@ -74,6 +74,63 @@ module ring_writer (
     end
   end
 
+  // input stage
+  // The sample, the commands and the kept bits of a cycle are acted on in the
+  // next one, so that the channel state of the sample can be read into flops
+  // first. Samples come at most every other cycle, which leaves that cycle.
+  logic                     sample_valid;
+  logic [3:0]               sample_channel;
+  logic [31:0]              sample_data;
+  logic [15:0]              sample_frame;
+  logic                     sample_frame_ok;
+  logic                     held_restart;
+  logic                     held_stop;
+  logic [3:0]               held_stop_channel;
+  logic                     held_count;
+  logic [3:0]               held_count_channel;
+  logic [8:0]               held_count_symbols;
+  logic                     held_detect;
+  logic [3:0]               held_detect_channel;
+  logic [15:0]              held_detect_grid;
+  logic [31:0]              held_kept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      held_restart <= 1'b0;
+      held_stop <= 1'b0;
+      held_count <= 1'b0;
+      held_detect <= 1'b0;
+      held_kept <= 32'd0;
+    end else begin
+      sample_valid <= in_valid;
+      held_restart <= restart;
+      held_stop <= stop_valid;
+      held_count <= count_valid;
+      held_detect <= detect_valid;
+      held_kept <= slot_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_channel <= in_channel;
+    sample_data <= in_sample;
+    sample_frame <= in_frame;
+    sample_frame_ok <= in_frame_ok;
+    held_stop_channel <= stop_channel;
+    held_count_channel <= count_channel;
+    held_count_symbols <= count_symbols;
+    held_detect_channel <= detect_channel;
+    held_detect_grid <= detect_grid;
+  end
+
+  // The channelizer spaces its samples, so a sample is never in both stages.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(in_valid && sample_valid)) else $error("ring writer samples in consecutive cycles");
+    end
+  end
+
   // sample of this cycle
   logic                     here_grid;
   logic                     here_slot;
@@ -84,14 +141,8 @@ module ring_writer (
   logic                     kept_here;
   logic                     kept_other;
 
-  assign here_grid = grid_mode[in_channel];
-  assign here_slot = slot[in_channel];
-  assign here_position = position[in_channel];
-  assign here_step = step[in_channel];
-  assign here_remaining = remaining[in_channel];
-  assign here_known = count_known[in_channel];
-  assign kept_here = slot_kept[{in_channel, here_slot}];
-  assign kept_other = slot_kept[{in_channel, ~here_slot}];
+  assign kept_here = held_kept[{sample_channel, here_slot}];
+  assign kept_other = held_kept[{sample_channel, ~here_slot}];
 
   logic                     next_grid;
   logic                     next_slot;
@@ -120,7 +171,7 @@ module ring_writer (
 
     if (!here_grid) begin
       // search: move to the other slot if this one is kept, wait if both are
-      if (in_frame_ok) begin
+      if (sample_frame_ok) begin
         if (!kept_here || !kept_other) begin
           do_write = 1'b1;
           write_slot = kept_here ? ~here_slot : here_slot;
@@ -179,10 +230,10 @@ module ring_writer (
   logic [15:0] latest_frame;
   logic [3:0]  latest_channel;
 
-  assign latest_frame = in_valid ? in_frame : last_frame;
-  assign latest_channel = in_valid ? in_channel : last_channel;
-  assign detect_next_frame = detect_channel > latest_channel ? latest_frame : latest_frame + 16'd1;
-  assign detect_wait = detect_grid - detect_next_frame;
+  assign latest_frame = sample_valid ? sample_frame : last_frame;
+  assign latest_channel = sample_valid ? sample_channel : last_channel;
+  assign detect_next_frame = held_detect_channel > latest_channel ? latest_frame : latest_frame + 16'd1;
+  assign detect_wait = held_detect_grid - detect_next_frame;
 
   // A grid start that has already passed starts at once.
   always_comb begin
@@ -199,9 +250,9 @@ module ring_writer (
     if (!rst_n) begin
       last_frame <= 16'd0;
       last_channel <= 4'd0;
-    end else if (in_valid) begin
-      last_frame <= in_frame;
-      last_channel <= in_channel;
+    end else if (sample_valid) begin
+      last_frame <= sample_frame;
+      last_channel <= sample_channel;
     end
   end
 
@@ -217,14 +268,14 @@ module ring_writer (
   logic                     sample_here_count;
   logic                     sample_here_detect;
 
-  assign sample_here_count = in_valid && in_channel == count_channel;
-  assign sample_here_detect = in_valid && in_channel == detect_channel;
-  assign count_base_grid = sample_here_count ? next_grid : grid_mode[count_channel];
-  assign count_base_remaining = sample_here_count ? next_remaining : remaining[count_channel];
-  assign count_sum = count_base_remaining + 10'(count_symbols);
-  assign detect_base_grid = sample_here_detect ? next_grid : grid_mode[detect_channel];
-  assign detect_base_slot = sample_here_detect ? next_slot : slot[detect_channel];
-  assign detect_free_slot = slot_kept[{detect_channel, detect_base_slot}] ? ~detect_base_slot : detect_base_slot;
+  assign sample_here_count = sample_valid && sample_channel == held_count_channel;
+  assign sample_here_detect = sample_valid && sample_channel == held_detect_channel;
+  assign count_base_grid = sample_here_count ? next_grid : grid_mode[held_count_channel];
+  assign count_base_remaining = sample_here_count ? next_remaining : remaining[held_count_channel];
+  assign count_sum = count_base_remaining + 10'(held_count_symbols);
+  assign detect_base_grid = sample_here_detect ? next_grid : grid_mode[held_detect_channel];
+  assign detect_base_slot = sample_here_detect ? next_slot : slot[held_detect_channel];
+  assign detect_free_slot = held_kept[{held_detect_channel, detect_base_slot}] ? ~detect_base_slot : detect_base_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,10 +289,10 @@ module ring_writer (
       end
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        if (restart || (stop_valid && stop_channel == 4'(c))) begin
+        if (held_restart || (held_stop && held_stop_channel == 4'(c))) begin
           grid_mode[c] <= 1'b0;
           step[c] <= 4'd0;
-        end else if (count_valid && count_channel == 4'(c) && count_base_grid) begin
+        end else if (held_count && held_count_channel == 4'(c) && count_base_grid) begin
           if (sample_here_count) begin
             slot[c] <= next_slot;
             position[c] <= next_position;
@@ -253,20 +304,68 @@ module ring_writer (
             grid_mode[c] <= 1'b0;
             step[c] <= 4'd0;
           end
-        end else if (detect_valid && detect_channel == 4'(c) && !detect_base_grid) begin
+        end else if (held_detect && held_detect_channel == 4'(c) && !detect_base_grid) begin
           grid_mode[c] <= 1'b1;
           slot[c] <= detect_free_slot;
           position[c] <= detect_position;
           step[c] <= 4'd0;
           remaining[c] <= 10'sd0;
           count_known[c] <= 1'b0;
-        end else if (in_valid && in_channel == 4'(c)) begin
+        end else if (sample_valid && sample_channel == 4'(c)) begin
           grid_mode[c] <= next_grid;
           slot[c] <= next_slot;
           position[c] <= next_position;
           step[c] <= next_step;
           remaining[c] <= next_remaining;
         end
+      end
+    end
+  end
+
+  // State read for the arriving sample. The commands being applied in this
+  // cycle are applied to the copy as well, because the sample's update will
+  // write the copy back. No sample is in the second stage meanwhile.
+  logic                     arrival_grid;
+  logic                     arrival_slot;
+  logic signed [9:0]        arrival_remaining;
+  logic signed [9:0]        arrival_sum;
+  logic                     arrival_stop;
+  logic                     arrival_count;
+  logic                     arrival_detect;
+
+  assign arrival_grid = grid_mode[in_channel];
+  assign arrival_slot = slot[in_channel];
+  assign arrival_remaining = remaining[in_channel];
+  assign arrival_sum = arrival_remaining + 10'(held_count_symbols);
+  assign arrival_stop = held_restart || (held_stop && held_stop_channel == in_channel);
+  assign arrival_count = held_count && held_count_channel == in_channel && arrival_grid;
+  assign arrival_detect = held_detect && held_detect_channel == in_channel && !arrival_grid;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      here_grid <= arrival_grid;
+      here_slot <= arrival_slot;
+      here_position <= position[in_channel];
+      here_step <= step[in_channel];
+      here_remaining <= arrival_remaining;
+      here_known <= count_known[in_channel];
+      if (arrival_stop) begin
+        here_grid <= 1'b0;
+        here_step <= 4'd0;
+      end else if (arrival_count) begin
+        here_remaining <= arrival_sum;
+        here_known <= 1'b1;
+        if (arrival_sum <= 10'sd0) begin
+          here_grid <= 1'b0;
+          here_step <= 4'd0;
+        end
+      end else if (arrival_detect) begin
+        here_grid <= 1'b1;
+        here_slot <= held_kept[{in_channel, arrival_slot}] ? ~arrival_slot : arrival_slot;
+        here_position <= detect_position;
+        here_step <= 4'd0;
+        here_remaining <= 10'sd0;
+        here_known <= 1'b0;
       end
     end
   end
@@ -281,13 +380,13 @@ module ring_writer (
       overrun_valid <= 1'b0;
       overrun_channel <= 4'd0;
     end else begin
-      symbol_valid <= in_valid && completes && !restart;
-      overrun_valid <= in_valid && overruns && !restart;
-      if (in_valid) begin
-        symbol_channel <= in_channel;
+      symbol_valid <= sample_valid && completes && !held_restart;
+      overrun_valid <= sample_valid && overruns && !held_restart;
+      if (sample_valid) begin
+        symbol_channel <= sample_channel;
         symbol_slot <= here_slot;
         symbol_tag <= here_step;
-        overrun_channel <= in_channel;
+        overrun_channel <= sample_channel;
       end
     end
   end
@@ -308,7 +407,7 @@ module ring_writer (
       port_enable <= 1'b0;
       port_write <= 1'b0;
       read_pending <= 1'b0;
-    end else if (in_valid && do_write && !restart) begin
+    end else if (sample_valid && do_write && !held_restart) begin
       port_enable <= 1'b1;
       port_write <= 1'b1;
       read_pending <= do_lag;
@@ -324,20 +423,20 @@ module ring_writer (
       port_ring <= 2'd0;
       port_address <= 8'd0;
       read_channel <= 4'd0;
-    end else if (in_valid) begin
-      port_ring <= in_channel[3:2];
-      port_address <= {in_channel[1:0], write_slot, write_offset};
-      read_channel <= in_channel;
+    end else if (sample_valid) begin
+      port_ring <= sample_channel[3:2];
+      port_address <= {sample_channel[1:0], write_slot, write_offset};
+      read_channel <= sample_channel;
     end else if (read_pending) begin
       port_address <= read_address;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      port_data <= in_sample;
-      read_ring <= in_channel[3:2];
-      read_address <= {in_channel[1:0], write_slot, write_offset - 5'(HISTORY)};
+    if (sample_valid) begin
+      port_data <= sample_data;
+      read_ring <= sample_channel[3:2];
+      read_address <= {sample_channel[1:0], write_slot, write_offset - 5'(HISTORY)};
     end
   end
 
@@ -363,9 +462,9 @@ module ring_writer (
         lag_stage_channel[i] <= 4'd0;
       end
     end else begin
-      lag_stage_valid[0] <= read_pending && !restart;
-      lag_stage_valid[1] <= lag_stage_valid[0] && !restart;
-      lag_stage_valid[2] <= lag_stage_valid[1] && !restart;
+      lag_stage_valid[0] <= read_pending && !held_restart;
+      lag_stage_valid[1] <= lag_stage_valid[0] && !held_restart;
+      lag_stage_valid[2] <= lag_stage_valid[1] && !held_restart;
       lag_stage_channel[0] <= read_channel;
       lag_stage_channel[1] <= lag_stage_channel[0];
       lag_stage_channel[2] <= lag_stage_channel[1];
