@@ -239,6 +239,18 @@ module channelizer_transform (
     end
   end
 
+  // The bin is held in the first cycle of its pair and leaves the second, so
+  // that the engine's read port and the rounding get a cycle each.
+  logic signed [WIDTH-1:0] held_real;
+  logic signed [WIDTH-1:0] held_imag;
+
+  always_ff @(posedge clk) begin
+    if (reading && !read_phase) begin
+      held_real <= bin_real;
+      held_imag <= bin_imag;
+    end
+  end
+
   // sign of the frame, rounding to whole samples, saturation
   logic signed [WIDTH:0]   signed_real;
   logic signed [WIDTH:0]   signed_imag;
@@ -257,8 +269,8 @@ module channelizer_transform (
     end
   endfunction
 
-  assign signed_real = frame_count[0] ? -(WIDTH + 1)'(bin_imag) : (WIDTH + 1)'(bin_imag);
-  assign signed_imag = frame_count[0] ? -(WIDTH + 1)'(bin_real) : (WIDTH + 1)'(bin_real);
+  assign signed_real = frame_count[0] ? -(WIDTH + 1)'(held_imag) : (WIDTH + 1)'(held_imag);
+  assign signed_imag = frame_count[0] ? -(WIDTH + 1)'(held_real) : (WIDTH + 1)'(held_real);
   assign rounded_real = (signed_real + (WIDTH + 1)'(1)) >>> 1;
   assign rounded_imag = (signed_imag + (WIDTH + 1)'(1)) >>> 1;
   assign sample_real = saturate(rounded_real);
@@ -272,8 +284,8 @@ module channelizer_transform (
       out_frame <= 16'd0;
       out_frame_ok <= 1'b0;
     end else begin
-      out_valid <= reading && !read_phase;
-      if (reading && !read_phase) begin
+      out_valid <= reading && read_phase;
+      if (reading && read_phase) begin
         out_channel <= read_index;
         out_sample <= {sample_imag, sample_real};
         out_frame <= frame_count;
