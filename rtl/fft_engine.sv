@@ -159,41 +159,74 @@ module fft_engine #(
     end
   end
 
-  // butterfly addresses and twiddle
-  logic                     issue;
-  logic [INDEX_BITS-1:0]    span;
-  logic [INDEX_BITS-1:0]    position;
-  logic [INDEX_BITS-1:0]    top_index;
-  logic [INDEX_BITS-1:0]    bottom_index;
-  logic [$clog2(STAGES)-1:0] stage_shift;
-  logic [3:0]               twiddle_index;
+  // Butterfly addresses and twiddle, registered a cycle ahead of the read:
+  // each is computed from the sequencer's next butterfly.
+  function automatic logic [INDEX_BITS-1:0] top_of(input logic [$clog2(STAGES)-1:0] level,
+                                                   input logic [INDEX_BITS-2:0] number);
+    logic [INDEX_BITS-1:0] span;
+    logic [INDEX_BITS-1:0] position;
+    span = (INDEX_BITS)'(1) << level;
+    position = (INDEX_BITS)'(number) & (span - 1'b1);
+    top_of = (((INDEX_BITS)'(number) - position) << 1) + position;
+  endfunction
 
-  assign issue = running && !draining;
-  assign span = (INDEX_BITS)'(1) << stage;
-  assign position = (INDEX_BITS)'(butterfly) & (span - 1'b1);
-  assign top_index = (((INDEX_BITS)'(butterfly) - position) << 1) + position;
-  assign bottom_index = top_index + span;
-  assign stage_shift = ($clog2(STAGES))'(STAGES - 1) - stage;
-  assign twiddle_index = 4'(position << stage_shift) << (5 - STAGES);
+  function automatic logic [3:0] twiddle_of(input logic [$clog2(STAGES)-1:0] level,
+                                            input logic [INDEX_BITS-2:0] number);
+    logic [INDEX_BITS-1:0] span;
+    logic [INDEX_BITS-1:0] position;
+    logic [$clog2(STAGES)-1:0] shift;
+    span = (INDEX_BITS)'(1) << level;
+    position = (INDEX_BITS)'(number) & (span - 1'b1);
+    shift = ($clog2(STAGES))'(STAGES - 1) - level;
+    twiddle_of = 4'(position << shift) << (5 - STAGES);
+  endfunction
+
+  logic [$clog2(STAGES)-1:0] next_stage;
+  logic [INDEX_BITS-2:0]     next_butterfly;
+  logic [INDEX_BITS-1:0]     next_top;
+  logic [INDEX_BITS-1:0]     next_bottom;
+  logic [3:0]                next_twiddle;
+  logic                      top_bank;
+  logic [INDEX_BITS-2:0]     butterfly_word [2];
+  logic signed [TWIDDLE_WIDTH-1:0] twiddle_real;
+  logic signed [TWIDDLE_WIDTH-1:0] twiddle_imag;
+
+  always_comb begin
+    next_stage = stage;
+    next_butterfly = butterfly + 1'b1;
+    if (!running) begin
+      next_stage = '0;
+      next_butterfly = '0;
+    end else if (draining) begin
+      next_stage = stage + 1'b1;
+      next_butterfly = '0;
+    end
+  end
+
+  assign next_top = top_of(next_stage, next_butterfly);
+  assign next_bottom = next_top + ((INDEX_BITS)'(1) << next_stage);
+  assign next_twiddle = twiddle_of(next_stage, next_butterfly);
+
+  always_ff @(posedge clk) begin
+    top_bank <= bank_of(next_top);
+    if (bank_of(next_top)) begin
+      butterfly_word[0] <= next_bottom[INDEX_BITS-1:1];
+      butterfly_word[1] <= next_top[INDEX_BITS-1:1];
+    end else begin
+      butterfly_word[0] <= next_top[INDEX_BITS-1:1];
+      butterfly_word[1] <= next_bottom[INDEX_BITS-1:1];
+    end
+    twiddle_real <= twiddle_round(twiddle_cosine(next_twiddle));
+    twiddle_imag <= -twiddle_round(twiddle_sine(next_twiddle));
+  end
 
   // bank reads, the butterfly's pair while running, else the read port's bin
-  logic                    top_bank;
   logic [INDEX_BITS-2:0]   read_word [2];
   logic signed [WIDTH-1:0] word_real [2];
   logic signed [WIDTH-1:0] word_imag [2];
 
-  assign top_bank = bank_of(top_index);
-
   for (genvar b = 0; b < 2; b++) begin : g_read
-    always_comb begin
-      if (!running) begin
-        read_word[b] = read_index[INDEX_BITS-1:1];
-      end else if (top_bank == 1'(b)) begin
-        read_word[b] = top_index[INDEX_BITS-1:1];
-      end else begin
-        read_word[b] = bottom_index[INDEX_BITS-1:1];
-      end
-    end
+    assign read_word[b] = running ? butterfly_word[b] : read_index[INDEX_BITS-1:1];
     assign word_real[b] = bank_real[b][read_word[b]];
     assign word_imag[b] = bank_imag[b][read_word[b]];
   end
@@ -203,8 +236,8 @@ module fft_engine #(
 
   // operand registers
   logic                     operand_valid;
-  logic [INDEX_BITS-1:0]    operand_top;
-  logic [INDEX_BITS-1:0]    operand_bottom;
+  logic                     operand_top_bank;
+  logic [INDEX_BITS-2:0]    operand_word [2];
   logic signed [WIDTH-1:0]  operand_top_real;
   logic signed [WIDTH-1:0]  operand_top_imag;
   logic signed [WIDTH-1:0]  operand_bottom_real;
@@ -218,21 +251,21 @@ module fft_engine #(
       operand_valid <= 1'b0;
       operand_lent <= 1'b0;
     end else begin
-      operand_valid <= issue;
+      operand_valid <= running && !draining;
       operand_lent <= multiply && !running;
     end
   end
 
   always_ff @(posedge clk) begin
-    operand_top <= top_index;
-    operand_bottom <= bottom_index;
+    operand_top_bank <= top_bank;
+    operand_word <= butterfly_word;
     operand_top_real <= word_real[top_bank];
     operand_top_imag <= word_imag[top_bank];
     if (running) begin
       operand_bottom_real <= word_real[!top_bank];
       operand_bottom_imag <= word_imag[!top_bank];
-      operand_twiddle_real <= twiddle_round(twiddle_cosine(twiddle_index));
-      operand_twiddle_imag <= -twiddle_round(twiddle_sine(twiddle_index));
+      operand_twiddle_real <= twiddle_real;
+      operand_twiddle_imag <= twiddle_imag;
     end else begin
       operand_bottom_real <= multiply_a_real;
       operand_bottom_imag <= multiply_a_imag;
@@ -247,7 +280,8 @@ module fft_engine #(
 
   complex_multiplier #(
     .A_WIDTH(WIDTH),
-    .B_WIDTH(TWIDDLE_WIDTH)
+    .B_WIDTH(TWIDDLE_WIDTH),
+    .ROUNDING(1 << (TWIDDLE_FRACTION - 1))
   ) u_multiplier (
     .clk(clk),
     .a_real(operand_bottom_real),
@@ -261,8 +295,8 @@ module fft_engine #(
   // top and addresses beside the multiplier
   logic [1:0]               pipe_valid;
   logic [1:0]               pipe_lent;
-  logic [INDEX_BITS-1:0]    pipe_top [2];
-  logic [INDEX_BITS-1:0]    pipe_bottom [2];
+  logic [1:0]               pipe_top_bank;
+  logic [INDEX_BITS-2:0]    pipe_word [2][2];
   logic signed [WIDTH-1:0]  pipe_real [2];
   logic signed [WIDTH-1:0]  pipe_imag [2];
 
@@ -277,12 +311,11 @@ module fft_engine #(
   end
 
   always_ff @(posedge clk) begin
-    pipe_top[0] <= operand_top;
-    pipe_bottom[0] <= operand_bottom;
+    pipe_top_bank <= {pipe_top_bank[0], operand_top_bank};
+    pipe_word[0] <= operand_word;
     pipe_real[0] <= operand_top_real;
     pipe_imag[0] <= operand_top_imag;
-    pipe_top[1] <= pipe_top[0];
-    pipe_bottom[1] <= pipe_bottom[0];
+    pipe_word[1] <= pipe_word[0];
     pipe_real[1] <= pipe_real[0];
     pipe_imag[1] <= pipe_imag[0];
   end
@@ -299,8 +332,9 @@ module fft_engine #(
   logic signed [WIDTH-1:0]  difference_real;
   logic signed [WIDTH-1:0]  difference_imag;
 
-  assign turned_real = (WIDTH + 3)'((full_real + (PRODUCT_WIDTH)'(1 << (TWIDDLE_FRACTION - 1))) >>> TWIDDLE_FRACTION);
-  assign turned_imag = (WIDTH + 3)'((full_imag + (PRODUCT_WIDTH)'(1 << (TWIDDLE_FRACTION - 1))) >>> TWIDDLE_FRACTION);
+  // products arrive rounded
+  assign turned_real = (WIDTH + 3)'(full_real >>> TWIDDLE_FRACTION);
+  assign turned_imag = (WIDTH + 3)'(full_imag >>> TWIDDLE_FRACTION);
   assign wide_sum_real = (WIDTH + 4)'(pipe_real[1]) + (WIDTH + 4)'(turned_real) + (WIDTH + 4)'(SCALE);
   assign wide_sum_imag = (WIDTH + 4)'(pipe_imag[1]) + (WIDTH + 4)'(turned_imag) + (WIDTH + 4)'(SCALE);
   assign wide_difference_real = (WIDTH + 4)'(pipe_real[1]) - (WIDTH + 4)'(turned_real) + (WIDTH + 4)'(SCALE);
@@ -317,10 +351,8 @@ module fft_engine #(
 
   // bank writes, the butterfly's pair or a loaded sample
   logic [INDEX_BITS-1:0] load_position;
-  logic                  write_top_bank;
 
   assign load_position = bit_reverse(load_index);
-  assign write_top_bank = bank_of(pipe_top[1]);
 
   for (genvar b = 0; b < 2; b++) begin : g_write
     logic                    write_enable;
@@ -335,12 +367,12 @@ module fft_engine #(
         write_word = load_position[INDEX_BITS-1:1];
         write_real = load_real;
         write_imag = load_imag;
-      end else if (write_top_bank == 1'(b)) begin
-        write_word = pipe_top[1][INDEX_BITS-1:1];
+      end else if (pipe_top_bank[1] == 1'(b)) begin
+        write_word = pipe_word[1][b];
         write_real = sum_real;
         write_imag = sum_imag;
       end else begin
-        write_word = pipe_bottom[1][INDEX_BITS-1:1];
+        write_word = pipe_word[1][b];
         write_real = difference_real;
         write_imag = difference_imag;
       end
