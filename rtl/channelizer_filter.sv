@@ -145,18 +145,20 @@ module channelizer_filter (
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_imag [2];
   logic signed [ACCUMULATOR_WIDTH-1:0] base_real;
   logic signed [ACCUMULATOR_WIDTH-1:0] base_imag;
-  logic signed [ACCUMULATOR_WIDTH-1:0] term_real;
-  logic signed [ACCUMULATOR_WIDTH-1:0] term_imag;
+  logic signed [ACCUMULATOR_WIDTH-1:0] sum_real;
+  logic signed [ACCUMULATOR_WIDTH-1:0] sum_imag;
 
+  // The sum and the difference are both formed and one is picked, rather
+  // than negating the product ahead of a single adder.
   assign base_real = stage_first[3] ? '0 : accumulator_real[stage_half[3]];
   assign base_imag = stage_first[3] ? '0 : accumulator_imag[stage_half[3]];
-  assign term_real = stage_negate[3] ? -ACCUMULATOR_WIDTH'(product_real) : ACCUMULATOR_WIDTH'(product_real);
-  assign term_imag = stage_negate[3] ? -ACCUMULATOR_WIDTH'(product_imag) : ACCUMULATOR_WIDTH'(product_imag);
+  assign sum_real = stage_negate[3] ? base_real - ACCUMULATOR_WIDTH'(product_real) : base_real + ACCUMULATOR_WIDTH'(product_real);
+  assign sum_imag = stage_negate[3] ? base_imag - ACCUMULATOR_WIDTH'(product_imag) : base_imag + ACCUMULATOR_WIDTH'(product_imag);
 
   always_ff @(posedge clk) begin
     if (stage_valid[3]) begin
-      accumulator_real[stage_half[3]] <= base_real + term_real;
-      accumulator_imag[stage_half[3]] <= base_imag + term_imag;
+      accumulator_real[stage_half[3]] <= sum_real;
+      accumulator_imag[stage_half[3]] <= sum_imag;
     end
   end
 
