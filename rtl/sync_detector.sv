@@ -176,16 +176,20 @@ module sync_detector (
     end
   end
 
-  // magnitude estimate: max + min / 2
-  logic [24:0] absolute_real;
-  logic [24:0] absolute_imag;
-  logic [24:0] larger;
-  logic [24:0] smaller;
+  // Magnitude estimate max + min / 2 over three steps: the absolute parts,
+  // then the same pair in order, then the sum.
+  logic [24:0] magnitude_large;
+  logic [24:0] magnitude_small;
 
-  assign absolute_real = test_real < 0 ? 25'(-test_real) : 25'(test_real);
-  assign absolute_imag = test_imag < 0 ? 25'(-test_imag) : 25'(test_imag);
-  assign larger = absolute_real > absolute_imag ? absolute_real : absolute_imag;
-  assign smaller = absolute_real > absolute_imag ? absolute_imag : absolute_real;
+  always_ff @(posedge clk) begin
+    if (test_busy && test_step == 3'd0) begin
+      magnitude_large <= test_real < 0 ? 25'(-test_real) : 25'(test_real);
+      magnitude_small <= test_imag < 0 ? 25'(-test_imag) : 25'(test_imag);
+    end else if (test_busy && test_step == 3'd1 && magnitude_small > magnitude_large) begin
+      magnitude_large <= magnitude_small;
+      magnitude_small <= magnitude_large;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
@@ -202,8 +206,8 @@ module sync_detector (
       test_product <= (test_product << 1) + (test_threshold[4] ? 29'(test_power) : 29'd0);
       test_threshold <= test_threshold << 1;
     end
-    if (test_busy && test_step == 3'd0) begin
-      test_magnitude <= 26'(larger) + 26'(smaller >> 1);
+    if (test_busy && test_step == 3'd2) begin
+      test_magnitude <= 26'(magnitude_large) + 26'(magnitude_small >> 1);
     end
   end
 
