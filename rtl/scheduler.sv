@@ -126,13 +126,14 @@ module scheduler
   logic [3:0]       entry_channel [DEPTH];
   logic [3:0]       entry_tag [DEPTH];
 
-  // selection, registered from the queue of the previous cycle
-  logic [DEPTH-1:0] pick_onehot;
+  // selection, registered from the queue of the previous cycle; a mask has
+  // every bit from the selected entry up set
+  logic [DEPTH-1:0] pick_mask;
   logic             pick_valid;
   logic [3:0]       pick_channel;
   logic             pick_slot;
   logic [3:0]       pick_tag;
-  logic [DEPTH-1:0] purge_onehot;
+  logic [DEPTH-1:0] purge_mask;
   logic             purge_valid;
   logic [3:0]       purge_channel;
   logic             purge_slot;
@@ -278,53 +279,51 @@ module scheduler
   assign slot_end = slot_running & ~demod_busy & ~dec_busy;
 
   // removal from the queue, at most one entry a cycle
+  logic             pick_take;
+  logic             purge_take;
   logic             remove;
-  logic [DEPTH-1:0] remove_onehot;
   logic [DEPTH-1:0] remove_mask;
   logic             release_go;
   logic [4:0]       release_index;
 
-  always_comb begin
-    remove = 1'b0;
-    remove_onehot = pick_onehot;
-    release_go = 1'b0;
-    release_index = {pick_channel, pick_slot};
-    if (start_demod) begin
-      remove = 1'b1;
-    end else if (purge_extra) begin
-      remove = 1'b1;
-      release_go = 1'b1;
-    end else if (purge_valid & ~queue_changed) begin
-      remove = 1'b1;
-      remove_onehot = purge_onehot;
-      release_go = 1'b1;
-      release_index = {purge_channel, purge_slot};
-    end
-  end
+  assign pick_take = decide & pick_valid;
+  assign purge_take = ~pick_take & purge_valid & ~queue_changed;
+  assign remove = pick_take | purge_take;
+  assign remove_mask = pick_take ? pick_mask : purge_mask;
+  assign release_go = purge_extra | purge_take;
+  assign release_index = purge_take ? {purge_channel, purge_slot} : {pick_channel, pick_slot};
 
-  always_comb begin
-    logic below;
-    below = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      below = below | remove_onehot[i];
-      remove_mask[i] = below;
-    end
-  end
-
-  // next queue: close the gap, append, then mark
+  // next queue: mark, close the gap, then append
+  // We mark the entries before the shift and compare the appended symbol on
+  // its own, so that no compare waits for the removal decision. The queue is
+  // packed from entry 0, so the free entry is found before the removal and
+  // moves down by one with it.
+  logic [DEPTH-1:0] marked_ready;
+  logic [DEPTH-1:0] marked_dead;
+  logic [DEPTH:0]   tail_first;
+  logic [DEPTH-1:0] append_here;
+  logic             append_ready;
+  logic             append_dead;
   logic [DEPTH-1:0] next_valid;
   logic [DEPTH-1:0] next_ready;
   logic [DEPTH-1:0] next_dead;
   logic [DEPTH-1:0] next_slot;
   logic [3:0]       next_channel [DEPTH];
   logic [3:0]       next_tag [DEPTH];
-  logic [DEPTH-1:0] shifted_valid;
-  logic [DEPTH-1:0] tail_below;
   logic             queue_full;
 
   assign queue_full = entry_valid[DEPTH-1] & ~remove;
+  assign tail_first = {entry_valid, 1'b1} & ~{1'b0, entry_valid};
+  assign append_here = remove ? tail_first[DEPTH:1] : tail_first[DEPTH-1:0];
+  assign append_ready = symbol_ready | (sig_accept & (symbol_channel == decoder_channel));
+  assign append_dead = drop_go & (symbol_channel == drop_channel);
 
   always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      marked_dead[i] = entry_dead[i] | (drop_go & (entry_channel[i] == drop_channel));
+      marked_ready[i] = entry_ready[i] | (sig_accept & (entry_channel[i] == decoder_channel));
+    end
+
     for (int i = 0; i < DEPTH; i++) begin
       if (remove & remove_mask[i]) begin
         if (i == DEPTH - 1) begin
@@ -336,41 +335,28 @@ module scheduler
           next_tag[i] = '0;
         end else begin
           next_valid[i] = entry_valid[i+1];
-          next_ready[i] = entry_ready[i+1];
-          next_dead[i] = entry_dead[i+1];
+          next_ready[i] = marked_ready[i+1];
+          next_dead[i] = marked_dead[i+1];
           next_slot[i] = entry_slot[i+1];
           next_channel[i] = entry_channel[i+1];
           next_tag[i] = entry_tag[i+1];
         end
       end else begin
         next_valid[i] = entry_valid[i];
-        next_ready[i] = entry_ready[i];
-        next_dead[i] = entry_dead[i];
+        next_ready[i] = marked_ready[i];
+        next_dead[i] = marked_dead[i];
         next_slot[i] = entry_slot[i];
         next_channel[i] = entry_channel[i];
         next_tag[i] = entry_tag[i];
       end
-    end
 
-    shifted_valid = next_valid;
-    tail_below = {shifted_valid[DEPTH-2:0], 1'b1};
-    for (int i = 0; i < DEPTH; i++) begin
-      if (symbol_accept & ~shifted_valid[i] & tail_below[i]) begin
+      if (symbol_accept & append_here[i]) begin
         next_valid[i] = 1'b1;
-        next_ready[i] = symbol_ready;
-        next_dead[i] = 1'b0;
+        next_ready[i] = append_ready;
+        next_dead[i] = append_dead;
         next_slot[i] = symbol_slot;
         next_channel[i] = symbol_channel;
         next_tag[i] = symbol_tag;
-      end
-    end
-
-    for (int i = 0; i < DEPTH; i++) begin
-      if (drop_go & (next_channel[i] == drop_channel)) begin
-        next_dead[i] = 1'b1;
-      end
-      if (sig_accept & (next_channel[i] == decoder_channel)) begin
-        next_ready[i] = 1'b1;
       end
     end
   end
@@ -401,6 +387,8 @@ module scheduler
   // oldest eligible and oldest dead entry
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] purgeable;
+  logic [DEPTH-1:0] eligible_below;
+  logic [DEPTH-1:0] purgeable_below;
   logic [DEPTH-1:0] eligible_first;
   logic [DEPTH-1:0] purgeable_first;
   logic [3:0]       eligible_channel;
@@ -411,8 +399,19 @@ module scheduler
 
   assign eligible = entry_valid & entry_ready & ~entry_dead;
   assign purgeable = entry_valid & entry_dead;
-  assign eligible_first = eligible & (~eligible + 1'b1);
-  assign purgeable_first = purgeable & (~purgeable + 1'b1);
+
+  // bit i set when an entry at i or below qualifies
+  always_comb begin
+    eligible_below[0] = eligible[0];
+    purgeable_below[0] = purgeable[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      eligible_below[i] = eligible_below[i-1] | eligible[i];
+      purgeable_below[i] = purgeable_below[i-1] | purgeable[i];
+    end
+  end
+
+  assign eligible_first = eligible & ~{eligible_below[DEPTH-2:0], 1'b0};
+  assign purgeable_first = purgeable & ~{purgeable_below[DEPTH-2:0], 1'b0};
 
   always_comb begin
     eligible_channel = '0;
@@ -437,23 +436,23 @@ module scheduler
   // the edge after it was made, so that its index still points at the entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_onehot <= '0;
+      pick_mask <= '0;
       pick_valid <= 1'b0;
       pick_channel <= '0;
       pick_slot <= 1'b0;
       pick_tag <= '0;
-      purge_onehot <= '0;
+      purge_mask <= '0;
       purge_valid <= 1'b0;
       purge_channel <= '0;
       purge_slot <= 1'b0;
       queue_changed <= 1'b0;
     end else begin
-      pick_onehot <= eligible_first;
+      pick_mask <= eligible_below;
       pick_valid <= |eligible;
       pick_channel <= eligible_channel;
       pick_slot <= eligible_slot;
       pick_tag <= eligible_tag;
-      purge_onehot <= purgeable_first;
+      purge_mask <= purgeable_below;
       purge_valid <= |purgeable;
       purge_channel <= purgeable_channel;
       purge_slot <= purgeable_slot;
