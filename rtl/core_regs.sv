@@ -167,12 +167,22 @@ module core_regs (
   end
 
   // event counters; a clear in the cycle of an event keeps that event
+  // The increment is taken from the count alone and the clear and the event
+  // only select at its end, because both arrive late from across the block.
   function automatic logic [31:0] counter_next(
     input logic [31:0] value,
     input logic        clear,
     input logic        event_pulse
   );
-    counter_next = (clear ? 32'd0 : value) + 32'(event_pulse);
+    logic [31:0] incremented;
+    incremented = value + 32'd1;
+    if (clear) begin
+      counter_next = {31'd0, event_pulse};
+    end else if (event_pulse) begin
+      counter_next = incremented;
+    end else begin
+      counter_next = value;
+    end
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
