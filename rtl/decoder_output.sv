@@ -60,6 +60,7 @@ module decoder_output
   logic          last_symbol;
   logic [7:0]    remaining;
   logic [8:0]    length;
+  logic [9:0]    last_index;
   logic [12:0]   bit_count;
   logic [6:0]    carry;
   logic [6:0]    scrambler;
@@ -81,32 +82,48 @@ module decoder_output
   logic          word_free;
 
   // chunk of up to eight bits
-  assign chunk_bits = remaining >= 8'd8 ? 4'd8 : remaining[3:0];
+  // The chunk size is kept in a register beside the remaining count, and the
+  // index of the last PSDU byte beside the length, to keep their compares out
+  // of the byte assembly.
+  function automatic logic [3:0] chunk_size(input logic [7:0] steps);
+    chunk_size = steps >= 8'd8 ? 4'd8 : steps[3:0];
+  endfunction
+
   assign byte_index = bit_count[12:3];
-  assign past_psdu = byte_index > {1'b0, length} + 10'd1;
+  assign past_psdu = byte_index > last_index;
   assign word_free = !word_valid || word_ready;
   assign step = state == OUTPUT_CHUNKS && remaining != 8'd0 && !past_psdu && word_free;
   assign pop = step;
 
   // descrambler, x^7 + x^4 + 1, newest bit in bit 0
+  // All eight steps run and the chunk size only masks the bits and picks the
+  // state at the end, so that it stays out of the scrambler chain.
   always_comb begin
     logic [6:0] lfsr;
-    logic       scramble_bit;
+    logic [6:0] lfsr_after [9];
+    logic [7:0] scramble_bits;
     lfsr = scrambler;
-    scramble_bit = 1'b0;
-    descrambled = 8'd0;
+    lfsr_after[0] = lfsr;
     for (int i = 0; i < 8; i++) begin
-      if (4'(i) < chunk_bits) begin
-        if (bit_count == 13'd0 && i < 7) begin
-          scramble_bit = chunk[i];
-        end else begin
-          scramble_bit = lfsr[6] ^ lfsr[3];
-        end
-        descrambled[i] = chunk[i] ^ scramble_bit;
-        lfsr = {lfsr[5:0], scramble_bit};
+      if (bit_count == 13'd0 && i < 7) begin
+        scramble_bits[i] = chunk[i];
+      end else begin
+        scramble_bits[i] = lfsr[6] ^ lfsr[3];
+      end
+      lfsr = {lfsr[5:0], scramble_bits[i]};
+      lfsr_after[i+1] = lfsr;
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      descrambled[i] = (4'(i) < chunk_bits) & (chunk[i] ^ scramble_bits[i]);
+    end
+
+    next_scrambler = lfsr_after[8];
+    for (int i = 0; i < 8; i++) begin
+      if (4'(i) == chunk_bits) begin
+        next_scrambler = lfsr_after[i];
       end
     end
-    next_scrambler = lfsr;
   end
 
   // byte assembly
@@ -116,7 +133,7 @@ module decoder_output
   assign new_byte = combined[7:0];
   assign psdu_byte = 9'(byte_index - 10'd2);
   assign byte_wanted = byte_complete && byte_index >= 10'd2 && !past_psdu;
-  assign byte_last = psdu_byte == length - 9'd1;
+  assign byte_last = byte_index == last_index;
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,6 +142,7 @@ module decoder_output
       word_channel <= 4'd0;
       last_symbol <= 1'b0;
       remaining <= 8'd0;
+      chunk_bits <= 4'd0;
     end else begin
       case (state)
         OUTPUT_IDLE: begin
@@ -136,6 +154,7 @@ module decoder_output
             word_channel <= channel;
             last_symbol <= last;
             remaining <= output_steps;
+            chunk_bits <= chunk_size(output_steps);
           end
         end
         OUTPUT_READ: begin
@@ -156,6 +175,7 @@ module decoder_output
         OUTPUT_CHUNKS: begin
           if (step) begin
             remaining <= remaining - {4'd0, chunk_bits};
+            chunk_bits <= chunk_size(remaining - {4'd0, chunk_bits});
           end
           if ((remaining == 8'd0 || past_psdu) && last_symbol) begin
             state <= OUTPUT_FLUSH;
@@ -186,18 +206,21 @@ module decoder_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       length <= 9'd0;
+      last_index <= 10'd1;
       bit_count <= 13'd0;
       carry <= 7'd0;
       scrambler <= 7'd0;
       accumulator <= 24'd0;
     end else if (state == OUTPUT_IDLE && sig_init) begin
       length <= sig_length;
+      last_index <= {1'b0, sig_length} + 10'd1;
       bit_count <= 13'd0;
       carry <= 7'd0;
       scrambler <= 7'd0;
       accumulator <= 24'd0;
     end else if (state == OUTPUT_LOAD && ctx_read_valid) begin
       length <= ctx_read_data[8:0];
+      last_index <= {1'b0, ctx_read_data[8:0]} + 10'd1;
       bit_count <= ctx_read_data[21:9];
       carry <= ctx_read_data[28:22];
       scrambler <= ctx_read_data[35:29];
