@@ -293,7 +293,20 @@ module sync_detector (
     end
   end
 
-  assign cordic_choose = pending != 16'd0 && !cordic_running && !cordic_take;
+  // The chosen channel's C is registered a cycle before the start, so that
+  // the entry select is not in front of the CORDIC's own negation.
+  logic               cordic_fetch;
+  logic signed [24:0] cordic_real;
+  logic signed [24:0] cordic_imag;
+
+  assign cordic_choose = pending != 16'd0 && !cordic_running && !cordic_fetch && !cordic_take;
+
+  always_ff @(posedge clk) begin
+    if (cordic_fetch) begin
+      cordic_real <= entry_real[cordic_channel];
+      cordic_imag <= entry_imag[cordic_channel];
+    end
+  end
 
   cordic_angle #(
     .WIDTH(25)
@@ -301,8 +314,8 @@ module sync_detector (
     .clk(clk),
     .rst_n(rst_n),
     .start(cordic_take),
-    .value_real(entry_real[cordic_channel]),
-    .value_imag(entry_imag[cordic_channel]),
+    .value_real(cordic_real),
+    .value_imag(cordic_imag),
     .busy(),
     .done(cordic_done),
     .angle(cordic_angle_value)
@@ -312,11 +325,13 @@ module sync_detector (
   // cordic_channel still names it at done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cordic_fetch <= 1'b0;
       cordic_take <= 1'b0;
       cordic_channel <= 4'd0;
       cordic_running <= 1'b0;
     end else begin
-      cordic_take <= cordic_choose;
+      cordic_fetch <= cordic_choose;
+      cordic_take <= cordic_fetch;
       if (cordic_choose) begin
         cordic_channel <= lowest_pending;
       end
