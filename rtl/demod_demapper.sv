@@ -1,4 +1,4 @@
-// Soft values of one equalized subcarrier, two pipeline stages
+// Soft values of one equalized subcarrier, three pipeline stages
 module demod_demapper (
   input  logic               clk,
   input  logic               rst_n,
@@ -9,6 +9,7 @@ module demod_demapper (
   input  logic signed [17:0] value_imag,
   input  logic [14:0]        power,
   output logic [17:0]        values,
+  // SIG values are combined before rounding, a stage ahead of values
   output logic signed [5:0]  fine_real
 );
 
@@ -42,9 +43,10 @@ module demod_demapper (
     end
   endfunction
 
+  // soft value of a quarter-unit value that already holds the rounding 2
   function automatic logic [2:0] to_soft(input logic signed [12:0] value);
     logic signed [12:0] rounded;
-    rounded = (value + 13'sd2) >>> 2;
+    rounded = value >>> 2;
     if (rounded > 13'sd3) begin
       to_soft = 3'sd3;
     end else if (rounded < -13'sd3) begin
@@ -55,16 +57,16 @@ module demod_demapper (
   endfunction
 
   // first stage: quarter soft units
-  logic               loaded;
+  logic [1:0]         loaded;
   logic signed [10:0] quarter_real;
   logic signed [10:0] quarter_imag;
   logic signed [10:0] quarter_spacing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loaded <= 1'b0;
+      loaded <= '0;
     end else begin
-      loaded <= load;
+      loaded <= {loaded[0], load};
     end
   end
 
@@ -76,62 +78,74 @@ module demod_demapper (
     end
   end
 
-  // second stage: soft values
-
-  // bits of each axis
+  // second stage: distances to the decision levels, with the rounding 2
   logic signed [12:0] magnitude_real;
   logic signed [12:0] magnitude_imag;
   logic signed [12:0] two_spacing;
   logic signed [12:0] four_spacing;
+  logic signed [12:0] inner_spacing;
+  logic signed [12:0] sign_real;
+  logic signed [12:0] sign_imag;
   logic signed [12:0] inner_real;
   logic signed [12:0] inner_imag;
   logic signed [12:0] middle_real;
   logic signed [12:0] middle_imag;
-  logic signed [12:0] outer_real;
-  logic signed [12:0] outer_imag;
+  logic signed [12:0] outer_spacing;
 
   assign magnitude_real = quarter_real < 0 ? -13'(quarter_real) : 13'(quarter_real);
   assign magnitude_imag = quarter_imag < 0 ? -13'(quarter_imag) : 13'(quarter_imag);
   assign two_spacing = 13'(quarter_spacing) <<< 1;
   assign four_spacing = 13'(quarter_spacing) <<< 2;
-  assign middle_real = magnitude_real - four_spacing;
-  assign middle_imag = magnitude_imag - four_spacing;
-  assign inner_real = (modulation == MOD_QAM16 ? two_spacing : four_spacing) - magnitude_real;
-  assign inner_imag = (modulation == MOD_QAM16 ? two_spacing : four_spacing) - magnitude_imag;
-  assign outer_real = two_spacing - (middle_real < 0 ? -middle_real : middle_real);
-  assign outer_imag = two_spacing - (middle_imag < 0 ? -middle_imag : middle_imag);
+  assign inner_spacing = modulation == MOD_QAM16 ? two_spacing : four_spacing;
+
+  always_ff @(posedge clk) begin
+    if (loaded[0]) begin
+      sign_real <= 13'(quarter_real) + 13'sd2;
+      sign_imag <= 13'(quarter_imag) + 13'sd2;
+      inner_real <= inner_spacing + 13'sd2 - magnitude_real;
+      inner_imag <= inner_spacing + 13'sd2 - magnitude_imag;
+      middle_real <= magnitude_real - four_spacing;
+      middle_imag <= magnitude_imag - four_spacing;
+      outer_spacing <= two_spacing + 13'sd2;
+      fine_real <= quarter_real > 11'sd31 ? 6'sd31 : (quarter_real < -11'sd31 ? -6'sd31 : 6'(quarter_real));
+    end
+  end
+
+  // third stage: soft values
+  logic signed [12:0] outer_real;
+  logic signed [12:0] outer_imag;
+
+  assign outer_real = outer_spacing - (middle_real < 0 ? -middle_real : middle_real);
+  assign outer_imag = outer_spacing - (middle_imag < 0 ? -middle_imag : middle_imag);
 
   // bits in subcarrier order, I half first
   always_ff @(posedge clk) begin
-    if (loaded) begin
+    if (loaded[1]) begin
       values <= '0;
       case (modulation)
         MOD_BPSK: begin
-          values[2:0] <= to_soft(13'(quarter_real));
+          values[2:0] <= to_soft(sign_real);
         end
         MOD_QPSK: begin
-          values[2:0] <= to_soft(13'(quarter_real));
-          values[5:3] <= to_soft(13'(quarter_imag));
+          values[2:0] <= to_soft(sign_real);
+          values[5:3] <= to_soft(sign_imag);
         end
         MOD_QAM16: begin
-          values[2:0] <= to_soft(13'(quarter_real));
+          values[2:0] <= to_soft(sign_real);
           values[5:3] <= to_soft(inner_real);
-          values[8:6] <= to_soft(13'(quarter_imag));
+          values[8:6] <= to_soft(sign_imag);
           values[11:9] <= to_soft(inner_imag);
         end
         default: begin
-          values[2:0] <= to_soft(13'(quarter_real));
+          values[2:0] <= to_soft(sign_real);
           values[5:3] <= to_soft(inner_real);
           values[8:6] <= to_soft(outer_real);
-          values[11:9] <= to_soft(13'(quarter_imag));
+          values[11:9] <= to_soft(sign_imag);
           values[14:12] <= to_soft(inner_imag);
           values[17:15] <= to_soft(outer_imag);
         end
       endcase
     end
   end
-
-  // SIG values are combined before rounding
-  assign fine_real = quarter_real > 11'sd31 ? 6'sd31 : (quarter_real < -11'sd31 ? -6'sd31 : 6'(quarter_real));
 
 endmodule

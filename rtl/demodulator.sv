@@ -575,15 +575,18 @@ module demodulator
   logic       rotate_slot;
   logic       capture_slot;
   logic       demap_slot;
+  logic       demap_wait;
   logic       demapped_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       period_cycle <= '0;
       period <= '0;
+      demap_wait <= 1'b0;
       demapped_slot <= 1'b0;
     end else begin
-      demapped_slot <= demap_slot;
+      demap_wait <= demap_slot;
+      demapped_slot <= demap_wait;
       if (state != SUBCARRIERS) begin
         period_cycle <= '0;
         period <= '0;
@@ -598,22 +601,26 @@ module demodulator
 
   // Subcarrier i has its estimate read in period i, its product with the bin
   // in i + 1, rotation and power products in i + 2, demapping in i + 4 and
-  // its soft values written in i + 4 and i + 5.
+  // i + 5 and its soft values written in i + 5 and i + 6.
   assign read_slot = state == SUBCARRIERS && period <= 5'd23 && period_cycle == 2'd0;
   assign equalize_slot = state == SUBCARRIERS && period >= 5'd1 && period <= 5'd24 && period_cycle == 2'd0;
   assign rotate_slot = state == SUBCARRIERS && period >= 5'd2 && period <= 5'd25;
   assign capture_slot = state == SUBCARRIERS && period >= 5'd3 && period <= 5'd26;
   assign demap_slot = state == SUBCARRIERS && period >= 5'd4 && period <= 5'd27 && period_cycle == 2'd0;
 
-  // bins, read one cycle after the index and registered
+  // Bins are read one cycle after the index and registered. Scaled bins and
+  // estimates take one more register, so LTF-B and the pilots set their index
+  // a cycle early.
   logic signed [17:0] bin_real;
   logic signed [17:0] bin_imag;
 
   always_ff @(posedge clk) begin
     case (state)
-      LTF_A, LTF_B_WRITE: fft_read_index <= used_bin(step[4:0]);
+      LTF_A: fft_read_index <= used_bin(step[4:0]);
+      LTF_B_EXPONENT: fft_read_index <= used_bin(5'd0);
+      LTF_B_WRITE: fft_read_index <= used_bin(5'(step + 8'd1));
       LTF_B_SUM: fft_read_index <= used_bin(5'(step - 8'd1));
-      PILOTS: fft_read_index <= step == 8'd1 ? 5'd25 : 5'd7;
+      PILOTS: fft_read_index <= step == 8'd0 ? 5'd25 : 5'd7;
       default: fft_read_index <= used_bin(data_used(period));
     endcase
     bin_real <= fft_read_real;
@@ -621,6 +628,10 @@ module demodulator
   end
 
   // scaled bins and estimates
+  logic signed [17:0] wide_real;
+  logic signed [17:0] wide_imag;
+  logic signed [11:0] narrow_real;
+  logic signed [11:0] narrow_imag;
   logic signed [17:0] scaled_real;
   logic signed [17:0] scaled_imag;
   logic signed [11:0] estimate_real;
@@ -630,11 +641,19 @@ module demodulator
     .exponent(exponent),
     .value_real(bin_real),
     .value_imag(bin_imag),
-    .wide_real(scaled_real),
-    .wide_imag(scaled_imag),
-    .narrow_real(estimate_real),
-    .narrow_imag(estimate_imag)
+    .wide_real(wide_real),
+    .wide_imag(wide_imag),
+    .narrow_real(narrow_real),
+    .narrow_imag(narrow_imag)
   );
+
+  // scaled bins as multiplier operands, four times over
+  always_ff @(posedge clk) begin
+    scaled_real <= saturate_quadruple(wide_real);
+    scaled_imag <= saturate_quadruple(wide_imag);
+    estimate_real <= narrow_real;
+    estimate_imag <= narrow_imag;
+  end
 
   // stored estimate of a pilot or of the subcarrier being equalized
   logic [4:0]         equalize_used;
@@ -700,8 +719,8 @@ module demodulator
       end
       PILOTS: begin
         multiply = step == 8'd3 || step == 8'd4;
-        multiply_a_real = saturate_quadruple(scaled_real);
-        multiply_a_imag = saturate_quadruple(scaled_imag);
+        multiply_a_real = scaled_real;
+        multiply_a_imag = scaled_imag;
         multiply_b_real = pilot_negative ? -stored_real : stored_real;
         multiply_b_imag = pilot_negative ? stored_imag : -stored_imag;
       end
@@ -721,8 +740,8 @@ module demodulator
         case (period_cycle)
           2'd0: begin
             multiply = equalize_slot;
-            multiply_a_real = saturate_quadruple(scaled_real);
-            multiply_a_imag = saturate_quadruple(scaled_imag);
+            multiply_a_real = scaled_real;
+            multiply_a_imag = scaled_imag;
             multiply_b_real = stored_real;
             multiply_b_imag = -stored_imag;
           end
