@@ -42,6 +42,7 @@ module mac_output (
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [3:0]  fill;
+  logic [3:0]  fill_next;
   logic        fifo_full;
   logic [15:0] packet_open;
 
@@ -56,7 +57,6 @@ module mac_output (
   logic        push_last;
   logic [3:0]  push_status;
 
-  assign fifo_full = fill == 4'(DEPTH);
   assign word_ready = dec_enable & ~fifo_full;
   assign word_push = word_valid & word_ready;
   assign abort_take = abort_valid & ~word_push & (~packet_open[abort_channel] | ~fifo_full);
@@ -64,6 +64,7 @@ module mac_output (
   assign abort_ready = abort_take;
   assign push = word_push | abort_push;
   assign pop = (fill != 4'd0) & (~mac_valid | mac_ready);
+  assign fill_next = fill + 4'(push) - 4'(pop);
 
   always_comb begin
     if (word_push) begin
@@ -90,11 +91,14 @@ module mac_output (
   end
 
   // pointers and open packets
+  // The full flag is a register of its own, because word_ready goes to the
+  // decoder and comes back as the write enable of every FIFO word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       fill <= '0;
+      fifo_full <= 1'b0;
       packet_open <= '0;
     end else begin
       if (push) begin
@@ -103,7 +107,8 @@ module mac_output (
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      fill <= fill + 4'(push) - 4'(pop);
+      fill <= fill_next;
+      fifo_full <= fill_next == 4'(DEPTH);
       if (word_push) begin
         packet_open[word_channel] <= ~word_last;
       end
