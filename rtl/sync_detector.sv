@@ -390,8 +390,10 @@ module sync_detector (
         detect_channel <= test_channel;
         detect_grid <= drop_frame + 16'(GRID_OFFSET - SYNC_DROP_DELAY);
       end
-      if (cordic_done) begin
-        detect_frequency[16*cordic_channel +: 16] <= cordic_angle_value >>> 3;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (cordic_done && cordic_channel == 4'(c)) begin
+          detect_frequency[16*c +: 16] <= cordic_angle_value >>> 3;
+        end
       end
     end
   end
