@@ -1,0 +1,64 @@
+# Setup and hold repair against the built tree, both corners
+source flow/settings.tcl
+read_stage cts.odb
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set block [ord::get_db_block]
+
+# Setup repair can string dozens of rebuffer cells along a side path and
+# then fail on it. Chained rebuffers, one driving the next, are taken out
+# ahead of our own repair, which buffers those nets again where it pays.
+proc rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set neighbours {}
+    foreach term [[[$inst findITerm A] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        lappend neighbours [[$term getInst] getName]
+      }
+    }
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+      lappend neighbours [[$term getInst] getName]
+    }
+    foreach name $neighbours {
+      if {$name ne [$inst getName] && [string match rebuffer* $name]} {
+        lappend chained [$inst getName]
+        break
+      }
+    }
+  }
+  return $chained
+}
+set chained [rebuffer_chains]
+puts "repair: [llength $chained] chained rebuffer cells removed"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+
+estimate_parasitics -placement
+puts "before repair: [slack_summary]"
+
+# Hold is repaired at both corners, since the SRAMs' hold at the slow corner
+# exceeds that of their fast view.
+set hold_margin 0.03
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
+  -repair_tns $repair_tns
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+global_connect
+
+puts "repair: [llength [rebuffer_chains]] chained rebuffer cells left"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+puts [format "slack: hold WNS %.3f ns (slow)" [sta::worst_slack -corner slow -min]]
+puts [slack_summary]
+write_stage repair_post_cts.odb
