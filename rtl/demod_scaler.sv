@@ -1,6 +1,9 @@
-// Bin or estimate scaled by the channel's estimate exponent, 2^-exponent
+// Bin or estimate scaled by the channel's estimate exponent e, 2^-e, with
+// the shift decoded ahead: left by distance for a negative e, else right by
+// distance with rounding
 module demod_scaler (
-  input  logic signed [4:0]  exponent,
+  input  logic               left,
+  input  logic [3:0]         distance,
   input  logic signed [17:0] value_real,
   input  logic signed [17:0] value_imag,
   output logic signed [17:0] wide_real,
@@ -9,16 +12,15 @@ module demod_scaler (
   output logic signed [11:0] narrow_imag
 );
 
-  function automatic logic signed [26:0] scale(input logic signed [17:0] value, input logic signed [4:0] shift);
+  function automatic logic signed [26:0] scale(input logic signed [17:0] value);
     logic signed [26:0] extended;
-    logic [3:0]         distance;
     extended = 27'(value);
-    if (shift < 0) begin
-      distance = 4'(-shift);
+    // Rounding right shift as a shift of the doubled value and an increment,
+    // which is shorter than adding half a step ahead of the shifter.
+    if (left) begin
       scale = extended <<< distance;
     end else begin
-      distance = 4'(shift);
-      scale = (extended + ((27'sd1 <<< distance) >>> 1)) >>> distance;
+      scale = (((extended <<< 1) >>> distance) + 27'sd1) >>> 1;
     end
   endfunction
 
@@ -45,8 +47,8 @@ module demod_scaler (
   logic signed [26:0] scaled_real;
   logic signed [26:0] scaled_imag;
 
-  assign scaled_real = scale(value_real, exponent);
-  assign scaled_imag = scale(value_imag, exponent);
+  assign scaled_real = scale(value_real);
+  assign scaled_imag = scale(value_imag);
   assign wide_real = clip_wide(scaled_real);
   assign wide_imag = clip_wide(scaled_imag);
   assign narrow_real = clip_narrow(scaled_real);

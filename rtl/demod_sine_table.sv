@@ -1,7 +1,7 @@
-// Cosine and sine of a 16-bit phase, Q10, from a quarter-wave table of 512 steps a turn
+// Cosine and sine of a table step, Q10, from a quarter-wave table of 512 steps a turn
 module demod_sine_table (
   input  logic               clk,
-  input  logic [15:0]        phase,
+  input  logic [8:0]         step,
   output logic signed [11:0] cosine,
   output logic signed [11:0] sine
 );
@@ -141,14 +141,11 @@ module demod_sine_table (
     endcase
   endfunction
 
-  // nearest table step
-  logic [8:0]  step;
   logic [1:0]  quadrant;
   logic [7:0]  offset;
   logic [10:0] rising;
   logic [10:0] falling;
 
-  assign step = 9'((17'(phase) + 17'd64) >> 7);
   assign quadrant = step[8:7];
   assign offset = {1'b0, step[6:0]};
   assign rising = quarter_sine(offset);

@@ -245,13 +245,13 @@ module demodulator
   );
 
   // sine table, shared by the oscillator and the pilot phase
-  logic [15:0]        table_phase;
+  logic [8:0]         table_step;
   logic signed [11:0] cosine;
   logic signed [11:0] sine;
 
   demod_sine_table u_sine (
     .clk(clk),
-    .phase(table_phase),
+    .step(table_step),
     .cosine(cosine),
     .sine(sine)
   );
@@ -298,7 +298,7 @@ module demodulator
         end
       end
       MEASURE: begin
-        if (step == 8'd36) begin
+        if (step == 8'd37) begin
           next_state = SAMPLES;
         end
       end
@@ -414,8 +414,10 @@ module demodulator
   logic [19:0] power_sum;
   logic [15:0] power_mean;
 
-  // the mean of 26 values, 0.3 percent high
-  assign power_mean = 16'((27'(power_sum) * 27'd79) >> 11);
+  // the mean of 26 values, 0.3 percent high, registered before the scale
+  always_ff @(posedge clk) begin
+    power_mean <= 16'((27'(power_sum) * 27'd79) >> 11);
+  end
 
   // phase loop
   logic signed [15:0] theta_used;
@@ -450,7 +452,7 @@ module demodulator
 
     // The gain brings the mean of |I| + |Q| to between 2^13 and 2^14, which
     // keeps the peaks of a data symbol below 92681.
-    if (state == MEASURE && step == 8'd36) begin
+    if (state == MEASURE && step == 8'd37) begin
       if (leading_one(level_sum) >= 5'd18) begin
         input_gain <= '0;
       end else if (leading_one(level_sum) <= 5'd10) begin
@@ -473,7 +475,7 @@ module demodulator
     // The scale rounds log2 of the mean power down, so that an inner point at
     // the mean power is 2 to 4 soft steps. With 1.4 steps the weak subcarriers
     // of a faded 64-QAM symbol round to 0 and a 30 dB packet can fail.
-    if (state == LTF_B_WRITE && step == 8'd31) begin
+    if (state == CONTEXT_WRITE && step == 8'd0 && job_tag == TAG_LTF_B) begin
       scale <= 4'(leading_one(24'(power_mean)));
     end
 
@@ -533,23 +535,31 @@ module demodulator
       sample <= ring_read_data[32*job_channel[3:2] +: 32];
     end
     if (state == SAMPLES && step == 8'd0) begin
-      oscillator <= symbol_phase;
+      oscillator <= symbol_phase + 16'd64;
     end else if (sample_pipe[2]) begin
       oscillator <= oscillator + frequency;
     end
   end
 
   // level of the LTF-A samples
+  logic        level_valid;
   logic [15:0] level_real;
   logic [15:0] level_imag;
 
-  assign level_real = sample[15] ? -sample[15:0] : sample[15:0];
-  assign level_imag = sample[31] ? -sample[31:16] : sample[31:16];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_valid <= 1'b0;
+    end else begin
+      level_valid <= state == MEASURE && sample_pipe[3];
+    end
+  end
 
   always_ff @(posedge clk) begin
+    level_real <= sample[15] ? -sample[15:0] : sample[15:0];
+    level_imag <= sample[31] ? -sample[31:16] : sample[31:16];
     if (state != MEASURE) begin
       level_sum <= '0;
-    end else if (sample_pipe[3]) begin
+    end else if (level_valid) begin
       level_sum <= level_sum + 24'(level_real) + 24'(level_imag);
     end
   end
@@ -565,7 +575,15 @@ module demodulator
   end
 
   assign fft_start = state == TRANSFORM && step == 8'd0;
-  assign table_phase = state == SAMPLES ? oscillator : theta;
+  // The table takes the nearest of its 512 steps, so the oscillator runs half
+  // a step ahead and the pilot phase is rounded as it arrives.
+  logic [8:0] angle_step;
+
+  always_ff @(posedge clk) begin
+    angle_step <= 9'((17'(theta) + 17'd64) >> 7);
+  end
+
+  assign table_step = state == SAMPLES ? oscillator[15:7] : angle_step;
 
   // subcarrier schedule, in periods of three cycles
   logic [1:0] period_cycle;
@@ -608,9 +626,9 @@ module demodulator
   assign capture_slot = state == SUBCARRIERS && period >= 5'd3 && period <= 5'd26;
   assign demap_slot = state == SUBCARRIERS && period >= 5'd4 && period <= 5'd27 && period_cycle == 2'd0;
 
-  // Bins are read one cycle after the index and registered. Scaled bins and
-  // estimates take one more register, so LTF-B and the pilots set their index
-  // a cycle early.
+  // Bins are read one cycle after the index and registered. Estimates take
+  // one more register and scaled bins two, so LTF-B sets its index a cycle
+  // early and the pilots and subcarriers two.
   logic signed [17:0] bin_real;
   logic signed [17:0] bin_imag;
 
@@ -620,8 +638,9 @@ module demodulator
       LTF_B_EXPONENT: fft_read_index <= used_bin(5'd0);
       LTF_B_WRITE: fft_read_index <= used_bin(5'(step + 8'd1));
       LTF_B_SUM: fft_read_index <= used_bin(5'(step - 8'd1));
-      PILOTS: fft_read_index <= step == 8'd0 ? 5'd25 : 5'd7;
-      default: fft_read_index <= used_bin(data_used(period));
+      TRANSFORM: fft_read_index <= 5'd25;
+      PILOTS: fft_read_index <= 5'd7;
+      default: fft_read_index <= used_bin(data_used(period_cycle == 2'd2 ? period + 5'd1 : period));
     endcase
     bin_real <= fft_read_real;
     bin_imag <= fft_read_imag;
@@ -637,8 +656,20 @@ module demodulator
   logic signed [11:0] estimate_real;
   logic signed [11:0] estimate_imag;
 
+  // The exponent is set a cycle before LTF-B scales its first bin and read
+  // with the context long before the pilots, so its shift is decoded a cycle
+  // behind it.
+  logic       scale_left;
+  logic [3:0] scale_distance;
+
+  always_ff @(posedge clk) begin
+    scale_left <= exponent < 0;
+    scale_distance <= exponent < 0 ? 4'(-exponent) : 4'(exponent);
+  end
+
   demod_scaler u_scaler (
-    .exponent(exponent),
+    .left(scale_left),
+    .distance(scale_distance),
     .value_real(bin_real),
     .value_imag(bin_imag),
     .wide_real(wide_real),
@@ -647,10 +678,15 @@ module demodulator
     .narrow_imag(narrow_imag)
   );
 
-  // scaled bins as multiplier operands, four times over
+  // scaled bins as multiplier operands, four times over, a cycle after the estimates
+  logic signed [17:0] wide_held_real;
+  logic signed [17:0] wide_held_imag;
+
   always_ff @(posedge clk) begin
-    scaled_real <= saturate_quadruple(wide_real);
-    scaled_imag <= saturate_quadruple(wide_imag);
+    wide_held_real <= wide_real;
+    wide_held_imag <= wide_imag;
+    scaled_real <= saturate_quadruple(wide_held_real);
+    scaled_imag <= saturate_quadruple(wide_held_imag);
     estimate_real <= narrow_real;
     estimate_imag <= narrow_imag;
   end
