@@ -1046,9 +1046,15 @@ module demodulator
   logic              sig_negate;
   logic signed [6:0] sig_updated;
 
+  // Positions change only after each demapped slot, so they are registered a
+  // cycle ahead of the sum.
   assign sig_coded = positions[7:0];
-  assign sig_position = sig_coded >= 8'd12 ? 4'(sig_coded - 8'd12) : 4'(sig_coded);
-  assign sig_negate = sig_coded >= 8'd12 && SIG_PATTERN[sig_position];
+
+  always_ff @(posedge clk) begin
+    sig_position <= sig_coded >= 8'd12 ? 4'(sig_coded - 8'd12) : 4'(sig_coded);
+    sig_negate <= sig_coded >= 8'd12 && SIG_PATTERN[4'(sig_coded - 8'd12)];
+  end
+
   assign sig_updated = sig_sum[sig_position] + (sig_negate ? -7'(fine_real) : 7'(fine_real));
 
   always_ff @(posedge clk) begin
