@@ -722,10 +722,27 @@ margin, so its limit is 340 cycles. The decoder's share is
 cycles with 64 units and 436 with 32, so ``NUM_ACS`` is 64. With 32 units L
 could be at most 37, which the model study shows costs too much (finding R1).
 
+Size
+----
+
+The plan counted about 30,000 cells (0.85 mm2). The first synthesis of the
+whole block (``runs/synthesis.rst``, commit 9cf8c92) gives 107,275 cells and
+1.55 mm2 at ``NUM_ACS`` = 64, and 105,463 at 32, before scan, the clock tree
+and repair. The width of the ACS array moves the count by under 2%, so the
+slot alone sets ``NUM_ACS``. Flops make up most of the difference: 14,900 of
+them, against the plan's estimate of about 6,000. Per-channel state kept in
+flops (the sync unit's sums and held correlations, the ring writer's grid
+state, the scheduler's queue), the double-buffered soft buffer and the two
+FFT memories account for most of them. The planned size is therefore
+corrected to about 107,000 cells and 1.55 mm2 of standard cells. This is
+above the specification's limit of 60,000 cells (90,000 for the synthesized
+netlist), and stays listed as an open item in ``signoff/pending``.
+
 Latency
 -------
 
-A packet's last byte must leave within 60 us of its last sample. The budget
+A packet's last byte must leave within 60 us of its last sample. The planned
+budget
 with all sixteen channels busy and aligned is: 4 us of filter delay and ring
 writing, 15 slots of other channels (15 x 340 cycles, 35.4 us), its own
 demodulator and decoder slots (4.7 us) and the last traceback and output
