@@ -1,0 +1,31 @@
+# Final database, DEF, netlist and GDS
+source flow/settings.tcl
+read_stage fill.odb
+set ::clock_tree_built 1
+read_constraints func
+
+# Databases are written ahead of extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $build/final.v
+
+# GDS: the DEF streamed by KLayout, with the kit's cells and the SRAMs
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set gds_files [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+foreach master $macro_masters {
+  lappend gds_files $kit/sg13g2_sram/gds/$master.gds
+}
+exec klayout -zz -rd design=$design -rd def_file=$build/final.def -rd gds_file=$build/final.gds \
+  -rd tech_file=$platform/sg13g2.lyt -rd layer_map=$platform/sg13g2.map \
+  -rd lef_files=[join [concat [list $tech_lef $cell_lef] $macro_lefs] ,] -rd gds_files=[join $gds_files ,] \
+  -r flow/stream_gds.py >@ stdout 2>@ stderr
+
+# picture of the routed block
+if {[info exists ::env(IMAGE)]} {
+  save_image -width 1400 $::env(IMAGE)
+}
+
+# slack on extracted parasitics
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+puts "extracted: [slack_summary]"
