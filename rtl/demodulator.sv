@@ -534,10 +534,15 @@ module demodulator
     if (sample_pipe[2]) begin
       sample <= ring_read_data[32*job_channel[3:2] +: 32];
     end
+    // The oscillator is the table's only input, so it takes the pilot phase
+    // while the angle is found. Both run half a table step ahead, so the
+    // table takes the nearest of its 512 steps.
     if (state == SAMPLES && step == 8'd0) begin
       oscillator <= symbol_phase + 16'd64;
     end else if (sample_pipe[2]) begin
       oscillator <= oscillator + frequency;
+    end else if (state == ANGLE) begin
+      oscillator <= $unsigned(theta) + 16'd64;
     end
   end
 
@@ -575,15 +580,7 @@ module demodulator
   end
 
   assign fft_start = state == TRANSFORM && step == 8'd0;
-  // The table takes the nearest of its 512 steps, so the oscillator runs half
-  // a step ahead and the pilot phase is rounded as it arrives.
-  logic [8:0] angle_step;
-
-  always_ff @(posedge clk) begin
-    angle_step <= 9'((17'(theta) + 17'd64) >> 7);
-  end
-
-  assign table_step = state == SAMPLES ? oscillator[15:7] : angle_step;
+  assign table_step = oscillator[15:7];
 
   // subcarrier schedule, in periods of three cycles
   logic [1:0] period_cycle;
