@@ -124,6 +124,35 @@ module ring_writer (
     held_detect_grid <= detect_grid;
   end
 
+  // Channel selects of the held sample and commands, decoded at the input so
+  // that the state update and its reads need no channel compare.
+  logic [15:0]              sample_select;
+  logic [15:0]              stop_select;
+  logic [15:0]              count_select;
+  logic [15:0]              detect_select;
+  logic                     sample_here_count;
+  logic                     sample_here_detect;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_select <= 16'd0;
+      stop_select <= 16'd0;
+      count_select <= 16'd0;
+      detect_select <= 16'd0;
+      sample_here_count <= 1'b0;
+      sample_here_detect <= 1'b0;
+    end else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        sample_select[c] <= in_valid && in_channel == 4'(c);
+        stop_select[c] <= stop_valid && stop_channel == 4'(c);
+        count_select[c] <= count_valid && count_channel == 4'(c);
+        detect_select[c] <= detect_valid && detect_channel == 4'(c);
+      end
+      sample_here_count <= in_valid && in_channel == count_channel;
+      sample_here_detect <= in_valid && in_channel == detect_channel;
+    end
+  end
+
   // The channelizer spaces its samples, so a sample is never in both stages.
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -141,14 +170,21 @@ module ring_writer (
   logic                     kept_here;
   logic                     kept_other;
 
-  assign kept_here = held_kept[{sample_channel, here_slot}];
-  assign kept_other = held_kept[{sample_channel, ~here_slot}];
+  logic [1:0]               sample_kept;
+
+  always_ff @(posedge clk) begin
+    sample_kept <= slot_kept[2*in_channel +: 2];
+  end
+
+  assign kept_here = here_slot ? sample_kept[1] : sample_kept[0];
+  assign kept_other = here_slot ? sample_kept[0] : sample_kept[1];
 
   logic                     next_grid;
   logic                     next_slot;
   logic signed [7:0]        next_position;
   logic [3:0]               next_step;
   logic signed [9:0]        next_remaining;
+  logic                     here_decrements;
   logic                     do_write;
   logic                     do_lag;
   logic                     write_slot;
@@ -162,6 +198,7 @@ module ring_writer (
     next_position = here_position;
     next_step = here_step;
     next_remaining = here_remaining;
+    here_decrements = 1'b0;
     do_write = 1'b0;
     do_lag = 1'b0;
     write_slot = here_slot;
@@ -209,6 +246,7 @@ module ring_writer (
             end
             if (here_step >= TAG_DATA_FIRST) begin
               next_remaining = here_remaining - 10'sd1;
+              here_decrements = 1'b1;
               if (here_known && here_remaining <= 10'sd1) begin
                 next_grid = 1'b0;
                 next_step = 4'd0;
@@ -220,20 +258,33 @@ module ring_writer (
     end
   end
 
-  // frame of each channel's next sample, for the grid start
-  logic [15:0] last_frame;
-  logic [3:0]  last_channel;
-  logic [15:0] detect_next_frame;
-  logic [15:0] detect_wait;
+  // Grid start wait, a cycle ahead. The frame and channel of the latest
+  // sample are tracked from the input, so the wait for a detection is in
+  // flops when the held detection is applied.
+  logic [15:0]       tracked_frame;
+  logic [3:0]        tracked_channel;
+  logic [15:0]       detect_wait;
   logic signed [7:0] detect_position;
 
-  logic [15:0] latest_frame;
-  logic [3:0]  latest_channel;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracked_frame <= 16'd0;
+      tracked_channel <= 4'd0;
+    end else if (in_valid) begin
+      tracked_frame <= in_frame;
+      tracked_channel <= in_channel;
+    end
+  end
 
-  assign latest_frame = sample_valid ? sample_frame : last_frame;
-  assign latest_channel = sample_valid ? sample_channel : last_channel;
-  assign detect_next_frame = held_detect_channel > latest_channel ? latest_frame : latest_frame + 16'd1;
-  assign detect_wait = held_detect_grid - detect_next_frame;
+  // The grid start less the frame of the channel's next sample, which is the
+  // latest frame, or the one after if the channel has had its sample in it.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      detect_wait <= detect_grid + ~in_frame + 16'(detect_channel > in_channel);
+    end else begin
+      detect_wait <= detect_grid + ~tracked_frame + 16'(detect_channel > tracked_channel);
+    end
+  end
 
   // A grid start that has already passed starts at once.
   always_comb begin
@@ -246,35 +297,60 @@ module ring_writer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_frame <= 16'd0;
-      last_channel <= 4'd0;
-    end else if (sample_valid) begin
-      last_frame <= sample_frame;
-      last_channel <= sample_channel;
-    end
-  end
-
   // Channel state update. Commands of the same cycle act on the state that
   // the sample has just produced, with restart, stop, count, detection in
   // falling order of priority.
   logic                     count_base_grid;
-  logic signed [9:0]        count_base_remaining;
   logic signed [9:0]        count_sum;
   logic                     detect_base_grid;
   logic                     detect_base_slot;
   logic                     detect_free_slot;
-  logic                     sample_here_count;
-  logic                     sample_here_detect;
 
-  assign sample_here_count = sample_valid && sample_channel == held_count_channel;
-  assign sample_here_detect = sample_valid && sample_channel == held_detect_channel;
-  assign count_base_grid = sample_here_count ? next_grid : grid_mode[held_count_channel];
-  assign count_base_remaining = sample_here_count ? next_remaining : remaining[held_count_channel];
-  assign count_sum = count_base_remaining + 10'(held_count_symbols);
-  assign detect_base_grid = sample_here_detect ? next_grid : grid_mode[held_detect_channel];
-  assign detect_base_slot = sample_here_detect ? next_slot : slot[held_detect_channel];
+  // The sums for a count are formed from the stored and from the sample's
+  // remaining symbols at once, with and without the sample's own decrement.
+  logic signed [9:0]        stored_sum;
+  logic signed [9:0]        here_sum;
+  logic signed [9:0]        here_sum_less;
+  logic                     count_ends;
+
+  logic                     stored_count_grid;
+  logic signed [9:0]        stored_remaining;
+  logic                     stored_detect_grid;
+  logic                     stored_detect_slot;
+
+  always_comb begin
+    stored_count_grid = 1'b0;
+    stored_remaining = 10'sd0;
+    stored_detect_grid = 1'b0;
+    stored_detect_slot = 1'b0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      stored_count_grid |= count_select[c] && grid_mode[c];
+      stored_remaining |= count_select[c] ? remaining[c] : 10'sd0;
+      stored_detect_grid |= detect_select[c] && grid_mode[c];
+      stored_detect_slot |= detect_select[c] && slot[c];
+    end
+  end
+
+  assign count_base_grid = sample_here_count ? next_grid : stored_count_grid;
+  assign stored_sum = stored_remaining + 10'(held_count_symbols);
+  assign here_sum = here_remaining + 10'(held_count_symbols);
+  assign here_sum_less = here_remaining + 10'(held_count_symbols) - 10'sd1;
+
+  always_comb begin
+    if (!sample_here_count) begin
+      count_sum = stored_sum;
+      count_ends = stored_sum <= 10'sd0;
+    end else if (here_decrements) begin
+      count_sum = here_sum_less;
+      count_ends = here_sum_less <= 10'sd0;
+    end else begin
+      count_sum = here_sum;
+      count_ends = here_sum <= 10'sd0;
+    end
+  end
+
+  assign detect_base_grid = sample_here_detect ? next_grid : stored_detect_grid;
+  assign detect_base_slot = sample_here_detect ? next_slot : stored_detect_slot;
   assign detect_free_slot = held_kept[{held_detect_channel, detect_base_slot}] ? ~detect_base_slot : detect_base_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -289,10 +365,10 @@ module ring_writer (
       end
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        if (held_restart || (held_stop && held_stop_channel == 4'(c))) begin
+        if (held_restart || stop_select[c]) begin
           grid_mode[c] <= 1'b0;
           step[c] <= 4'd0;
-        end else if (held_count && held_count_channel == 4'(c) && count_base_grid) begin
+        end else if (count_select[c] && count_base_grid) begin
           if (sample_here_count) begin
             slot[c] <= next_slot;
             position[c] <= next_position;
@@ -300,18 +376,18 @@ module ring_writer (
           end
           remaining[c] <= count_sum;
           count_known[c] <= 1'b1;
-          if (count_sum <= 10'sd0) begin
+          if (count_ends) begin
             grid_mode[c] <= 1'b0;
             step[c] <= 4'd0;
           end
-        end else if (held_detect && held_detect_channel == 4'(c) && !detect_base_grid) begin
+        end else if (detect_select[c] && !detect_base_grid) begin
           grid_mode[c] <= 1'b1;
           slot[c] <= detect_free_slot;
           position[c] <= detect_position;
           step[c] <= 4'd0;
           remaining[c] <= 10'sd0;
           count_known[c] <= 1'b0;
-        end else if (sample_valid && sample_channel == 4'(c)) begin
+        end else if (sample_select[c]) begin
           grid_mode[c] <= next_grid;
           slot[c] <= next_slot;
           position[c] <= next_position;
@@ -324,11 +400,11 @@ module ring_writer (
 
   // State read for the arriving sample. The commands being applied in this
   // cycle are applied to the copy as well, because the sample's update will
-  // write the copy back. No sample is in the second stage meanwhile.
+  // write the copy back. No sample is in the second stage meanwhile, and a
+  // count for this channel reads the same stored sum as the state update.
   logic                     arrival_grid;
   logic                     arrival_slot;
   logic signed [9:0]        arrival_remaining;
-  logic signed [9:0]        arrival_sum;
   logic                     arrival_stop;
   logic                     arrival_count;
   logic                     arrival_detect;
@@ -336,7 +412,6 @@ module ring_writer (
   assign arrival_grid = grid_mode[in_channel];
   assign arrival_slot = slot[in_channel];
   assign arrival_remaining = remaining[in_channel];
-  assign arrival_sum = arrival_remaining + 10'(held_count_symbols);
   assign arrival_stop = held_restart || (held_stop && held_stop_channel == in_channel);
   assign arrival_count = held_count && held_count_channel == in_channel && arrival_grid;
   assign arrival_detect = held_detect && held_detect_channel == in_channel && !arrival_grid;
@@ -353,9 +428,9 @@ module ring_writer (
         here_grid <= 1'b0;
         here_step <= 4'd0;
       end else if (arrival_count) begin
-        here_remaining <= arrival_sum;
+        here_remaining <= stored_sum;
         here_known <= 1'b1;
-        if (arrival_sum <= 10'sd0) begin
+        if (stored_sum <= 10'sd0) begin
           here_grid <= 1'b0;
           here_step <= 4'd0;
         end
