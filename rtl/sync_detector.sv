@@ -76,11 +76,16 @@ module sync_detector (
   );
 
   // The popped lag's channel is held until its result, which comes before the
-  // next pop.
+  // next pop, also as a one-hot select for the state read.
+  logic [15:0]        correlation_select;
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       correlation_parity <= queue_head[68];
       correlation_channel <= queue_head[67:64];
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        correlation_select[c] <= queue_head[67:64] == 4'(c);
+      end
     end
   end
 
@@ -101,6 +106,7 @@ module sync_detector (
   // state of the channel being updated, read in the cycle of the products
   logic               read_valid;
   logic [3:0]         read_channel;
+  logic [15:0]        read_select;
   logic               read_parity;
   logic signed [24:0] stored_real;
   logic signed [24:0] stored_imag;
@@ -116,37 +122,63 @@ module sync_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (correlation_valid) begin
-      read_channel <= correlation_channel;
-      read_parity <= correlation_parity;
-      stored_real <= fresh[correlation_channel] ? 25'sd0 : average_real[correlation_channel];
-      stored_imag <= fresh[correlation_channel] ? 25'sd0 : average_imag[correlation_channel];
-      stored_power <= fresh[correlation_channel] ? 24'd0 : average_power[correlation_channel];
-      stored_run <= fresh[correlation_channel] ? 8'd0 : run[correlation_channel];
-      stored_plateau <= !fresh[correlation_channel] && plateau[correlation_channel];
+  // The state is read as an OR of the selected channel's registers.
+  logic signed [24:0] select_real;
+  logic signed [24:0] select_imag;
+  logic [23:0]        select_power;
+  logic [7:0]         select_run;
+  logic               select_plateau;
+
+  always_comb begin
+    select_real = 25'sd0;
+    select_imag = 25'sd0;
+    select_power = 24'd0;
+    select_run = 8'd0;
+    select_plateau = 1'b0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (correlation_select[c] && !fresh[c]) begin
+        select_real |= average_real[c];
+        select_imag |= average_imag[c];
+        select_power |= average_power[c];
+        select_run |= run[c];
+        select_plateau |= plateau[c];
+      end
     end
   end
 
-  // leaky averages
-  logic signed [25:0] step_real;
-  logic signed [25:0] step_imag;
-  logic signed [24:0] step_power;
-  logic signed [24:0] next_real;
-  logic signed [24:0] next_imag;
-  logic [23:0]        next_power;
+  always_ff @(posedge clk) begin
+    if (correlation_valid) begin
+      read_channel <= correlation_channel;
+      read_select <= correlation_select;
+      read_parity <= correlation_parity;
+      stored_real <= select_real;
+      stored_imag <= select_imag;
+      stored_power <= select_power;
+      stored_run <= select_run;
+      stored_plateau <= select_plateau;
+    end
+  end
 
-  assign step_real = (26'(correlation_real) - 26'(stored_real)) >>> 3;
-  assign step_imag = (26'(correlation_imag) - 26'(stored_imag)) >>> 3;
-  assign step_power = ($signed({1'b0, power_sample}) - $signed({1'b0, stored_power})) >>> 3;
-  assign next_real = 25'(26'(stored_real) + step_real);
-  assign next_imag = 25'(26'(stored_imag) + step_imag);
-  assign next_power = 24'($signed({1'b0, stored_power}) + step_power);
+  // Leaky averages: the steps towards the new products are registered, and
+  // the sums are formed in the first test step.
+  logic signed [25:0] change_real;
+  logic signed [25:0] change_imag;
+  logic signed [24:0] change_power;
 
-  // test stage: threshold times power, one threshold bit a cycle
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      change_real <= (26'(correlation_real) - 26'(stored_real)) >>> 3;
+      change_imag <= (26'(correlation_imag) - 26'(stored_imag)) >>> 3;
+      change_power <= ($signed({1'b0, power_sample}) - $signed({1'b0, stored_power})) >>> 3;
+    end
+  end
+
+  // Test steps: 0 the averages, 1 to 3 threshold times power (two threshold
+  // bits a step) and the magnitude estimate, 4 the decision, 5 its writes.
   logic               test_busy;
   logic [2:0]         test_step;
   logic [3:0]         test_channel;
+  logic [15:0]        test_select;
   logic               test_parity;
   logic signed [24:0] test_real;
   logic signed [24:0] test_imag;
@@ -154,7 +186,7 @@ module sync_detector (
   logic [25:0]        test_magnitude;
   logic [7:0]         test_run;
   logic               test_plateau;
-  logic [4:0]         test_threshold;
+  logic [5:0]         test_threshold;
   logic [28:0]        test_product;
   logic               test_decide;
 
@@ -176,16 +208,24 @@ module sync_detector (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (test_busy && test_step == 3'd0) begin
+      test_real <= 25'(26'(stored_real) + change_real);
+      test_imag <= 25'(26'(stored_imag) + change_imag);
+      test_power <= 24'($signed({1'b0, stored_power}) + change_power);
+    end
+  end
+
   // Magnitude estimate max + min / 2 over three steps: the absolute parts,
   // then the same pair in order, then the sum.
   logic [24:0] magnitude_large;
   logic [24:0] magnitude_small;
 
   always_ff @(posedge clk) begin
-    if (test_busy && test_step == 3'd0) begin
+    if (test_busy && test_step == 3'd1) begin
       magnitude_large <= test_real < 0 ? 25'(-test_real) : 25'(test_real);
       magnitude_small <= test_imag < 0 ? 25'(-test_imag) : 25'(test_imag);
-    end else if (test_busy && test_step == 3'd1 && magnitude_small > magnitude_large) begin
+    end else if (test_busy && test_step == 3'd2 && magnitude_small > magnitude_large) begin
       magnitude_large <= magnitude_small;
       magnitude_small <= magnitude_large;
     end
@@ -194,84 +234,120 @@ module sync_detector (
   always_ff @(posedge clk) begin
     if (read_valid) begin
       test_channel <= read_channel;
+      test_select <= read_select;
       test_parity <= read_parity;
-      test_real <= next_real;
-      test_imag <= next_imag;
-      test_power <= next_power;
       test_run <= stored_run;
       test_plateau <= stored_plateau;
-      test_threshold <= threshold;
+      test_threshold <= {1'b0, threshold};
       test_product <= 29'd0;
-    end else if (test_busy && test_step != 3'd5) begin
-      test_product <= (test_product << 1) + (test_threshold[4] ? 29'(test_power) : 29'd0);
-      test_threshold <= test_threshold << 1;
+    end else if (test_busy && test_step >= 3'd1 && test_step <= 3'd3) begin
+      test_product <= (test_product << 2)
+                    + (test_threshold[5] ? 29'(test_power) << 1 : 29'd0)
+                    + (test_threshold[4] ? 29'(test_power) : 29'd0);
+      test_threshold <= test_threshold << 2;
     end
-    if (test_busy && test_step == 3'd2) begin
+    if (test_busy && test_step == 3'd3) begin
       test_magnitude <= 26'(magnitude_large) + 26'(magnitude_small >> 1);
     end
   end
 
-  // decision
+  // decision, registered in step 4
   logic [29:0] scaled_16;
   logic        passes;
   logic        drops;
-  logic        test_active;
 
   assign scaled_16 = {test_magnitude, 4'b0000};
   assign passes = scaled_16 >= 30'(test_product) && test_power >= 24'(floor);
   assign drops = scaled_16 < 30'(test_product);
-  assign test_active = active[test_channel];
 
-  logic        write_back;
-  logic        clear_channel;
-  logic        detection;
-  logic        entry;
-  logic [7:0]  write_run;
-  logic        write_plateau;
+  logic        decide_write_back;
+  logic        decide_clear;
+  logic        decide_detection;
+  logic        decide_entry;
+  logic [7:0]  decide_run;
+  logic        decide_plateau;
 
   always_comb begin
-    write_back = 1'b0;
-    clear_channel = 1'b0;
-    detection = 1'b0;
-    entry = 1'b0;
-    write_run = test_run;
-    write_plateau = test_plateau;
-    if (test_decide && test_active) begin
-      if (test_plateau) begin
-        if (drops) begin
-          detection = 1'b1;
-          clear_channel = 1'b1;
-        end else if (test_run == 8'(PLATEAU_LIMIT)) begin
-          clear_channel = 1'b1;
-        end else begin
-          write_back = 1'b1;
-          write_run = test_run + 8'd1;
-        end
+    decide_write_back = 1'b0;
+    decide_clear = 1'b0;
+    decide_detection = 1'b0;
+    decide_entry = 1'b0;
+    decide_run = test_run;
+    decide_plateau = test_plateau;
+    if (test_plateau) begin
+      if (drops) begin
+        decide_detection = 1'b1;
+        decide_clear = 1'b1;
+      end else if (test_run == 8'(PLATEAU_LIMIT)) begin
+        decide_clear = 1'b1;
       end else begin
-        write_back = 1'b1;
-        if (!passes) begin
-          write_run = 8'd0;
-        end else if (test_run == 8'(PLATEAU_FRAMES - 1)) begin
-          write_run = 8'd0;
-          write_plateau = 1'b1;
-          entry = 1'b1;
-        end else begin
-          write_run = test_run + 8'd1;
-        end
+        decide_write_back = 1'b1;
+        decide_run = test_run + 8'd1;
+      end
+    end else begin
+      decide_write_back = 1'b1;
+      if (!passes) begin
+        decide_run = 8'd0;
+      end else if (test_run == 8'(PLATEAU_FRAMES - 1)) begin
+        decide_run = 8'd0;
+        decide_plateau = 1'b1;
+        decide_entry = 1'b1;
+      end else begin
+        decide_run = test_run + 8'd1;
       end
     end
   end
 
+  logic        decided_write_back;
+  logic        decided_clear;
+  logic        decided_detection;
+  logic        decided_entry;
+  logic [7:0]  write_run;
+  logic        write_plateau;
+
   always_ff @(posedge clk) begin
-    if (write_back) begin
-      average_real[test_channel] <= test_real;
-      average_imag[test_channel] <= test_imag;
-      average_power[test_channel] <= test_power;
-      run[test_channel] <= write_run;
+    if (test_busy && test_step == 3'd4) begin
+      decided_write_back <= decide_write_back;
+      decided_clear <= decide_clear;
+      decided_detection <= decide_detection;
+      decided_entry <= decide_entry;
+      write_run <= decide_run;
+      write_plateau <= decide_plateau;
     end
-    if (entry) begin
-      entry_real[test_channel] <= test_real;
-      entry_imag[test_channel] <= test_imag;
+  end
+
+  // The channel's enable is looked at when the decision is applied.
+  logic        test_active;
+  logic        write_back;
+  logic        clear_channel;
+  logic        detection;
+  logic [15:0] write_select;
+  logic [15:0] entry_select;
+
+  assign test_active = active[test_channel];
+  assign write_back = test_decide && test_active && decided_write_back;
+  assign clear_channel = test_decide && test_active && decided_clear;
+  assign detection = test_decide && test_active && decided_detection;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      write_select[c] = test_decide && test_select[c] && active[c] && decided_write_back;
+      entry_select[c] = test_decide && test_select[c] && active[c] && decided_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (write_select[c]) begin
+        average_real[c] <= test_real;
+        average_imag[c] <= test_imag;
+        average_power[c] <= test_power;
+        run[c] <= write_run;
+      end
+      if (entry_select[c]) begin
+        entry_real[c] <= test_real;
+        entry_imag[c] <= test_imag;
+      end
     end
   end
 
@@ -356,12 +432,12 @@ module sync_detector (
           fresh[c] <= 1'b1;
           pending[c] <= 1'b0;
         end else begin
-          if (detection && test_channel == 4'(c)) begin
+          if (detection && test_select[c]) begin
             pending[c] <= 1'b1;
           end else if (cordic_choose && lowest_pending == 4'(c)) begin
             pending[c] <= 1'b0;
           end
-          if ((clear_channel || write_back) && test_channel == 4'(c)) begin
+          if ((clear_channel || write_back) && test_select[c]) begin
             plateau[c] <= write_plateau && !clear_channel;
             fresh[c] <= clear_channel;
           end else if (!active[c]) begin
@@ -374,9 +450,9 @@ module sync_detector (
 
   // A lag is decided within a frame of its arrival, so the parity of its
   // frame tells whether the frame counter has moved on meanwhile.
-  logic [15:0] drop_frame;
+  logic [15:0] drop_grid;
 
-  assign drop_frame = frame[0] == test_parity ? frame : frame - 16'd1;
+  assign drop_grid = frame[0] == test_parity ? frame + 16'(GRID_OFFSET - SYNC_DROP_DELAY) : frame + 16'(GRID_OFFSET - SYNC_DROP_DELAY - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -388,7 +464,7 @@ module sync_detector (
       detect_valid <= detection && !restart;
       if (detection) begin
         detect_channel <= test_channel;
-        detect_grid <= drop_frame + 16'(GRID_OFFSET - SYNC_DROP_DELAY);
+        detect_grid <= drop_grid;
       end
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         if (cordic_done && cordic_channel == 4'(c)) begin
