@@ -126,8 +126,7 @@ module scheduler
   logic [3:0]       entry_channel [DEPTH];
   logic [3:0]       entry_tag [DEPTH];
 
-  // selection, registered from the queue of the previous cycle; a mask has
-  // every bit from the selected entry up set
+  // selection; a mask has every bit from the selected entry up set
   logic [DEPTH-1:0] pick_mask;
   logic             pick_valid;
   logic [3:0]       pick_channel;
@@ -385,55 +384,157 @@ module scheduler
   end
 
   // oldest eligible and oldest dead entry
-  logic [DEPTH-1:0] eligible;
-  logic [DEPTH-1:0] purgeable;
-  logic [DEPTH-1:0] eligible_below;
-  logic [DEPTH-1:0] purgeable_below;
-  logic [DEPTH-1:0] eligible_first;
-  logic [DEPTH-1:0] purgeable_first;
-  logic [3:0]       eligible_channel;
-  logic             eligible_slot;
-  logic [3:0]       eligible_tag;
-  logic [3:0]       purgeable_channel;
-  logic             purgeable_slot;
+  // The search takes two register stages: the first finds the oldest entry
+  // of each group of eight, the second the oldest group. In one cycle the
+  // synthesized search was a chain of about 25 gates that missed timing once
+  // placed across the queue.
+  localparam int GROUP = 8;
+  localparam int GROUPS = DEPTH / GROUP;
+
+  logic [DEPTH-1:0]  eligible;
+  logic [DEPTH-1:0]  purgeable;
+  logic [DEPTH-1:0]  eligible_below;
+  logic [DEPTH-1:0]  purgeable_below;
+  logic [DEPTH-1:0]  eligible_first;
+  logic [DEPTH-1:0]  purgeable_first;
+  logic [3:0]        eligible_channel [GROUPS];
+  logic              eligible_slot [GROUPS];
+  logic [3:0]        eligible_tag [GROUPS];
+  logic [3:0]        purgeable_channel [GROUPS];
+  logic              purgeable_slot [GROUPS];
 
   assign eligible = entry_valid & entry_ready & ~entry_dead;
   assign purgeable = entry_valid & entry_dead;
 
-  // bit i set when an entry at i or below qualifies
+  // bit i set when an entry of the same group at i or below qualifies
   always_comb begin
-    eligible_below[0] = eligible[0];
-    purgeable_below[0] = purgeable[0];
-    for (int i = 1; i < DEPTH; i++) begin
-      eligible_below[i] = eligible_below[i-1] | eligible[i];
-      purgeable_below[i] = purgeable_below[i-1] | purgeable[i];
-    end
-  end
-
-  assign eligible_first = eligible & ~{eligible_below[DEPTH-2:0], 1'b0};
-  assign purgeable_first = purgeable & ~{purgeable_below[DEPTH-2:0], 1'b0};
-
-  always_comb begin
-    eligible_channel = '0;
-    eligible_slot = 1'b0;
-    eligible_tag = '0;
-    purgeable_channel = '0;
-    purgeable_slot = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (eligible_first[i]) begin
-        eligible_channel = eligible_channel | entry_channel[i];
-        eligible_slot = eligible_slot | entry_slot[i];
-        eligible_tag = eligible_tag | entry_tag[i];
-      end
-      if (purgeable_first[i]) begin
-        purgeable_channel = purgeable_channel | entry_channel[i];
-        purgeable_slot = purgeable_slot | entry_slot[i];
+    for (int g = 0; g < GROUPS; g++) begin
+      eligible_below[g*GROUP] = eligible[g*GROUP];
+      purgeable_below[g*GROUP] = purgeable[g*GROUP];
+      eligible_first[g*GROUP] = eligible[g*GROUP];
+      purgeable_first[g*GROUP] = purgeable[g*GROUP];
+      for (int i = g * GROUP + 1; i < (g + 1) * GROUP; i++) begin
+        eligible_below[i] = eligible_below[i-1] | eligible[i];
+        purgeable_below[i] = purgeable_below[i-1] | purgeable[i];
+        eligible_first[i] = eligible[i] & ~eligible_below[i-1];
+        purgeable_first[i] = purgeable[i] & ~purgeable_below[i-1];
       end
     end
   end
 
-  // A selection is only used when the queue did not shift or change marks at
-  // the edge after it was made, so that its index still points at the entry.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      eligible_channel[g] = '0;
+      eligible_slot[g] = 1'b0;
+      eligible_tag[g] = '0;
+      purgeable_channel[g] = '0;
+      purgeable_slot[g] = 1'b0;
+      for (int i = g * GROUP; i < (g + 1) * GROUP; i++) begin
+        if (eligible_first[i]) begin
+          eligible_channel[g] = eligible_channel[g] | entry_channel[i];
+          eligible_slot[g] = eligible_slot[g] | entry_slot[i];
+          eligible_tag[g] = eligible_tag[g] | entry_tag[i];
+        end
+        if (purgeable_first[i]) begin
+          purgeable_channel[g] = purgeable_channel[g] | entry_channel[i];
+          purgeable_slot[g] = purgeable_slot[g] | entry_slot[i];
+        end
+      end
+    end
+  end
+
+  // first stage, oldest of each group
+  logic [DEPTH-1:0]  group_eligible_below;
+  logic [DEPTH-1:0]  group_purgeable_below;
+  logic [GROUPS-1:0] group_eligible;
+  logic [GROUPS-1:0] group_purgeable;
+  logic [3:0]        group_eligible_channel [GROUPS];
+  logic              group_eligible_slot [GROUPS];
+  logic [3:0]        group_eligible_tag [GROUPS];
+  logic [3:0]        group_purgeable_channel [GROUPS];
+  logic              group_purgeable_slot [GROUPS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_eligible_below <= '0;
+      group_purgeable_below <= '0;
+      group_eligible <= '0;
+      group_purgeable <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_eligible_channel[g] <= '0;
+        group_eligible_slot[g] <= 1'b0;
+        group_eligible_tag[g] <= '0;
+        group_purgeable_channel[g] <= '0;
+        group_purgeable_slot[g] <= 1'b0;
+      end
+    end else begin
+      group_eligible_below <= eligible_below;
+      group_purgeable_below <= purgeable_below;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_eligible[g] <= eligible_below[g*GROUP+GROUP-1];
+        group_purgeable[g] <= purgeable_below[g*GROUP+GROUP-1];
+        group_eligible_channel[g] <= eligible_channel[g];
+        group_eligible_slot[g] <= eligible_slot[g];
+        group_eligible_tag[g] <= eligible_tag[g];
+        group_purgeable_channel[g] <= purgeable_channel[g];
+        group_purgeable_slot[g] <= purgeable_slot[g];
+      end
+    end
+  end
+
+  // second stage, oldest group
+  logic [GROUPS-1:0] eligible_earlier;
+  logic [GROUPS-1:0] purgeable_earlier;
+  logic [DEPTH-1:0]  eligible_mask;
+  logic [DEPTH-1:0]  purgeable_mask;
+  logic [3:0]        oldest_eligible_channel;
+  logic              oldest_eligible_slot;
+  logic [3:0]        oldest_eligible_tag;
+  logic [3:0]        oldest_purgeable_channel;
+  logic              oldest_purgeable_slot;
+
+  always_comb begin
+    eligible_earlier[0] = 1'b0;
+    purgeable_earlier[0] = 1'b0;
+    for (int g = 1; g < GROUPS; g++) begin
+      eligible_earlier[g] = eligible_earlier[g-1] | group_eligible[g-1];
+      purgeable_earlier[g] = purgeable_earlier[g-1] | group_purgeable[g-1];
+    end
+
+    oldest_eligible_channel = '0;
+    oldest_eligible_slot = 1'b0;
+    oldest_eligible_tag = '0;
+    oldest_purgeable_channel = '0;
+    oldest_purgeable_slot = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = g * GROUP; i < (g + 1) * GROUP; i++) begin
+        eligible_mask[i] = eligible_earlier[g] | group_eligible_below[i];
+        purgeable_mask[i] = purgeable_earlier[g] | group_purgeable_below[i];
+      end
+      if (group_eligible[g] & ~eligible_earlier[g]) begin
+        oldest_eligible_channel = group_eligible_channel[g];
+        oldest_eligible_slot = group_eligible_slot[g];
+        oldest_eligible_tag = group_eligible_tag[g];
+      end
+      if (group_purgeable[g] & ~purgeable_earlier[g]) begin
+        oldest_purgeable_channel = group_purgeable_channel[g];
+        oldest_purgeable_slot = group_purgeable_slot[g];
+      end
+    end
+  end
+
+  // A selection is made from the queue of two cycles before, and is only
+  // used when the queue did not shift or change marks at the two edges since,
+  // so that its mask still points at the entry.
+  logic             queue_change;
+  logic             queue_changed_last;
+  logic [DEPTH-1:0] pick_first;
+  logic [DEPTH-1:0] purge_first;
+
+  assign queue_change = remove | drop_go | sig_accept;
+  assign pick_first = pick_mask & ~{pick_mask[DEPTH-2:0], 1'b0};
+  assign purge_first = purge_mask & ~{purge_mask[DEPTH-2:0], 1'b0};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_mask <= '0;
@@ -445,18 +546,32 @@ module scheduler
       purge_valid <= 1'b0;
       purge_channel <= '0;
       purge_slot <= 1'b0;
+      queue_changed_last <= 1'b0;
       queue_changed <= 1'b0;
     end else begin
-      pick_mask <= eligible_below;
-      pick_valid <= |eligible;
-      pick_channel <= eligible_channel;
-      pick_slot <= eligible_slot;
-      pick_tag <= eligible_tag;
-      purge_mask <= purgeable_below;
-      purge_valid <= |purgeable;
-      purge_channel <= purgeable_channel;
-      purge_slot <= purgeable_slot;
-      queue_changed <= remove | drop_go | sig_accept;
+      pick_mask <= eligible_mask;
+      pick_valid <= |group_eligible;
+      pick_channel <= oldest_eligible_channel;
+      pick_slot <= oldest_eligible_slot;
+      pick_tag <= oldest_eligible_tag;
+      purge_mask <= purgeable_mask;
+      purge_valid <= |group_purgeable;
+      purge_channel <= oldest_purgeable_channel;
+      purge_slot <= oldest_purgeable_slot;
+      queue_changed_last <= queue_change;
+      queue_changed <= queue_change | queue_changed_last;
+
+      for (int i = 0; i < DEPTH; i++) begin
+        if (pick_take & pick_first[i]) begin
+          assert (eligible[i] & (entry_channel[i] == pick_channel) & (entry_slot[i] == pick_slot)
+                  & (entry_tag[i] == pick_tag))
+            else $error("stale pick from the ready queue");
+        end
+        if (purge_take & purge_first[i]) begin
+          assert (purgeable[i] & (entry_channel[i] == purge_channel) & (entry_slot[i] == purge_slot))
+            else $error("stale purge from the ready queue");
+        end
+      end
     end
   end
 
