@@ -78,6 +78,29 @@ module cordic_angle #(
     assign y_candidate[n] = y <<< AMOUNT;
   end
 
+  // The normalization steps are kept one-hot, and the rotation has its own
+  // shift count and angle register beside the step counter, so that the
+  // shifters and the angle sum are not behind the control decode.
+  logic [NORMALIZE_STEPS-1:0]   normalize_stage;
+  logic [3:0]                   shift;
+  logic [17:0]                  rotation_angle;
+  logic                         normalize_fits;
+  logic signed [WORK_WIDTH-1:0] x_normalized;
+  logic signed [WORK_WIDTH-1:0] y_normalized;
+
+  always_comb begin
+    normalize_fits = 1'b0;
+    x_normalized = '0;
+    y_normalized = '0;
+    for (int n = 0; n < NORMALIZE_STEPS; n++) begin
+      if (normalize_stage[n]) begin
+        normalize_fits |= shift_fits[n];
+        x_normalized |= x_candidate[n];
+        y_normalized |= y_candidate[n];
+      end
+    end
+  end
+
   logic signed [WORK_WIDTH-1:0] start_real;
   logic signed [WORK_WIDTH-1:0] start_imag;
   logic signed [WORK_WIDTH-1:0] x_shifted;
@@ -86,8 +109,8 @@ module cordic_angle #(
 
   assign start_real = WORK_WIDTH'(value_real);
   assign start_imag = WORK_WIDTH'(value_imag);
-  assign x_shifted = x >>> step;
-  assign y_shifted = y >>> step;
+  assign x_shifted = x >>> shift;
+  assign y_shifted = y >>> shift;
   assign z_rounded = 16'((z + 18'sd2) >>> 2);
 
   // control
@@ -97,18 +120,27 @@ module cordic_angle #(
       normalizing <= 1'b0;
       step <= 4'd0;
       finish <= 1'b0;
+      normalize_stage <= '0;
+      shift <= 4'd0;
+      rotation_angle <= 18'd0;
     end else begin
       finish <= busy && !normalizing && step == 4'(ITERATIONS - 1);
       if (start && !busy) begin
         busy <= 1'b1;
         normalizing <= 1'b1;
         step <= 4'd0;
+        normalize_stage <= NORMALIZE_STEPS'(1);
+        shift <= 4'd0;
+        rotation_angle <= arctangent(4'd0);
       end else if (busy && normalizing) begin
         normalizing <= step != 4'(NORMALIZE_STEPS - 1);
         step <= step == 4'(NORMALIZE_STEPS - 1) ? 4'd0 : step + 4'd1;
+        normalize_stage <= normalize_stage << 1;
       end else if (busy) begin
         busy <= step != 4'(ITERATIONS - 1);
         step <= step + 4'd1;
+        shift <= shift + 4'd1;
+        rotation_angle <= arctangent(shift + 4'd1);
       end
     end
   end
@@ -126,19 +158,19 @@ module cordic_angle #(
         z <= 18'sd0;
       end
     end else if (busy && normalizing) begin
-      if (shift_fits[step[2:0]]) begin
-        x <= x_candidate[step[2:0]];
-        y <= y_candidate[step[2:0]];
+      if (normalize_fits) begin
+        x <= x_normalized;
+        y <= y_normalized;
       end
     end else if (busy) begin
       if (y >= 0) begin
         x <= x + y_shifted;
         y <= y - x_shifted;
-        z <= z + arctangent(step);
+        z <= z + rotation_angle;
       end else begin
         x <= x - y_shifted;
         y <= y + x_shifted;
-        z <= z - arctangent(step);
+        z <= z - rotation_angle;
       end
     end
   end
