@@ -3,7 +3,8 @@
 // the six products of y[m] conj(y[m-8]) and |y[m]|^2, which are summed and
 // divided by 256. The head is popped with its last product, so a new lag
 // starts every six cycles. The multiplier takes two stages, each with one
-// byte of the second operand, and adds the halves in the second.
+// byte of the second operand, and adds the halves in the second. The sums
+// take two more stages.
 module sync_correlator (
   input  logic               clk,
   input  logic               rst_n,
@@ -122,27 +123,53 @@ module sync_correlator (
     product <= 32'(partial_high <<< 8) + 32'(partial_low);
   end
 
-  // sums
+  // Sums in two stages, the low half with its carry first. A difference is
+  // formed as the sum with the inverted product and a carry in.
   logic signed [32:0] first_product;
-  logic signed [32:0] sum;
+  logic               subtract;
+  logic [32:0]        addend;
+  logic [16:0]        low_sum;
+  logic               sum_valid;
+  logic [2:0]         sum_step;
+  logic [16:0]        sum_first_high;
+  logic [16:0]        sum_addend_high;
+  logic               sum_carry;
+  logic [7:0]         sum_low;
+  logic [16:0]        high_sum;
 
-  assign sum = product_step == 3'd3 ? first_product - product : first_product + product;
+  assign subtract = product_step == 3'd3;
+  assign addend = subtract ? ~33'(product) : 33'(product);
+  assign low_sum = 17'(first_product[15:0]) + 17'(addend[15:0]) + 17'(subtract);
+  assign high_sum = sum_first_high + sum_addend_high + 17'(sum_carry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_step <= 3'd0;
       result_valid <= 1'b0;
     end else begin
-      result_valid <= product_valid && product_step == LAST_STEP && !flush;
+      sum_valid <= product_valid && product_step[0] && !flush;
+      sum_step <= product_step;
+      result_valid <= sum_valid && sum_step == LAST_STEP && !flush;
     end
   end
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      case (product_step)
-        3'd0, 3'd2, 3'd4: first_product <= 33'(product);
-        3'd1: correlation_real <= 25'(sum >>> 8);
-        3'd3: correlation_imag <= 25'(sum >>> 8);
-        default: power <= 24'(sum >>> 8);
+      if (!product_step[0]) begin
+        first_product <= 33'(product);
+      end else begin
+        sum_first_high <= first_product[32:16];
+        sum_addend_high <= addend[32:16];
+        sum_carry <= low_sum[16];
+        sum_low <= low_sum[15:8];
+      end
+    end
+    if (sum_valid) begin
+      case (sum_step)
+        3'd1: correlation_real <= {high_sum, sum_low};
+        3'd3: correlation_imag <= {high_sum, sum_low};
+        default: power <= {high_sum[15:0], sum_low};
       endcase
     end
   end
