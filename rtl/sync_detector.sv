@@ -183,7 +183,8 @@ module sync_detector (
   logic signed [24:0] test_real;
   logic signed [24:0] test_imag;
   logic [23:0]        test_power;
-  logic [25:0]        test_magnitude;
+  logic [25:0]        magnitude_first;
+  logic [25:0]        magnitude_second;
   logic [7:0]         test_run;
   logic               test_plateau;
   logic [5:0]         test_threshold;
@@ -216,18 +217,27 @@ module sync_detector (
     end
   end
 
-  // Magnitude estimate max + min / 2 over three steps: the absolute parts,
-  // then the same pair in order, then the sum.
-  logic [24:0] magnitude_large;
-  logic [24:0] magnitude_small;
+  // Magnitude estimate max + min / 2 without an ordering step: the larger of
+  // |a| + |b| / 2 and |b| + |a| / 2 is the estimate, so both are compared
+  // with the product. The absolute parts take two steps, the ones' complement
+  // and then the increment.
+  logic [24:0] inverted_real;
+  logic [24:0] inverted_imag;
+  logic        negative_real;
+  logic        negative_imag;
+  logic [24:0] magnitude_real;
+  logic [24:0] magnitude_imag;
 
   always_ff @(posedge clk) begin
     if (test_busy && test_step == 3'd1) begin
-      magnitude_large <= test_real < 0 ? 25'(-test_real) : 25'(test_real);
-      magnitude_small <= test_imag < 0 ? 25'(-test_imag) : 25'(test_imag);
-    end else if (test_busy && test_step == 3'd2 && magnitude_small > magnitude_large) begin
-      magnitude_large <= magnitude_small;
-      magnitude_small <= magnitude_large;
+      inverted_real <= test_real < 0 ? ~test_real : test_real;
+      inverted_imag <= test_imag < 0 ? ~test_imag : test_imag;
+      negative_real <= test_real < 0;
+      negative_imag <= test_imag < 0;
+    end
+    if (test_busy && test_step == 3'd2) begin
+      magnitude_real <= inverted_real + 25'(negative_real);
+      magnitude_imag <= inverted_imag + 25'(negative_imag);
     end
   end
 
@@ -247,18 +257,19 @@ module sync_detector (
       test_threshold <= test_threshold << 2;
     end
     if (test_busy && test_step == 3'd3) begin
-      test_magnitude <= 26'(magnitude_large) + 26'(magnitude_small >> 1);
+      magnitude_first <= 26'(magnitude_real) + 26'(magnitude_imag >> 1);
+      magnitude_second <= 26'(magnitude_imag) + 26'(magnitude_real >> 1);
     end
   end
 
   // decision, registered in step 4
-  logic [29:0] scaled_16;
+  logic        above;
   logic        passes;
   logic        drops;
 
-  assign scaled_16 = {test_magnitude, 4'b0000};
-  assign passes = scaled_16 >= 30'(test_product) && test_power >= 24'(floor);
-  assign drops = scaled_16 < 30'(test_product);
+  assign above = {magnitude_first, 4'b0000} >= 30'(test_product) || {magnitude_second, 4'b0000} >= 30'(test_product);
+  assign passes = above && test_power >= 24'(floor);
+  assign drops = !above;
 
   logic        decide_write_back;
   logic        decide_clear;
