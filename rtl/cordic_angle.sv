@@ -113,6 +113,33 @@ module cordic_angle #(
   assign y_shifted = y >>> shift;
   assign z_rounded = 16'((z + 18'sd2) >>> 2);
 
+  // Micro-rotation sums in carry-select form: the upper half is formed for
+  // both carries from the lower half, so that no carry runs the full width.
+  localparam int LOW_WIDTH = WORK_WIDTH / 2;
+  localparam int HIGH_WIDTH = WORK_WIDTH - LOW_WIDTH;
+
+  logic                         turn_down;
+  logic [WORK_WIDTH-1:0]        x_addend;
+  logic [WORK_WIDTH-1:0]        y_addend;
+  logic [LOW_WIDTH:0]           x_low;
+  logic [LOW_WIDTH:0]           y_low;
+  logic [HIGH_WIDTH-1:0]        x_high [2];
+  logic [HIGH_WIDTH-1:0]        y_high [2];
+  logic signed [WORK_WIDTH-1:0] x_rotated;
+  logic signed [WORK_WIDTH-1:0] y_rotated;
+
+  assign turn_down = y >= 0;
+  assign x_addend = turn_down ? y_shifted : ~y_shifted;
+  assign y_addend = turn_down ? ~x_shifted : x_shifted;
+  assign x_low = (LOW_WIDTH + 1)'(x[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(x_addend[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(!turn_down);
+  assign y_low = (LOW_WIDTH + 1)'(y[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(y_addend[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(turn_down);
+  assign x_high[0] = x[WORK_WIDTH-1:LOW_WIDTH] + x_addend[WORK_WIDTH-1:LOW_WIDTH];
+  assign x_high[1] = x[WORK_WIDTH-1:LOW_WIDTH] + x_addend[WORK_WIDTH-1:LOW_WIDTH] + HIGH_WIDTH'(1);
+  assign y_high[0] = y[WORK_WIDTH-1:LOW_WIDTH] + y_addend[WORK_WIDTH-1:LOW_WIDTH];
+  assign y_high[1] = y[WORK_WIDTH-1:LOW_WIDTH] + y_addend[WORK_WIDTH-1:LOW_WIDTH] + HIGH_WIDTH'(1);
+  assign x_rotated = {x_high[x_low[LOW_WIDTH]], x_low[LOW_WIDTH-1:0]};
+  assign y_rotated = {y_high[y_low[LOW_WIDTH]], y_low[LOW_WIDTH-1:0]};
+
   // control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,13 +190,11 @@ module cordic_angle #(
         y <= y_normalized;
       end
     end else if (busy) begin
-      if (y >= 0) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
+      x <= x_rotated;
+      y <= y_rotated;
+      if (turn_down) begin
         z <= z + rotation_angle;
       end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
         z <= z - rotation_angle;
       end
     end
