@@ -1,0 +1,66 @@
+# Global routing with antenna protection at the SRAM edges
+source flow/settings.tcl
+read_stage repair_post_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# The SRAM abstracts carry no antenna figures, so nets across their edges
+# are invisible to check_antennas. A diode goes beside each SRAM input and
+# beside each cell input that an SRAM output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net location} {
+  global block diode_master diodes
+  incr diodes
+  set diode [odb::dbInst_create $block $diode_master antenna_sram_$diodes]
+  $diode setLocation {*}$location
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$term getIoType] eq "INPUT"} {
+      add_diode $net [lrange [$term getAvgXY] 1 2]
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {$load ne $term && [$load getIoType] eq "INPUT" && ![[[$load getInst] getMaster] isBlock]} {
+        add_diode $net [[$load getInst] getLocation]
+      }
+    }
+  }
+}
+puts "antenna: $diodes diodes at the SRAM edges"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Metal2 and Metal3 keep room for pin access and the detailed router.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $build/route_global_congestion.rpt -congestion_iterations 50 -verbose
+
+# Slew and capacitance on the routed lengths, then the moved cells again
+estimate_parasitics -global_routing
+puts "global route: [slack_summary]"
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_global_repaired.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts [slack_summary]
+write_stage route_global.odb

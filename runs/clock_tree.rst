@@ -1,0 +1,103 @@
+Clock tree
+==========
+
+The clock tree of ``flow/cts.tcl`` was built on the placed block of the
+current RTL (145,000 cells after placement, setup WNS -1.72 ns at the slow
+corner before the tree). Arrivals are read at the slow corner with placement
+parasitics, as the mean over the leaves of each branch.
+
+Command::
+
+   make -f flow/Makefile.flow BUILD=build/backend cts
+
+Structure
+---------
+
+The four regional gates and their enable flops are moved to the centroid of
+the scheduler (1080, 707 um) and legalized there. A trunk of two
+``sg13g2_buf_16`` runs 866 um from the ``clk_core`` pin to a hub buffer,
+whose net feeds the four gate clock pins and two taps, one for the ungated
+branch and one for the 41 MAC output flops. The gate clock pins share one
+net, so they arrive within a few picoseconds of each other.
+
+``clock_tree_synthesis -clk_nets`` then builds a tree on each tap, on each
+gated net and on ``clk_cfg`` and ``clk_adc``. The tree builder skips a net
+that a buffer drives (CTS-0105), so each tap is a pair of ``sg13g2_inv_8``.
+It also gives each gated net one branch for its SRAMs and one for its flops.
+Each branch is then brought to the latest flop branch by a chain of
+``sg13g2_buf_2`` ahead of its root, the SRAM branches to 0.25 ns before it
+and the MAC output flops to 0.45 ns before it.
+
+Runs
+----
+
+The buffer distance was chosen on the same block before its detailed
+placement, unbalanced except for the first row.
+
+==============================  ==========  ===========  ==========================
+Setting                         Buffers     Demod flops  Note
+                                in a path   mean (ns)
+==============================  ==========  ===========  ==========================
+buffer distance 100 um          15 to 16    3.88         balanced to 3.9 to 4.0 ns
+buffer distance 250 um          8 to 9      3.24
+buffer distance 500 um          5 to 6      3.07
+500 um, trunk buffer 300 um     5 to 6      2.85         kept
+buffer distance 800 um          5 to 6      2.97         latest 3.38 ns
+==============================  ==========  ===========  ==========================
+
+The first balanced run measured the delay of a chain buffer from each pass
+and overshot one branch by 0.5 ns when legalization moved the tree between
+passes (0.014 ns a buffer was read). The step is now held between 0.06 and
+0.2 ns, and the target is fixed at the first pass.
+
+The tree builder hung up to three SRAM clock pins from across the die on one
+leaf buffer, also with a macro cluster size of 1, which gave up to 0.80 ns of
+slew at ``u_ring2.u_macro/B_CLK``. A ``sg13g2_buf_8`` beside each clock pin
+over 0.2 ns (eleven pins, nine of them SRAMs) left none over 0.2 ns at the
+slow corner.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+   * - chan_clk
+     - 2.439
+     - 2.892
+     - 3.048
+   * - sync_clk
+     - 2.638
+     - 2.882
+     - 3.192
+   * - demod_clk
+     - 2.486
+     - 2.873
+     - 3.012
+   * - dec_clk
+     - 2.688
+     - 2.871
+     - 3.007
+   * - clk_core ungated
+     - 2.599
+     - 2.938
+     - 3.148
+   * - MAC output flops
+     - 2.464
+     - 2.471
+     - 2.478
+   * - clk_cfg
+     - 2.902
+     - 2.945
+     - 3.409
+
+The earliest leaf of each gated clock is an SRAM clock pin. The insertion
+delay is up to 3.19 ns on flops (sync_clk), 0.19 ns over the target of
+3.0 ns, and ``clk_cfg`` has two reset synchronizer flops at 3.41 ns behind
+their pin buffer. Across ``clk_core`` the leaves span 2.44 to 3.19 ns, so the
+SRAM and MAC leads take the spread past 0.6 ns, while the flop branches
+alone lie within 2.87 to 2.94 ns at their means.

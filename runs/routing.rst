@@ -1,0 +1,74 @@
+Repair after the tree and global routing
+========================================
+
+These runs follow the clock tree of ``runs/clock_tree.rst`` on the same
+block, with four threads.
+
+Commands::
+
+   make -f flow/Makefile.flow BUILD=build/backend repair_post_cts route_global
+
+Repair after the tree
+---------------------
+
+The placed block carried chains of up to 40 ``rebuffer`` cells (``sg13g2_buf_1``)
+from the placement's setup repair, 3.3 ns on one scheduler path. The 88
+chained cells are removed ahead of our repair. That did not move the worst
+slack, since the scheduler paths behind them miss by as much without them.
+
+A setup repair over all 2,351 failing endpoints had not finished its first
+report after 12 minutes and was stopped. The repair now works on the worst
+endpoint only (``-repair_tns 0``, as in the placement) and then repairs hold
+at both corners. The SRAM inputs bind hold at the slow corner, since the
+slow view asks up to 0.85 ns of hold at ``A_ADDR`` against 0.34 ns in the
+fast one.
+
+``scan_enable`` reached all 14,275 scan flops from one buffer, since
+``repair_design`` skips a net under case analysis. Its case is lifted while
+the fanout is repaired, which added 2,601 buffers and left no signal net
+with more than eight loads.
+
+===========================  ===========  ==========  ===========  ==========
+Step                         Setup WNS    Setup TNS   Hold WNS     Hold WNS
+                             slow (ns)    slow (ns)   fast (ns)    slow (ns)
+===========================  ===========  ==========  ===========  ==========
+after the tree               -1.938       -1004.1     -0.307
+after repair and placement   -1.642       -878.7      -0.037       0.023
+===========================  ===========  ==========  ===========  ==========
+
+Hold repair inserted 980 buffers. It left 29 rebuffer cells in chains of its
+own.
+
+Global routing
+--------------
+
+Signals and clocks route on Metal2 to Metal5. With capacity adjustments of
+0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, the block
+routed without overflow in 2 min 45 s (8.70 m of wire, 34.9% of the
+adjusted capacity).
+
+======  ==========  ========  =========
+Layer   Capacity    Demand    Usage
+======  ==========  ========  =========
+Metal2  301,339     194,237   64.5%
+Metal3  551,651     328,512   59.6%
+Metal4  733,413     138,719   18.9%
+Metal5  863,475     194,404   22.5%
+======  ==========  ========  =========
+
+The router's pin access ahead of global routing took 7.5 minutes and was
+dropped, since the detailed router repeats it. One round of
+``repair_antennas`` after global routing had not finished after 22 minutes
+on an earlier run, so antennas are left to one round after detailed routing.
+Before routing, 3,304 diodes (``sg13g2_antennanp``) are placed beside the
+SRAM inputs and beside the cell inputs that the SRAMs drive, since the SRAM
+abstracts carry no antenna figures.
+
+After global routing, ``repair_design`` mended 28 slew and 7 capacitance
+misses with 44 buffers. Setup then reads -4.99 ns (TNS -2,307 ns) at the
+slow corner and hold -0.158 ns at the fast corner. The worst paths are the
+FFT multiplier in the demodulator (``u_demod.u_fft.u_multiplier.real_real``,
+-3.2 to -5.0 ns), where nets of 0.18 to 0.23 pF on single-drive cells give
+up to 2.3 ns of slew, then the channelizer transform output and the
+scheduler's entry flops (about -2.2 ns). No setup repair at global routing
+was run.
