@@ -43,10 +43,20 @@ if {[llength $chained] > 0} {
 estimate_parasitics -placement
 puts "before repair: [slack_summary]"
 
+# repair_design skips a net under case analysis, which left scan_enable
+# driving every scan flop from one buffer. Its case is lifted while the
+# fanout is repaired.
+unset_case_analysis [get_ports {scan_enable test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
+set wide [lmap net [$block getNets] {
+  expr {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 9 ? [$net getName] : [continue]}
+}]
+puts "repair: [llength $wide] signal nets with more than 8 loads: $wide"
+
 # Hold is repaired at both corners, since the SRAMs' hold at the slow corner
 # exceeds that of their fast view.
 set hold_margin 0.03
-repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
   -repair_tns $repair_tns
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
