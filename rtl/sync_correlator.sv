@@ -2,9 +2,9 @@
 // For the lag at the head of the queue the multiplier forms, one a cycle,
 // the six products of y[m] conj(y[m-8]) and |y[m]|^2, which are summed and
 // divided by 256. The head is popped with its last product, so a new lag
-// starts every six cycles. The multiplier takes two stages, each with one
-// byte of the second operand, and adds the halves in the second. The sums
-// take two more stages.
+// starts every six cycles. The multiplier takes three stages, products
+// with each nibble of the second operand, then with each byte, then the
+// whole. The sums take two more stages.
 module sync_correlator (
   input  logic               clk,
   input  logic               rst_n,
@@ -94,7 +94,10 @@ module sync_correlator (
     endcase
   end
 
-  // product in two stages
+  // product in three stages: four nibble products, their pairs, the sum
+  logic signed [19:0] nibble_product [4];
+  logic               nibble_valid;
+  logic [2:0]         nibble_step;
   logic signed [23:0] partial_high;
   logic signed [24:0] partial_low;
   logic               partial_valid;
@@ -105,21 +108,29 @@ module sync_correlator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      nibble_valid <= 1'b0;
+      nibble_step <= 3'd0;
       partial_valid <= 1'b0;
       partial_step <= 3'd0;
       product_valid <= 1'b0;
       product_step <= 3'd0;
     end else begin
-      partial_valid <= operand_valid && !flush;
-      partial_step <= operand_step;
+      nibble_valid <= operand_valid && !flush;
+      nibble_step <= operand_step;
+      partial_valid <= nibble_valid && !flush;
+      partial_step <= nibble_step;
       product_valid <= partial_valid && !flush;
       product_step <= partial_step;
     end
   end
 
   always_ff @(posedge clk) begin
-    partial_high <= operand_a * $signed(operand_b[15:8]);
-    partial_low <= operand_a * $signed({1'b0, operand_b[7:0]});
+    nibble_product[0] <= operand_a * $signed({1'b0, operand_b[3:0]});
+    nibble_product[1] <= operand_a * $signed({1'b0, operand_b[7:4]});
+    nibble_product[2] <= operand_a * $signed({1'b0, operand_b[11:8]});
+    nibble_product[3] <= operand_a * $signed(operand_b[15:12]);
+    partial_high <= (24'(nibble_product[3]) <<< 4) + 24'(nibble_product[2]);
+    partial_low <= (25'(nibble_product[1]) <<< 4) + 25'(nibble_product[0]);
     product <= 32'(partial_high <<< 8) + 32'(partial_low);
   end
 

@@ -75,9 +75,30 @@ module sync_detector (
     .power(power_sample)
   );
 
-  // The popped lag's channel is held until its result, which comes before the
-  // next pop, also as a one-hot select for the state read.
+  // The popped lag's channel is held until its result, also as a one-hot
+  // select for the state read. The result comes six cycles after the pop, in
+  // the cycle of the next pop at the earliest, so a longer correlator
+  // pipeline needs the channel carried along with it.
   logic [15:0]        correlation_select;
+  logic               correlation_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correlation_pending <= 1'b0;
+    end else if (restart) begin
+      correlation_pending <= 1'b0;
+    end else if (queue_pop) begin
+      correlation_pending <= 1'b1;
+    end else if (correlation_valid) begin
+      correlation_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !restart) begin
+      assert (!(queue_pop && correlation_pending && !correlation_valid)) else $error("sync lag popped before the previous result");
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
