@@ -170,6 +170,7 @@ module ring_writer (
   logic                     kept_here;
   logic                     kept_other;
 
+  // kept bits of the sample's channel, taken with the sample
   logic [1:0]               sample_kept;
 
   always_ff @(posedge clk) begin
