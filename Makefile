@@ -27,3 +27,6 @@ signoff:
 
 clean:
 	rm -rf build/ci build/caloocan_rx
+
+# physical flow
+include flow/Makefile.flow

@@ -1,0 +1,35 @@
+# Electrical repair and detailed placement
+source flow/settings.tcl
+read_stage scan_stitch.odb
+read_constraints
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+estimate_parasitics -placement
+
+# A buffer at every port. buffer_ports leaves out the inputs under case
+# analysis, so scan_enable and test_mode get theirs by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+foreach port {scan_enable test_mode} {
+  insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm $port] getNet] getName] \
+    -buffer_name ${port}_buffer
+}
+
+# slew, capacitance and fanout, then setup before the clock tree
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
+  -repair_tns $repair_tns
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# every cell on the rails
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+puts [slack_summary]
+write_stage place_detail.odb
