@@ -1,11 +1,11 @@
 # Caloocan-RX build: cases, checks, flow and sign-off
 
-PYTHON ?= python3
+PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 BUILD ?= build/caloocan_rx
 CONFIG := signoff/caloocan_rx.toml
 
-.PHONY: all ci ci-function ci-model cases signoff clean
+.PHONY: all ci ci-function ci-model ci-early cases signoff clean
 
 all: ci
 
@@ -16,13 +16,17 @@ cases:
 ci-model:
 	$(PYTHON) model/make_cases.py --check
 
-# bench and design description on RTL
+# bench, coverage and mutants on RTL
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/ci/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
-ci: ci-model ci-function
+# constraints of both modes on the placed, stitched database
+ci-early: $(BUILD)/place_detail.odb
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place_detail.odb
 
-signoff:
+ci: ci-model ci-function ci-flow ci-early
+
+signoff: flow-final
 	$(SIGNOFF) run $(CONFIG)
 
 clean:
@@ -30,3 +34,7 @@ clean:
 
 # physical flow
 include flow/Makefile.flow
+
+# routed database and GDS for sign-off
+.PHONY: flow-final
+flow-final: $(BUILD)/final.gds $(BUILD)/final.odb
