@@ -101,3 +101,14 @@ delay is up to 3.19 ns on flops (sync_clk), 0.19 ns over the target of
 their pin buffer. Across ``clk_core`` the leaves span 2.44 to 3.19 ns, so the
 SRAM and MAC leads take the spread past 0.6 ns, while the flop branches
 alone lie within 2.87 to 2.94 ns at their means.
+
+With global-route parasitics after repair (``route_global.odb``), the gate
+clock pins arrive at 0.559 to 0.574 ns. The mean over the ``clk_core``
+registers, as the port budgets count it, is 2.66 ns at the slow corner and
+1.19 ns at the fast one (``clk_cfg`` 2.74 and 1.22 ns). The registers span
+2.13 to 3.16 ns, and no register clock pin but one has more than 0.2 ns of
+slew at the slow corner. The MAC output flops arrive at 2.13 ns, 0.53 ns
+before the mean, since their lead is taken from the latest flop branch
+rather than from the mean. That is past the 0.5 ns that sign-off allows
+registers on port paths, and the FIFO flops behind them, at 3.16 ns, lose
+1.0 ns of setup. A lead of about 0.3 ns would hold both.
