@@ -89,6 +89,8 @@ module ring_writer (
   logic                     held_count;
   logic [3:0]               held_count_channel;
   logic [8:0]               held_count_symbols;
+  logic signed [9:0]        count_limit;
+  logic signed [9:0]        count_limit_less;
   logic                     held_detect;
   logic [3:0]               held_detect_channel;
   logic [15:0]              held_detect_grid;
@@ -120,6 +122,8 @@ module ring_writer (
     held_stop_channel <= stop_channel;
     held_count_channel <= count_channel;
     held_count_symbols <= count_symbols;
+    count_limit <= -$signed({1'b0, count_symbols});
+    count_limit_less <= 10'sd1 - $signed({1'b0, count_symbols});
     held_detect_channel <= detect_channel;
     held_detect_grid <= detect_grid;
   end
@@ -309,6 +313,9 @@ module ring_writer (
 
   // The sums for a count are formed from the stored and from the sample's
   // remaining symbols at once, with and without the sample's own decrement.
+  // Whether the count has already run out is a compare of the remaining
+  // symbols with the negated count, registered with the count. The remaining
+  // symbols are never above zero before a count, so the sum cannot wrap.
   logic signed [9:0]        stored_sum;
   logic signed [9:0]        here_sum;
   logic signed [9:0]        here_sum_less;
@@ -337,16 +344,20 @@ module ring_writer (
   assign here_sum = here_remaining + 10'(held_count_symbols);
   assign here_sum_less = here_remaining + 10'(held_count_symbols) - 10'sd1;
 
+  logic                     stored_ends;
+
+  assign stored_ends = stored_remaining <= count_limit;
+
   always_comb begin
     if (!sample_here_count) begin
       count_sum = stored_sum;
-      count_ends = stored_sum <= 10'sd0;
+      count_ends = stored_ends;
     end else if (here_decrements) begin
       count_sum = here_sum_less;
-      count_ends = here_sum_less <= 10'sd0;
+      count_ends = here_remaining <= count_limit_less;
     end else begin
       count_sum = here_sum;
-      count_ends = here_sum <= 10'sd0;
+      count_ends = here_remaining <= count_limit;
     end
   end
 
@@ -431,7 +442,7 @@ module ring_writer (
       end else if (arrival_count) begin
         here_remaining <= stored_sum;
         here_known <= 1'b1;
-        if (stored_sum <= 10'sd0) begin
+        if (stored_ends) begin
           here_grid <= 1'b0;
           here_step <= 4'd0;
         end
