@@ -140,6 +140,16 @@ module cordic_angle #(
   assign x_rotated = {x_high[x_low[LOW_WIDTH]], x_low[LOW_WIDTH-1:0]};
   assign y_rotated = {y_high[y_low[LOW_WIDTH]], y_low[LOW_WIDTH-1:0]};
 
+  // Pre-rotation negation split the same way: the upper half is negated
+  // only when the lower half is zero, and inverted otherwise.
+  function automatic logic [WORK_WIDTH-1:0] negated(input logic [WORK_WIDTH-1:0] value);
+    logic [LOW_WIDTH-1:0]  low;
+    logic [HIGH_WIDTH-1:0] high;
+    low = -value[LOW_WIDTH-1:0];
+    high = value[LOW_WIDTH-1:0] == '0 ? -value[WORK_WIDTH-1:LOW_WIDTH] : ~value[WORK_WIDTH-1:LOW_WIDTH];
+    negated = {high, low};
+  endfunction
+
   // control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,8 +186,8 @@ module cordic_angle #(
   always_ff @(posedge clk) begin
     if (start && !busy) begin
       if (value_real < 0) begin
-        x <= -start_real;
-        y <= -start_imag;
+        x <= negated(start_real);
+        y <= negated(start_imag);
         z <= 18'sh20000;
       end else begin
         x <= start_real;
