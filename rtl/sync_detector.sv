@@ -34,6 +34,24 @@ module sync_detector (
 
   assign active = search_mask & channel_enable & {16{rx_enable}};
 
+  // Lags are registered before the queue, with the channel's enable and the
+  // frame parity of their arrival, so that neither the ring read data nor the
+  // search mask runs into the queue's write enables.
+  logic                         arrival_valid;
+  logic [TAG_WIDTH+63:0]        arrival_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= lag_valid && active[lag_channel] && !restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_data <= {frame[0], lag_channel, lag_current, lag_past};
+  end
+
   // lag queue: {parity of the frame, channel, current, past}
   logic                         queue_empty;
   logic                         queue_pop;
@@ -46,8 +64,8 @@ module sync_detector (
     .clk(clk),
     .rst_n(rst_n),
     .flush(restart),
-    .push(lag_valid && active[lag_channel]),
-    .push_data({frame[0], lag_channel, lag_current, lag_past}),
+    .push(arrival_valid),
+    .push_data(arrival_data),
     .pop(queue_pop),
     .empty(queue_empty),
     .head(queue_head)
