@@ -72,3 +72,17 @@ FFT multiplier in the demodulator (``u_demod.u_fft.u_multiplier.real_real``,
 up to 2.3 ns of slew, then the channelizer transform output and the
 scheduler's entry flops (about -2.2 ns). No setup repair at global routing
 was run.
+
+With global-route parasitics, the scan shift mode misses hold by up to
+0.16 ns at the fast corner on scan inputs of the ring read flops
+(``u_ring0``, ``u_ring2``) and on ``u_mac_out.fifo_data``, the functional
+mode by 0.158 ns. A hold repair on routed parasitics is still needed.
+
+Detailed routing
+----------------
+
+Detailed routing started from this database with four threads. Its first
+pass took 18 minutes and left 31,014 violations, with 6.31 m of wire and
+953,977 vias. The second pass ran at about 20 minutes, so the router needs
+well over an hour at this size. No routed database came out of this run
+yet.
