@@ -1,0 +1,73 @@
+====
+Runs
+====
+
+Every run that reached a stage of the flow, newest last. WNS and TNS are setup
+at the slow corner with 5% derate and 3% uncertainty, in ``func`` with
+``scan_enable`` and ``test_mode`` held at 0 as the SDC says, unless noted.
+Before the clock tree, clocks are ideal and parasitics come from placement.
+Hold is at the fast corner. Cell area excludes macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis, NUM_ACS 64
+     - 9cf8c92
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,553,947
+     - ``synthesis.rst``
+   * - first synthesis, NUM_ACS 32
+     - 9cf8c92
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,550,929
+     - ``synthesis.rst``
+   * - first placement of every unit
+     - 08da681 and earlier
+     - global placement
+     - -2.23
+     - -1198
+     - -0.29
+     -
+     -
+     -
+     - ``timing_closure.rst``
+   * - clock tree and global route trial
+     - RTL of about 02:20, before most timing fixes
+     - global route (detailed route unfinished)
+     - -1.64 after the tree, -4.99 at global route
+     - -879 after the tree
+     - -0.037 after the tree, -0.158 at global route
+     - 0
+     - 7,437 after the second router pass
+     - 
+     - ``clock_tree.rst``, ``routing.rst``
+   * - CI run from a clean checkout
+     - a24ce63
+     - detailed placement, scan stitched
+     - -0.44
+     - -40.8
+     - not judged before the tree
+     -
+     -
+     - 1,955,290 (123,914 cells, 63.0%)
+     - ``timing_closure.rst``
