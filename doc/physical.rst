@@ -11,7 +11,9 @@ Die and keep-out
 The die is a 1.4:1 rectangle sized so that standard cells and macros fill 54%
 of the core at the start of placement. The ten macros take 0.836 mm2. The
 outline is fixed at RTL freeze from the measured cell area. The floorplan
-study (``runs/floorplan_study.rst``) sizes it from the trial synthesis.
+study (``runs/floorplan_study.rst``) sizes it from the trial synthesis:
+1.55 mm2 of cells give a core of 2489.76 x 1780.38 um and a die of
+2509.92 x 1803.06 um, 1.45 times the plan's 2.1 x 1.5 mm.
 
 The chip's process and temperature monitor sits at the die's hot spot, in a
 150 um square centred 40% from the west edge and 45% from the south. No cell
