@@ -20,14 +20,19 @@ source /opt/signoff/sdc.tcl
 
 # Each reset pin is asserted asynchronously and released through a two-flop
 # synchronizer on every clock that it clears (in test_mode it drives the flops
-# directly). We bound how far the assertion spreads and leave the release to
-# the synchronizers, so hold is not checked.
+# directly). We give the assertion one clk_core period to reach the registers
+# and leave the release to the synchronizers, so hold is not checked.
 set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports rst_core_n]
 set_input_delay {*}[at_mean_arrival clk_cfg] 0.0 [get_ports rst_cfg_n]
 set_input_delay {*}[at_mean_arrival clk_adc] 0.0 [get_ports rst_adc_n]
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_adc_n}]
-set_max_delay 5.0 -ignore_clock_latency -from $reset_ports
+set registers [concat [all_registers -async_pins] [all_registers -data_pins]]
+set_max_delay 6.944 -ignore_clock_latency -from $reset_ports -to $registers
 set_false_path -hold -from $reset_ports
+
+# In shift the bypassed rst_core_n also gates the AXI ready outputs. That path
+# gets the same period on top of the port's output budget.
+set_max_delay 16.944 -ignore_clock_latency -from $reset_ports -to [all_outputs]
 
 # clk_adc is unrelated to clk_core. Only the sample FIFO crosses: its Gray
 # pointers and single-bit levels pass two-flop synchronizers, and its storage

@@ -161,16 +161,17 @@ proc read_stage {odb} {
 }
 
 # The flow reads a mode's constraints (func by default) and frees scan_enable
-# and test_mode from their case analysis, with a clk_core budget. Their trees are
-# then built and the shift paths get hold repair. Sign-off holds them in each
-# mode.
+# and test_mode from their case analysis, so that repair builds their trees.
+# Their paths only get the shift period here, with no hold check. Both are
+# constant in func, and sign-off judges shift with both held at 1.
 proc read_constraints {{mode func}} {
   global design
   read_sdc constraints/${design}_$mode.sdc
   set test_ports [get_ports {scan_enable test_mode}]
   unset_case_analysis $test_ports
-  set_input_delay {*}[at_mean_arrival clk_core] -max 3.1 $test_ports
-  set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $test_ports
+  set_input_delay -clock clk_core 0.0 $test_ports
+  set_max_delay 40.0 -from $test_ports
+  set_false_path -hold -from $test_ports
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
