@@ -71,3 +71,13 @@ Hold is at the fast corner. Cell area excludes macros.
      -
      - 1,955,290 (123,914 cells, 63.0%)
      - ``timing_closure.rst``
+   * - CI run from a clean checkout, SRAM read flops at their pins
+     - 79d282c
+     - detailed placement, scan stitched
+     - -0.50
+     - -108.5
+     - not judged before the tree
+     -
+     -
+     - 2,016,916 (64.4%)
+     - ``timing_closure.rst``

@@ -70,6 +70,27 @@ wire buffers. Moving these flops to their pins after global placement is the
 next step in the flow, and is expected to recover about 0.6 ns on these
 paths. The scheduler and FFT paths need another look at the RTL.
 
+SRAM read flops at their pins
+-----------------------------
+
+The flow now moves each wrapper's read flops (and the hold multiplexer in
+front of them) to their macro pin after global placement, and legalizes them
+there. The CI run from a clean checkout at commit 79d282c (20.5 minutes with
+its three parts side by side) has no failing SRAM read path left. It ends at
+WNS -0.50 ns, TNS -108.5 ns over 439 endpoints::
+
+   400 -0.50 u_scheduler
+    12 -0.40 u_decoder.u_overlap
+     3 -0.36 u_demod.u_fft
+     9 -0.35 u_decoder.u_branch
+    11 -0.30 u_channelizer.u_transform
+
+The scheduler's queue now binds. Its cells spread across the die with the
+moved flops and the rest of the logic, and the paths that were -0.31 ns in
+the previous run lose another 0.2 ns. The target of -0.35 ns is missed by
+0.15 ns, and the scheduler queue, the decoder's overlap store and branch
+metrics are the next RTL work.
+
 Still unchecked
 ---------------
 
