@@ -6,14 +6,9 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 
-# A buffer at every port. buffer_ports leaves out the inputs under case
-# analysis, so scan_enable and test_mode get theirs by hand.
+# A buffer at every port. buffer_ports leaves out inputs under case
+# analysis, which the flow's constraints lift from scan_enable and test_mode.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-set block [ord::get_db_block]
-foreach port {scan_enable test_mode} {
-  insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm $port] getNet] getName] \
-    -buffer_name ${port}_buffer
-}
 
 # slew, capacitance and fanout, then setup before the clock tree
 repair_design
