@@ -33,7 +33,7 @@ set wanted_die [lmap value [die_box] {expr {round($value * $dbu)}}]
 set wanted_core [lmap value [core_box] {expr {round($value * $dbu)}}]
 result outline [expr {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] eq $wanted_die \
   && [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] eq $wanted_core}] \
-  "die [microns [$die dx]] x [microns [$die dy]] um, settings [die_box]"
+  "die [microns [$die dx]] x [microns [$die dy]] um, settings [join [lmap value [lrange [die_box] 2 3] {format %.2f $value}] { x }] um"
 
 # utilization at the start: cells and macros over the core, from the floorplan
 set start_db [odb::dbDatabase_create]
@@ -119,7 +119,7 @@ foreach name [concat $keep_out_layers placement] {
   }
 }
 result keep-out [expr {[llength $intruders] == 0 && [llength $missing] == 0}] \
-  "[llength $intruders] intruders [lrange $intruders 0 4], unblocked: [expr {[llength $missing] ? $missing : "none"}]"
+  "[llength $intruders] intruders[expr {[llength $intruders] ? " [lrange $intruders 0 4]" : ""}], [expr {[llength $missing] ? "not blocked on $missing" : "blocked on Metal1-Metal4 and for placement"}]"
 
 # macros: legal, and where the plan puts them, facing their logic
 set misplaced {}
@@ -182,7 +182,7 @@ foreach port [$block getBTerms] {
   }
 }
 result pins [expr {[llength $wrong] == 0 && $count > 0}] \
-  "$count pins, [llength $wrong] misplaced [lrange $wrong 0 4]"
+  "$count pins, [llength $wrong] misplaced[expr {[llength $wrong] ? " [lrange $wrong 0 4]" : ""}]"
 
 # scan chains: eight, each from scan_in[i] to scan_out[i] on one clock
 proc scan_loads {net} {
