@@ -71,8 +71,18 @@ Hold is at the fast corner. Cell area excludes macros.
      -
      - 1,955,290 (123,914 cells, 63.0%)
      - ``timing_closure.rst``
+   * - placement of the RTL of 1e70afc, SRAM read flops at their pins
+     - c2ffe96 with the flow of 92b38e4
+     - detailed placement, scan stitched
+     - -0.216
+     - -1.6
+     - -0.270 (ideal clocks; SRAM inputs)
+     -
+     -
+     - 2,012,166 (64.3%)
+     - ``placement.rst``
    * - CI run from a clean checkout, SRAM read flops at their pins
-     - 79d282c
+     - 79d282c, and the same figures at 87dc158
      - detailed placement, scan stitched
      - -0.50
      - -108.5

@@ -26,7 +26,7 @@ sign-off run do not exist yet, and `signoff/pending` lists every open check.
 | Mutants caught | 26 of 30, 14 of 20 control | 23 of 30, 16 of 20 | sign-off `mutants`, CI run, commit a24ce63 (open) |
 | Cells | 60,000 (90,000 synthesized) | 107,275 at NUM_ACS 64, 105,463 at 32 | `runs/synthesis.rst`, commit 9cf8c92 (open) |
 | Starting utilization | 54% at 1.4:1 | 54.5%, die 2509.92 x 1803.06 um | floorplan check in the CI run, commit a24ce63 |
-| Placed setup WNS in `func`, slow corner | -0.35 ns or better | -0.50 ns, TNS -108.5 ns (open) | CI run, commit 79d282c, `runs/timing_closure.rst` |
+| Placed setup WNS in `func`, slow corner | -0.35 ns or better | -0.50 ns, TNS -108.5 ns (open); -0.216 ns on the older RTL of 1e70afc | CI runs at 79d282c and 87dc158, `runs/timing_closure.rst`; `runs/placement.rst` |
 | Keep-out, pin sides, macro orientation, chains, layers | as planned | all pass | `make ci-flow` in the CI run, commit a24ce63 |
 | `clk_core` insertion delay | at most 3.0 ns | 3.19 ns (trial tree) | `runs/clock_tree.rst` (open) |
 | Skew within a clock and between `clk_core` and `clk_cfg` | at most 0.6 ns | 0.75 ns with the SRAM and MAC leads (trial tree) | `runs/clock_tree.rst` (open) |
