@@ -218,19 +218,36 @@ module scheduler
 
   assign new_drop = (busy_drop | overrun_drop | sig_drop) & ~discard & ~drop_request;
 
-  // drop one channel a cycle
+  // drop one channel every second cycle
+  // The channel is picked from the requests in one cycle and dropped in the
+  // next, because the priority search in front of the queue's compares
+  // missed timing once placed. Slots wait while any request is pending.
+  logic       drop_pending;
   logic       drop_go;
   logic [3:0] drop_channel;
+  logic [3:0] drop_first;
   logic [1:0] drop_go_kind;
 
-  assign drop_go = |drop_request;
+  assign drop_pending = |drop_request;
   assign drop_go_kind = drop_kind[drop_channel];
 
   always_comb begin
-    drop_channel = '0;
+    drop_first = '0;
     for (int c = 15; c >= 0; c--) begin
       if (drop_request[c]) begin
-        drop_channel = 4'(c);
+        drop_first = 4'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_go <= 1'b0;
+      drop_channel <= '0;
+    end else begin
+      drop_go <= ~drop_go & drop_pending;
+      if (!drop_go) begin
+        drop_channel <= drop_first;
       end
     end
   end
@@ -265,11 +282,11 @@ module scheduler
   // pair's clocks stop. Such a drain is not a slot and stays out of slot_max.
   logic drain_start;
 
-  assign drain_start = ~slot_running & ~drop_go & back_end_pending & ~abort_valid
+  assign drain_start = ~slot_running & ~drop_pending & back_end_pending & ~abort_valid
                        & ((|abort_pending) | (~queue_changed & ~pick_valid & ~handoff_valid));
 
   assign abort_busy = abort_valid | (|abort_pending);
-  assign decide = ~slot_running & ~abort_busy & ~queue_changed & ~drop_go;
+  assign decide = ~slot_running & ~abort_busy & ~queue_changed & ~drop_pending;
   assign pick_extra = (pick_tag >= TAG_DATA_FIRST) & (remaining[pick_channel] == 9'd0);
   assign purge_extra = decide & pick_valid & pick_extra;
   assign start_demod = decide & pick_valid & ~pick_extra;
