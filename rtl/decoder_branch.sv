@@ -44,7 +44,7 @@ module decoder_branch (
   logic        at_hold_step;
   logic [7:0]  step_after;
   logic [2:0]  phase;
-  logic [3:0]  block;
+  logic [11:0] block_select;
   logic [3:0]  offset;
   logic        issue;
   logic        from_head;
@@ -54,6 +54,7 @@ module decoder_branch (
   logic [1:0]  count;
   logic [4:0]  offset_sum;
   logic [35:0] soft_blocks [12];
+  logic [35:0] selected_block;
   logic [35:0] source_block;
   logic [2:0]  block_values [12];
   logic [2:0]  value_a;
@@ -97,7 +98,16 @@ module decoder_branch (
     assign soft_blocks[b] = soft_data[36*b +: 36];
   end
 
-  assign source_block = (from_kept && sig_run) ? first_block : soft_blocks[block];
+  // The block is selected one-hot, because a binary index fanned out to
+  // all 432 bits of the bank set the worst placed path into the overlap.
+  always_comb begin
+    selected_block = '0;
+    for (int b = 0; b < 12; b++) begin
+      selected_block = selected_block | (soft_blocks[b] & {36{block_select[b]}});
+    end
+  end
+
+  assign source_block = (from_kept && sig_run) ? first_block : selected_block;
 
   for (genvar v = 0; v < 12; v++) begin : g_block_value
     assign block_values[v] = source_block[3*v +: 3];
@@ -154,7 +164,7 @@ module decoder_branch (
       next_step <= 8'd0;
       values_consumed <= 8'd0;
       phase <= 3'd0;
-      block <= 4'd0;
+      block_select <= 12'd1;
       offset <= 4'd0;
     end else if (begin_run) begin
       running <= 1'b1;
@@ -163,7 +173,7 @@ module decoder_branch (
       next_step <= 8'd0;
       values_consumed <= 8'd0;
       phase <= 3'd0;
-      block <= 4'd0;
+      block_select <= 12'd1;
       offset <= 4'd0;
     end else if (issue) begin
       running <= step_after != total_steps;
@@ -176,7 +186,7 @@ module decoder_branch (
         if (offset_sum == 5'd12) begin
           offset <= 4'd0;
           if (!from_kept) begin
-            block <= block + 4'd1;
+            block_select <= {block_select[10:0], block_select[11]};
           end
         end else begin
           offset <= offset_sum[3:0];
