@@ -1,0 +1,372 @@
+# Clock trunk report: gate window, insertion delay and skew by region and clock
+source flow/settings.tcl
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/final.odb"}]
+set regions {chan sync demod dec}
+
+# Each mode and corner is measured in an openroad session of its own, since
+# several corners in one session can mix their clock latencies. This part
+# runs the sessions and judges what they print.
+if {![info exists ::env(TRUNK_SESSION)]} {
+  set max_insertion 3.0
+  set max_skew 0.6
+  set max_window 0.25
+  set log_folder $build/trunk_report
+  file mkdir $log_folder
+  puts "trunk: $database"
+
+  set failures {}
+  set details {}
+  proc fail {check detail} {
+    global failures details
+    lappend details "trunk: fail $check: $detail"
+    if {$check ni $failures} {
+      lappend failures $check
+    }
+  }
+
+  foreach mode {func shift} {
+    foreach corner $corner_names {
+      set session "$mode $corner"
+      set log $log_folder/${mode}_$corner.log
+      set ::env(TRUNK_SESSION) $session
+      set status [catch {exec openroad -no_init -exit [info script] >& $log} message]
+      unset ::env(TRUNK_SESSION)
+      set records {}
+      set reason ""
+      set channel [open $log]
+      foreach line [split [read $channel] \n] {
+        if {[regexp {^trunk-data: (.*)$} $line -> record]} {
+          lappend records $record
+        } elseif {[regexp {^(Error|\[ERROR)} $line]} {
+          set reason $line
+        }
+      }
+      close $channel
+      if {$status} {
+        fail session "$session stopped ([expr {$reason eq "" ? $message : $reason}]), see $log"
+        continue
+      }
+
+      # gate clock pins
+      set parasitics unknown
+      set gates {}
+      set groups {}
+      set srams {}
+      foreach record $records {
+        switch [lindex $record 0] {
+          parasitics {set parasitics [lindex $record 1]}
+          gate {dict set gates [lindex $record 1] [lindex $record 2]}
+          group {dict set groups [lindex $record 1] [lrange $record 2 end]}
+          sram {lappend srams [lrange $record 1 end]}
+        }
+      }
+      set missing {}
+      foreach name [concat $regions ungated mac clk_core clk_cfg clk_adc clk_core+clk_cfg] {
+        if {![dict exists $groups $name]} {
+          lappend missing $name
+        }
+      }
+      foreach region $regions {
+        if {![dict exists $gates $region]} {
+          lappend missing "gate $region"
+        }
+      }
+      if {[llength $missing] || [llength $srams] == 0} {
+        fail session "$session printed no figures for [expr {[llength $missing] ? [join $missing {, }] : "the SRAMs"}], see $log"
+        continue
+      }
+      puts ""
+      puts "trunk: $mode mode, $corner corner, parasitics from $parasitics"
+      set times [dict values $gates]
+      set window [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+      puts [format "  gate clock pins: %s, window %.3f ns" \
+        [join [lmap region $regions {format "%s %.3f" $region [dict get $gates $region]}] {, }] $window]
+      if {$window > $max_window} {
+        fail window [format "%s %s: gate clock pins %.3f ns apart, limit %.2f" $mode $corner $window $max_window]
+      }
+
+      # insertion delay and skew
+      puts [format "  %-18s %6s %9s %7s %7s %7s" group sinks "earliest" mean latest skew]
+      dict for {name figures} $groups {
+        lassign $figures count earliest mean latest
+        set skew [expr {$latest - $earliest}]
+        puts [format "  %-18s %6d %9.3f %7.3f %7.3f %7.3f" $name $count $earliest $mean $latest $skew]
+        if {$name in {clk_core clk_cfg clk_adc clk_core+clk_cfg} && $skew > $max_skew} {
+          fail skew [format "%s %s: %s sinks span %.3f ns, limit %.2f" $mode $corner $name $skew $max_skew]
+        }
+        if {$name eq "clk_core" && $corner eq "slow" && $latest > $max_insertion} {
+          fail insertion [format "%s %s: clk_core latest sink at %.3f ns, limit %.2f" $mode $corner $latest $max_insertion]
+        }
+      }
+
+      # SRAM clock pins against the flops that capture their read data
+      puts [format "  %-28s %-8s %7s %7s %9s" "SRAM clock pin" group arrival capture "earliest"]
+      foreach sram $srams {
+        lassign $sram pin group arrival captures earliest
+        if {$captures == 0} {
+          puts [format "  %-28s %-8s %7.3f %7d %9s" $pin $group $arrival 0 -]
+          continue
+        }
+        puts [format "  %-28s %-8s %7.3f %7d %9.3f" $pin $group $arrival $captures $earliest]
+        if {$arrival > $earliest} {
+          fail sram [format "%s %s: %s at %.3f ns, %.3f ns after its earliest capture flop" \
+            $mode $corner $pin $arrival [expr {$arrival - $earliest}]]
+        }
+      }
+    }
+  }
+
+  puts ""
+  foreach line $details {
+    puts $line
+  }
+  if {[llength $failures]} {
+    puts "trunk: FAIL [join $failures {, }]"
+    exit 1
+  }
+  puts "trunk: PASS"
+  exit 0
+}
+
+# One session: one corner's libraries and one mode's constraints
+lassign $::env(TRUNK_SESSION) mode corner
+set_thread_count $threads
+strict_queries
+read_db $database
+define_corners $corner
+foreach lib $corner_libs($corner) {
+  read_liberty -corner $corner $lib
+}
+set ::clock_tree_built 1
+read_constraints $mode
+set block [ord::get_db_block]
+
+# Parasitics: signoff's SPEF when given, else the best the database holds
+set detailed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set detailed 1
+    break
+  }
+}
+if {[info exists ::env(SPEF_DIR)]} {
+  read_spef $::env(SPEF_DIR)/$corner.spef
+  set parasitics "SPEF $::env(SPEF_DIR)/$corner.spef"
+} elseif {$detailed} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  set parasitics "extraction of the detailed routes"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "estimate on the global routes"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimate on placement"
+}
+puts "trunk-data: [list parasitics $parasitics]"
+sta::worst_slack -max
+
+# The port behind a clock net and the regional gate, if any, between them
+proc net_origin {net} {
+  global origins
+  set id [$net getId]
+  if {[info exists origins($id)]} {
+    return $origins($id)
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      return [set origins($id) [list [$port getName] ""]]
+    }
+  }
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "clock net [$net getName] has no driver"
+  }
+  if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} {
+    lassign [net_origin [[$driver findITerm CLK] getNet]] port gate
+    if {$gate ne ""} {
+      error "clock gate [$driver getName] sits behind $gate"
+    }
+    return [set origins($id) [list $port [$driver getName]]]
+  }
+  set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[llength $inputs] != 1} {
+    error "clock net [$net getName] is driven by [$driver getName] ([[$driver getMaster] getName])"
+  }
+  return [set origins($id) [net_origin [[lindex $inputs 0] getNet]]]
+}
+
+# Mean of the early and late arrival of the clock's rising edge, in ns, as
+# the port budgets count it
+proc arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {[dict size $arrivals] != 1} {
+    error "[get_full_name $pin] is reached by [dict size $arrivals] clocks"
+  }
+  dict for {clock corners} $arrivals {
+    return [list $clock [expr {[lindex [dict values $corners] 0] * 1e9}]]
+  }
+}
+
+# regional gates
+set gate_region {}
+foreach region $regions {
+  set pin [get_pins u_cg_$region.u_cell/CLK]
+  lassign [arrival $pin] clock time
+  if {$clock ne "clk_core"} {
+    error "u_cg_$region.u_cell/CLK is clocked by $clock"
+  }
+  puts "trunk-data: [list gate $region $time]"
+  dict set gate_region u_cg_$region.u_cell $region
+}
+
+# sinks: register clock pins, by clock and region
+set register_pins {}
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  set inst [$term getInst]
+  dict set register_pins "[[$inst getMaster] getName]/[[$term getMTerm] getName]" 1
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL" || [$term getNet] eq "NULL"} {
+    continue
+  }
+  lassign [net_origin [$term getNet]] port gate
+  if {$port ni {clk_core clk_cfg clk_adc}} {
+    continue
+  }
+  lassign [arrival $pin] clock time
+  if {$clock ne $port} {
+    error "[get_full_name $pin] is behind $port but clocked by $clock"
+  }
+  if {$gate eq ""} {
+    set group [expr {$port eq "clk_core" ? "ungated" : $port}]
+  } elseif {[dict exists $gate_region $gate]} {
+    set group [dict get $gate_region $gate]
+  } else {
+    error "[get_full_name $pin] is behind $gate, which is no regional gate"
+  }
+  dict set sinks [$term getId] [list $port $group $time]
+}
+
+proc is_register {inst} {
+  global register_pins
+  set master [$inst getMaster]
+  foreach term [$master getMTerms] {
+    if {[dict exists $register_pins "[$master getName]/[$term getName]"]} {
+      return [expr {[$master findMTerm GCLK] eq "NULL"}]
+    }
+  }
+  return 0
+}
+
+# MAC output flops, behind the mac_* outputs through their port buffers
+set mac_flops 0
+foreach port [$block getBTerms] {
+  if {![string match mac_* [$port getName]] || [$port getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[is_register $driver]} {
+      set id [[$driver findITerm CLK] getId]
+      if {[dict exists $sinks $id] && [lindex [dict get $sinks $id] 1] ne "mac"} {
+        dict set sinks $id [lreplace [dict get $sinks $id] 1 1 mac]
+        incr mac_flops
+      }
+      break
+    }
+    set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set net [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+  }
+}
+if {$mac_flops == 0} {
+  error "no flop found behind the mac_* outputs"
+}
+
+# earliest, mean and latest arrival of each group
+set times {}
+dict for {id sink} $sinks {
+  lassign $sink port group time
+  dict lappend times $group $time
+  if {$group ne $port} {
+    dict lappend times $port $time
+  }
+  if {$port in {clk_core clk_cfg}} {
+    dict lappend times clk_core+clk_cfg $time
+  }
+}
+foreach group [concat $regions ungated mac clk_core clk_cfg clk_adc clk_core+clk_cfg] {
+  if {![dict exists $times $group]} {
+    error "no clock sink in group $group"
+  }
+  set values [dict get $times $group]
+  puts "trunk-data: [list group $group [llength $values] [tcl::mathfunc::min {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]"
+}
+
+# SRAM clock pins and the first flops after their read data
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    if {![dict exists $sinks [$term getId]]} {
+      continue
+    }
+    lassign [dict get $sinks [$term getId]] port group time
+    set side [string index [[$term getMTerm] getName] 0]
+    set pending {}
+    foreach output [$inst getITerms] {
+      if {[string match ${side}_DOUT* [[$output getMTerm] getName]] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+    set visited {}
+    set captures {}
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $visited [$net getId]]} {
+        continue
+      }
+      dict set visited [$net getId] 1
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set cell [$load getInst]
+        if {[[$cell getMaster] isBlock]} {
+          continue
+        }
+        if {[is_register $cell]} {
+          set clock_pin [$cell findITerm CLK]
+          if {$clock_pin eq "NULL" || ![dict exists $sinks [$clock_pin getId]]} {
+            error "[$cell getName] captures [$inst getName] read data on no traced clock"
+          }
+          dict set captures [$cell getName] [lindex [dict get $sinks [$clock_pin getId]] 2]
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    set earliest [expr {[dict size $captures] ? [tcl::mathfunc::min {*}[dict values $captures]] : "-"}]
+    puts "trunk-data: [list sram [$inst getName]/[[$term getMTerm] getName] $group $time [dict size $captures] $earliest]"
+  }
+}
