@@ -24,6 +24,12 @@ if {![info exists ::env(TRUNK_SESSION)]} {
     }
   }
 
+  if {![file exists $database]} {
+    puts "trunk: fail database: no file $database"
+    puts "trunk: FAIL database"
+    exit 1
+  }
+
   foreach mode {func shift} {
     foreach corner $corner_names {
       set session "$mode $corner"
@@ -37,7 +43,7 @@ if {![info exists ::env(TRUNK_SESSION)]} {
       foreach line [split [read $channel] \n] {
         if {[regexp {^trunk-data: (.*)$} $line -> record]} {
           lappend records $record
-        } elseif {[regexp {^(Error|\[ERROR)} $line]} {
+        } elseif {[regexp {^(Error|\[ERROR)} $line] && ![string match {\[ERROR*} $reason]} {
           set reason $line
         }
       }
@@ -323,10 +329,11 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  foreach term [$inst getITerms] {
-    if {![dict exists $sinks [$term getId]]} {
-      continue
-    }
+  set clock_pins [lmap term [$inst getITerms] {expr {[dict exists $sinks [$term getId]] ? $term : [continue]}}]
+  if {[llength $clock_pins] == 0} {
+    error "no clock reaches [$inst getName]"
+  }
+  foreach term $clock_pins {
     lassign [dict get $sinks [$term getId]] port group time
     set side [string index [[$term getMTerm] getName] 0]
     set pending {}
