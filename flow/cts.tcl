@@ -75,12 +75,14 @@ proc slow_clock_pins {limit} {
   return $pins
 }
 
-# gates and enable flops beside the scheduler
+# Gates and enable flops at the centroid of the registers, which is where
+# the regional trees meet. The scheduler can be placed far from it, and its
+# path to the enable flops has slack to spare.
 set x_sum 0.0
 set y_sum 0.0
 set count 0
 foreach inst [$block getInsts] {
-  if {[string match u_scheduler.* [$inst getName]]} {
+  if {[[$inst getMaster] isSequential]} {
     lassign [$inst getLocation] x y
     set x_sum [expr {$x_sum + $x}]
     set y_sum [expr {$y_sum + $y}]
@@ -155,12 +157,13 @@ if {$sinks != [llength $named] + [llength $ungated_pins]} {
   error "clk_core does not reach every gate and MAC output flop"
 }
 
-# Taps at the hub for the ungated branch and for the MAC output flops. The
-# tree builder skips a net that a buffer drives, so each tap is a pair of
-# inverters.
-proc add_tap {name pins location} {
+# Taps at the hub for the ungated branch and for the MAC output flops, and
+# one beside each gate. The tree builder skips a net that a buffer drives,
+# so each tap is a pair of inverters. The gate cell is weak, so its own
+# tap keeps the long branch nets off its output.
+proc add_tap {net name pins location} {
   global block dbu
-  set buffer [get_full_name [insert_buffer -net clk_core -load_pins $pins -buffer_cell sg13g2_buf_8 \
+  set buffer [get_full_name [insert_buffer -net $net -load_pins $pins -buffer_cell sg13g2_buf_8 \
     -location [microns $location] -buffer_name ${name}_tap -net_name $name]]
   set buffer [$block findInst $buffer]
   set input [[$buffer findITerm A] getNet]
@@ -177,8 +180,14 @@ proc add_tap {name pins location} {
   }
   return ${name}_tap_first
 }
-set tap_instance(mac) [add_tap clk_core_mac $mac_pins $hub]
-set tap_instance(ungated) [add_tap clk_core_ungated $ungated_pins $hub]
+foreach region $regions {
+  set gate [$block findInst u_cg_$region.u_cell]
+  set loads [get_pins -of_objects [get_nets [$gated_net($region) getName]] -filter "direction == input"]
+  add_tap [$gated_net($region) getName] ${region}_clk_root $loads [$gate getLocation]
+  set gated_net($region) [instance_output ${region}_clk_root_tap_second]
+}
+set tap_instance(mac) [add_tap clk_core clk_core_mac $mac_pins $hub]
+set tap_instance(ungated) [add_tap clk_core clk_core_ungated $ungated_pins $hub]
 insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 -location [microns $hub] \
   -buffer_name clk_core_hub -net_name clk_core_hub
 
@@ -243,17 +252,19 @@ detailed_placement
 estimate_parasitics -placement
 
 # Branch delays. The tree builder gives each tap a branch for its SRAMs and
-# one for its flops. Every flop branch is brought to the latest one, as
-# first built, by a chain of buffers ahead of its root, the SRAM branches to
-# sram_lead before that and the MAC output flops to mac_lead before it. A
-# chain only grows, so the target stays fixed. Legalization moves the tree
-# too, so the delay of one buffer, learnt from each pass, is kept to a
-# plausible range.
-set mac_lead 0.45
-set sram_lead 0.25
+# one for its flops. A branch that arrives early is brought up to the latest
+# flop branch, as first built, less its lead, by a chain of buffers ahead of
+# its root. Branches inside the lead stay as built, since every buffer adds
+# to the insertion delay. SRAM clocks may come earlier than their capture
+# flops, and the MAC output flops are held like any other flops, since the
+# port budgets count from the mean arrival. A chain only grows, so the
+# target stays fixed. Legalization moves the tree too, so the delay of one
+# buffer, learnt from each pass, is kept to a plausible range.
+set flop_lead 0.15
+set sram_lead 0.2
 set delay_cell sg13g2_buf_2
 set tolerance 0.04
-set lead [dict create flops 0.0 sram $sram_lead mac $mac_lead]
+set lead [dict create flops $flop_lead sram $sram_lead mac $flop_lead]
 set taps [concat $regions {ungated mac clk_cfg}]
 set branches {}
 foreach tap $taps {
