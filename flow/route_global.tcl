@@ -49,13 +49,23 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set route_slew_limit 0.75
+set hold_margin 0.03
 global_route -congestion_report_file $build/route_global_congestion.rpt -congestion_iterations 50 -verbose
 
-# Slew and capacitance on the routed lengths, then the moved cells again
+# Repair on the routed lengths, then the moved cells again
+# The placer splits some logic across a macro row, and the router takes
+# those nets round the row's end: up to 0.16 pF on a single-strength driver
+# and 2 ns of slew, well inside the Liberty limit. A tighter slew limit for
+# the repair buffers them.
 estimate_parasitics -global_routing
 puts "global route: [slack_summary]"
 global_route -start_incremental
+set_max_transition $route_slew_limit [current_design]
 repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
+  -repair_tns $repair_tns
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_global_repaired.rpt
 global_connect
