@@ -44,7 +44,7 @@ foreach tie [$block getInsts] {
   for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
     set name "tie_[incr ties]"
     set cell [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$cell findITerm [[$output getMTerm] getName]] connect $net
     lassign [[[lindex $loads $first] getInst] getLocation] x y
     $cell setLocation $x $y

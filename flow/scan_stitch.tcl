@@ -75,10 +75,15 @@ proc stitch {block index flops} {
   }
 
   # scan_out leaves the tie net for the last flop; a tie left with no load goes
+  # A tie net that keeps loads loses the port's name, which the netlist
+  # would otherwise give to two drivers.
   set old [$port_out getNet]
   $port_out disconnect
   $port_out connect $net
   set loads [lmap term [$old getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[llength $loads] > 0} {
+    $old rename "scan_tie_$index"
+  }
   if {[llength $loads] == 0 && [llength [$old getBTerms]] == 0} {
     foreach term [$old getITerms] {
       set tie [$term getInst]
