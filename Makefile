@@ -24,10 +24,59 @@ ci-function:
 ci-early: $(BUILD)/place_detail.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place_detail.odb
 
-ci: ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function four-state four-state-fault ci-flow ci-early
+
+# Sign-off: the signoff command on the final database, then the project's
+# own checks, each with its run on a bad input. Every one runs, and the
+# target fails if any of them failed.
+OWN_CHECKS := four-state four-state-fault four-state-netlist scan-shift scan-shift-fault \
+  trunk-report gated-share clock-faults
 
 signoff: flow-final
-	$(SIGNOFF) run $(CONFIG)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# four-state simulation: RTL in CI, the final netlist at sign-off
+.PHONY: four-state four-state-fault four-state-netlist scan-shift scan-shift-fault \
+  trunk-report gated-share clock-faults
+
+four-state:
+	$(PYTHON) scripts/four_state.py --work $(BUILD)/four_state
+
+four-state-fault:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/four_state.py --work $(BUILD)/four_state_fault --fault no_cfg_reset \
+	  > $(BUILD)/four_state_fault.log 2>&1; then echo "four-state fault: not caught"; exit 1; fi
+	@grep '^four-state: FAIL cfg_awready unknown' $(BUILD)/four_state_fault.log
+
+four-state-netlist: $(BUILD)/final.v
+	$(PYTHON) scripts/four_state.py --work $(BUILD)/four_state_netlist --netlist $(BUILD)/final.v
+
+# scan shift through every chain of the final netlist
+scan-shift: $(BUILD)/final.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/final.v --work $(BUILD)/scan_shift
+
+scan-shift-fault: $(BUILD)/final.v
+	@if $(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/final.v --work $(BUILD)/scan_shift_fault \
+	  --chains 6 --fault 6 > $(BUILD)/scan_shift_fault.log 2>&1; then echo "scan fault: not caught"; exit 1; fi
+	@grep '^scan chain 6: .* FAIL$$' $(BUILD)/scan_shift_fault.log
+
+# clock trunk, gated share and starting utilization on the final database
+trunk-report: $(BUILD)/final.odb
+	$(call stage,trunk_report,$(RUN) scripts/trunk_report.tcl)
+	@grep '^trunk:' $(BUILD)/trunk_report.log
+
+gated-share: $(BUILD)/final.odb
+	$(call stage,gated_share,$(RUN) scripts/gated_share.tcl)
+	@grep '^gated:' $(BUILD)/gated_share.log
+
+clock-faults: $(BUILD)/final.odb
+	$(call stage,clock_faults,$(RUN) scripts/clock_faults.tcl)
+	@grep '^fault' $(BUILD)/clock_faults.log
 
 clean:
 	rm -rf build/ci build/caloocan_rx
@@ -37,4 +86,4 @@ include flow/Makefile.flow
 
 # routed database and GDS for sign-off
 .PHONY: flow-final
-flow-final: $(BUILD)/final.gds $(BUILD)/final.odb
+flow-final: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.v
