@@ -94,10 +94,11 @@ foreach kind {flop sram} {
   }
   set total($kind) [expr {$gated($kind) + $count($kind,ungated)}]
 }
-puts [format "gated: %-16s %8s %8s" "" flops "SRAM clock pins"]
+set labels [dict create ungated "clk_core ungated" other "other clocks"]
+puts [format "gated: %-18s %6s %16s" "" flops "SRAM clock pins"]
 foreach gate [concat $gates ungated other] {
-  set label [expr {$gate in {ungated other} ? ($gate eq "other" ? "clk_cfg, clk_adc" : "clk_core ungated") : $gate}]
-  puts [format "gated: %-16s %8d %8d" $label $count(flop,$gate) $count(sram,$gate)]
+  set label [expr {[dict exists $labels $gate] ? [dict get $labels $gate] : $gate}]
+  puts [format "gated: %-18s %6d %16d" $label $count(flop,$gate) $count(sram,$gate)]
 }
 if {$total(flop) == 0} {
   error "no clk_core flop found"
