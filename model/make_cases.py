@@ -35,12 +35,20 @@ READY_HIGH = 0x08
 READY_RANDOM = 0x09
 BANK_SWAP = 0x0A
 COEFFICIENT_LOAD = 0x0B
+LOW_FLOOR = 0x0D
 END = 0xFF
 
 # outcomes
 ARRIVES = 0
 MAY_ARRIVE = 1
 NEVER_COMPLETE = 2
+
+# station and noise levels, ADC rms
+STATION_RMS = 100.0
+STRONG_RMS = 200.0
+WEAK_RMS = 17.0
+# DETECT_FLOOR written by the LOW_FLOOR event
+LOW_DETECT_FLOOR = 32
 
 RESET_LINES = 4
 RESTART_LINES = 12
@@ -93,6 +101,7 @@ class Packet:
             echo = rng.uniform(0.2, 0.5) * np.exp(2j * np.pi * rng.random())
             self.paths = ((0, 1.0), (int(rng.integers(1, 17)), echo))
         self.samples = s1g.packet_samples(mcs, length)
+        self.level = STATION_RMS
         self.outcome = ARRIVES
         self.overrun = False
 
@@ -127,7 +136,7 @@ class Packet:
     def station(self):
         baseband = s1g.transmit(self.psdu, self.mcs, self.seed)
         return channelizer.Station(baseband, self.channel, self.first_line - channelizer.INTERPOLATION_HALF,
-                                   frequency_offset_hz=self.frequency_offset_hz, paths=self.paths)
+                                   rms=self.level, frequency_offset_hz=self.frequency_offset_hz, paths=self.paths)
 
 
 class Case:
@@ -139,6 +148,8 @@ class Case:
         self.packets = []
         self.events = []
         self.optional_decoded = 0
+        self.noise_level = STATION_RMS
+        self.detect_floor = sync.DETECT_FLOOR
 
     def packet(self, channel, mcs, length, first_line=None, last_line=None):
         samples = s1g.packet_samples(mcs, length)
@@ -151,6 +162,8 @@ class Case:
 
     def event(self, line, code):
         self.events.append((line, code))
+        if code == LOW_FLOOR:
+            self.detect_floor = LOW_DETECT_FLOOR
 
     # outcome rules of the specification, with margins at each boundary
 
@@ -218,7 +231,7 @@ class Case:
     # waveform and files
 
     def adc(self):
-        composite = channelizer.Composite(self.lines, self.rng)
+        composite = channelizer.Composite(self.lines, self.rng, station_rms=self.noise_level)
         for packet in self.packets:
             composite.add(packet.station())
         samples, peak = composite.adc()
@@ -289,21 +302,25 @@ def receive(case, samples, codes):
         for channel in range(channelizer.CHANNELS):
             search = 8
             while search + sync.LAG < frames:
-                detection = sync.detect(ring[:, channel], search, frames)
+                detection = sync.detect(ring[:, channel], search, frames, floor=case.detect_floor)
                 if detection is None:
                     break
-                drop, code = detection
-                grid = sync.grid_of(drop)
-                fields, psdu = s1g.Receiver(ring[:, channel], grid, code / 65536, soft_bits=3).decode()
-                if fields is not None and fields["ok"]:
-                    symbols = s1g.symbol_count(fields["mcs"], fields["length"])
-                    last_window = grid + s1g.SYMBOL_SAMPLES * (7 + symbols) + 37
-                    if last_window < frames:
-                        found.append((channel, start + LINES_PER_US * grid, fields, psdu))
-                    search = last_window + 1
-                else:
-                    search = grid + s1g.SYMBOL_SAMPLES * 8
+                search = receive_packet(ring, channel, start, detection, found)
     return found
+
+
+def receive_packet(ring, channel, start, detection, found):
+    """Decodes a detected packet and gives the frame where search resumes."""
+    drop, code = detection
+    grid = sync.grid_of(drop)
+    fields, psdu = s1g.Receiver(ring[:, channel], grid, code / 65536, soft_bits=3).decode()
+    if fields is None or not fields["ok"]:
+        return grid + s1g.SYMBOL_SAMPLES * 8
+    symbols = s1g.symbol_count(fields["mcs"], fields["length"])
+    last_window = grid + s1g.SYMBOL_SAMPLES * (7 + symbols) + 37
+    if last_window < len(ring):
+        found.append((channel, start + LINES_PER_US * grid, fields, psdu))
+    return last_window + 1
 
 
 def check(case, samples, codes):
@@ -369,7 +386,13 @@ def rates(seed):
 
 def lone(seed):
     case = Case("lone", seed, MAX_LINES)
-    case.packet(5, 7, 40, first_line=us(20))
+    # Two stations 21 dB below a strong one, with the noise 30 dB below them and DETECT_FLOOR
+    # lowered, must still come out exact. Then one station is alone.
+    case.noise_level = WEAK_RMS
+    case.event(0, LOW_FLOOR)
+    case.packet(5, 7, 40, first_line=us(20)).level = STRONG_RMS
+    for channel in (1, 9):
+        case.packet(channel, 7, 50, first_line=us(20)).level = WEAK_RMS
     case.packet(12, 5, 30, first_line=us(740))
     return case
 
