@@ -36,6 +36,8 @@ READY_RANDOM = 0x09
 BANK_SWAP = 0x0A
 COEFFICIENT_LOAD = 0x0B
 LOW_FLOOR = 0x0D
+DETECTION_OFF = 0x0E
+DETECTION_ON = 0x0F
 END = 0xFF
 
 # outcomes
@@ -111,6 +113,11 @@ class Packet:
         return self.first_line + LINES_PER_US * (self.samples - 1)
 
     @property
+    def training_end(self):
+        """Line after the short training field, where the sync unit's drop falls."""
+        return self.first_line + LINES_PER_US * s1g.STF_SAMPLES
+
+    @property
     def data_line(self):
         return self.first_line + LINES_PER_US * (s1g.STF_SAMPLES + s1g.LTF_SAMPLES
                                                  + s1g.SIG_SYMBOLS * s1g.SYMBOL_SAMPLES)
@@ -165,6 +172,20 @@ class Case:
         if code == LOW_FLOOR:
             self.detect_floor = LOW_DETECT_FLOOR
 
+    def pauses(self):
+        """Stretches of lines with rx_enable at 0."""
+        result = []
+        off = None
+        for line, code in sorted(self.events):
+            if code == DETECTION_OFF and off is None:
+                off = line
+            elif code == DETECTION_ON and off is not None:
+                result.append((off, line))
+                off = None
+        if off is not None:
+            result.append((off, self.lines))
+        return result
+
     # outcome rules of the specification, with margins at each boundary
 
     def apply_rules(self):
@@ -177,6 +198,15 @@ class Case:
                 if packet.last_line <= rise - LINES_PER_US or packet.first_line >= fall + LINES_PER_US:
                     continue
                 if packet.first_line < rise and packet.last_line > rise + MID_AIR:
+                    outcome = max(outcome, NEVER_COMPLETE)
+                else:
+                    outcome = max(outcome, MAY_ARRIVE)
+            # A pause over the end of the short training field hides the drop, and the field is gone
+            # when detection resumes.
+            for off, on in self.pauses():
+                if on <= packet.first_line or off >= packet.training_end + us(8) + NEAR:
+                    continue
+                if off <= packet.training_end - NEAR and on >= packet.training_end + us(8) + NEAR:
                     outcome = max(outcome, NEVER_COMPLETE)
                 else:
                     outcome = max(outcome, MAY_ARRIVE)
@@ -292,6 +322,21 @@ def segments(case):
     return result
 
 
+def detection_windows(case, start, frames):
+    """Frames of a segment in which detection runs, as (first, end) pairs."""
+    windows = []
+    first = 0
+    for off, on in case.pauses():
+        off_frame = (off - start) // LINES_PER_US
+        on_frame = (on - start) // LINES_PER_US + 1
+        if off_frame > first:
+            windows.append((first, min(off_frame, frames)))
+        first = max(first, on_frame)
+    if first < frames:
+        windows.append((first, frames))
+    return windows
+
+
 def receive(case, samples, codes):
     """Packets that the specified receiver finishes: (channel, grid line, SIG fields, bytes)."""
     found = []
@@ -299,13 +344,16 @@ def receive(case, samples, codes):
         stream = np.concatenate([samples[start:end], np.zeros(flush, dtype=complex)])
         ring = channelizer.channelize(stream, codes)
         frames = len(ring)
+        windows = detection_windows(case, start, frames)
         for channel in range(channelizer.CHANNELS):
             search = 8
-            while search + sync.LAG < frames:
-                detection = sync.detect(ring[:, channel], search, frames, floor=case.detect_floor)
-                if detection is None:
-                    break
-                search = receive_packet(ring, channel, start, detection, found)
+            for low, high in windows:
+                search = max(search, low)
+                while search + sync.LAG < high:
+                    detection = sync.detect(ring[:, channel], search, high, floor=case.detect_floor)
+                    if detection is None:
+                        break
+                    search = receive_packet(ring, channel, start, detection, found)
     return found
 
 
@@ -412,8 +460,21 @@ def reset_case(name, seed, code):
     for channel in range(8, 16):
         single_symbol_packet(case, channel, reset + us(100) + us(2 * (channel - 8)))
     case.event(reset, code)
-    if code == RESET_CFG:
-        case.event(reset + us(200), RESET_CFG)
+    return case
+
+
+def reset_cfg(seed):
+    case = Case("reset_cfg", seed, MAX_LINES)
+    # Detection is switched off on the plateau of sixteen short training fields and on again during
+    # their SIG, with rst_cfg_n in between, so none of them is received. A second packet follows
+    # each at once and must be found from a cleared sync state.
+    for channel in range(16):
+        end = case.packet(channel, 7, 10, first_line=us(20)).last_line
+    case.event(us(130), DETECTION_OFF)
+    case.event(us(300), RESET_CFG)
+    case.event(us(560), DETECTION_ON)
+    last = max(single_symbol_packet(case, channel, end + us(2)).last_line for channel in range(16))
+    case.event(last + us(10), RESET_CFG)
     return case
 
 
@@ -516,7 +577,7 @@ SCENARIOS = [
     ("rates", rates),
     ("lone", lone),
     ("reset_core", lambda seed: reset_case("reset_core", seed, RESET_CORE)),
-    ("reset_cfg", lambda seed: reset_case("reset_cfg", seed, RESET_CFG)),
+    ("reset_cfg", reset_cfg),
     ("reset_adc", lambda seed: reset_case("reset_adc", seed, RESET_ADC)),
     ("reset_min", reset_min),
     ("mac_stall", mac_stall),
