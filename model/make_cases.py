@@ -49,7 +49,9 @@ NEVER_COMPLETE = 2
 STATION_RMS = 100.0
 STRONG_RMS = 200.0
 WEAK_RMS = 17.0
-# DETECT_FLOOR written by the LOW_FLOOR event
+# DETECT_THRESHOLD at its reset value, which the bench keeps, and DETECT_FLOOR written by the
+# LOW_FLOOR event
+DETECT_THRESHOLD = 12
 LOW_DETECT_FLOOR = 32
 
 RESET_LINES = 4
@@ -350,7 +352,8 @@ def receive(case, samples, codes):
             for low, high in windows:
                 search = max(search, low)
                 while search + sync.LAG < high:
-                    detection = sync.detect(ring[:, channel], search, high, floor=case.detect_floor)
+                    detection = sync.detect(ring[:, channel], search, high, threshold=DETECT_THRESHOLD,
+                                            floor=case.detect_floor)
                     if detection is None:
                         break
                     search = receive_packet(ring, channel, start, detection, found)
