@@ -17,8 +17,11 @@ place_io
 # full repair.
 global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow {40}
 
-# Synthesis left one tie cell for each level. Each run of eight tied pins,
-# in the order of their places, gets a tie of its own beside the first.
+# Synthesis left one tie cell for each level. Each run of eight tied cell
+# pins, in the order of their places, gets a tie of its own beside the
+# first, and each tied SRAM pin a tie beside it. The SRAM's BIST and delay
+# pins have a slew limit of 0.38 ns, which a tie shared across the die broke
+# by up to 2 ns.
 set block [ord::get_db_block]
 set ties 0
 foreach tie [$block getInsts] {
@@ -32,24 +35,36 @@ foreach tie [$block getInsts] {
     }
   }
   set loads {}
+  set groups {}
   foreach term [[$output getNet] getITerms] {
-    if {[$term isInputSignal]} {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    if {[[[$term getInst] getMaster] isBlock]} {
+      lappend groups [list [lrange [$term getAvgXY] 1 2] [list $term]]
+    } else {
       lassign [[$term getInst] getLocation] x y
       lappend loads [list [expr {$y / 20000}] $x $term]
     }
   }
   set loads [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $loads]] {lindex $item 2}]
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
-  $tie setLocation $x $y
-  for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
+  for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+    set group [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+    lappend groups [list [[[lindex $group 0] getInst] getLocation] $group]
+  }
+  foreach group $groups {
+    lassign $group location terms
+    if {$group eq [lindex $groups 0]} {
+      $tie setLocation {*}$location
+      continue
+    }
     set name "tie_[incr ties]"
     set cell [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_net]
     [$cell findITerm [[$output getMTerm] getName]] connect $net
-    lassign [[[lindex $loads $first] getInst] getLocation] x y
-    $cell setLocation $x $y
+    $cell setLocation {*}$location
     $cell setPlacementStatus PLACED
-    foreach term [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
+    foreach term $terms {
       $term disconnect
       $term connect $net
     }
