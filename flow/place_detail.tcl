@@ -12,8 +12,8 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # slew, capacitance and fanout, then setup before the clock tree
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
-  -repair_tns $repair_tns
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
+  -repair_tns $place_repair_tns
 global_connect
 
 detailed_placement

@@ -129,9 +129,12 @@ set place_density 0.62
 set tie_fanout 8
 set port_buffer sg13g2_buf_4
 set setup_margin 0.0
-# Only the worst path of each endpoint is repaired before the tree. A full
-# TNS repair took over ten minutes here and belongs after the tree.
+# Repair after the tree and at global route works on the worst endpoint
+# only. A full TNS repair took over ten minutes at 439 failing endpoints.
+# Before the tree every failing endpoint is repaired, since the RTL leaves
+# only a few dozen.
 set repair_tns 0
+set place_repair_tns 100
 set max_utilization 70
 
 # Library pin of a tie cell, for repair_tie_fanout
