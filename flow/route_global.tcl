@@ -71,6 +71,12 @@ global_route -end_incremental -congestion_report_file $build/route_global_repair
 global_connect
 check_placement -verbose
 
+# Diodes on the global routes. A round after detailed routing reroutes the
+# whole block (46 minutes at four threads).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+
 estimate_parasitics -global_routing
 puts [slack_summary]
 write_stage route_global.odb
