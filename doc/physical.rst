@@ -97,3 +97,15 @@ and Metal5 straps cross every SRAM's Metal4 supply strips. The block's supply
 pins are its TopMetal1 straps. Static drop is held to 3% per rail, with feed
 points where the chip's TopMetal2 straps cross the TopMetal1 straps, assumed at
 a 200 um pitch (integration notes).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 472220e. Its netlist fills 54.5% of the core at
+the floorplan, cells and SRAMs together, so the outline stays as the
+floorplan study set it: a die of 2509.92 x 1803.06 um (1.39:1), a core
+10.08 um inside it at the sides and 11.34 um at the top and bottom, and the
+150 um keep-out square centred at 40% of the die's width from the west edge
+and 45% of its height from the south edge. After the freeze, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.

@@ -112,3 +112,71 @@ before the mean, since their lead is taken from the latest flop branch
 rather than from the mean. That is past the 0.5 ns that sign-off allows
 registers on port paths, and the FIFO flops behind them, at 3.16 ns, lose
 1.0 ns of setup. A lead of about 0.3 ns would hold both.
+
+Second version
+--------------
+
+The first tree was built again on the placed block of ``build/flow/final``
+(``build/be1``), where the scheduler's centroid lies at (323, 536 um). The
+trunk grew to 1,467 um with four buffers, every branch was raised to the
+latest, and the means came to 3.42 to 3.59 ns with the latest leaf at
+4.14 ns. The expanded clock path of the latest demodulator flop showed
+where the time went::
+
+   clk_core_hub/X (sg13g2_buf_16)       0.883
+   wire34310/X (sg13g2_buf_16)          1.117
+   u_cg_demod.u_cell/GCLK               2.010   (0.893 in the gate)
+   clock_delay_77344/X (sg13g2_buf_2)   2.331
+   seven levels of sg13g2_buf_16        3.667
+
+The weak gate cell drove the roots of the SRAM and flop branches, which the
+builder places at their clusters. Three changes followed (commit 1b8bc6f):
+
+* an inverter pair beside each gate, which alone drives the branch roots,
+* the hub, the gates and their enable flops at the centroid of the
+  registers instead of the scheduler's, since the regional trees meet there,
+* branches raised only to within 0.15 ns (SRAM branches 0.2 ns) of the
+  latest flop branch, and the MAC output flops held like other flops, since
+  the port budgets count from the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trunk
+     - Branch means (ns)
+     - Latest clk_core leaf (ns)
+     - Latest clk_cfg leaf (ns)
+     - Earliest leaf (ns)
+   * - ``build/be1``, first version
+     - 1,467 um, 4 buffers
+     - 3.02 to 3.59
+     - 3.84
+     - 4.14
+     - 3.00
+   * - ``build/be2``, inverter pair behind each gate
+     - 1,467 um, 4 buffers
+     - 2.85 to 3.03
+     - 3.40
+     - 3.49
+     - 2.57
+   * - ``build/be3``, hub at the register centroid
+     - 972 um, 3 buffers
+     - 2.26 to 2.40
+     - 2.73
+     - 2.86
+     - 1.89
+   * - release run (``runs/release.rst``)
+     - 3 buffers
+     - 2.18 to 2.32
+     - 2.66
+     - 2.63
+     - 1.99
+
+These figures come from ``flow/cts.tcl``'s own report, at the slow corner
+with placement parasitics. The release run's insertion delay now lies under
+3.0 ns, but its leaves still span 1.99 to 2.66 ns on ``clk_core``, 0.67 ns
+against the 0.6 ns skew limit. The spread inside each branch (up to 0.65 ns
+in the demodulator's) is the builder's own and is not balanced by the
+script. The trunk report (``scripts/trunk_report.tcl``) judges the routed
+figures.

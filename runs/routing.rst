@@ -86,3 +86,54 @@ pass took 18 minutes and left 31,014 violations, with 6.31 m of wire and
 953,977 vias. The second pass took 20 minutes and left 7,437 violations,
 so the router needs well over an hour at this size. No routed database came
 out of this run yet.
+
+First routed block
+------------------
+
+The placed block of ``build/flow/final`` (RTL of 1e70afc) went through the
+first clock tree, repair, global and detailed routing, fill and GDS in
+``build/be1``, with four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - clock tree, repair
+     - 3 and 4 minutes
+     - setup -0.233 ns, hold +0.004 ns (placement parasitics)
+   * - global route
+     - 5 minutes
+     - no overflow, setup -3.753 ns before and after ``repair_design``
+   * - detailed route
+     - 11 minutes of pin access, 46 minutes of routing
+     - 0 violations after 9 passes
+   * - antenna round and second detailed route
+     - 28 minutes
+     - 174 nets before, 11 left
+   * - fill and GDS
+     - 3 minutes
+     - streamed, every cell with its layout
+
+The -3.75 ns at global route came from logic placed on both sides of the
+``u_survivor1`` row, whose nets the router takes round the row's end::
+
+   _227452_/Y (sg13g2_a21oi_1)   241 fF   3.06 ns slew   2.36 ns
+   _227459_/X (sg13g2_xor2_1)    259 fF   3.30 ns slew   2.68 ns
+   _227599_/Y (sg13g2_nor2_1)    198 fF   2.51 ns slew   1.91 ns
+
+(sign-off's figures on the routed block). None of these broke a Liberty limit
+that ``repair_design`` reads, so nothing was repaired. Global routing now
+repairs slew against 0.75 ns, then setup and hold (commit e1bc9fc), which
+took a later trial from -3.14 to -0.345 ns, and repairs antennas before the
+detailed route (commit 126ecb9), which left none on that trial after five
+rounds (157, 129, 13, 6, 0).
+
+The finish stage printed +0.598 ns of setup slack after extraction, against
+sign-off's -7.74 ns on the same database. Timing had never read the
+extracted values, which it takes only from a SPEF file. The stage now
+writes and reads one (commit fb2d1cf); read back, the same database gives
+-6.83 ns at nominal RC.
+
+What sign-off found on this block is in ``signoff_trial.rst``.

@@ -91,3 +91,53 @@ Hold is at the fast corner. Cell area excludes macros.
      -
      - 2,016,916 (64.4%)
      - ``timing_closure.rst``
+   * - scheduler drop registered (``build/r3``)
+     - 4c63f39
+     - detailed placement, scan stitched
+     - -0.253
+     - -3.5
+     - not judged before the tree
+     -
+     -
+     -
+     - ``timing_closure.rst``
+   * - decoder block select one-hot (``build/r4``)
+     - 472220e
+     - detailed placement, scan stitched
+     - -0.369
+     - -4.6
+     - not judged before the tree
+     -
+     -
+     - 2,018,045 (64.4%)
+     - ``timing_closure.rst``
+   * - repair of every failing endpoint (``build/r5``)
+     - 58056a1
+     - detailed placement, scan stitched
+     - -0.114
+     - -0.1
+     - not judged before the tree
+     -
+     -
+     - 2,031,587 (64.7%)
+     - ``timing_closure.rst``
+   * - first routed block (``build/be1``), RTL of 1e70afc
+     - flow of a16a21d
+     - GDS, trial sign-off
+     - -7.74 (sign-off)
+     -
+     - -0.21 (sign-off, slow corner)
+     - 0
+     - 0 after detailed route, 11 antenna nets
+     -
+     - ``routing.rst``, ``clock_tree.rst``
+   * - release run, ``make signoff`` from a clean checkout
+     - 126ecb9
+     - GDS, full sign-off, own checks
+     - -0.848 (sign-off)
+     - -14
+     - -0.024 (sign-off)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 2,202,100 (sign-off)
+     - ``release.rst``

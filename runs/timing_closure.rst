@@ -91,6 +91,67 @@ the previous run lose another 0.2 ns. The target of -0.35 ns is missed by
 0.15 ns, and the scheduler queue, the decoder's overlap store and branch
 metrics are the next RTL work.
 
+Scheduler drop and decoder block select
+---------------------------------------
+
+The worst scheduler path ran from ``drop_request`` through the 16-way
+priority search that picks the dropped channel into the queue's compares and
+the entry registers::
+
+   u_scheduler.drop_request[15]_reg/Q      0.327
+   ... priority search, 9 gates            2.247
+   _238112_/Y (sg13g2_nor3_2)              3.027
+   ... compares against entry_channel      6.885
+   slack (VIOLATED)                       -0.505
+
+The channel to drop is now registered one cycle ahead of the drop (commit
+4c63f39), so a drop takes two cycles while slots still wait on any pending
+request. The decoder path started at the binary block index of the branch
+unit, which 1.9 ns of buffers fanned out over the 432-bit read bank. The
+block is now selected one-hot (commit 472220e). Both changes pass the bench.
+
+Placement repair
+----------------
+
+With both changes the placement still ended at -0.369 ns, now in the
+demodulator FFT's multiplier, where placement variation moved the worst
+path. The repair before the tree worked on the worst endpoint only, since a
+full repair had taken over ten minutes at 439 failing endpoints. At 45
+failing endpoints a repair of every one of them takes three minutes more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - WNS (ns)
+     - TNS (ns)
+     - Worst unit
+   * - ``build/r3``, scheduler change
+     - 4c63f39
+     - -0.253
+     - -3.5
+     - FFT multipliers
+   * - ``build/r4``, both changes
+     - 472220e
+     - -0.369
+     - -4.6
+     - demodulator FFT multiplier
+   * - ``build/r5``, repair of every failing endpoint
+     - 58056a1
+     - -0.114
+     - -0.1
+     - demodulator FFT multiplier
+
+The placed ``func`` WNS now meets the -0.35 ns target. ``build/r5`` also
+gives each tied SRAM pin a tie cell of its own. Before that, ties shared
+across the die left the SRAMs' BIST, byte-mask and delay pins with up to
+2.46 ns of slew against their 0.38 ns limit. The worst placed slew is now
+0.60 ns against 0.60, and eight read-enable nets of the SRAM wrappers break
+the fanout limit of 8 before the repairs after the tree. The release run of
+``runs/release.rst`` repeats ``build/r5`` exactly at detailed placement
+(-0.114 ns).
+
 Still unchecked
 ---------------
 
