@@ -24,13 +24,13 @@ ci-function:
 ci-early: $(BUILD)/place_detail.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place_detail.odb
 
-ci: ci-model ci-function four-state four-state-fault ci-flow ci-early
+ci: ci-model ci-function four-state four-state-fault unit-cosim unit-cosim-fault ci-flow ci-early
 
 # Sign-off: the signoff command on the final database, then the project's
 # own checks, each with its run on a bad input. Every one runs, and the
 # target fails if any of them failed.
-OWN_CHECKS := four-state four-state-fault four-state-netlist scan-shift scan-shift-fault \
-  trunk-report gated-share clock-faults
+OWN_CHECKS := four-state four-state-fault unit-cosim unit-cosim-fault four-state-netlist \
+  scan-shift scan-shift-fault trunk-report gated-share clock-faults
 
 signoff: flow-final
 	@status=0; \
@@ -55,6 +55,19 @@ four-state-fault:
 
 four-state-netlist: $(BUILD)/final.v
 	$(PYTHON) scripts/four_state.py --work $(BUILD)/four_state_netlist --netlist $(BUILD)/final.v
+
+# Units synthesized alone and run against their RTL on random inputs. The
+# fault trial synthesizes the add-compare-select array with peepopt, whose
+# shiftadd rule broke it.
+.PHONY: unit-cosim unit-cosim-fault
+unit-cosim:
+	$(PYTHON) scripts/unit_cosim.py --build $(BUILD)/unit_cosim
+
+unit-cosim-fault:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/unit_cosim.py --build $(BUILD)/unit_cosim_fault --units acs_array --fault \
+	  > $(BUILD)/unit_cosim_fault.log 2>&1; then echo "unit co-simulation fault: not caught"; exit 1; fi
+	@grep '^unit_cosim: acs_array: [0-9]* cycles, [1-9][0-9]* mismatches' $(BUILD)/unit_cosim_fault.log
 
 # scan shift through every chain of the final netlist
 scan-shift: $(BUILD)/final.v

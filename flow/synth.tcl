@@ -1,6 +1,10 @@
 # Synthesis of caloocan_rx with Yosys and read_slang
+# SYNTH_TOP names one unit instead of the whole block, for the unit
+# co-simulation of scripts/unit_cosim.py; BUILD then names its folder.
 yosys -import
 source flow/settings.tcl
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : $design}]
+set parameters [expr {$top eq $design ? [list -G NUM_ACS=$num_acs] : {}}]
 
 # views of the kit's cells and SRAMs
 read_liberty -lib $cell_libs(slow)
@@ -9,13 +13,36 @@ foreach master $macro_masters {
 }
 
 # RTL
-read_slang -D SYNTHESIS --top $design -G NUM_ACS=$num_acs {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --top $top {*}$parameters {*}$::env(RTL_FILES)
 setattr -unset init
-hierarchy -check -top $design
+hierarchy -check -top $top
 
-# generic synthesis, flat
-synth -top $design -flatten -noabc -nofsm -run :fine
-synth -top $design -noabc -nofsm -run fine:check
+# Generic synthesis, flat: the coarse steps of Yosys's synth, written out so
+# that peepopt is left out. Its shiftadd rule rewrites a part-select whose
+# index is a truncated sum (A[8*{s[4:0],1'b0} +: 8] with s = 6'(64 g + 25))
+# into a wrong select: the add-compare-select array then took the wrong
+# predecessor metrics, and every packet of MCS 4 to 7 failed in gate-level
+# simulation (runs/netlist_mismatch.rst, tests/cases/peepopt_shiftadd).
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+# the fault trial of scripts/unit_cosim.py puts the pass back
+if {[info exists ::env(SYNTH_PEEPOPT)]} {
+  peepopt
+}
+opt_clean
+alumacc
+share
+opt
+memory -nomap
+opt_clean
+synth -top $top -noabc -nofsm -run fine:check
 chformal -remove
 delete t:\$print
 
