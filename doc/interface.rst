@@ -178,7 +178,9 @@ which may arrive in either order or together. Reads and writes that are
 presented in the same cycle are served read first. Every access is answered
 OKAY, except an address with no register (DECERR, ``0b11``, reads return 0)
 and an access cut by ``rst_core_n`` (SLVERR, ``0b10``). ``cfg_wstrb`` is
-ignored, every write is a whole register. Register fields not listed read 0.
+ignored, every write is a whole register. Bits 1:0 of ``cfg_awaddr`` and
+``cfg_araddr`` are not decoded either, so an access to 0x005 reaches CONTROL.
+Register fields not listed read 0.
 
 While ``rst_core_n`` is asserted ``cfg_awready``, ``cfg_wready`` and
 ``cfg_arready`` are low. Registers never wait on a gated region, since the

@@ -609,11 +609,15 @@ def generate(folder, verbose=True):
                   f"{counts[0]}/{case.optional_decoded}/{stalled}), {len(case.events)} events, ADC peak {case.peak:.0f}")
 
 
+# hand-written inputs of the synthesis checks, not the generator's
+HAND_WRITTEN = ("synthesis",)
+
+
 def tree(folder):
     files = set()
     for root, _, names in os.walk(folder):
         files |= {os.path.relpath(os.path.join(root, n), folder) for n in names}
-    return files
+    return {name for name in files if name.split(os.sep)[0] not in HAND_WRITTEN}
 
 
 def compare(expected, actual):
