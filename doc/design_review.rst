@@ -12,6 +12,13 @@ The last group lists faults found while the design was being built.
 Bench runs are the ``+test=`` runs of the top-level testbench. A finding whose
 test is not yet passing is listed in ``tb/pending`` or ``signoff/pending``.
 
+The ``lone`` run holds four stations. Three MCS 7 stations start at 20 us, a
+strong one on channel 5 (200 rms at the ADC) and two weak ones on channels 1
+and 9 (17 rms, with ``DETECT_FLOOR`` lowered to 32 and the noise 30 dB below
+them). The station that R4 and R6 need comes after they have ended. It is an
+MCS 5 packet of 30 bytes on channel 12 at 100 rms, from 740 us, with nothing
+else on the air.
+
 First review
 ============
 
@@ -57,7 +64,8 @@ First review
        in the context, and would be demodulated with no rate set.
      - medium
      - A data symbol is eligible only once its packet's SIG result is in.
-     - ``workload`` (preambles end together) and ``lone`` runs
+     - ``workload`` (preambles end together) and ``lone`` (its MCS 5 station)
+       runs
    * - R5
      - Enable flops clocked at the gates' level sit about 2 ns from every other
        sink, against the 0.6 ns skew limit.
@@ -73,8 +81,9 @@ First review
      - high
      - The pair's gates close only with nothing queued or pending. A transfer
        across a region's edge completes only when both sides are clocked.
-     - ``lone`` run (last byte within 60 us), ``tx_sweep`` run (transmissions
-       at stepped offsets, no word lost or repeated)
+     - ``lone`` run (last byte of its MCS 5 station within 60 us),
+       ``tx_sweep`` run (transmissions at stepped offsets, no word lost or
+       repeated)
    * - R7
      - A transmission during a packet left the context at its next symbol, so
        later samples were decoded as that packet.

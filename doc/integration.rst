@@ -2,71 +2,331 @@
 Integration notes
 =================
 
-Caloocan-RX is delivered as one hard block, ``caloocan_rx``, with its GDS,
-LEF abstract, Liberty views at the slow, typical and fast corners, the final
-netlist, SPEF and the SDC of both modes. ``make handoff`` builds these views
-into ``build/caloocan_rx/handoff/``.
+Caloocan-RX is delivered as one hard block, ``caloocan_rx``, in IHP SG13G2.
+Its die is 2509.92 x 1803.06 um, with the origin at the south-west corner.
+The files handed to the chip are written by ``make views``, and the document
+"Hand-off views" describes each of them, its corners and how it is made.
+
+Figures below come from the release run (``make signoff THREADS=8`` at commit
+126ecb9, described in the run record "Release run") unless another run is
+named. That run did not end in ``SIGNOFF PASS``, and the block is not signed
+off (see Known limitations).
+
+Pins
+====
+
+Signal pins sit on the west, east and south edges, and none on the north
+edge. West and east pins are Metal3 rectangles of 0.72 x 0.20 um, and south
+pins are Metal2 rectangles of 0.20 x 0.72 um, each touching the die edge.
+``clk_core`` is a Metal2 pin of 0.20 x 1.00 um. The table summarises, by port,
+the output of ``python3 scripts/pin_table.py`` run on the release run's
+``final.def``. Positions are pin centres, measured along the edge from the
+south-west corner (y on the west and east edges, x on the south edge).
+
+.. list-table:: Pins of the release run's routed block
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position along the edge (um)
+   * - rst_adc_n, adc_valid
+     - west
+     - Metal3
+     - 1475.88, 1488.48
+   * - adc_data[23:0]
+     - west
+     - Metal3
+     - 1515.78 to 1648.08
+   * - clk_adc
+     - west
+     - Metal3
+     - 1669.08
+   * - mac_data, mac_status, mac_channel, mac_last, mac_valid, mac_ready
+     - east
+     - Metal3
+     - 154.98 to 301.98
+   * - mac_tx_active
+     - east
+     - Metal3
+     - 446.88
+   * - cfg_* (AXI4-Lite)
+     - east
+     - Metal3
+     - 616.98 to 1154.58
+   * - rst_cfg_n, clk_cfg
+     - east
+     - Metal3
+     - 948.78, 950.88
+   * - test_mode, rst_core_n, scan_enable
+     - south
+     - Metal2
+     - 820.32, 822.72, 825.12
+   * - scan_in[7:0], scan_out[7:0]
+     - south
+     - Metal2
+     - 827.52 to 844.32, 846.72 to 863.52
+   * - clk_core
+     - south
+     - Metal2
+     - 1254.72
+
+The pin placer puts each bit where its logic is, so the bits of a bus are not
+in order along the edge (``cfg_araddr`` spreads from 617 to 1155 um, with
+other AXI pins between its bits). ``python3 scripts/pin_table.py --pins
+build/caloocan_rx/final.def`` lists every pin with its coordinates, and the
+positions must be taken again from each new layout.
 
 Supplies
 ========
 
-The block's supply pins (``VDD``, ``VSS``) are its vertical TopMetal1 straps.
-The chip joins them from its TopMetal2 straps with vias where the two cross.
-The static drop analysis assumes those crossings at a 200 um pitch. A coarser
-chip grid must be checked against the 3% limit, since the block's own drop and
-the chip's add. TopMetal2 is left free over the whole block.
+The supply pins are the block's vertical TopMetal1 straps, 4.0 um wide, from
+y = 11 um to y = 1792 um. ``VDD`` has 33 straps from x = 73.08 um and ``VSS``
+33 from x = 35.28 um, each at a pitch of 75.6 um, so the two nets alternate
+every 37.8 um. The chip connects them from its own horizontal TopMetal2 straps,
+with vias where the two cross. The block has no wire on TopMetal2, so the
+chip's grid may run anywhere over it.
 
-Clocks and resets
-=================
+The physical design notes ("Floorplan, clocking and power", section Power)
+assume the chip's TopMetal2 crossings at a pitch of 200 um. The sign-off IR
+check, as it is configured, does not use that pitch: with no feed points given,
+it feeds each net over the whole length of its TopMetal1 pins, which is the
+best case that a chip grid can offer. The 200 um assumption is therefore not
+yet checked, and the IR check must be given the chip's crossing points as feed
+points to check it.
 
-``clk_cfg`` must be derived from the same PLL as ``clk_core`` and arrive
-edge-aligned with it at the block's pins (within the clock skew that the chip
-budget allows). ``clk_adc`` is unrelated. Each reset may be asserted at any
-time and must be held low for at least 250 ns with all three clocks running.
-The block releases each reset through its own synchronizer.
+Power and IR drop figures will come from the sign-off power and IR checks,
+which have not been judged yet.
 
-The block's ``clk_core`` insertion delay is at most 3.0 ns. The port budgets
-assume that the chip's registers at the other end see the clock at the block's
-mean register arrival.
-
-Port timing
-===========
+Clocks
+======
 
 .. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source and relation
+     - Mean register arrival, slow / fast (ns)
+   * - clk_core
+     - 144 MHz
+     - chip PLL
+     - 1.487 / 0.653
+   * - clk_cfg
+     - 72 MHz
+     - derived from the clk_core PLL, its rising edges aligned with every
+       second clk_core rising edge at the pins
+     - 1.454 / 0.627
+   * - clk_adc
+     - 16 MHz
+     - the ADC, asynchronous to both
+     - 0.403 / 0.175
+
+Arrival times are from the trunk report on the release run's final database,
+in ``func`` mode with extracted parasitics. At the slow corner the
+``clk_core`` registers and SRAM clock pins see the clock between 1.268 and
+1.567 ns after the pin, against a limit of 3.0 ns, and the clock pins of the
+four regional gates arrive together (window 0.000 ns, limit 0.25 ns).
+
+Paths between ``clk_cfg`` and ``clk_core`` are timed as synchronous, with both
+clocks defined at their pins with coincident rising edges. Any skew that the
+chip leaves between the two pins, and the jitter, must fit within the setup
+uncertainty of the constraints (0.208 ns on ``clk_core``, 0.417 ns on
+``clk_cfg``) and the hold uncertainty of 0.05 ns. The routed hold slack of the
+crossing paths has not been reported on its own. Only the sample FIFO crosses
+between ``clk_adc`` and ``clk_core``, through two-flop synchronizers.
+
+Resets
+======
+
+Each reset is active low. It may be asserted at any time, clears its flops
+asynchronously and is released through a two-flop synchronizer on each clock
+that it reaches, so its flops leave reset on the second rising edge of that
+clock after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Released by synchronizers on
+     - Minimum low time
+   * - rst_core_n
+     - clk_core, clk_adc (sample FIFO write side), clk_cfg (AXI ready
+       outputs)
+     - 250 ns
+   * - rst_cfg_n
+     - clk_cfg, and clk_core for the register bridge
+     - 250 ns
+   * - rst_adc_n
+     - clk_adc, and clk_core for the FIFO clear request
+     - 250 ns
+
+The minimum of 250 ns, four ``clk_adc`` periods with all three clocks running,
+is set by the slowest synchronizer that a reset must pass (``rst_core_n`` into
+``clk_adc``). What each reset clears is given in the specification
+("Caloocan-RX specification", section Resets). After ``rst_core_n`` the
+channelizer zeroes its delay line for 64 ``clk_core`` cycles before it takes
+samples, and while ``rst_core_n`` is low the AXI ready outputs are low.
+
+The constraints give each reset pin one ``clk_core`` period (6.944 ns) from
+the pin to every register in ``func`` and 30 ns in ``shift``, and no hold
+check. In ``test_mode`` the synchronizers are bypassed and each pin drives its
+flops directly.
+
+Scan test
+=========
+
+The block has eight scan chains of mux-D scan flops, stitched after global
+placement in an order that follows the placement. The order and the lengths
+therefore change with each layout, and the chain description for the tester
+must be traced from the final netlist of the same layout, as
+``scripts/scan_shift.py`` does.
+
+.. list-table:: Scan chains of the release run
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 4
+     - clk_core
+     - 2,550 each
+   * - 5
+     - clk_core
+     - 2,545
+   * - 6
+     - clk_cfg
+     - 150
+   * - 7
+     - clk_adc
+     - 240
+
+For shifting, ``test_mode`` and ``scan_enable`` are held at 1 and all three
+clock pins run at 25 MHz (40 ns), in phase. ``test_mode`` opens the four
+regional clock gates and hands each reset pin straight to its flops, so the
+three reset pins must be held high during shift. A full load takes 2,550
+shift cycles, and the shorter chains need leading padding bits. The shift
+constraints leave the tester 10 ns of each 40 ns period to drive an input and
+10 ns to sample an output, at the scan pins and at the functional ports, and
+give each reset pin 30 ns to reach its flops. In functional use ``test_mode`` and ``scan_enable`` must be
+tied to 0. ``scan_in`` may then be tied or left driven, and ``scan_out``
+toggles with the last flop of its chain.
+
+In the release run every chain gave its pattern back after 2,678 shifts at
+40 ns, simulated on the final netlist with the kit's cell models (the scan
+shift check). Capture is neither constrained nor simulated, and no test
+patterns exist yet.
+
+Keep-out and monitor
+====================
+
+The chip's process and temperature monitor goes in a 150 um square kept free
+inside the block, from (928.970, 736.375) to (1078.970, 886.375) um. No cell
+is placed there, and Metal1 to Metal4 are blocked over it, so the monitor has
+those four layers to itself inside the square.
+
+The layers above are the block's. ``python3 scripts/pin_table.py --keep-out``
+on the release run's ``final.def`` lists what crosses the square:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over the keep-out
+   * - Metal5
+     - five horizontal grid straps, 2.2 um wide, at y = 754.11, 807.03 and
+       859.95 um (VDD) and 780.57 and 833.49 um (VSS), and 67 signal nets
+   * - TopMetal1
+     - four vertical supply straps, 4.0 um wide, at x = 942.48 and 1018.08 um
+       (VSS) and 980.28 and 1055.88 um (VDD)
+   * - TopMetal2
+     - nothing
+
+No path is reserved for the monitor's own supply and signals. Its wires cannot
+leave the square on Metal1 to Metal4, since the block's cells and routes
+surround it, and a via stack up to TopMetal2 must find room between the Metal5
+wires and TopMetal1 straps above it, which the layout does not keep free.
+
+Timing model and port budgets
+=============================
+
+The chip's timing of the block uses the Liberty views described in "Hand-off
+views". The constraints (``constraints/caloocan_rx_func.sdc`` and
+``constraints/caloocan_rx_shift.sdc``) give the budgets that the block was
+built to. Each budget counts from the clock edge as the block's own registers
+see it, at their mean arrival (see Clocks). The chip's registers at the other
+end must therefore see their clock at about the same time, to within the
+uncertainty above.
+
+.. list-table:: Port budgets in ``func``, as delays outside the block
    :header-rows: 1
 
    * - Ports
      - Clock
      - Input delay (min, max)
-     - Output delay
+     - Output delay (min, max)
    * - adc_data, adc_valid
-     - clk_adc
-     - 2.0 ns, 25 ns
+     - clk_adc (62.5 ns)
+     - 2.0 ns, 25.0 ns
      -
-   * - mac_*
+   * - mac_ready, mac_tx_active, mac_* outputs
+     - clk_core (6.944 ns)
+     - 0, 3.1 ns
+     - 0, 3.1 ns
+   * - cfg_*
+     - clk_cfg (13.888 ns)
+     - 0, 6.9 ns
+     - 0, 6.9 ns
+   * - scan_in[5:0], scan_out[5:0]
      - clk_core
      - 0, 3.1 ns
-     - 3.1 ns
-   * - cfg_*
+     - 0, 3.1 ns
+   * - scan_in[6], scan_out[6]
      - clk_cfg
      - 0, 6.9 ns
-     - 6.9 ns
+     - 0, 6.9 ns
+   * - scan_in[7], scan_out[7]
+     - clk_adc
+     - 2.0 ns, 25.0 ns
+     - 0, 25.0 ns
 
-Ports are driven as by an ``sg13g2_buf_4`` and loaded with 20 fF.
+As an example, a MAC output leaves the block no later than 6.944 - 3.1 -
+0.208 = 3.636 ns after the ``clk_core`` edge at the mean register arrival, and
+the chip has the remaining 3.1 ns for its wire and the setup of its capture
+register. The minimum delays mean that the chip's inputs to the block must not change
+before that edge (the ADC's not before 2.0 ns after its edge), and that the
+chip's capture registers may need no hold time beyond it.
 
-Test
-====
+Every input is driven as by an ``sg13g2_buf_4`` and every output is loaded
+with 20 fF. Cell and net delays are derated by 5% (0.95 early, 1.05 late).
+The flow's timing corners pair the kit's slow cells (1.08 V, 125 C) with the
+SRAM views at the same corner, and the fast cells (1.32 V, -40 C) with the SRAM
+views at 1.32 V, -55 C, the nearest that the kit provides.
 
-In scan shift, ``scan_enable`` and ``test_mode`` are 1 and all three clocks run
-at 25 MHz. There are eight chains: 0 to 5 on ``clk_core``, 6 on ``clk_cfg``
-and 7 on ``clk_adc``. ``test_mode`` opens every regional clock gate and hands
-each reset pin straight to its flops. In functional use both pins must be tied
-to 0.
+Known limitations
+=================
 
-Keep-out
-========
+The release run ended with ``SIGNOFF FAIL``. What affects the chip:
 
-The 150 um square centred 40% from the block's west edge and 45% from its
-south edge is kept free of cells and of Metal1 to Metal4 for the chip's process
-and temperature monitor. Its routing above Metal4 must stay clear of the
-block's Metal5 straps.
+* The synthesized netlist does not behave as the RTL. Every bench run with
+  packets fails on the synthesized and on the final netlist from about 800 us,
+  and 7,238 of 15,316 registers' next states differ from the RTL. The final
+  netlist and GDS are not fit for a tape-out until the cause is found and
+  fixed.
+* Routed timing misses setup by 0.848 ns in ``func`` at the slow corner (the
+  demodulator's FFT multiplier) and hold by 0.024 ns at the fast corner (four
+  SRAM inputs). No ECO stage exists yet.
+* Clock-pin slew reaches 244 ps on three pins at the typical corner, against
+  150 ps. This figure rests on the typical corner alone and is an estimate.
+  There are also 19 slew, 2 capacitance and 8 clock-buffer fanout misses.
+* LVS passes with the SRAMs as the kit's black boxes, so their contents are
+  not compared.
+* Power and IR drop are not judged, and the chip's TopMetal2 pitch is not
+  modelled (see Supplies).
+* No path is reserved for the monitor's connections (see Keep-out and
+  monitor).
+* Scan capture is not constrained or simulated, and no test patterns exist.
+* The 564 crossings between ``clk_cfg`` and ``clk_core`` in the register
+  bridge have no entry in the sign-off configuration yet. ``mac_status[3]``
+  is constant, and ``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]`` and ``cfg_wstrb``
+  are unread, as the interface specification defines them.

@@ -503,17 +503,77 @@ frames of the field's end ``C`` turns towards the long training field, and an
 angle taken near the drop is several kHz off. A CORDIC in vectoring mode,
 shared by all channels, computes the angle.
 
-``D`` comes from the model. At 30 dB SNR, offsets up to 10 kHz and echoes up
-to 1 us, the drop falls 2.2 to 4.2 frames after ``t0`` (1st to 99th
-percentile) at the default threshold, so each 32-sample window starts 3 to 5
-samples into its symbol. The windows stay clear of intersymbol interference
-for starts from 2 to 7 samples. A drop test at ``T P / 2`` would come up to
-nine frames late on channels with a strong echo, whose long training field
-keeps ``|C|`` above that level.
+``D`` comes from the model's calibration (``python3 model/sync.py``, 200
+packets without noise and 200 at 30 dB SNR with offsets up to 10 kHz and
+echoes up to 1 us, seed 1). At the reset threshold of 12 the drop falls 1.8 to
+3.2 frames after ``t0`` (1st to 99th percentile of the noisy packets), so each
+32-sample window starts 2.8 to 4.2 samples into its symbol. The windows stay
+clear of intersymbol interference for starts from 2 to 7 samples, and every
+one of the 400 drops keeps its window in that range. ``D`` = 4 gives a mean EVM
+lower by only 0.04 dB (0.01 to 0.04 dB over seeds 1 to 3), and both decode
+every noisy packet, so the calibration accepts 5 within 0.1 dB of the best.
+``D`` was first chosen at a threshold of 10, where the drop fell 2.3 to 4.2
+frames after ``t0``. A drop test at ``T P / 2`` would come up to nine frames
+late on channels with a strong echo, whose long training field keeps ``|C|``
+above that level.
 
 The result stays in the sync unit, one register per channel, until the
 demodulator takes it at the packet's LTF-A. A new detection on a channel whose
 previous packet is still queued therefore cannot disturb that packet.
+
+Detection runs on a channel only while the channel is in search, its bit of
+``CHANNEL_ENABLE`` is 1 and ``rx_enable`` is 1. From the cycle in which any of
+the three is 0, the sync unit queues no new lag of the channel, discards the
+decisions of lags that were already queued, and marks the channel fresh. A
+fresh channel's sums ``C`` and ``P``, its count of passing frames and its
+plateau flag read as zero until they are next written. A channel that is
+enabled again therefore starts from a cleared state and needs 32 passing
+frames of a new short training field. A field whose plateau was cut by the
+pause is not detected, and neither is its packet. Two things are kept. A
+detection that was already made keeps its place at the shared CORDIC and its
+coarse frequency, and a channel that has left search finishes its packet,
+since neither setting acts outside the sync unit. The ``reset_cfg`` bench run
+checks this on all sixteen channels. ``rx_enable`` is cleared on the plateau
+of sixteen short training fields and set again during their SIG, with
+``rst_cfg_n`` asserted in between (it leaves ``CONTROL`` as it is). None of
+those packets may be received, and a second packet that follows each of them
+at once must be.
+
+``DETECT_FLOOR`` sets the weakest station that can be detected. A station of
+rms level ``a`` at the ADC (in ADC steps, I and Q together) gives about
+``8 a`` in the ring, so on its short training field ``P`` is about
+``a^2 / 4`` and reaches the floor ``F`` at ``a = 2 sqrt(F)``. Detection needs
+a margin above that, because the truncated sums settle a few steps below the
+mean, and because an echo can put some of the field's six tones into a notch.
+The model's floor study (``python3 model/sync.py --floor-study --trials 200``,
+seed 1) sends single MCS 7 packets at 30 dB SNR with offsets up to 10 kHz,
+either without an echo or with one of 0.2 to 0.5 of the main path delayed by
+up to 1 us, at ten levels from 1.0 to 2.2 times ``2 sqrt(F)``. Each packet
+counts as detected if its drop falls within 8 frames after ``t0``.
+
+.. list-table:: Lowest level (ADC rms) from which all 200 packets were detected
+   :header-rows: 1
+
+   * - DETECT_FLOOR
+     - 2 sqrt(F)
+     - Without an echo
+     - With an echo
+   * - 256 (reset value)
+     - 32.0
+     - 35.2
+     - 64.0
+   * - 32
+     - 11.3
+     - 13.6
+     - 24.9
+
+So a floor ``F`` supports stations from about ``2.4 sqrt(F)`` on a flat channel
+and from about ``4.4 sqrt(F)`` with echoes. The weak stations of the ``lone``
+bench run are at 17 rms with ``DETECT_FLOOR`` at 32, which is 1.5 times
+``2 sqrt(F)``. In the study every such packet without an echo was detected,
+but 14 of 200 with an echo were missed. The run's two weak packets, one
+without an echo and one with an echo of 0.25, are detected by the model and by
+the RTL (release run, 126ecb9).
 
 Scheduler
 ---------
