@@ -24,7 +24,7 @@ ci-function:
 ci-early: $(BUILD)/place_detail.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place_detail.odb
 
-ci: ci-model ci-function four-state four-state-fault unit-cosim unit-cosim-fault ci-flow ci-early
+ci: ci-model ci-function four-state four-state-fault ci-unit-cosim unit-cosim-fault ci-flow ci-early
 
 # Sign-off: the signoff command on the final database, then the project's
 # own checks, each with its run on a bad input. Every one runs, and the
@@ -59,13 +59,17 @@ four-state-netlist: $(BUILD)/final.v
 # Units synthesized alone and run against their RTL on random inputs. The
 # fault trial synthesizes the add-compare-select array with peepopt, whose
 # shiftadd rule broke it.
-.PHONY: unit-cosim unit-cosim-fault
+.PHONY: unit-cosim ci-unit-cosim unit-cosim-fault
 unit-cosim:
 	$(PYTHON) scripts/unit_cosim.py --build $(BUILD)/unit_cosim
 
+# CI takes the decoder and demodulator, which hold the arithmetic
+ci-unit-cosim:
+	$(PYTHON) scripts/unit_cosim.py --build $(BUILD)/ci_unit_cosim --units decoder demodulator
+
 unit-cosim-fault:
 	@mkdir -p $(BUILD)
-	@if $(PYTHON) scripts/unit_cosim.py --build $(BUILD)/unit_cosim_fault --units acs_array --fault \
+	@if $(PYTHON) scripts/unit_cosim.py --build $(BUILD)/unit_cosim_fault --units acs_array --cycles 2000 --fault \
 	  > $(BUILD)/unit_cosim_fault.log 2>&1; then echo "unit co-simulation fault: not caught"; exit 1; fi
 	@grep '^unit_cosim: acs_array: [0-9]* cycles, [1-9][0-9]* mismatches' $(BUILD)/unit_cosim_fault.log
 

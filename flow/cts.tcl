@@ -75,6 +75,25 @@ proc slow_clock_pins {limit} {
   return $pins
 }
 
+# Clock pins that the builder left on a branch net far from its driver. Their
+# slew after routing was 1.5 to 2 times the placement estimate.
+proc far_clock_pins {limit} {
+  global dbu
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set drivers [get_pins -quiet -of_objects [$pin net] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found_driver driver_x driver_y
+    if {$found && $found_driver && (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # Gates and enable flops at the centroid of the registers, which is where
 # the regional trees meet. The scheduler can be placed far from it, and its
 # path to the enable flops has slack to spare.
@@ -236,14 +255,18 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 1 -macro_clustering_max_diameter 50 \
-  -distance_between_buffers 500 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+  -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The builder hangs SRAMs from across the die on one buffer, so their clock
-# pins see a slow edge. Each slow clock pin gets a buffer beside it.
+# The builder hangs SRAMs from across the die on one buffer, and leaves some
+# flops on long branch nets, so their clock pins see a slow edge. Each slow
+# or far clock pin gets a buffer beside it.
 set clock_slew 0.2
-foreach pin [slow_clock_pins $clock_slew] {
+set clock_pin_reach 100.0
+set buffered_pins [lsort -unique [concat [slow_clock_pins $clock_slew] [far_clock_pins $clock_pin_reach]]]
+puts "clock: [llength $buffered_pins] clock pins get a buffer beside them"
+foreach pin $buffered_pins {
   set term [sta::sta_to_db_pin $pin]
   insert_buffer -net [get_full_name [$pin net]] -load_pins $pin -buffer_cell sg13g2_buf_8 \
     -location [microns [lrange [$term getAvgXY] 1 2]] -buffer_name clock_pin_buffer

@@ -57,12 +57,13 @@ global_route -congestion_report_file $build/route_global_congestion.rpt -congest
 # The placer splits some logic across a macro row, and the router takes
 # those nets round the row's end: up to 0.16 pF on a single-strength driver
 # and 2 ns of slew, well inside the Liberty limit. A tighter slew limit for
-# the repair buffers them.
+# the repair buffers them. The margins cover the routed slew on SRAM data
+# pins (their own limit is 0.595 ns), which came out up to 22% over.
 estimate_parasitics -global_routing
 puts "global route: [slack_summary]"
 global_route -start_incremental
 set_max_transition $route_slew_limit [current_design]
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
   -repair_tns $repair_tns
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization

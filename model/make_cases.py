@@ -460,8 +460,11 @@ def reset_case(name, seed, code):
         case.packet(channel, 7, 10, first_line=us(20 + 5 * channel))
     for channel in range(4, 8):
         case.packet(channel, 7, 60, first_line=us(200 + 20 * (channel - 4)))
-    for channel in range(8, 16):
-        single_symbol_packet(case, channel, reset + us(100) + us(2 * (channel - 8)))
+    # Eight stations start 1 us apart after the reset, on channels clear of those still on the air.
+    # Their SIG results are decoded back to back, so over a span of 14 channels the last data-symbol
+    # count of reset_core reaches the ring writer in the same cycle as a sample of its own channel.
+    for step, channel in enumerate((1, 2, 3, 8, 9, 10, 11, 15)):
+        single_symbol_packet(case, channel, reset + us(100 + step))
     case.event(reset, code)
     return case
 

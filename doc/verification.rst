@@ -1,0 +1,169 @@
+============
+Verification
+============
+
+The top-level testbench (``tb/caloocan_rx_tb.sv``) drives only the ports of
+``caloocan_rx``, at the periods of the three clocks, and checks every MAC word
+against the packets of its case. A case is a folder of ``tests/cases`` that the
+case generator (``model/make_cases.py``) writes from the reference model. It
+holds the ADC samples, the packets with their PSDU bytes and expected outcome,
+and events at given sample lines: resets, ``mac_tx_active``, stalls of
+``mac_ready`` and register writes. A packet must arrive byte-exact, may arrive,
+or must not complete, and the generator checks each packet against the model
+before it writes the case. Besides the stream, the bench checks the AXI
+responses, the registers after every reset, the counters and ``STATUS`` at the
+end, and the 60 us latency of every packet that no event delays.
+
+Each run plays one case, named by ``+test=``. The sign-off bench check allows
+40 s for the twelve runs together. They took 32.1 s, the sum of the runs' wall
+times in ``signoff run signoff/caloocan_rx.toml --only bench,coverage -j 4``
+(out folder ``/var/cache/caloocan/hB/b1``), which ran the coverage build
+beside them.
+
+Bench runs
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Case
+   * - ``workload``
+     - Sixteen aligned MCS 7 stations of 100 bytes. Prints ``symbol_cycles``
+       and ``last_byte_ns``.
+   * - ``rates``
+     - Two stations at each MCS from 0 to 7, with 1 to 10 data symbols, whose
+       symbols complete 3 us before the last one of channel 3's first packet.
+       A second station starts on channel 3 straight after it.
+   * - ``lone``
+     - A strong and two weak MCS 7 stations (``DETECT_FLOOR`` at 32), then one
+       MCS 5 station with nothing else on the air.
+   * - ``reset_core``
+     - Short packets, four 60-byte packets cut by ``rst_core_n`` at 720 us,
+       then eight single-symbol packets from 100 us after the reset, 1 us apart
+       on channels 1, 2, 3, 8, 9, 10, 11 and 15.
+   * - ``reset_cfg``
+     - ``rx_enable`` cleared on the plateau of sixteen short training fields,
+       ``rst_cfg_n``, and ``rx_enable`` set again during their SIG. None of
+       those packets may arrive, and the sixteen that follow must.
+   * - ``reset_adc``
+     - The ``reset_core`` case with ``rst_adc_n`` in place of ``rst_core_n``.
+   * - ``reset_min``
+     - ``rst_core_n`` and ``rst_cfg_n`` at 31 clk_core offsets into an AXI
+       access, then each reset and all three together during packets.
+   * - ``mac_stall``
+     - ``mac_ready`` low for 15 us as sixteen second data symbols complete,
+       and random from 80 us later. Nothing may be lost.
+   * - ``overrun``
+     - ``mac_ready`` low for 80 us, long enough that sixteen packets end with
+       overrun status, then short packets.
+   * - ``tx_active``
+     - A 100 us transmission. Packets complete before it must arrive, and
+       packets still on the air are aborted.
+   * - ``tx_sweep``
+     - Seven 5 us transmissions stepped across the decoding of sixteen last
+       symbols, in two rounds.
+   * - ``coef_swap``
+     - Bank swaps and coefficient loads during packets and during a
+       transmission, after a swap at each of 72 clk_cfg steps of a frame.
+
+In ``reset_core`` the SIG results of the eight packets after the reset are
+decoded back to back. Because their channels span 14, the data-symbol count of
+the last one (channel 15) reaches the ring writer in the same cycle as a sample
+of channel 15, which is the case where the count must act on the state that the
+sample has just produced. This depends on the slot length of the present RTL
+(277 cycles for these symbols). The bench cannot see the coincidence, so a
+change of the slot length moves it without any run failing.
+
+Mutants
+=======
+
+The mutants check of sign-off draws 30 mutants over all modules and 20 more in
+control logic, and needs 26 and 14 of them caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All
+     - Control
+   * - release run, 126ecb9
+     - 25 of 30
+     - 16 of 20
+   * - before the ``reset_core`` change (out folder ``/var/cache/caloocan/hB/m1``)
+     - 25 of 30
+     - 16 of 20
+   * - with the ``reset_core`` change (out folder ``/var/cache/caloocan/hB/m2``)
+     - 25 of 30
+     - 17 of 20
+
+Both later runs used ``signoff run signoff/caloocan_rx.toml --only mutants -j 4``
+on commit 10d8790, whose RTL, bench and cases are those of the release run, and
+they drew the same 50 mutants. The ``reset_core`` change catches the ring writer's ``sample_here_count`` stuck
+at 0: channel 15's data symbol is then written a frame late and its bytes come
+out wrong.
+
+The survivors below change nothing that the ports can show, or change it only
+below what a byte-exact check of a decodable packet sees. Hand-made copies of
+mutants 1, 16, 21 and 105, and a copy of the bench with probes inside the
+design, were simulated outside the repository to confirm the reasons. The
+copies of 1 and 21 passed ``reset_core`` with ``rst_core_n`` moved to 31
+instants inside a decoder run and to 81 instants with the decoder gate open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - 1: ``branch_valid`` of the branch unit never reset
+     - The flag keeps its value over the reset while the decoder clock is
+       stopped. At the first decoder clock after the reset it gives one array
+       step, which writes the metric registers and survivor address 0, and
+       clears itself. The decoder is idle then, and the next run loads all
+       eight metric words before its first step and writes address 0 again
+       before any traceback reads it.
+   * - 21: enable of ``u_cg_dec`` never reset
+     - The enable flop then follows its request, which the scheduler holds at
+       0 during the reset, so the enable falls at the first clk_core edge of
+       the reset instead of at its assertion. The one extra decoder clock comes
+       while every decoder flop with a reset is held, and the scheduler, MAC
+       output and registers that read the enable are in reset too.
+   * - 13: ``ready`` of the channelizer transform stuck at 1
+     - The buffer is full only in the cycle after a pass ends, because the
+       engine finishes a frame in about 100 cycles and a pass takes about 134.
+       A pass waiting in that cycle would start a cycle early and still write
+       behind the loading. At 16 Msps and 144 MHz the next frame is complete
+       only about 10 cycles after the pass ends, so ``ready`` never holds a
+       pass back in any run.
+   * - 16: bit 3 of the pilot CORDIC's normalized ``y`` inverted
+     - The error is 8 on a value normalized to 2^18 or more. In the
+       hand-made copy the pilot angle changed by 0 or 1 step of 2^-16 turn on
+       half of the symbols of ``workload`` and ``rates``, and through the phase
+       loop by at most 154 steps (0.85 degrees). The 30 dB packets of the bench
+       decode the same.
+   * - 17: soft buffer port 0 never writes position 70
+     - Position 70 (16-QAM and 64-QAM) keeps its power-up value, 0 or -1 in
+       the two starts that the check uses, in every symbol. One weak wrong
+       value in 96 or 144 is corrected by the code. A packet that fails only
+       through it would have to sit at the decoding threshold, where the
+       bench's byte-exact check of the model's packets does not apply.
+   * - 93: ``state == TRANSFORM`` stuck at 1 for ``magnitude_sum``
+     - The sums are then cleared in every cycle without an addition. Both
+       are accumulated in consecutive cycles and read in the cycle after the
+       last addition (``power_sum`` through ``power_mean``), before they clear.
+   * - 97: soft buffer port 1 never writes position 140
+     - Port 1 never addresses position 140. It carries the odd bits of a
+       subcarrier, and at 64-QAM the bit at position 140 (column 4, row 2) is
+       bit 4, which port 0 writes.
+   * - 101: ``word_valid`` taken as 0 in ``OUTPUT_FLUSH``
+     - The output unit then returns to idle while the last word waits, but its
+       ``busy`` still includes ``word_valid``, and the decoder starts neither a
+       handoff nor a SIG result while it is set.
+
+Mutants 1, 13, 21, 93, 97 and 101 are equivalent at the ports, 13 at the clock
+ratio of the specification (at another ratio it could at most move the channel
+samples by a cycle). The check replaces a mutant only when its
+proof finishes within about a minute, which these sequential arguments do not
+on a design of this size.
