@@ -1,6 +1,7 @@
 # Clock reports on copies of a clock-tree database and its floorplan, each copy with its faults
 source flow/settings.tcl
 set source [expr {[info exists ::env(FAULT_SOURCE)] ? $::env(FAULT_SOURCE) : "$build/final.odb"}]
+set parasitics [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$build/final.spef"}]
 set start [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$build/floorplan.odb"}]
 set faults $build/clock_faults
 file mkdir $faults
@@ -27,22 +28,58 @@ proc delay_pin {name count} {
   }
 }
 
-# tree: the dec gate late, an SRAM clock pin after its capture flops and
-# one clk_adc flop late. The new nets have no global route, so the reports
-# estimate this copy's parasitics from placement.
-set adc_pin ""
+# tree: the dec gate late, an SRAM clock pin after its capture flops, a
+# clk_adc flop late, and a clk_cfg flop and a chan flop past the insertion
+# limit. The new nets are not in the block's SPEF, so the report also finds
+# clock nets without parasitics on this copy.
+set first_pin {}
 foreach pin [sta::all_registers -clock_pins] {
   set term [sta::sta_to_db_pin $pin]
-  if {[$term getNet] ne "NULL" && [clock_source $term] eq "clk_adc"} {
-    set adc_pin [get_full_name $pin]
-    break
+  set master [[$term getInst] getMaster]
+  if {[$term getNet] eq "NULL" || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
+    continue
+  }
+  set clock [clock_source $term]
+  if {![dict exists $first_pin $clock]} {
+    dict set first_pin $clock [get_full_name $pin]
   }
 }
+set adc_pin [dict get $first_pin clk_adc]
+set cfg_pin [dict get $first_pin clk_cfg]
+
+# first flop down the chan gate's tree
+set chan_pin ""
+set net [[[$block findInst u_cg_chan.u_cell] findITerm GCLK] getNet]
+while {$chan_pin eq ""} {
+  set next NULL
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[[$term getMTerm] getName] eq "CLK"} {
+      set chan_pin [get_full_name [get_pins [$inst getName]/CLK]]
+      break
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        set next [$output getNet]
+      }
+    }
+  }
+  if {$chan_pin eq "" && $next eq "NULL"} {
+    error "no flop found under u_cg_chan.u_cell"
+  }
+  set net $next
+}
+
 delay_pin u_cg_dec.u_cell/CLK 6
 delay_pin u_survivor1.u_macro/A_CLK 4
 delay_pin $adc_pin 10
+delay_pin $cfg_pin 20
+delay_pin $chan_pin 20
 write_db $faults/tree.odb
-puts "fault tree: u_cg_dec.u_cell/CLK, u_survivor1.u_macro/A_CLK and $adc_pin behind 6, 4 and 10 buffers"
+puts "fault tree: u_cg_dec.u_cell/CLK, u_survivor1.u_macro/A_CLK, $adc_pin, $cfg_pin and $chan_pin behind 6, 4, 10, 20 and 20 buffers"
 
 # bypass: the loads of the sync gate's clock moved to its input clock, on
 # a fresh copy
@@ -99,15 +136,27 @@ proc expect {fault script settings patterns} {
   }
 }
 
-expect trunk_tree scripts/trunk_report.tcl [list CLOCK_DB $faults/tree.odb] {
-  {trunk: fail window: func slow*} {trunk: fail sram: func slow: u_survivor1.u_macro/A_CLK*}
-  {trunk: fail skew: func slow: clk_adc*} {trunk: FAIL *}
+# a name as a glob pattern that matches only itself
+proc literal {name} {
+  return [string map {* \\* ? \\? [ \\[ ] \\]} $name]
 }
-expect trunk_bypass scripts/trunk_report.tcl [list CLOCK_DB $faults/bypass.odb] {
+
+expect trunk_tree scripts/trunk_report.tcl [list CLOCK_DB $faults/tree.odb CLOCK_SPEF $parasitics] [list \
+  {trunk: fail parasitics: func slow: * clock nets have no parasitics*} \
+  {trunk: fail window: func slow*} {trunk: fail sram: func slow: u_survivor1.u_macro/A_CLK*} \
+  {trunk: fail skew: func slow: clk_adc*} {trunk: fail skew: func slow: clk_cfg *} \
+  "trunk: fail insertion: func slow: clk_cfg latest sink at * ([literal $cfg_pin]), limit*" \
+  "trunk: fail insertion: func slow: chan latest sink at * ([literal $chan_pin]), limit*" \
+  "trunk: fail insertion: func slow: clk_core latest sink at * ([literal $chan_pin]), limit*" \
+  {trunk: FAIL *}]
+expect trunk_bypass scripts/trunk_report.tcl [list CLOCK_DB $faults/bypass.odb CLOCK_SPEF $parasitics] {
   {trunk: fail session: func slow*no clock sink in group sync*} {trunk: FAIL *}
 }
-expect trunk_missing scripts/trunk_report.tcl [list CLOCK_DB $faults/missing.odb] {
+expect trunk_missing scripts/trunk_report.tcl [list CLOCK_DB $faults/missing.odb CLOCK_SPEF $parasitics] {
   {trunk: FAIL database}
+}
+expect trunk_spef_missing scripts/trunk_report.tcl [list CLOCK_DB $source CLOCK_SPEF $faults/missing.spef] {
+  {trunk: fail parasitics: no file *missing.spef} {trunk: FAIL parasitics}
 }
 expect gated_bypass scripts/gated_share.tcl [list CLOCK_DB $faults/bypass.odb START_DB $start] {
   {gated: FAIL flops*} {gated: FAIL}

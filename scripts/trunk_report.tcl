@@ -1,7 +1,9 @@
 # Clock trunk report: gate window, insertion delay and skew by region and clock
 source flow/settings.tcl
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/final.odb"}]
+set parasitics [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$build/final.spef"}]
 set regions {chan sync demod dec}
+set clocks {clk_core clk_cfg clk_adc}
 
 # Each mode and corner is measured in an openroad session of its own, since
 # several corners in one session can mix their clock latencies. This part
@@ -12,7 +14,7 @@ if {![info exists ::env(TRUNK_SESSION)]} {
   set max_window 0.25
   set log_folder $build/trunk_report
   file mkdir $log_folder
-  puts "trunk: $database"
+  puts "trunk: $database, parasitics $parasitics"
 
   set failures {}
   set details {}
@@ -24,9 +26,16 @@ if {![info exists ::env(TRUNK_SESSION)]} {
     }
   }
 
-  if {![file exists $database]} {
-    puts "trunk: fail database: no file $database"
-    puts "trunk: FAIL database"
+  # inputs
+  set absent {}
+  foreach {check file} [list database $database parasitics $parasitics] {
+    if {![file exists $file]} {
+      puts "trunk: fail $check: no file $file"
+      lappend absent $check
+    }
+  }
+  if {[llength $absent]} {
+    puts "trunk: FAIL [join $absent {, }]"
     exit 1
   }
 
@@ -53,21 +62,23 @@ if {![info exists ::env(TRUNK_SESSION)]} {
         continue
       }
 
-      # gate clock pins
-      set parasitics unknown
+      set annotation {}
       set gates {}
       set groups {}
       set srams {}
       foreach record $records {
         switch [lindex $record 0] {
-          parasitics {set parasitics [lindex $record 1]}
+          parasitics {set annotation [lrange $record 1 end]}
           gate {dict set gates [lindex $record 1] [lindex $record 2]}
           group {dict set groups [lindex $record 1] [lrange $record 2 end]}
           sram {lappend srams [lrange $record 1 end]}
         }
       }
       set missing {}
-      foreach name [concat $regions ungated mac clk_core clk_cfg clk_adc clk_core+clk_cfg] {
+      if {![llength $annotation]} {
+        lappend missing parasitics
+      }
+      foreach name [concat $regions ungated mac $clocks clk_core+clk_cfg] {
         if {![dict exists $groups $name]} {
           lappend missing $name
         }
@@ -82,7 +93,17 @@ if {![info exists ::env(TRUNK_SESSION)]} {
         continue
       }
       puts ""
-      puts "trunk: $mode mode, $corner corner, parasitics from $parasitics"
+      puts "trunk: $mode mode, $corner corner, latest arrival of each pin"
+
+      # clock nets against the SPEF
+      lassign $annotation file nets unannotated
+      puts [format "  parasitics: %s, %d clock nets, %d without parasitics" $file $nets [llength $unannotated]]
+      if {[llength $unannotated]} {
+        fail parasitics [format "%s %s: %d of %d clock nets have no parasitics in %s (%s)" $mode $corner \
+          [llength $unannotated] $nets $file [join [lrange $unannotated 0 4] {, }]]
+      }
+
+      # gate clock pins
       set times [dict values $gates]
       set window [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
       puts [format "  gate clock pins: %s, window %.3f ns" \
@@ -91,22 +112,26 @@ if {![info exists ::env(TRUNK_SESSION)]} {
         fail window [format "%s %s: gate clock pins %.3f ns apart, limit %.2f" $mode $corner $window $max_window]
       }
 
-      # insertion delay and skew
-      puts [format "  %-18s %6s %9s %7s %7s %7s" group sinks "earliest" mean latest skew]
+      # Insertion delay is judged at the slow corner, for every region and
+      # clock. Skew is judged within each clock and across clk_core and
+      # clk_cfg, at both corners.
+      puts [format "  %-18s %6s %9s %7s %7s  %s" group sinks earliest latest skew "latest pin"]
       dict for {name figures} $groups {
-        lassign $figures count earliest mean latest
+        lassign $figures count earliest earliest_pin latest latest_pin
         set skew [expr {$latest - $earliest}]
-        puts [format "  %-18s %6d %9.3f %7.3f %7.3f %7.3f" $name $count $earliest $mean $latest $skew]
-        if {$name in {clk_core clk_cfg clk_adc clk_core+clk_cfg} && $skew > $max_skew} {
-          fail skew [format "%s %s: %s sinks span %.3f ns, limit %.2f" $mode $corner $name $skew $max_skew]
+        puts [format "  %-18s %6d %9.3f %7.3f %7.3f  %s" $name $count $earliest $latest $skew $latest_pin]
+        if {$name in [concat $clocks clk_core+clk_cfg] && $skew > $max_skew} {
+          fail skew [format "%s %s: %s sinks span %.3f ns (%s at %.3f, %s at %.3f), limit %.2f" $mode $corner \
+            $name $skew $earliest_pin $earliest $latest_pin $latest $max_skew]
         }
-        if {$name eq "clk_core" && $corner eq "slow" && $latest > $max_insertion} {
-          fail insertion [format "%s %s: clk_core latest sink at %.3f ns, limit %.2f" $mode $corner $latest $max_insertion]
+        if {$name ne "clk_core+clk_cfg" && $corner eq "slow" && $latest > $max_insertion} {
+          fail insertion [format "%s %s: %s latest sink at %.3f ns (%s), limit %.2f" \
+            $mode $corner $name $latest $latest_pin $max_insertion]
         }
       }
 
       # SRAM clock pins against the flops that capture their read data
-      puts [format "  %-28s %-8s %7s %7s %9s" "SRAM clock pin" group arrival capture "earliest"]
+      puts [format "  %-28s %-8s %7s %7s %9s" "SRAM clock pin" group arrival capture earliest]
       foreach sram $srams {
         lassign $sram pin group arrival captures earliest
         if {$captures == 0} {
@@ -134,7 +159,8 @@ if {![info exists ::env(TRUNK_SESSION)]} {
   exit 0
 }
 
-# One session: one corner's libraries and one mode's constraints
+# One session: one corner's libraries, one mode's constraints and the
+# extracted parasitics
 lassign $::env(TRUNK_SESSION) mode corner
 set_thread_count $threads
 strict_queries
@@ -145,40 +171,26 @@ foreach lib $corner_libs($corner) {
 }
 set ::clock_tree_built 1
 read_constraints $mode
-set block [ord::get_db_block]
 
-# Parasitics: signoff's SPEF when given, else the best the database holds
-set detailed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set detailed 1
-    break
-  }
-}
-if {[info exists ::env(SPEF_DIR)]} {
-  read_spef $::env(SPEF_DIR)/$corner.spef
-  set parasitics "SPEF $::env(SPEF_DIR)/$corner.spef"
-} elseif {$detailed} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  set parasitics "extraction of the detailed routes"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "estimate on the global routes"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimate on placement"
-}
-puts "trunk-data: [list parasitics $parasitics]"
+# The sign-off derates are set again after the SDC, so that the late
+# arrivals measured here never depend on the SDC keeping them.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+read_spef -corner $corner $parasitics
+set block [ord::get_db_block]
 sta::worst_slack -max
 
 # The port behind a clock net and the regional gate, if any, between them
 proc net_origin {net} {
-  global origins
+  global origins clock_nets
   set id [$net getId]
   if {[info exists origins($id)]} {
     return $origins($id)
   }
+  set clock_nets($id) $net
   foreach port [$net getBTerms] {
     if {[$port getIoType] eq "INPUT"} {
       return [set origins($id) [list [$port getName] ""]]
@@ -207,16 +219,21 @@ proc net_origin {net} {
   return [set origins($id) [net_origin [[lindex $inputs 0] getNet]]]
 }
 
-# Mean of the early and late arrival of the clock's rising edge, in ns, as
-# the port budgets count it
+# Latest arrival of the clock's rising edge at a pin, in ns: the worst path
+# with the late derate, not the mean of early and late that the port budgets
+# use.
 proc arrival {pin} {
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set arrivals {}
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock corner edge
+    if {$edge eq "rise"} {
+      dict set arrivals $clock [expr {$time * 1e9}]
+    }
+  }
   if {[dict size $arrivals] != 1} {
     error "[get_full_name $pin] is reached by [dict size $arrivals] clocks"
   }
-  dict for {clock corners} $arrivals {
-    return [list $clock [expr {[lindex [dict values $corners] 0] * 1e9}]]
-  }
+  return $arrivals
 }
 
 # regional gates
@@ -231,7 +248,7 @@ foreach region $regions {
   dict set gate_region u_cg_$region.u_cell $region
 }
 
-# sinks: register clock pins, by clock and region
+# sinks: register and SRAM clock pins, by clock and region
 set register_pins {}
 set sinks {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -242,7 +259,7 @@ foreach pin [sta::all_registers -clock_pins] {
     continue
   }
   lassign [net_origin [$term getNet]] port gate
-  if {$port ni {clk_core clk_cfg clk_adc}} {
+  if {$port ni $clocks} {
     continue
   }
   lassign [arrival $pin] clock time
@@ -256,8 +273,32 @@ foreach pin [sta::all_registers -clock_pins] {
   } else {
     error "[get_full_name $pin] is behind $gate, which is no regional gate"
   }
-  dict set sinks [$term getId] [list $port $group $time]
+  dict set sinks [$term getId] [list $port $group $time [get_full_name $pin]]
 }
+
+# Clock nets that the SPEF leaves without parasitics, fully or in part. The
+# timer lists them by driver.
+set drivers {}
+foreach net [lmap {id net} [array get clock_nets] {set net}] {
+  foreach port [$net getBTerms] {
+    dict set drivers [$port getName] 1
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      dict set drivers "[[$term getInst] getName]/[[$term getMTerm] getName]" 1
+    }
+  }
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set listing [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $listing \n] {
+  if {[regexp {^\s+(\S+)$} $line -> name] && [dict exists $drivers $name]} {
+    lappend unannotated $name
+  }
+}
+puts "trunk-data: [list parasitics $parasitics [array size clock_nets] [lsort -unique $unannotated]]"
 
 proc is_register {inst} {
   global register_pins
@@ -303,25 +344,32 @@ if {$mac_flops == 0} {
   error "no flop found behind the mac_* outputs"
 }
 
-# earliest, mean and latest arrival of each group
-set times {}
+# sinks, earliest and latest arrival of each group, with their pins
+set counts {}
 dict for {id sink} $sinks {
-  lassign $sink port group time
-  dict lappend times $group $time
+  lassign $sink port group time name
+  set members [list $group]
   if {$group ne $port} {
-    dict lappend times $port $time
+    lappend members $port
   }
   if {$port in {clk_core clk_cfg}} {
-    dict lappend times clk_core+clk_cfg $time
+    lappend members clk_core+clk_cfg
+  }
+  foreach member $members {
+    dict incr counts $member
+    if {![info exists first_sink($member)] || $time < [lindex $first_sink($member) 0]} {
+      set first_sink($member) [list $time $name]
+    }
+    if {![info exists last_sink($member)] || $time > [lindex $last_sink($member) 0]} {
+      set last_sink($member) [list $time $name]
+    }
   }
 }
-foreach group [concat $regions ungated mac clk_core clk_cfg clk_adc clk_core+clk_cfg] {
-  if {![dict exists $times $group]} {
+foreach group [concat $regions ungated mac $clocks clk_core+clk_cfg] {
+  if {![dict exists $counts $group]} {
     error "no clock sink in group $group"
   }
-  set values [dict get $times $group]
-  puts "trunk-data: [list group $group [llength $values] [tcl::mathfunc::min {*}$values] \
-    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]"
+  puts "trunk-data: [list group $group [dict get $counts $group] {*}$first_sink($group) {*}$last_sink($group)]"
 }
 
 # SRAM clock pins and the first flops after their read data
