@@ -27,10 +27,10 @@ ci-early: $(BUILD)/place_detail.odb
 ci: ci-model ci-function four-state four-state-fault ci-unit-cosim unit-cosim-fault ci-flow ci-early
 
 # Sign-off: the signoff command on the final database, then the project's
-# own checks, each with its run on a bad input. Every one runs, and the
+# own checks, each with its run on a bad input, and the hand-off views. Every one runs, and the
 # target fails if any of them failed.
 OWN_CHECKS := four-state four-state-fault unit-cosim unit-cosim-fault four-state-netlist \
-  scan-shift scan-shift-fault trunk-report gated-share clock-faults
+  scan-shift scan-shift-fault trunk-report gated-share clock-faults views views-faults
 
 signoff: flow-final
 	@status=0; \
@@ -95,11 +95,21 @@ clock-faults: $(BUILD)/final.odb
 	$(call stage,clock_faults,$(RUN) scripts/clock_faults.tcl)
 	@grep '^fault' $(BUILD)/clock_faults.log
 
+# estimated against extracted parasitics on a routed build (runs/parasitic_estimates.rst)
+.PHONY: compare-parasitics
+compare-parasitics: $(BUILD)/final.odb
+	@for session in estimate extract compare; do \
+	  OUT=$(BUILD)/parasitics_compare SESSION=$$session BUILD=$(BUILD) openroad -threads $(THREADS) -exit \
+	    scripts/compare_parasitics.tcl > $(BUILD)/compare_parasitics_$$session.log 2>&1 || \
+	    { tail -20 $(BUILD)/compare_parasitics_$$session.log; exit 1; }; \
+	done
+
 clean:
 	rm -rf build/ci build/caloocan_rx
 
-# physical flow
+# physical flow and hand-off views
 include flow/Makefile.flow
+include flow/Makefile.views
 
 # routed database and GDS for sign-off
 .PHONY: flow-final

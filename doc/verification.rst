@@ -17,8 +17,7 @@ end, and the 60 us latency of every packet that no event delays.
 Each run plays one case, named by ``+test=``. The sign-off bench check allows
 40 s for the twelve runs together. They took 32.1 s, the sum of the runs' wall
 times in ``signoff run signoff/caloocan_rx.toml --only bench,coverage -j 4``
-(out folder ``/var/cache/caloocan/hB/b1``), which ran the coverage build
-beside them.
+on the cases of commit eeed583, which ran the coverage build beside them.
 
 Bench runs
 ==========
@@ -91,10 +90,10 @@ control logic, and needs 26 and 14 of them caught.
    * - release run, 126ecb9
      - 25 of 30
      - 16 of 20
-   * - before the ``reset_core`` change (out folder ``/var/cache/caloocan/hB/m1``)
+   * - before the ``reset_core`` change (commit 10d8790)
      - 25 of 30
      - 16 of 20
-   * - with the ``reset_core`` change (out folder ``/var/cache/caloocan/hB/m2``)
+   * - with the ``reset_core`` change (cases of commit eeed583)
      - 25 of 30
      - 17 of 20
 
