@@ -95,8 +95,13 @@ best case that a chip grid can offer. The 200 um assumption is therefore not
 yet checked, and the IR check must be given the chip's crossing points as feed
 points to check it.
 
-Power and IR drop figures will come from the sign-off power and IR checks,
-which have not been judged yet.
+In the release run of eeed583 the workload draws 160.4 mW at the typical
+corner (clock 76.1 mW, SRAMs 3.6 mW, leakage 0.03 mW), with the activity of
+the bench's ``workload`` run on the final netlist (100% of 464,499 pins
+annotated, no glitch power). The SRAM figure rests on the kit's typical-only
+views and is an estimate. Static IR drop at the typical supply, fed over every
+TopMetal1 pin, is 1.91 mV on VDD (0.16%) and 1.26 mV on VSS (0.10%). No
+slow-corner power or drop was run.
 
 Clocks
 ======
@@ -306,27 +311,20 @@ views at 1.32 V, -55 C, the nearest that the kit provides.
 Known limitations
 =================
 
-The release run ended with ``SIGNOFF FAIL``. What affects the chip:
+The release run of eeed583 ended with ``SIGNOFF FAIL``. What affects the
+chip:
 
-* The synthesized netlist does not behave as the RTL. Every bench run with
-  packets fails on the synthesized and on the final netlist from about 800 us,
-  and 7,238 of 15,316 registers' next states differ from the RTL. The final
-  netlist and GDS are not fit for a tape-out until the cause is found and
-  fixed.
-* Routed timing misses setup by 0.848 ns in ``func`` at the slow corner (the
-  demodulator's FFT multiplier) and hold by 0.024 ns at the fast corner (four
-  SRAM inputs). No ECO stage exists yet.
-* Clock-pin slew reaches 244 ps on three pins at the typical corner, against
-  150 ps. This figure rests on the typical corner alone and is an estimate.
-  There are also 19 slew, 2 capacitance and 8 clock-buffer fanout misses.
+* Routed timing misses setup by 0.730 ns in ``func`` at the slow corner on 47
+  endpoints (the channelizer's FFT multiplier). Hold and the shift mode pass.
+* Slew is over the limit on four SRAM data pins at the slow corner (0.768 ns
+  against 0.595), and one net breaks the antenna ratio (207 against 200).
+* Sign-off's proof of the final netlist against the RTL leaves 7,199
+  registers unmatched or unproved, although every bench run passes on both
+  netlists.
 * LVS passes with the SRAMs as the kit's black boxes, so their contents are
   not compared.
-* Power and IR drop are not judged, and the chip's TopMetal2 pitch is not
-  modelled (see Supplies).
+* IR drop is judged with the block fed over every TopMetal1 pin, so the
+  chip's TopMetal2 pitch is not modelled (see Supplies).
 * No path is reserved for the monitor's connections (see Keep-out and
   monitor).
 * Scan capture is not constrained or simulated, and no test patterns exist.
-* The 564 crossings between ``clk_cfg`` and ``clk_core`` in the register
-  bridge have no entry in the sign-off configuration yet. ``mac_status[3]``
-  is constant, and ``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]`` and ``cfg_wstrb``
-  are unread, as the interface specification defines them.

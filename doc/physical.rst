@@ -96,7 +96,10 @@ Metal1 rails are strapped by horizontal Metal5 and vertical TopMetal1 straps,
 and Metal5 straps cross every SRAM's Metal4 supply strips. The block's supply
 pins are its TopMetal1 straps. Static drop is held to 3% per rail, with feed
 points where the chip's TopMetal2 straps cross the TopMetal1 straps, assumed at
-a 200 um pitch (integration notes).
+a 200 um pitch (integration notes). Sign-off's IR check does not yet use those
+points: it feeds each rail over all of its TopMetal1 pins, and there the
+release run of eeed583 read 0.16% on VDD and 0.10% on VSS at the typical
+supply, with 160.4 mW of workload power.
 
 RTL freeze
 ==========

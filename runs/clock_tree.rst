@@ -180,3 +180,25 @@ against the 0.6 ns skew limit. The spread inside each branch (up to 0.65 ns
 in the demodulator's) is the builder's own and is not balanced by the
 script. The trunk report (``scripts/trunk_report.tcl``) judges the routed
 figures.
+
+Third version: fanout and far pins (eeed583)
+--------------------------------------------
+
+The release run of 126ecb9 had eight buffers of the sync tree driving 16
+loads, where levels of the H-tree shorter than the 500 um buffer distance got
+no buffer, and three flops hanging from a branch net 210 um from its driver
+(244 ps at the typical corner). The tree now puts a buffer every 200 um, and
+every clock pin more than 100 um from its driver gets a buffer beside it (119
+pins in the release run of eeed583). Sign-off's clocks check and fanout items
+pass there. The cost is insertion delay: the tree has 8 to 11 buffers on a
+path instead of 4 to 5, and the trunk report of 607453e (extracted, late
+derate) reads::
+
+   demod                3870     2.428   3.252   0.823  u_ring1.b_read_data[10]_reg/CLK
+   clk_core            15309     2.417   3.252   0.835  u_ring1.b_read_data[10]_reg/CLK
+   trunk: FAIL insertion, skew, sram
+
+The latest sinks are the far pins behind their own buffer, so the next tree
+should balance those buffers into the branch leads instead of adding them on
+top, and try a buffer distance between 200 and 500 um against the fanout
+limit. Neither was run.

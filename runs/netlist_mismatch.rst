@@ -80,10 +80,23 @@ acs_array             31,895 mismatches        0 in 20,000 cycles
 decoder               192,931 mismatches       0 in 100,000 cycles
 ====================  =======================  ======================
 
-Not run here
-------------
+After the fix
+-------------
 
-Gate-level simulation and sign-off's ``rtl`` item on the new netlists come
-with the next full run; its record says whether both pass. The units with
-SRAMs or with assertions on their inputs (context_port, ring_writer,
-scheduler and the top) are not co-simulated alone.
+The release run of eeed583 (runs/release.rst) passed every gate-level run on
+the synthesized and on the final netlist, and power and IR drop ran from the
+workload. Sign-off's ``rtl`` item still fails: of 15,316 registers it leaves
+6,924 unmatched by name and finds 275 differing, mostly the channelizer FFT's
+operands and multiplier, the sync averages, the scheduler's drop state and the
+ring writer, along with ``cfg_bresp[1]``, ``cfg_rresp[1]`` and 142 SRAM
+inputs. The add-compare-select metrics no longer differ. The same fft_engine
+in the demodulator is not listed, and the unit co-simulation of fft_engine,
+channelizer and sync_detector shows no output difference in 20,000 random
+cycles. So the remaining failure most likely comes from register names that
+the proof cannot pair (the flow renames flops with a ``_reg`` suffix after
+the index, ``stage_branch[0][10]_reg``, and some flops that drive ports
+lose it), and from RTL unknowns such as the out-of-range select above. That
+was not shown here.
+
+The units with SRAMs or with assertions on their inputs (context_port,
+ring_writer, scheduler and the top) are not co-simulated alone.

@@ -141,3 +141,53 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0 (DRC and LVS pass)
      - 2,202,100 (sign-off)
      - ``release.rst``
+   * - trial of the eeed583 flow (``build/f1``, six threads)
+     - eeed583
+     - detailed route
+     - -0.599 (nominal extraction)
+     - -9.5
+     - -0.013
+     - 0
+     - 0 after detailed route, 1 antenna net
+     -
+     - ``release.rst``
+   * - fitted wire parasitics from global placement (``build/f2``)
+     - eeed583 and the fit
+     - global route, stopped by RSZ-0025
+     - -0.251 (after setup repair)
+     - -84
+     -
+     - 0
+     -
+     -
+     - ``parasitic_estimates.rst``
+   * - ECO on ``build/f1``
+     - 1b5f16c
+     - first pass of the ECO's detailed route, stopped
+     - -0.712 (before repair, nominal)
+     - -10.4
+     - -0.012
+     -
+     - 1,085,124 in the first pass
+     -
+     - ``eco.rst``
+   * - FFT multiplier fence from global placement (``build/f3``)
+     - eeed583 and the fence
+     - global placement, stopped by GPL-0305
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``fft_multiplier.rst``
+   * - release run, ``make signoff`` from a clean checkout
+     - eeed583
+     - GDS, full sign-off, own checks
+     - -0.730 (sign-off)
+     - -12.0
+     - +0.006 (sign-off)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 2,231,458 (sign-off)
+     - ``release.rst``

@@ -1,0 +1,91 @@
+FFT multiplier paths round u_survivor1
+======================================
+
+The worst routed setup paths of the release run at 126ecb9 (-0.848 ns in
+``func`` at the slow corner, 66 endpoints) end in the demodulator FFT's
+complex multiplier, ``u_demod.u_fft.u_multiplier``. We timed them again on
+that run's final database with the flow's extraction scaled by 1.12, which is
+sign-off's slow SPEF, and the platform's slow Liberty, which sign-off reads.
+That reproduces -0.848 ns and TNS -15.6 ns exactly.
+
+=============================  ==========  ================
+Failing endpoints              Count       Total slack (ns)
+=============================  ==========  ================
+multiplier registers           32          -12.31
+``u_demod.u_fft.bank_real``    25          -0.91
+``u_demod.pilot_real``         6           -0.73
+others                         3
+=============================  ==========  ================
+
+Almost all of each path's delay is cell delay into heavy loads. The operand
+fan-out buffers (``sg13g2_buf_2``) drive 0.19 to 0.26 pF at 0.6 to 0.83 ns of
+slew, and those nets are routed 2.4 to 3 times their spanning-tree length::
+
+   1  operand_bottom_imag[16] -> imag_imag_high[22]  -0.848 ns  place29076 buf_2 202 fF, 948 um routed / 316 um tree
+
+Cause
+-----
+
+Global placement split the multiplier across the SRAM u_survivor1
+(x 1715 to 2500 um, y 472 to 591 um). The real-part products sit south of
+it, the imaginary-part products and the operand registers north of it. The
+macro blocks Metal1 to Metal4 and signals stop at Metal5, so every vertical
+net between the halves goes round the macro's west end at x 1603 to 1713.
+The 119 multiplier nets with pins on both sides are routed 116.1 mm against
+a 55.9 mm spanning tree, while the other nets are routed at 1.02 times theirs.
+The keep-out, 600 um to the west, plays no part, and global route had no
+overflow there.
+
+The split is already in ``place_global.odb``. The band north of the macro
+held the FFT, the AXI slave, the register bridge and the estimate read flops
+at 0.61 density against the target of 0.62, so density pushed about
+40,000 um2 of the multiplier south. The placer's wire model does not know
+that the macro blocks vertical wires, and the timing-driven round buffered
+the split nets instead of pulling them back.
+
+Fix
+---
+
+A fence for the multiplier, its input cones and the operand registers north
+of the macro: ``fft_multiplier``, exclusive, x 1703.04 to 2203.20 um,
+y 604.80 to 945.00 um (170,154 um2). On ``pdn.odb`` it holds 6,617 cells of
+83,295 um2 (0.49), and about 0.60 with the repair growth of the release run.
+Buffers that repair, the clock tree or the tie split place in front of fence
+members join the fence before each legalization. A macro move is not
+possible within the floorplan (the decoder needs 330 um under u_survivor1),
+and a register stage is not needed: with no wire at all the worst multiplier
+slack is +2.18 ns.
+
+What-if timing on the release run's placement, with the crossing nets'
+parasitics scaled to 1.1 times their spanning tree, reads WNS -0.433 ns and
+TNS -5.3 ns, and every bank and pilot endpoint passes.
+
+Release run of eeed583
+----------------------
+
+In the release run of eeed583 (runs/release.rst) the worst endpoint is the
+channelizer's FFT multiplier instead, ``u_channelizer.u_transform.u_fft``,
+at -0.730 ns with 47 endpoints failing. The channelizer uses the same
+``fft_engine``, but its worst path runs through 30 logic stages with no load
+above 0.13 pF (runs/release.rst), so there it is the multiplier's depth at
+the slow corner rather than a detour. A third multiplier stage (about 200
+flops and one cycle of product latency) or a synthesis delay target below the
+period are the candidates; neither was tried.
+
+Trial
+-----
+
+The fence was tried from global placement on the netlist and floorplan of
+``build/f1`` (flow of eeed583 with the fence script, four threads). The
+first, wirelength-only round of global placement did not converge: the
+fence's overflow stayed at 1.18 for over a thousand iterations while the
+penalty grew, and the placer stopped::
+
+   1670 |   1.1841 |  4.302820e+06 |   +0.00% |  3.42e+26 |  (fft_multiplier)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+An overflow that does not move at all means that the members never spread
+inside the box, although they fill only half of it. Whether the fence must
+be set after the initial placement (so that the members start near it), or
+needs a density of its own, was not tried. The fence is therefore not in the
+flow, and the FFT multiplier paths stay open in signoff/pending.
