@@ -27,8 +27,8 @@ ci-early: $(BUILD)/place_detail.odb
 ci: ci-model ci-function four-state four-state-fault ci-unit-cosim unit-cosim-fault ci-flow ci-early
 
 # Sign-off: the signoff command on the final database, then the project's
-# own checks, each with its run on a bad input, and the hand-off views. Every one runs, and the
-# target fails if any of them failed.
+# own checks, each with its run on a bad input, and the hand-off views.
+# Every one runs, and the target fails if any of them failed.
 OWN_CHECKS := four-state four-state-fault unit-cosim unit-cosim-fault four-state-netlist \
   scan-shift scan-shift-fault trunk-report gated-share clock-faults views views-faults
 

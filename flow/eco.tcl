@@ -6,15 +6,11 @@ read_constraints func
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The rules are nominal, and sign-off scales their capacitance by 1.12 at
 # the slow corner and 0.88 at the fast one, which the margins cover.
-# Timing takes the extracted values only once they are read back as SPEF.
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/eco_before.spef
-read_spef $build/eco_before.spef
+extract_to_spef $build/eco_before.spef
 puts "before: [slack_summary]"
 
 # cells and places before the repair
@@ -95,20 +91,12 @@ puts "eco: [dict size $touched] nets rerouted, $extended of them for extended po
 global_route -end_incremental
 global_connect
 
-set route_arguments [list -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_arguments
-if {[check_antennas] > 0} {
-  repair_antennas sg13g2_antennanp -iterations 1
-  global_connect
-  detailed_route {*}$route_arguments
-}
+route_with_diodes eco_drc.rpt
 check_antennas -report_file $build/eco_antennas.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
 }
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/eco_after.spef
-read_spef $build/eco_after.spef
+extract_to_spef $build/eco_after.spef
 puts "after: [slack_summary]"
 write_stage eco.odb

@@ -25,9 +25,7 @@ if {[info exists ::env(IMAGE)]} {
   save_image -width 1400 $::env(IMAGE)
 }
 
-# slack on extracted parasitics, which timing takes only from a SPEF file
+# slack on extracted parasitics
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_to_spef $build/final.spef
 puts "extracted: [slack_summary]"

@@ -183,6 +183,29 @@ proc write_stage {odb} {
   write_db $build/$odb
 }
 
+# Detailed route with one round of diodes on what it leaves. A round costs
+# another pass of the router over the whole block, so only one is allowed.
+# Its margin covers nets that the router leaves just over the ratio (207
+# against 200 on one net of the eeed583 release run).
+proc route_with_diodes {drc_report} {
+  global build
+  set arguments [list -output_drc $build/$drc_report -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$arguments
+  if {[check_antennas] > 0} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    global_connect
+    detailed_route {*}$arguments
+  }
+}
+
+# Extraction with the kit's nominal rules, read back as SPEF, since timing
+# takes extracted values only from a file. The caller defines the corner.
+proc extract_to_spef {spef} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # A query that matches nothing stops the stage, so that a renamed port or
 # instance never leaves a constraint or a step behind.
 proc strict_queries {} {
