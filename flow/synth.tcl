@@ -40,7 +40,11 @@ opt_clean
 alumacc
 share
 opt
-memory -nomap
+# Memories keep the RTL's words and flops, since sign-off's rtl check pairs
+# registers by name. Widened words renamed their flops (average_real[1][0]
+# held word 8), and a step flop pulled into the sine ROM's read port came back
+# after the ROM as u_demod.u_sine.rising.
+memory -nomap -nowiden -nordff
 opt_clean
 synth -top $top -noabc -nofsm -run fine:check
 chformal -remove
