@@ -19,6 +19,13 @@ Each run plays one case, named by ``+test=``. The sign-off bench check allows
 times in ``signoff run signoff/caloocan_rx.toml --only bench,coverage -j 4``
 on the cases of commit eeed583, which ran the coverage build beside them.
 
+The bench check runs the twelve runs of ``design.json``, which holds twelve at
+most. A thirteenth case, ``soft_erasure``, therefore runs from the same
+testbench as an extra bench of the sign-off configuration (``[[extra_bench]]``).
+The coverage and mutants checks run it, but the bench check does not, and a
+release run does not count it among the mutants' runs. It took 0.85 s of wall
+time without a mutant in the mutants run named under Mutants.
+
 Bench runs
 ==========
 
@@ -66,6 +73,10 @@ Bench runs
    * - ``coef_swap``
      - Bank swaps and coefficient loads during packets and during a
        transmission, after a swap at each of 72 clk_cfg steps of a frame.
+   * - ``soft_erasure``
+     - Two single-symbol MCS 3 packets, on channels 4 and 11, 50 dB above the
+       noise, with no echo or frequency offset. In each the decoder's choice
+       of one data bit rests on soft value 70 alone (extra bench).
 
 In ``reset_core`` the SIG results of the eight packets after the reset are
 decoded back to back. Because their channels span 14, the data-symbol count of
@@ -74,6 +85,21 @@ of channel 15, which is the case where the count must act on the state that the
 sample has just produced. This depends on the slot length of the present RTL
 (277 cycles for these symbols). The bench cannot see the coincidence, so a
 change of the slot length moves it without any run failing.
+
+In ``soft_erasure`` the generator builds the data symbol from points of its
+own instead of the mapped ones. Inverting one input bit of the code changes ten
+coded bits, and for input bit 29 (channel 4) and bit 35 (channel 11) of the data
+field these include coded bit 70, which the generator makes a 1. The other nine
+are sent on their decision boundaries, so their soft values are 0. An inner bit
+is erased by putting its axis at twice the half-spacing, and a sign bit by
+putting the axis at 0. The latter is used only where the inner bit of that axis
+is a 1, because a point at 0 reads as a strong inner point. The generator draws
+PSDUs and scrambler seeds until the coded bits allow this. The correct path
+then leads the path with the inverted bit by soft value 70 only (3 steps). If
+position 70 reads -1, the inverted bit wins and one PSDU byte comes out wrong.
+At 0 the two paths tie, and channel 11's packet comes out wrong in the model.
+The noise is 50 dB down, so the boundary points read as 0 in the RTL as in the
+model, and every other soft value of the symbol is at least 2 steps from 0.
 
 Mutants
 =======
@@ -96,12 +122,27 @@ control logic, and needs 26 and 14 of them caught.
    * - with the ``reset_core`` change (cases of commit eeed583)
      - 25 of 30
      - 17 of 20
+   * - with ``soft_erasure`` (commit 10b06a6 with the case added)
+     - 26 of 30
+     - 17 of 20
 
 Both later runs used ``signoff run signoff/caloocan_rx.toml --only mutants -j 4``
 on commit 10d8790, whose RTL, bench and cases are those of the release run, and
 they drew the same 50 mutants. The ``reset_core`` change catches the ring writer's ``sample_here_count`` stuck
 at 0: channel 15's data symbol is then written a frame late and its bytes come
 out wrong.
+
+The last row is ``signoff run signoff/caloocan_rx.toml --only mutants -j 4``
+on commit 10b06a6 with ``soft_erasure`` and its extra bench added, which drew
+the same 50 mutants. The extra bench catches mutant 17 (soft buffer port 0
+never writes position 70), and the check prints 83.3% (25 of 30) for the twelve
+runs of ``design.json`` alone, the figure that binds at a release. Position 70
+then keeps its power-up value, which is -1 in the check because it starts
+unreset flops at all ones. Both packets of ``soft_erasure`` come out with one
+byte wrong (``00475c0c`` for ``00477c0c`` on channel 4, ``00e2f4b2`` for
+``00eaf4b2`` on channel 11). The mutated bench of the same run, started from
+zeros, fails on channel 11 only. From a random start it fails for seeds 2, 3
+and 4 and passes for seed 1, where the value happens to be positive.
 
 The survivors below change nothing that the ports can show, or change it only
 below what a byte-exact check of a decodable packet sees. Hand-made copies of
@@ -142,12 +183,6 @@ instants inside a decoder run and to 81 instants with the decoder gate open.
        half of the symbols of ``workload`` and ``rates``, and through the phase
        loop by at most 154 steps (0.85 degrees). The 30 dB packets of the bench
        decode the same.
-   * - 17: soft buffer port 0 never writes position 70
-     - Position 70 (16-QAM and 64-QAM) keeps its power-up value, 0 or -1 in
-       the two starts that the check uses, in every symbol. One weak wrong
-       value in 96 or 144 is corrected by the code. A packet that fails only
-       through it would have to sit at the decoding threshold, where the
-       bench's byte-exact check of the model's packets does not apply.
    * - 93: ``state == TRANSFORM`` stuck at 1 for ``magnitude_sum``
      - The sums are then cleared in every cycle without an addition. Both
        are accumulated in consecutive cycles and read in the cycle after the

@@ -108,6 +108,8 @@ class Packet:
         self.level = STATION_RMS
         self.outcome = ARRIVES
         self.overrun = False
+        # data symbol number: its 24 data subcarrier points, in place of the mapped ones
+        self.data_points = {}
 
     @property
     def last_line(self):
@@ -144,6 +146,10 @@ class Packet:
 
     def station(self):
         baseband = s1g.transmit(self.psdu, self.mcs, self.seed)
+        for symbol, points in self.data_points.items():
+            first = s1g.STF_SAMPLES + s1g.LTF_SAMPLES + s1g.SYMBOL_SAMPLES * (s1g.SIG_SYMBOLS + symbol)
+            tones = s1g.data_tones(points, s1g.SIG_SYMBOLS + symbol)
+            baseband[first:first + s1g.SYMBOL_SAMPLES] = s1g.ofdm_symbol(tones)
         return channelizer.Station(baseband, self.channel, self.first_line - channelizer.INTERPOLATION_HALF,
                                    rms=self.level, frequency_offset_hz=self.frequency_offset_hz, paths=self.paths)
 
@@ -578,6 +584,65 @@ def coef_swap(seed):
     return case
 
 
+def erasure_points(packet, flip_step, kept):
+    """Points of the first data symbol that put every coded bit of one error event at a decision
+    boundary except position kept, or None where that would make another soft value wrong.
+
+    The event is the one of the input bit at flip_step. Its other coded bits read as 0, so only
+    position kept (a 1) tells the decoder's path from the one with that bit inverted.
+    """
+    bits_per_subcarrier, rate, _ = s1g.MCS_TABLE[packet.mcs]
+    assert rate == 0 and bits_per_subcarrier == 4
+    assert s1g.SERVICE_BITS <= flip_step < s1g.SERVICE_BITS + 8 * packet.length
+    per_symbol = 24 * bits_per_subcarrier
+    scrambled = s1g.data_field_bits(packet.psdu, packet.mcs, packet.seed)
+    coded = s1g.bcc_encode(scrambled).reshape(-1)[:per_symbol]
+    inverted = scrambled.copy()
+    inverted[flip_step] ^= 1
+    event = np.nonzero(s1g.bcc_encode(inverted).reshape(-1)[:per_symbol] ^ coded)[0]
+    if kept not in event or coded[kept] != 1:
+        return None
+    positions = s1g.interleaver_positions(bits_per_subcarrier)
+    interleaved = np.zeros(per_symbol, dtype=np.uint8)
+    interleaved[positions] = coded
+    levels = np.array([[s1g.QAM_LEVELS[2][tuple(group[2 * axis:2 * axis + 2])] for axis in range(2)]
+                       for group in interleaved.reshape(-1, 4)], dtype=float)
+    axes = [int(positions[k]) // 2 for k in event]
+    if len(set(axes)) != len(axes):
+        return None
+    for k in event:
+        if k == kept:
+            continue
+        subcarrier, bit = divmod(int(positions[k]), 4)
+        axis = bit // 2
+        if bit % 2 == 0:
+            # On the sign bit's boundary (0) the inner bit reads as a strong 1.
+            if interleaved[positions[k] + 1] != 1:
+                return None
+            levels[subcarrier, axis] = 0.0
+        else:
+            levels[subcarrier, axis] = 2.0 * np.sign(levels[subcarrier, axis])
+    return (levels[:, 0] + 1j * levels[:, 1]) * s1g.QAM_NORMALIZATION[4]
+
+
+def soft_erasure(seed):
+    case = Case("soft_erasure", seed, us(760))
+    # Single-symbol 16-QAM packets whose decoding rests on soft position 70 alone, for two error
+    # events. The noise is 50 dB down, so that the boundary points read as 0 in the RTL too.
+    case.noise_level = STATION_RMS / 10
+    for step, (channel, flip_step) in enumerate(((4, 29), (11, 35))):
+        packet = case.packet(channel, 3, longest_psdu(3, 1), first_line=us(20 + 60 * step))
+        packet.frequency_offset_hz = 0.0
+        packet.paths = ((0, 1.0),)
+        points = erasure_points(packet, flip_step, 70)
+        while points is None:
+            packet.psdu = case.rng.integers(0, 256, packet.length, dtype=np.uint8).tobytes()
+            packet.seed = int(case.rng.integers(1, 128))
+            points = erasure_points(packet, flip_step, 70)
+        packet.data_points[0] = points
+    return case
+
+
 SCENARIOS = [
     ("workload", workload),
     ("rates", rates),
@@ -591,6 +656,7 @@ SCENARIOS = [
     ("tx_sweep", tx_sweep),
     ("coef_swap", coef_swap),
     ("overrun", overrun),
+    ("soft_erasure", soft_erasure),
 ]
 
 
