@@ -94,6 +94,74 @@ proc far_clock_pins {limit} {
   return $pins
 }
 
+proc pin_arrival {name} {
+  set pin [sta::find_pin $name]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    if {[dict exists $corners slow]} {
+      return [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  error "no clock arrives at $name"
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "INPUT" && [$term getSigType] ni {POWER GROUND}} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
+proc distance {from to} {
+  global dbu
+  return [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($dbu)}]
+}
+
+proc pin_name {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# Buffers of a branch, from its root down
+proc branch_buffers {root} {
+  set buffers [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach term [input_loads [instance_output $inst]] {
+      set load [$term getInst]
+      if {[string match {sg13g2_buf_*} [[$load getMaster] getName]] && [$load getName] ni $buffers} {
+        lappend buffers [$load getName]
+        lappend queue [$load getName]
+      }
+    }
+  }
+  return $buffers
+}
+
+# Clock nets from the clock ports through buffers, inverters and gates
+proc clock_nets {} {
+  global block
+  set nets {}
+  set queue [lmap port {clk_core clk_cfg clk_adc} {[$block findBTerm $port] getNet}]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach term [input_loads $net] {
+      set master [[[$term getInst] getMaster] getName]
+      if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master] ||
+          ([string match {sg13g2_*lgcp_*} $master] && [[$term getMTerm] getName] eq "CLK")} {
+        set output [instance_output [[$term getInst] getName]]
+        if {$output ni $nets && $output ni $queue} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # Gates and enable flops at the centroid of the registers, which is where
 # the regional trees meet. The scheduler can be placed far from it, and its
 # path to the enable flops has slack to spare.
@@ -210,8 +278,10 @@ set tap_instance(ungated) [add_tap clk_core clk_core_ungated $ungated_pins $hub]
 insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 -location [microns $hub] \
   -buffer_name clk_core_hub -net_name clk_core_hub
 
-# Trunk from the mid-south pin to the hub, a buffer every trunk_step
-set trunk_step 300.0
+# Trunk from the mid-south pin to the hub, a buffer every trunk_step. A
+# sg13g2_buf_16 still drives 450 um of wire with a clean edge, and a stage
+# less was 0.05 ns earlier at the hub than the 300 um step.
+set trunk_step 450.0
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_location [list [$pin_box xCenter] [$pin_box yCenter]]
 set length [expr {(abs([lindex $hub 0] - [lindex $pin_location 0]) + \
@@ -255,15 +325,161 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 1 -macro_clustering_max_diameter 50 \
-  -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+  -distance_between_buffers 300 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set clock_slew 0.2
+set clock_pin_reach 100.0
+
+# Branches of every tap but clk_adc, by their root buffers
+set taps [concat $regions {ungated mac clk_cfg}]
+set roots {}
+foreach tap $taps {
+  foreach term [input_loads [tap_net $tap]] {
+    if {[string match {sg13g2_buf_*} [[[$term getInst] getMaster] getName]]} {
+      lappend roots [list $tap [[$term getInst] getName]]
+    }
+  }
+}
+
+# The builder hangs some loads far from their driver, up to a leaf buffer
+# 970 um away, behind which the flops arrive about 0.35 ns after the mean of
+# the branch. Such a load moves to the nearest buffer of its own branch that
+# arrives no later and has a load to spare, which keeps the number of
+# stages. A buffer beside the load would add one.
+set far_load 250.0
+set max_loads 8
+set moved 0
+sta::worst_slack -max
+foreach root $roots {
+  set buffers [branch_buffers [lindex $root 1]]
+  foreach inst $buffers {
+    set buffer_arrival($inst) [pin_arrival $inst/X]
+    set buffer_place($inst) [lrange [[[$block findInst $inst] findITerm X] getAvgXY] 1 2]
+  }
+  foreach inst $buffers {
+    foreach load [input_loads [instance_output $inst]] {
+      set spot [lrange [$load getAvgXY] 1 2]
+      set reach [distance $buffer_place($inst) $spot]
+      set load_inst [[$load getInst] getName]
+      if {$reach < ($load_inst in $buffers ? $far_load : $clock_pin_reach)} {
+        continue
+      }
+      set below {}
+      if {$load_inst in $buffers} {
+        set below [branch_buffers $load_inst]
+      }
+      set best ""
+      set best_reach [expr {$reach / 2.0}]
+      foreach other $buffers {
+        if {$other eq $inst || $other in $below || $buffer_arrival($other) > $buffer_arrival($inst) + 0.02 ||
+            $buffer_arrival($other) < $buffer_arrival($inst) - 0.1 ||
+            [llength [input_loads [instance_output $other]]] >= $max_loads} {
+          continue
+        }
+        set other_reach [distance $buffer_place($other) $spot]
+        if {$other_reach < $best_reach} {
+          set best $other
+          set best_reach $other_reach
+        }
+      }
+      if {$best ne ""} {
+        $load disconnect
+        $load connect [instance_output $best]
+        incr moved
+      }
+    }
+  }
+}
+puts "clock: $moved far loads moved to a nearer buffer of their branch"
+estimate_parasitics -placement
+
+# Loads still far from their driver share a repeater halfway. Where the
+# driver's own driver has few loads, the repeater hangs from that net and
+# takes the place of the driver's stage, so the far loads keep their number
+# of stages. Else it goes behind the driver. The parent may have at most
+# four loads, since eight repeaters on one parent net made a demodulator
+# leaf 0.02 ns later than a repeater behind its driver.
+set far_repeat 500.0
+set repeats [dict create]
+foreach root $roots {
+  foreach inst [branch_buffers [lindex $root 1]] {
+    set source [lrange [[[$block findInst $inst] findITerm X] getAvgXY] 1 2]
+    foreach load [input_loads [instance_output $inst]] {
+      set spot [lrange [$load getAvgXY] 1 2]
+      if {[distance $source $spot] > $far_repeat} {
+        dict lappend repeats $inst [list $load [lmap from $source to $spot {expr {($from + $to) / 2.0}}]]
+      }
+    }
+  }
+}
+set master [[ord::get_db] findMaster sg13g2_buf_16]
+set serial 0
+set behind {}
+dict for {inst group} $repeats {
+  set middle [lmap index {0 1} {expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1 $index}]] / [llength $group])}}]
+  set loads [lmap item $group {lindex $item 0}]
+  set input [[[$block findInst $inst] findITerm A] getNet]
+  set parent NULL
+  foreach term [$input getITerms] {
+    if {[$term isOutputSignal]} {
+      set parent [$term getInst]
+    }
+  }
+  if {$parent ne "NULL" && [string match {sg13g2_buf_*} [[$parent getMaster] getName]] &&
+      [llength [input_loads $input]] < 4} {
+    incr serial
+    set repeater [odb::dbInst_create $block $master clock_repeater_$serial]
+    $repeater setLocation {*}$middle
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $input
+    set output [odb::dbNet_create $block clock_repeater_$serial]
+    $output setSigType CLOCK
+    [$repeater findITerm X] connect $output
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+  } else {
+    lappend behind [list [[instance_output $inst] getName] [lmap load $loads {pin_name $load}] [microns $middle]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach repeat $behind {
+  lassign $repeat net pins middle
+  insert_buffer -net $net -load_pins [lmap pin $pins {sta::find_pin $pin}] -buffer_cell sg13g2_buf_16 \
+    -location $middle -buffer_name clock_repeater
+}
+puts "clock: [dict size $repeats] repeaters for far loads, [llength $behind] of them behind their driver"
+
+# A level of the tree shorter than the buffer distance gets no buffer, so
+# its driver can see twice the loads that Liberty allows (16 on clk_cfg with
+# a buffer distance of 400 um). The loads of such a net are split by
+# position into groups, each behind a buffer of its own.
+foreach net [clock_nets] {
+  set loads [input_loads $net]
+  if {[llength $loads] <= $max_loads} {
+    continue
+  }
+  set places [lsort -real -index 1 [lmap load $loads {list [pin_name $load] {*}[lrange [$load getAvgXY] 1 2]}]]
+  set groups [expr {int(ceil([llength $places] / double($max_loads)))}]
+  set size [expr {int(ceil([llength $places] / double($groups)))}]
+  for {set first 0} {$first < [llength $places]} {incr first $size} {
+    set group [lrange $places $first [expr {$first + $size - 1}]]
+    set center [lmap index {1 2} {expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place $index}]] / [llength $group]}}]
+    insert_buffer -net [$net getName] -load_pins [lmap place $group {sta::find_pin [lindex $place 0]}] \
+      -buffer_cell sg13g2_buf_16 -location [microns $center] -buffer_name clock_split
+  }
+  puts "clock: [$net getName] split into $groups groups of its [llength $places] loads"
+}
+detailed_placement
 estimate_parasitics -placement
 
 # The builder hangs SRAMs from across the die on one buffer, and leaves some
 # flops on long branch nets, so their clock pins see a slow edge. Each slow
 # or far clock pin gets a buffer beside it.
-set clock_slew 0.2
-set clock_pin_reach 100.0
 set buffered_pins [lsort -unique [concat [slow_clock_pins $clock_slew] [far_clock_pins $clock_pin_reach]]]
 puts "clock: [llength $buffered_pins] clock pins get a buffer beside them"
 foreach pin $buffered_pins {
@@ -288,7 +504,6 @@ set sram_lead 0.2
 set delay_cell sg13g2_buf_2
 set tolerance 0.04
 set lead [dict create flops $flop_lead sram $sram_lead mac $flop_lead]
-set taps [concat $regions {ungated mac clk_cfg}]
 set branches {}
 foreach tap $taps {
   foreach term [[tap_net $tap] getITerms] {
@@ -358,11 +573,74 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Early leaves. The latest leaf of clk_core and clk_cfg together may come
+# at most spread_limit after the earliest, so an early leaf gets buffers
+# ahead of it, ahead of its driver where every load of the net is early.
+# A sg13g2_buf_2 is counted as 0.1 ns.
+set spread_limit 0.5
+sta::worst_slack -max
+set leaf_arrival [dict create]
+foreach tap $taps {
+  foreach name [tree_sinks [tap_net $tap]] {
+    dict set leaf_arrival $name [pin_arrival $name]
+  }
+}
+set floor [expr {[tcl::mathfunc::max {*}[dict values $leaf_arrival]] - $spread_limit}]
+set early_nets [dict create]
+dict for {name time} $leaf_arrival {
+  if {$time < $floor} {
+    dict lappend early_nets [[[sta::sta_to_db_pin [sta::find_pin $name]] getNet] getName] $name
+  }
+}
+set raised 0
+dict for {net_name names} $early_nets {
+  set net [$block findNet $net_name]
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  set targets {}
+  if {[llength $names] == [llength [input_loads $net]] && $driver ne "NULL" &&
+      [string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+    lappend targets [$driver getName]/A [tcl::mathfunc::min {*}[lmap name $names {dict get $leaf_arrival $name}]]
+  } else {
+    foreach name $names {
+      lappend targets $name [dict get $leaf_arrival $name]
+    }
+  }
+  foreach {target time} $targets {
+    set count [expr {int(ceil(($floor - $time) / 0.1))}]
+    set term [sta::sta_to_db_pin [sta::find_pin $target]]
+    set location [microns [lrange [$term getAvgXY] 1 2]]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      incr serial
+      insert_buffer -net [[$term getNet] getName] -load_pins [sta::find_pin $target] -buffer_cell $delay_cell \
+        -location $location -buffer_name clock_delay_$serial
+    }
+    incr raised $count
+  }
+}
+puts [format "clock: %d leaves before %.3f ns, %d buffers ahead of them" \
+  [llength [concat {*}[dict values $early_nets]]] $floor $raised]
+detailed_placement
+estimate_parasitics -placement
+
 set slow_pins [slow_clock_pins $clock_slew]
 foreach pin $slow_pins {
   puts [format "clock slew: %s %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
 }
 puts "clock slew: [llength $slow_pins] clock pins over $clock_slew ns"
+set crowded 0
+foreach net [clock_nets] {
+  set loads [llength [input_loads $net]]
+  if {$loads > $max_loads} {
+    puts "clock fanout: [$net getName] $loads loads"
+    incr crowded
+  }
+}
+puts "clock fanout: $crowded clock nets over $max_loads loads"
 
 check_placement -verbose
 foreach tap $taps {
