@@ -12,7 +12,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # slew, capacitance and fanout, then setup before the clock tree
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
+repair_timing -setup -setup_margin $place_setup_margin -max_utilization $max_utilization \
   -repair_tns $place_repair_tns
 global_connect
 

@@ -57,8 +57,8 @@ puts "repair: [llength $wide] signal nets with more than 8 loads: $wide"
 # Hold is repaired at both corners, since the SRAMs' hold at the slow corner
 # exceeds that of their fast view.
 set hold_margin 0.03
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
-  -repair_tns $repair_tns
+repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization -skip_last_gasp \
+  -repair_tns $cts_repair_tns
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 global_connect
 

@@ -61,15 +61,56 @@ global_route -congestion_report_file $build/route_global_congestion.rpt -congest
 # pins (their own limit is 0.595 ns), which came out up to 22% over.
 estimate_parasitics -global_routing
 puts "global route: [slack_summary]"
-global_route -start_incremental
 set_max_transition $route_slew_limit [current_design]
+global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
-  -repair_tns $repair_tns
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/route_global_repaired.rpt
-global_connect
+
+# SRAM inputs
+# Detailed routing and sign-off's slow extraction took SRAM data pins from
+# 0.56 ns of slew here to 0.77 ns, against their limit of 0.595 ns. Each
+# SRAM input over half its limit gets a buffer beside the pin.
+set sram_pin_slew 0.3
+set sram_buffers 0
+set pin_clearance [ord::microns_to_dbu 4.0]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set name [[$term getMTerm] getName]
+    if {[$term getIoType] ne "INPUT" || [$term getNet] eq "NULL" || [string match *CLK $name]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/$name]
+    if {[get_property $pin slew_max] <= $sram_pin_slew} {
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    set box [$inst getBBox]
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $pin_clearance : [$box yMax] + $pin_clearance}]
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_input_buffer
+    incr sram_buffers
+  }
+}
+puts "repair: $sram_buffers SRAM inputs buffered"
+
+# Two rounds of timing repair. Legalization and the new routes of the first
+# round's cells took 0.2 ns of its gain back, which the second round repairs
+# on the new routes.
+for {set round 1} {$round <= 2} {incr round} {
+  if {$round > 1} {
+    estimate_parasitics -global_routing
+    puts "repair round $round: [slack_summary]"
+    global_route -start_incremental
+  }
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
+    -repair_tns $repair_tns
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/route_global_repaired_$round.rpt
+  global_connect
+}
 check_placement -verbose
 
 # Diodes on the global routes. A round after detailed routing reroutes the

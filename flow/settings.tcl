@@ -128,14 +128,21 @@ set place_density 0.62
 # each pin took over 13,000 cells, so a tie serves up to eight pins.
 set tie_fanout 8
 set port_buffer sg13g2_buf_4
-set setup_margin 0.0
-# Repair after the tree and at global route works on the worst endpoint
-# only. A full TNS repair took over ten minutes at 439 failing endpoints.
-# Before the tree every failing endpoint is repaired, since the RTL leaves
-# only a few dozen.
+# Setup read 1.2 ns worse at global route than after the tree in the release
+# run of eeed583, and repair there is slow. Placement and the tree are
+# therefore repaired with a margin, which global route then spends.
+set place_setup_margin 0.5
+set cts_setup_margin 0.3
+set setup_margin 0.1
+# Repair at global route works on the worst endpoint only. A full TNS
+# repair there took over ten minutes at 439 failing endpoints. Before global
+# route a share of the failing endpoints is repaired.
 set repair_tns 0
+set cts_repair_tns 20
 set place_repair_tns 100
-set max_utilization 70
+# The block came out at 69% with a limit of 70%, and repair stopped there
+# (RSZ-0025) with parasitics of the fitted wire RC.
+set max_utilization 75
 
 # Library pin of a tie cell, for repair_tie_fanout
 proc tie_port {level} {
