@@ -77,7 +77,10 @@ global_connect
 # flops, and the hold logic in front of them, up to 200 um from the macro,
 # which costs a ns of a path that starts with 5.5 ns of access time. They
 # are moved to their pin, just outside the halo, and legalized later. The
-# walk from the pin stops at the flop, and after three gates.
+# walk from the pin stops at the flop, and after three gates. Buffers do not
+# count as gates: the timing-driven round buffers the net to a read flop that
+# it placed far away, and a walk that stopped in those buffers left
+# u_ring3.a_read_data[1] 1.6 mm from its macro (-0.77 ns).
 proc register_cone {net depth} {
   set cells {}
   foreach load [$net getITerms] {
@@ -86,12 +89,13 @@ proc register_cone {net depth} {
     }
     set cell [$load getInst]
     lappend cells $cell
-    if {[[$cell getMaster] isSequential] || $depth == 0} {
+    set buffer [string match sg13g2_buf_* [[$cell getMaster] getName]]
+    if {[[$cell getMaster] isSequential] || ($depth == 0 && !$buffer)} {
       continue
     }
     foreach term [$cell getITerms] {
       if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-        lappend cells {*}[register_cone [$term getNet] [expr {$depth - 1}]]
+        lappend cells {*}[register_cone [$term getNet] [expr {$buffer ? $depth : $depth - 1}]]
       }
     }
   }
