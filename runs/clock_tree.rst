@@ -202,3 +202,85 @@ The latest sinks are the far pins behind their own buffer, so the next tree
 should balance those buffers into the branch leads instead of adding them on
 top, and try a buffer distance between 200 and 500 um against the fanout
 limit. Neither was run.
+
+Fourth version: far loads, repeaters and early leaves (ecc07e1)
+---------------------------------------------------------------
+
+The expanded clock paths of the third version's latest leaves showed where
+the time went. The latest demodulator leaf (``u_ring1.b_read_data``,
+3.15 ns at the CTS estimate) was not behind a far-pin buffer after all. A
+level-7 buffer drove leaf buffers 970 um away, so the edge arrived with
+0.48 ns of slew, which cost about 0.35 ns. ``clk_cfg``'s reset synchronizer
+sat behind two wires of about 750 um and a pin buffer. The 200 um buffer
+distance also put 13 ``sg13g2_buf_16`` stages behind the demodulator tap, at
+about 0.13 ns each, and the trunk took 0.62 ns to the hub.
+
+The tree now works as follows:
+
+* a buffer every 300 um in the builder, and a trunk step of 450 um, which
+  gives two trunk buffers instead of three (hub 0.568 ns instead of 0.621 ns),
+* a load more than 250 um (a buffer) or 100 um (a clock pin) from its driver
+  moves to the nearest buffer of its own branch that arrives between 0.1 ns
+  earlier and 0.02 ns later and has a load to spare, which keeps the number of
+  stages (65 loads),
+* loads still more than 500 um away share a ``sg13g2_buf_16`` repeater
+  halfway, hung from the driver's own driver where that net has fewer than
+  four loads (18 repeaters),
+* clock nets over eight loads are split by position, each group behind a
+  buffer of its own (none at 300 um, two nets of 16 loads at 400 um),
+* after the branch balancing, every leaf of ``clk_core`` and ``clk_cfg``
+  earlier than 0.5 ns before the latest leaf is raised by ``sg13g2_buf_2``
+  cells (2,056 leaves, 336 buffers).
+
+On the placed block of the eeed583 release run, with placement parasitics at
+the slow corner (``flow/cts.tcl``'s own report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Third version, earliest / mean / latest (ns)
+     - Fourth version, earliest / mean / latest (ns)
+   * - chan
+     - 2.481 / 2.626 / 2.806
+     - 2.313 / 2.389 / 2.543
+   * - sync
+     - 2.536 / 2.675 / 2.852
+     - 2.261 / 2.351 / 2.452
+   * - demod
+     - 2.502 / 2.775 / 3.154
+     - 2.296 / 2.423 / 2.750
+   * - dec
+     - 2.493 / 2.609 / 2.780
+     - 2.300 / 2.401 / 2.587
+   * - ungated
+     - 2.463 / 2.666 / 2.913
+     - 2.284 / 2.350 / 2.499
+   * - mac
+     - 2.706 / 2.711 / 2.716
+     - 2.330 / 2.335 / 2.341
+   * - clk_cfg
+     - 2.614 / 2.684 / 3.208
+     - 2.282 / 2.319 / 2.782
+   * - spread, clk_core / with clk_cfg
+     - 0.691 / 0.745
+     - 0.489 / 0.521
+   * - setup WNS before repair
+     - -1.653
+     - -1.294
+
+No clock pin is over 0.2 ns of slew in either, and no clock net of the
+fourth version has more than eight loads. Trials that did not serve:
+buffers at every branch point (``-branching_point_buffers_distance 100``)
+made the tree deeper (sync flop mean 2.99 ns); a 400 um buffer distance gave
+the lowest insertion (2.685 ns) but left a 0.72 ns spread; a repeater for
+each far load put eight loads on one demodulator buffer; a spread limit of
+0.45 ns needed 907 delay buffers and cost 0.13 ns of setup, since the MAC
+output flops moved later.
+
+On the placed block of the new repair margins (trial build ``t2``),
+global route read -1.018 ns before repair with this tree, against -1.440 ns
+with the third version (trial build ``t1``), and -0.174 ns against -0.275 ns after it.
+The combined spread of 0.52 ns leaves little of the 0.6 ns limit for
+extraction, which added 0.14 ns to the third version's skew; the routed
+figures are in the release record.

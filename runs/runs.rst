@@ -191,3 +191,33 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0 (DRC and LVS pass)
      - 2,231,458 (sign-off)
      - ``release.rst``
+   * - repair margins and SRAM input buffers (trial ``t1``)
+     - 10b06a6 with the margins and SRAM buffers
+     - global route
+     - -0.275
+     - -4.5
+     - -0.007
+     - 0
+     -
+     - 3,070,599
+     - ``repair_margins.rst``
+   * - with the fourth clock tree (trial ``t2``)
+     - as ``t1`` with ecc07e1's tree
+     - global route
+     - -0.174
+     - -2.3
+     - -0.054
+     - 0
+     -
+     -
+     - ``repair_margins.rst``, ``clock_tree.rst``
+   * - with two repair rounds at global route (trial ``t3``)
+     - 7ea0e1b's flow on 10b06a6's netlist
+     - global route
+     - -0.115
+     - -0.4
+     - +0.030
+     - 0
+     -
+     - 3,062,826
+     - ``repair_margins.rst``
