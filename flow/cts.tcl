@@ -434,7 +434,7 @@ dict for {inst group} $repeats {
     $repeater setLocation {*}$middle
     $repeater setPlacementStatus PLACED
     [$repeater findITerm A] connect $input
-    set output [odb::dbNet_create $block clock_repeater_$serial]
+    set output [odb::dbNet_create $block clock_repeater_${serial}_net]
     $output setSigType CLOCK
     [$repeater findITerm X] connect $output
     foreach load $loads {

@@ -4,6 +4,22 @@ read_stage fill.odb
 set ::clock_tree_built 1
 read_constraints func
 
+# A net named like a cell makes the netlist unreadable for Yosys, which
+# stopped sign-off's gate-level runs on clock_repeater_1 of an earlier tree.
+# Such nets are renamed.
+set cell_names [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set cell_names [$inst getName] 1
+}
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[dict exists $cell_names [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "netlist: $renamed nets renamed apart from cells"
+
 # Databases are written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb
 write_def $build/final.def
