@@ -311,16 +311,16 @@ views at 1.32 V, -55 C, the nearest that the kit provides.
 Known limitations
 =================
 
-The release run of eeed583 ended with ``SIGNOFF FAIL``. What affects the
+The release run of a02ae9e ended with ``SIGNOFF FAIL``. What affects the
 chip:
 
-* Routed timing misses setup by 0.730 ns in ``func`` at the slow corner on 47
-  endpoints (the channelizer's FFT multiplier). Hold and the shift mode pass.
-* Slew is over the limit on four SRAM data pins at the slow corner (0.768 ns
-  against 0.595), and one net breaks the antenna ratio (207 against 200).
-* Sign-off's proof of the final netlist against the RTL leaves 7,199
-  registers unmatched or unproved, although every bench run passes on both
-  netlists.
+* Routed timing misses setup by 0.284 ns in ``func`` at the slow corner on 14
+  endpoints (the demodulator's FFT multiplier), and hold by 0.018 ns at the
+  fast corner on three data pins of the SRAM u_survivor0, in both modes.
+* Slew is over the limit on three SRAM data pins at the slow corner (0.645 ns
+  against 0.595), and one net breaks the antenna ratio (223 against 200).
+* ``clk_core`` port skew is 0.509 ns against 0.5 ns, on four port registers
+  of the MAC output.
 * LVS passes with the SRAMs as the kit's black boxes, so their contents are
   not compared.
 * IR drop is judged with the block fed over every TopMetal1 pin, so the

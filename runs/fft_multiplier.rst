@@ -69,8 +69,28 @@ at -0.730 ns with 47 endpoints failing. The channelizer uses the same
 ``fft_engine``, but its worst path runs through 30 logic stages with no load
 above 0.13 pF (runs/release.rst), so there it is the multiplier's depth at
 the slow corner rather than a detour. A third multiplier stage (about 200
-flops and one cycle of product latency) or a synthesis delay target below the
-period are the candidates; neither was tried.
+flops and one cycle of product latency) is the candidate that is left.
+
+A synthesis delay target does not help. ABC's timing reads the Liberty's
+default wire load ("30k"), under which it finds a 42 ns path elsewhere in
+the unit, so the multiplier is never its critical path. A target of 3.5 ns
+or 2.5 ns instead of the period gave the same netlist of
+``channelizer_transform`` alone. Without the wire load ABC's worst path is
+9.9 ns, still above any target, and the multiplier's unloaded path grew from
+3.66 to 3.81 ns. Yosys's ``booth`` pass made the same path 4.54 ns long.
+
+After the repair margins and the fourth clock tree (trial ``t3``,
+``runs/repair_margins.rst``), the multiplier is the only endpoint under
+-0.03 ns at global route, at -0.12 ns. That path starts at the operand
+register ``operand_bottom_imag[3]``, runs through 25 gates of drive 1 and
+2, and its capture flop's clock arrives 0.36 ns before the launch flop's
+(0.16 ns after reconvergence credit)::
+
+   2.427   operand_bottom_imag[3]_reg/CLK
+   3.515   place30323/X (sg13g2_buf_4), end of the operand fan-out
+   8.779   u_multiplier.imag_real_high[21]_reg/D
+   9.011   capture clock (2.067 ns network delay)
+   -0.115  slack
 
 Trial
 -----

@@ -1,6 +1,121 @@
 Release runs
 ============
 
+Release run of a02ae9e
+----------------------
+
+``make signoff THREADS=6`` from a clean checkout of commit a02ae9e, with an
+empty home folder. The run of 40edeba before it (below) showed that the
+repeater nets of the new clock tree shared their cells' names, which Yosys
+refuses, so while this run was in detailed route its ``flow/finish.tcl`` was
+replaced by that of 502ec19, which renames such nets (10 of them here).
+Every other file is a02ae9e's. A second run of 40edeba's sign-off ran beside
+it (eight threads), so the times are longer than they would be alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - detailed placement
+     - +0.343
+     - 0.0
+     - -0.264 (ideal clocks)
+     - 0.5 ns repair margin
+   * - clock tree
+     - -1.378
+     - -6.3
+     - -1.281
+     - latest leaf 2.756 ns, clk_core spread 0.52 ns (placement estimate)
+   * - repair after the tree
+     - +0.227
+     - 0.0
+     - +0.017
+     -
+   * - global route, before repair
+     - -1.506
+     - -129.2
+     - -0.128
+     - no overflow, 160 SRAM inputs buffered
+   * - global route, after two rounds
+     - -0.350
+     - -29.3
+     - +0.030
+     - first round -0.511 ns after legalization
+   * - detailed route
+     -
+     -
+     -
+     - 0 violations, one diode round (4 nets)
+   * - finish, nominal extraction
+     - -0.278
+     - -1.1
+     - -0.120
+     - design area 3,055,980 um2 (69%)
+
+Sign-off of a02ae9e
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off ran with the rows of ``signoff/pending`` as of 40edeba. Design,
+bench (12 runs and the extra bench), placement, size, structure, grid,
+equiv, coverage (lines 97.6%, branches 96.7%), parasitics, corners, macros,
+crossings, power, exceptions, constrained, SDC, routing, IR drop, LVS and rtl
+passed. Gatesim, mutants and DRC were still running when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -0.284 ns in ``func`` at the slow corner, 14 endpoints, 1.39 ns
+       in all, worst ``u_demod.u_fft.operand_twiddle_real[11]_reg`` to
+       ``u_multiplier.real_real_high[23]_reg``; hold -0.018 ns at the fast
+       corner on 3 SRAM data pins (``u_survivor0.u_macro/A_DIN[40]`` from
+       ``u_decoder.u_acs.decision[40]_reg``), in both modes
+   * - electrical
+     - slew over the limit on 3 SRAM data pins at the slow corner
+       (``u_estimates.u_macro/A_DIN[60]`` 0.645 ns against 0.595)
+   * - antenna
+     - one net at a ratio of 222.94 against 200 (``net36306`` on Metal3 at
+       ``fanout33694/A``)
+   * - clocks
+     - port skew of ``clk_core`` 0.509 ns against 0.5, ``u_mac_out.fill[2]_reg``
+       at 2.739 ns against a mean of 2.23 ns, 4 of 63 port registers over
+   * - rtl
+     - pass: 83 of 83 outputs, 2,728 of 2,728 SRAM inputs and 15,892 of
+       15,898 registers proved, no difference in 64 random runs
+   * - IR drop (static, typical supply, fed over every TopMetal1 pin)
+     - pass, VDD 1.31 mV worst (0.11%), VSS 1.53 mV
+
+The worst setup path is the demodulator's FFT multiplier again, with four
+``wire*`` buffers on its way (``runs/fft_multiplier.rst``): its operand and
+product halves were placed apart. The channelizer's multiplier, worst in the
+run of eeed583, no longer appears among the failing endpoints.
+
+Run of 40edeba, stopped
+-----------------------
+
+``make signoff THREADS=8`` from a clean checkout of 40edeba was stopped in
+sign-off. Its clock tree named ten repeater nets like their cells
+(``clock_repeater_1`` to ``10``), so Yosys refused the final netlist and
+gatesim, power, IR, equiv, rtl, structure and crossings stopped with an
+error. Its placement had also left ``u_ring3.a_read_data[1]_reg`` 1.6 mm from
+its SRAM, since the walk from the SRAM pin stopped in two buffers of the
+timing-driven round (fixed in f8ed6a7): -0.594 ns at detailed placement,
+-0.782 ns after the tree, -0.414 ns at global route and -0.883 ns at
+extraction. Its antenna check passed. With the finish stage of 502ec19 run
+again on its ``fill.odb``, ``signoff run signoff/caloocan_rx.toml --only
+rtl,equiv,structure,crossings,gatesim -j 4`` passed all five. The rtl check
+proved all 83 outputs, all 2,728 SRAM inputs and 15,892 of 15,898
+registers' next states of the final netlist, and found no difference in 64
+random runs of 20,000 cycles (1,919 s), against 7,199 registers and 142 SRAM
+inputs not proved in the run of eeed583.
+
+
 Release run of eeed583
 ----------------------
 

@@ -101,3 +101,26 @@ with the ``func`` SDC, that Liberty reads WNS -0.922 ns and TNS
 -15.0 ns against -0.963 ns and -31.8 ns for the kit's, so the kit's view is
 the more pessimistic one for repair, as ``runs/parasitic_estimates.rst``
 found.
+
+Second round on every failing endpoint
+--------------------------------------
+
+The release run of a02ae9e (``runs/release.rst``) left 350 endpoints failing
+after the first round at global route, because a round works on the worst
+endpoint only and stops when that one cannot be improved (the demodulator's
+FFT multiplier, ``runs/fft_multiplier.rst``). Trial ``t6`` ran the same
+global route from that run's ``repair_post_cts.odb`` at two threads, with the
+second round repairing every failing endpoint (``-repair_tns 100``).
+
+=====================================  ====================  ====================
+After global route                     Release run a02ae9e   ``t6``
+=====================================  ====================  ====================
+first round, after legalization        -0.511 / -27.8        -0.511 / -27.8
+second round, repair's own figure      (worst endpoint)      -0.324, 3 endpoints
+second round, after legalization       -0.350 / -29.3        -0.486 / -1.0
+=====================================  ====================  ====================
+
+The full round clears almost every endpoint but leaves the worst one
+0.14 ns further behind, since its 178 resized cells and 85 buffers move
+that path's cells in legalization. A full round followed by a round on the
+worst endpoint is the next thing to try; it was not run.

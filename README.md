@@ -13,33 +13,33 @@ port.
 
 Figures come from the runs named; a run's record in `runs/` gives its
 command. The block is not signed off. The release run (`make signoff` from
-a clean checkout at eeed583, the first section of `runs/release.rst`) ended
-with `SIGNOFF FAIL`, and `signoff/pending` lists every open check with its
-figure.
+a clean checkout at a02ae9e, with the finish stage of 502ec19, the first
+section of `runs/release.rst`) ended with `SIGNOFF FAIL`, and
+`signoff/pending` lists every open check with its figure.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | release run, eeed583 |
-| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | release run, eeed583 |
-| Bench runs (twelve, on RTL) | all pass | 12 of 12 | release run, eeed583 |
-| Bench runs on the synthesized and final netlists | all pass | all pass | release run, eeed583 |
-| Final netlist against the RTL (sign-off `rtl`) | proved equal | 7,199 registers not proved, most unmatched by name (open) | release run, eeed583 |
-| Coverage of lines and branches | 90% | passes | release run, eeed583 |
-| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 (open) | release run, eeed583 |
-| Cells | 214,000 | 106,582, buffers and ties aside | release run, eeed583 |
+| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | release run, a02ae9e |
+| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | release run, a02ae9e |
+| Bench runs (twelve, on RTL) | all pass | 12 of 12 | release run, a02ae9e |
+| Bench runs on the synthesized and final netlists | all pass | not finished when this was written (passed on the run of 40edeba with the finish stage of 502ec19) | release run, a02ae9e |
+| Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,892 of 15,898 registers, the rest by random runs) | release run, a02ae9e |
+| Coverage of lines and branches | 90% | 97.6% and 96.7% | release run, a02ae9e |
+| Mutants caught | 26 of 30, 14 of 20 control | not finished when this was written; 26 of 30 and 17 of 20 with the extra bench on 10b06a6's RTL | release run, a02ae9e |
+| Cells | 214,000 | 105,922, buffers and ties aside | release run, a02ae9e |
 | Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um | RTL freeze |
-| Starting utilization | 54% at 1.4:1 | 54.5% | release run of 126ecb9, gated share check |
-| Placed setup WNS in `func`, slow corner | -0.35 ns or better | -0.107 ns, TNS -0.3 ns | release run, eeed583 |
-| Routed setup and hold, every mode and corner | met | setup -0.730 ns in `func` at slow (open); hold and `shift` met | release run, eeed583 |
-| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 3.252 ns, skew 0.835 ns, window 0.001 ns, u_survivor0 0.053 ns late (open) | release run, eeed583, trunk report of 607453e |
-| Clock-pin slew at typical, clock fanout | 150 ps, 8 | met | release run, eeed583 |
-| Slew and capacitance | Liberty limits | 4 SRAM data pins over in slew (open) | release run, eeed583 |
-| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS and routing clean | release run, eeed583 |
-| Antennas | clean | one net at a ratio of 207 against 200 (open) | release run, eeed583 |
-| Workload power | reported | 160.4 mW at typical (clock 76.1, SRAMs 3.6 as estimate, leakage 0.03) | release run, eeed583 |
-| Static IR drop | 3% per rail | VDD 0.16%, VSS 0.10% at the typical supply, fed over every TopMetal1 pin | release run, eeed583 |
-| Scan shift through every chain | passes | eight chains pass (2,550 x5, 2,545, 150, 240 flops) | release run, eeed583 |
-| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | release run, eeed583 |
+| Starting utilization | 54% at 1.4:1 | 54.5% | release run, a02ae9e, gated share check |
+| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.343 ns | release run, a02ae9e |
+| Routed setup and hold, every mode and corner | met | setup -0.284 ns in `func` at slow, 14 endpoints; hold -0.018 ns at fast on 3 SRAM data pins (open) | release run, a02ae9e |
+| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.865 ns, skew 0.778 ns, window 0.000 ns, four SRAMs up to 0.043 ns late (open) | release run, a02ae9e, trunk report |
+| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | slew and fanout met, port skew 0.509 ns (open) | release run, a02ae9e |
+| Slew and capacitance | Liberty limits | 3 SRAM data pins over in slew, worst 0.645 ns against 0.595 (open) | release run, a02ae9e |
+| DRC, LVS, routing | clean | DRC not finished when this was written, LVS and routing clean | release run, a02ae9e |
+| Antennas | clean | one net at a ratio of 223 against 200 (open) | release run, a02ae9e |
+| Workload power | reported | passes; the figure is in the run's report, not yet read | release run, a02ae9e |
+| Static IR drop | 3% per rail | VDD 0.11%, VSS 0.13% at the typical supply, fed over every TopMetal1 pin | release run, a02ae9e |
+| Scan shift through every chain | passes | eight chains pass (2,548 x5, 2,544, 150, 240 flops) | release run, a02ae9e |
+| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | release run, a02ae9e |
 
 ![Routed layout](runs/layout.png)
 
@@ -56,27 +56,30 @@ What is closed: the specification and the interface specification, the
 review table, the reference model and its test vectors, the full RTL, the
 self-checking testbench, the constraints of both modes, the flow from
 synthesis to GDS with its checks, and the hand-off views (`make views`,
-described in the Hand-off views document). The netlists behave as the RTL in
-every bench run since synthesis leaves out Yosys's `peepopt`
-(`runs/netlist_mismatch.rst`). Crossings, structure, size, clocks, hold, the
-shift mode, power and IR drop, LVS and routing pass.
+described in the Hand-off views document). The final netlist is proved equal
+to the RTL by sign-off's `rtl` check since synthesis keeps memories' words
+and read flops (`flow/synth.tcl`), and behaves as the RTL in every bench run.
+Crossings, structure, size, hold inside the block apart from three SRAM data
+pins, the shift mode, power and IR drop, LVS and routing pass.
 
 What is open, each with its figure in `signoff/pending`:
 
-* The clock tree: its buffer every 200 um and a buffer beside each far
-  clock pin met the fanout and clock-slew limits but put the latest sink at
-  3.252 ns (3.0 allowed) and clk_core skew at 0.835 ns (0.6 allowed).
-* Setup in `func` at the slow corner, -0.730 ns on 47 endpoints of the
-  channelizer's FFT multiplier. The demodulator's multiplier was split round
-  the SRAM u_survivor1; a placement fence for it stopped global placement
-  (`runs/fft_multiplier.rst`).
+* Setup in `func` at the slow corner, -0.284 ns on 14 endpoints of the
+  demodulator's FFT multiplier, whose halves the placer puts on both sides of
+  an SRAM (`runs/fft_multiplier.rst`). Repair margins before global route and
+  two repair rounds there took the run from -0.730 ns (`runs/repair_margins.rst`).
+* Hold at the fast corner, -0.018 ns on three data pins of u_survivor0.
+* The clock tree (`runs/clock_tree.rst`): insertion delay is met, but the
+  MAC output flops span 0.78 ns against the 0.6 ns skew limit, clk_core port
+  skew is 0.509 ns against 0.5 ns, and four SRAMs are clocked up to 0.043 ns
+  after their earliest capture flop.
+* Slew on three SRAM data pins, and one antenna net at a ratio of 223.
 * The ECO stage (`make eco`) exists but its detailed route does not converge,
   so it is not in the chain to GDS (`runs/eco.rst`).
-* Slew on four SRAM data pins, and one antenna net (the diode round has a
-  margin since 450c248, not yet run).
-* Sign-off's `rtl` proof, which leaves most registers unmatched by name.
-* Five surviving mutants, each equivalent or not observable at the ports
-  (Verification document, Mutants).
+* Mutants reach 26 of 30 only with the `soft_erasure` case, which runs as an
+  extra bench of the sign-off configuration because `design.json` holds
+  twelve runs at most. The twelve runs alone catch 25 of 30, and that figure
+  binds at a release (Verification document, Mutants).
 * Fitted wire parasitics exist (`runs/parasitic_estimates.rst`) but stopped
   global-route repair at the utilization limit, so the flow keeps the
   platform's values.
@@ -85,7 +88,7 @@ What is open, each with its figure in `signoff/pending`:
 
 Release 1.0 is not made: the block is not signed off, and `signoff run
 --release` was not run, since its bars fail on every open item above.
-Chip integration can take the views of the release run of eeed583 as a
+Chip integration can take the views of the release run of a02ae9e as a
 preliminary hand-off with those items open.
 
 ## Building and testing
