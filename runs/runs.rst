@@ -221,3 +221,33 @@ Hold is at the fast corner. Cell area excludes macros.
      -
      - 3,062,826
      - ``repair_margins.rst``
+   * - release run, ``make signoff`` from a clean checkout, stopped in sign-off
+     - 40edeba
+     - GDS, part of sign-off
+     - -0.883 (nominal extraction)
+     - -3.3
+     - -0.046
+     - 0
+     - 0 after the diode round
+     - 3,056,231 (route)
+     - ``release.rst``
+   * - release run, ``make signoff`` from a clean checkout
+     - a02ae9e, finish stage of 502ec19
+     - GDS, full sign-off, own checks
+     - -0.284 (sign-off)
+     - -1.39
+     - -0.018 (sign-off)
+     - 0
+     - 0 after the diode round
+     - 3,055,980 (route)
+     - ``release.rst``
+   * - second repair round on every endpoint (trial ``t6``)
+     - a02ae9e with ``-repair_tns 100`` in the second round
+     - global route
+     - -0.486
+     - -1.0
+     - +0.030
+     - 0
+     -
+     -
+     - ``repair_margins.rst``
