@@ -64,6 +64,9 @@ bench (12 runs and the extra bench), placement, size, structure, grid,
 equiv, coverage (lines 97.6%, branches 96.7%), parasitics, corners, macros,
 crossings, power, exceptions, constrained, SDC, routing, IR drop, LVS and rtl
 passed. Gatesim, mutants and DRC were still running when this record was written.
+The same gate-level runs passed on the netlists of the run of 40edeba (below),
+and the mutants check passed in CI at 502ec19, with the same RTL and bench
+(26 of 30, 17 of 20 control, with ``soft_erasure``).
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +93,23 @@ passed. Gatesim, mutants and DRC were still running when this record was written
        15,898 registers proved, no difference in 64 random runs
    * - IR drop (static, typical supply, fed over every TopMetal1 pin)
      - pass, VDD 1.31 mV worst (0.11%), VSS 1.53 mV
+
+The project's own checks ran on the same build folder beside sign-off, as
+``make`` targets of the same checkout (the list that ``make signoff`` runs
+after sign-off). Unit co-simulation (13 units, 0 mismatches), four-state (14
+outputs known on RTL, 13 on the final netlist), scan shift (chains of 2,548
+flops five times, 2,544, 150 and 240), gated share (86.3% of flops behind a
+regional gate, 54.5% starting utilization) and the hand-off views passed, and
+every fault trial was caught. The trunk report failed::
+
+   clk_core            15298     2.087   2.865   0.778  u_mac_out.fifo_channel[6][3]_reg/CLK
+   trunk: fail sram: func slow: u_ring3.u_macro/A_CLK at 2.276 ns, 0.043 ns after its earliest capture flop
+   trunk: FAIL skew, sram
+
+Insertion is met (latest sink 2.865 ns, ``clk_cfg`` 2.691 ns) and the gate
+window is 0.000 ns. The skew comes from the MAC output flops, some of them
+early (``mac_data`` at 2.087 ns) and some late, and the four late SRAM
+clocks from the step that raises early leaves (``runs/clock_tree.rst``).
 
 The worst setup path is the demodulator's FFT multiplier again, with four
 ``wire*`` buffers on its way (``runs/fft_multiplier.rst``): its operand and

@@ -22,10 +22,10 @@ section of `runs/release.rst`) ended with `SIGNOFF FAIL`, and
 | Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | release run, a02ae9e |
 | Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | release run, a02ae9e |
 | Bench runs (twelve, on RTL) | all pass | 12 of 12 | release run, a02ae9e |
-| Bench runs on the synthesized and final netlists | all pass | not finished when this was written (passed on the run of 40edeba with the finish stage of 502ec19) | release run, a02ae9e |
+| Bench runs on the synthesized and final netlists | all pass | all pass; not finished in the release run of a02ae9e when this was written | run of 40edeba, finish stage of 502ec19 |
 | Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,892 of 15,898 registers, the rest by random runs) | release run, a02ae9e |
 | Coverage of lines and branches | 90% | 97.6% and 96.7% | release run, a02ae9e |
-| Mutants caught | 26 of 30, 14 of 20 control | not finished when this was written; 26 of 30 and 17 of 20 with the extra bench on 10b06a6's RTL | release run, a02ae9e |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 with the extra bench (25 of 30 by the twelve runs alone, which binds at a release) | CI at 502ec19 (same RTL and bench as a02ae9e) |
 | Cells | 214,000 | 105,922, buffers and ties aside | release run, a02ae9e |
 | Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um | RTL freeze |
 | Starting utilization | 54% at 1.4:1 | 54.5% | release run, a02ae9e, gated share check |
