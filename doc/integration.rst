@@ -95,13 +95,12 @@ best case that a chip grid can offer. The 200 um assumption is therefore not
 yet checked, and the IR check must be given the chip's crossing points as feed
 points to check it.
 
-In the release run of eeed583 the workload draws 160.4 mW at the typical
-corner (clock 76.1 mW, SRAMs 3.6 mW, leakage 0.03 mW), with the activity of
-the bench's ``workload`` run on the final netlist (100% of 464,499 pins
-annotated, no glitch power). The SRAM figure rests on the kit's typical-only
-views and is an estimate. Static IR drop at the typical supply, fed over every
-TopMetal1 pin, is 1.91 mV on VDD (0.16%) and 1.26 mV on VSS (0.10%). No
-slow-corner power or drop was run.
+In the release run of a02ae9e the workload draws 155.9 mW at the typical
+corner, with the activity of the bench's ``workload`` run on the final
+netlist (100% of 462,072 pins annotated, no glitch power). The SRAMs' share
+rests on the kit's typical-only views and is an estimate. Static IR drop at
+the typical supply, fed over every TopMetal1 pin, is 1.3 mV on VDD (0.11%)
+and 1.53 mV on VSS (0.13%). No slow-corner power or drop was run.
 
 Clocks
 ======

@@ -59,14 +59,20 @@ it (eight threads), so the times are longer than they would be alone.
 Sign-off of a02ae9e
 ~~~~~~~~~~~~~~~~~~~
 
-Sign-off ran with the rows of ``signoff/pending`` as of 40edeba. Design,
-bench (12 runs and the extra bench), placement, size, structure, grid,
-equiv, coverage (lines 97.6%, branches 96.7%), parasitics, corners, macros,
-crossings, power, exceptions, constrained, SDC, routing, IR drop, LVS and rtl
-passed. Gatesim, mutants and DRC were still running when this record was written.
-The same gate-level runs passed on the netlists of the run of 40edeba (below),
-and the mutants check passed in CI at 502ec19, with the same RTL and bench
-(26 of 30, 17 of 20 control, with ``soft_erasure``).
+Sign-off ran with the rows of ``signoff/pending`` as of 40edeba and took
+85 minutes, most of it DRC, beside the own checks. It ended::
+
+   SIGNOFF FAIL caloocan_rx (not signed off): 24 passed; failed: antenna, clocks, electrical;
+   open: slack, record
+
+Design, bench (12 runs and the extra bench), gatesim (24 items, both
+netlists), placement, size (105,922 cells), structure, grid, equiv, coverage
+(lines 97.6%, branches 96.7%), mutants (26 of 30, 17 of 20 control, with
+``soft_erasure``; 25 of 30 by the twelve runs alone), parasitics, corners,
+macros, crossings, power (155.9 mW on the workload at the typical corner,
+100% of 462,072 pins annotated), exceptions, constrained, SDC, routing, IR
+drop, LVS, DRC (862 rules, 0 markers), rtl and goals (``symbol_cycles`` 276,
+``last_byte_ns`` 33,768) passed.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +98,7 @@ and the mutants check passed in CI at 502ec19, with the same RTL and bench
      - pass: 83 of 83 outputs, 2,728 of 2,728 SRAM inputs and 15,892 of
        15,898 registers proved, no difference in 64 random runs
    * - IR drop (static, typical supply, fed over every TopMetal1 pin)
-     - pass, VDD 1.31 mV worst (0.11%), VSS 1.53 mV
+     - pass, VDD 1.3 mV worst (0.11%), VSS 1.53 mV (0.13%)
 
 The project's own checks ran on the same build folder beside sign-off, as
 ``make`` targets of the same checkout (the list that ``make signoff`` runs

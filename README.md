@@ -22,10 +22,10 @@ section of `runs/release.rst`) ended with `SIGNOFF FAIL`, and
 | Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | release run, a02ae9e |
 | Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | release run, a02ae9e |
 | Bench runs (twelve, on RTL) | all pass | 12 of 12 | release run, a02ae9e |
-| Bench runs on the synthesized and final netlists | all pass | all pass; not finished in the release run of a02ae9e when this was written | run of 40edeba, finish stage of 502ec19 |
+| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | release run, a02ae9e |
 | Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,892 of 15,898 registers, the rest by random runs) | release run, a02ae9e |
 | Coverage of lines and branches | 90% | 97.6% and 96.7% | release run, a02ae9e |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 with the extra bench (25 of 30 by the twelve runs alone, which binds at a release) | CI at 502ec19 (same RTL and bench as a02ae9e) |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 with the extra bench (25 of 30 by the twelve runs alone, which binds at a release) | release run, a02ae9e |
 | Cells | 214,000 | 105,922, buffers and ties aside | release run, a02ae9e |
 | Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um | RTL freeze |
 | Starting utilization | 54% at 1.4:1 | 54.5% | release run, a02ae9e, gated share check |
@@ -34,9 +34,9 @@ section of `runs/release.rst`) ended with `SIGNOFF FAIL`, and
 | Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.865 ns, skew 0.778 ns, window 0.000 ns, four SRAMs up to 0.043 ns late (open) | release run, a02ae9e, trunk report |
 | Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | slew and fanout met, port skew 0.509 ns (open) | release run, a02ae9e |
 | Slew and capacitance | Liberty limits | 3 SRAM data pins over in slew, worst 0.645 ns against 0.595 (open) | release run, a02ae9e |
-| DRC, LVS, routing | clean | DRC not finished when this was written, LVS and routing clean | release run, a02ae9e |
+| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS and routing clean | release run, a02ae9e |
 | Antennas | clean | one net at a ratio of 223 against 200 (open) | release run, a02ae9e |
-| Workload power | reported | passes; the figure is in the run's report, not yet read | release run, a02ae9e |
+| Workload power | reported | 155.9 mW at typical, 100% of 462,072 pins annotated | release run, a02ae9e |
 | Static IR drop | 3% per rail | VDD 0.11%, VSS 0.13% at the typical supply, fed over every TopMetal1 pin | release run, a02ae9e |
 | Scan shift through every chain | passes | eight chains pass (2,548 x5, 2,544, 150, 240 flops) | release run, a02ae9e |
 | No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | release run, a02ae9e |
