@@ -59,8 +59,9 @@ synthesis to GDS with its checks, and the hand-off views (`make views`,
 described in the Hand-off views document). The final netlist is proved equal
 to the RTL by sign-off's `rtl` check since synthesis keeps memories' words
 and read flops (`flow/synth.tcl`), and behaves as the RTL in every bench run.
-Crossings, structure, size, hold inside the block apart from three SRAM data
-pins, the shift mode, power and IR drop, LVS and routing pass.
+Crossings, structure, size, coverage, hold apart from three SRAM data pins,
+the shift mode, power and IR drop, DRC, LVS and routing pass in the release
+run of a02ae9e.
 
 What is open, each with its figure in `signoff/pending`:
 
