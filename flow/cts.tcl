@@ -226,8 +226,42 @@ foreach port [$block getBTerms] {
     set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   }
 }
+set mac_output_flops [llength [lsort -unique $mac_flops]]
+
+# Port registers on the ungated branch join the MAC tap too. Sign-off's
+# clocks check holds every register that launches to an output or captures
+# from an input within 0.5 ns of the mean arrival of its clock's port
+# registers. In the release run of a02ae9e the MAC FIFO's fill counter and
+# the scheduler's tx_active, which reach outputs through logic, hung on the
+# ungated branch at 2.739 ns against a mean of 2.23 ns (0.509 ns). The test
+# ports are left out: they are constant in func, and are freed here only for
+# repair. The resets are left out as well: the fan-out follows the flops'
+# clear arcs, which timing paths do not, and so would reach every flop.
+# Gated port registers stay behind their gate.
+set test_inputs {clk_core clk_cfg clk_adc scan_enable test_mode}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $test_inputs && ![string match rst_* [get_full_name $port]]} {
+    lappend inputs $port
+  }
+}
+set port_pins [concat [get_fanout -from $inputs -flat -endpoints_only] \
+  [get_fanin -to [all_outputs] -flat -startpoints_only]]
+set port_flops 0
+foreach pin $port_pins {
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL"} {
+    continue
+  }
+  set clock_term [[$term getInst] findITerm CLK]
+  if {$clock_term ne "NULL" && [$clock_term getNet] ne "NULL" && [[$clock_term getNet] getName] eq "clk_core" &&
+      [[$term getInst] getName] ni $mac_flops} {
+    lappend mac_flops [[$term getInst] getName]
+    incr port_flops
+  }
+}
 set mac_flops [lsort -unique $mac_flops]
-puts "clock: [llength $mac_flops] MAC output flops"
+puts "clock: $mac_output_flops MAC output flops and $port_flops other ungated port registers on the MAC tap"
 
 # clk_core sinks: the gates, the MAC output flops and the ungated branch
 set gate_pins [lmap region $regions {sta::find_pin u_cg_$region.u_cell/CLK}]
@@ -495,15 +529,18 @@ estimate_parasitics -placement
 # flop branch, as first built, less its lead, by a chain of buffers ahead of
 # its root. Branches inside the lead stay as built, since every buffer adds
 # to the insertion delay. SRAM clocks may come earlier than their capture
-# flops, and the MAC output flops are held like any other flops, since the
-# port budgets count from the mean arrival. A chain only grows, so the
+# flops, and the MAC tap is held to the latest flop branch, since the port
+# budgets count from the mean arrival. A chain only grows, so the
 # target stays fixed. Legalization moves the tree too, so the delay of one
 # buffer, learnt from each pass, is kept to a plausible range.
 set flop_lead 0.15
 set sram_lead 0.2
 set delay_cell sg13g2_buf_2
 set tolerance 0.04
-set lead [dict create flops $flop_lead sram $sram_lead mac $flop_lead]
+# The MAC tap has no lead. Routed and extracted, its flops arrived 0.29 ns
+# before the placement estimate in the release run of a02ae9e, the other
+# branches 0.11 ns before, and its flops were the earliest leaves of clk_core.
+set lead [dict create flops $flop_lead sram $sram_lead mac 0.0]
 set branches {}
 foreach tap $taps {
   foreach term [[tap_net $tap] getITerms] {
@@ -576,8 +613,12 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # Early leaves. The latest leaf of clk_core and clk_cfg together may come
 # at most spread_limit after the earliest, so an early leaf gets buffers
 # ahead of it, ahead of its driver where every load of the net is early.
-# A sg13g2_buf_2 is counted as 0.1 ns.
+# A sg13g2_buf_2 is counted as 0.1 ns. An SRAM clock pin is raised to
+# sram_floor_lead below the others, since its capture flops may be raised
+# to the floor too: in the release run of a02ae9e four SRAMs raised so came
+# out up to 0.043 ns after their earliest capture flop.
 set spread_limit 0.5
+set sram_floor_lead 0.06
 sta::worst_slack -max
 set leaf_arrival [dict create]
 foreach tap $taps {
@@ -586,9 +627,14 @@ foreach tap $taps {
   }
 }
 set floor [expr {[tcl::mathfunc::max {*}[dict values $leaf_arrival]] - $spread_limit}]
+proc leaf_floor {name} {
+  global block floor sram_floor_lead
+  set inst [$block findInst [file dirname $name]]
+  return [expr {[[$inst getMaster] isBlock] ? $floor - $sram_floor_lead : $floor}]
+}
 set early_nets [dict create]
 dict for {name time} $leaf_arrival {
-  if {$time < $floor} {
+  if {$time < [leaf_floor $name]} {
     dict lappend early_nets [[[sta::sta_to_db_pin [sta::find_pin $name]] getNet] getName] $name
   }
 }
@@ -604,14 +650,15 @@ dict for {net_name names} $early_nets {
   set targets {}
   if {[llength $names] == [llength [input_loads $net]] && $driver ne "NULL" &&
       [string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
-    lappend targets [$driver getName]/A [tcl::mathfunc::min {*}[lmap name $names {dict get $leaf_arrival $name}]]
+    lappend targets [$driver getName]/A [tcl::mathfunc::min {*}[lmap name $names {dict get $leaf_arrival $name}]] \
+      [tcl::mathfunc::min {*}[lmap name $names {leaf_floor $name}]]
   } else {
     foreach name $names {
-      lappend targets $name [dict get $leaf_arrival $name]
+      lappend targets $name [dict get $leaf_arrival $name] [leaf_floor $name]
     }
   }
-  foreach {target time} $targets {
-    set count [expr {int(ceil(($floor - $time) / 0.1))}]
+  foreach {target time target_floor} $targets {
+    set count [expr {int(ceil(($target_floor - $time) / 0.1))}]
     set term [sta::sta_to_db_pin [sta::find_pin $target]]
     set location [microns [lrange [$term getAvgXY] 1 2]]
     for {set buffer 0} {$buffer < $count} {incr buffer} {

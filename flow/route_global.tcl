@@ -50,7 +50,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set route_slew_limit 0.75
-set hold_margin 0.03
+# Hold is repaired with a margin of 0.08 ns. With 0.03 ns, three data pins
+# of u_survivor0 missed hold by 0.018 ns at sign-off's fast corner in the
+# release run of a02ae9e, after extraction and on sign-off's Liberty.
+set hold_margin 0.08
 global_route -congestion_report_file $build/route_global_congestion.rpt -congestion_iterations 50 -verbose
 
 # Repair on the routed lengths, then the moved cells again
@@ -68,32 +71,59 @@ repair_design -slew_margin 25 -cap_margin 20
 # SRAM inputs
 # Detailed routing and sign-off's slow extraction took SRAM data pins from
 # 0.56 ns of slew here to 0.77 ns, against their limit of 0.595 ns. Each
-# SRAM input over half its limit gets a buffer beside the pin.
+# SRAM input over half its limit gets a buffer beside the pin. A buffer or
+# inverter that drives an SRAM input from more than sram_pin_reach away is
+# made a strength 8 cell: in the release run of a02ae9e, u_estimates
+# A_DIN[60] read 0.292 ns of slew here, but its sg13g2_buf_2 stood 460 um
+# from the pin and the extracted slew was 0.645 ns. The resizing runs again
+# after timing repair, which moves and resizes drivers, and hold is repaired
+# after it, since the stronger drivers are faster. A pass of buffers
+# there instead (164 of them) cost 0.34 ns of setup at global route, from
+# the legalization and the new routes round them.
 set sram_pin_slew 0.3
-set sram_buffers 0
+set sram_pin_reach 150.0
 set pin_clearance [ord::microns_to_dbu 4.0]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set name [[$term getMTerm] getName]
-    if {[$term getIoType] ne "INPUT" || [$term getNet] eq "NULL" || [string match *CLK $name]} {
+proc repair_sram_inputs {insert} {
+  global block sram_pin_slew sram_pin_reach pin_clearance
+  set buffered 0
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set pin [sta::find_pin [$inst getName]/$name]
-    if {[get_property $pin slew_max] <= $sram_pin_slew} {
-      continue
+    foreach term [$inst getITerms] {
+      set name [[$term getMTerm] getName]
+      set net [$term getNet]
+      if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [string match *CLK $name]} {
+        continue
+      }
+      lassign [$term getAvgXY] found x y
+      set reach 0.0
+      set driver NULL
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          set driver [$load getInst]
+          lassign [$load getAvgXY] found_driver driver_x driver_y
+          set reach [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        }
+      }
+      set pin [sta::find_pin [$inst getName]/$name]
+      if {$insert && [get_property $pin slew_max] > $sram_pin_slew} {
+        set box [$inst getBBox]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $pin_clearance : [$box yMax] + $pin_clearance}]
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_input_buffer
+        incr buffered
+      } elseif {$reach > $sram_pin_reach && $driver ne "NULL" &&
+                [regexp {^sg13g2_(buf|inv)_[124]$} [[$driver getMaster] getName] match kind]} {
+        replace_cell [sta::find_instance [$driver getName]] sg13g2_${kind}_8
+        lappend resized [$driver getName]
+      }
     }
-    lassign [$term getAvgXY] found x y
-    set box [$inst getBBox]
-    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $pin_clearance : [$box yMax] + $pin_clearance}]
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_input_buffer
-    incr sram_buffers
   }
+  return "$buffered SRAM inputs buffered, [llength [lsort -unique $resized]] far drivers resized"
 }
-puts "repair: $sram_buffers SRAM inputs buffered"
+puts "repair: [repair_sram_inputs 1]"
 
 # Two rounds of timing repair. Legalization and the new routes of the first
 # round's cells took 0.2 ns of its gain back, which the second round repairs
@@ -111,6 +141,14 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -end_incremental -congestion_report_file $build/route_global_repaired_$round.rpt
   global_connect
 }
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+puts "repair after timing repair: [repair_sram_inputs 0]"
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_global_sram.rpt
+global_connect
 check_placement -verbose
 
 # Diodes on the global routes. A round after detailed routing reroutes the

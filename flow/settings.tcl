@@ -190,16 +190,23 @@ proc write_stage {odb} {
   write_db $build/$odb
 }
 
-# Detailed route with one round of diodes on what it leaves. A round costs
-# another pass of the router over the whole block, so only one is allowed.
-# Its margin covers nets that the router leaves just over the ratio (207
-# against 200 on one net of the eeed583 release run).
+# Detailed route with rounds of diodes on what it leaves. The first pass of
+# the router takes about an hour; a diode round reroutes only the touched
+# nets (8 minutes at six threads in the release run of a02ae9e). One round
+# with a 20% ratio margin left net36306 of that run at 222.94 against 200,
+# so up to three rounds run, each with a wider margin, until check_antennas
+# finds nothing.
 proc route_with_diodes {drc_report} {
   global build
   set arguments [list -output_drc $build/$drc_report -droute_end_iter 64 -verbose 1]
   detailed_route {*}$arguments
-  if {[check_antennas] > 0} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    puts "antenna round $round: $violations nets over the ratio"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {20 * $round}]
     global_connect
     detailed_route {*}$arguments
   }

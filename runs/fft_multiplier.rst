@@ -109,3 +109,29 @@ inside the box, although they fill only half of it. Whether the fence must
 be set after the initial placement (so that the members start near it), or
 needs a density of its own, was not tried. The fence is therefore not in the
 flow, and the FFT multiplier paths stay open in signoff/pending.
+
+Reflection trial (``t9``)
+-------------------------
+
+A second attempt moved the split half after global placement instead of
+fencing it. The script took each FFT multiplier's registers and their
+combinational input cones up to the operand registers (4,277 cells of
+``u_demod.u_fft``, 45,663 um2 south of u_survivor1 against about 52,000 um2
+north), and reflected the smaller side across the macro, so that legalization
+would spread the cells in the north band. Trial ``t9`` ran the release run of
+a02ae9e's ``pdn.odb`` through placement with it (six threads)::
+
+   multiplier: u_demod.u_fft, 4277 cells (45663 um2) moved from the south of u_survivor1.u_macro
+   average displacement        7.4 u
+   max displacement          193.2 u
+   slack: setup WNS -6.393 ns TNS -538.5 ns (slow), hold WNS -0.264 ns TNS -36.2 ns (fast)
+
+against +0.343 ns after placement in the release run. The worst path runs
+from ``operand_bottom_real[0]`` through 25 gates of drive 1, nearly each
+into 0.03 to 0.07 pF (0.5 to 0.6 ns of slew), to
+``u_multiplier.real_real_high[14]``: the reflection reversed the vertical
+order of the moved half against its own operand fan-out, and legalization
+in a band at 0.61 density scattered it. Repair at placement did not recover
+it. The trial was stopped after placement and the script is not in the
+flow. A move that keeps the order (a translation rather than a reflection)
+into space made free first, or an RTL register stage, remain to be tried.
