@@ -284,3 +284,45 @@ with the third version (trial build ``t1``), and -0.174 ns against -0.275 ns aft
 The combined spread of 0.52 ns leaves little of the 0.6 ns limit for
 extraction, which added 0.14 ns to the third version's skew; the routed
 figures are in the release record.
+
+Fifth version: port registers on the MAC tap (c3e3bf9)
+------------------------------------------------------
+
+Three misses of the release run of a02ae9e came from the tree, and we read
+each on that run's final database with sign-off's slow SPEF. Sign-off's
+clocks check holds every register that launches to an output or captures
+from an input within 0.5 ns of its clock's mean. Of the 63 such registers of
+``clk_core``, 41 were the MAC output flops on the MAC tap, but twelve hung
+on the ungated branch: the MAC FIFO's ``fill`` counter and read pointer,
+``fifo_full``, ``packet_event``, and ``tx_active`` and two entries of the
+scheduler, which reach an output through logic. ``fill[2]`` arrived at
+2.739 ns against a mean of 2.23 ns (0.509 ns).
+
+The MAC tap itself came out early. Timed per tap on the same final netlist,
+the placement estimate and the extracted SPEF differ by 0.29 ns on the MAC
+tap and by 0.10 to 0.17 ns on the others, so its flops (2.146 ns) became the
+earliest leaves of ``clk_core``::
+
+   tap                 estimate mean   extracted mean
+   clk_core_mac            2.466           2.179
+   clk_core_ungated        2.491           2.380
+   chan_clk_root           2.486           2.328
+   demod_clk_root          2.557           2.459
+
+Finally, the early-leaf step raised four SRAM clock pins to the same floor
+as their capture flops, and after routing they came out up to 0.043 ns
+after the earliest of them (trunk report).
+
+The tree now puts every ungated port register of ``clk_core`` on the MAC
+tap, found as the check finds them (the fan-out of the data inputs and the
+fan-in of the outputs, test ports and resets aside), and holds the MAC tap
+to the latest flop branch with no lead. An SRAM clock pin is raised to
+0.06 ns below the floor of the early-leaf step. On the placed block of the
+a02ae9e release run (trial ``t8``, six threads), ``flow/cts.tcl`` reports::
+
+   clock: 41 MAC output flops and 12 other ungated port registers on the MAC tap
+   clock: 757 leaves before 2.256 ns, 135 buffers ahead of them
+   clock mac: earliest 2.282, mean 2.439, latest 2.588 ns
+
+against a MAC mean of 2.336 ns before. The routed figures are in the release
+record.

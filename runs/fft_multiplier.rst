@@ -135,3 +135,39 @@ in a band at 0.61 density scattered it. Repair at placement did not recover
 it. The trial was stopped after placement and the script is not in the
 flow. A move that keeps the order (a translation rather than a reflection)
 into space made free first, or an RTL register stage, remain to be tried.
+
+Third multiplier stage (trial ``t10``)
+--------------------------------------
+
+A third register stage was tried in the RTL, on a branch that is not part of
+the design. The first stage multiplied each operand by the 3-bit quarters of
+the twiddle (16 part products of 21 bits), the second summed each cross term,
+and the third formed the parts with rounding, bit-exact with the two-stage
+product one cycle later (1.6 million random and corner operands compared in
+a scratch Verilator run). The FFT engine's pipeline beside the multiplier and
+the demodulator's fixed capture steps moved by one cycle. All twelve bench
+runs and the extra bench passed, unit co-simulation of the FFT engine,
+channelizer and demodulator found no mismatch, and the slot grew from 276 to
+284 cycles (``bench_symbol_cycles``). Each multiplier gained about 260 flops.
+The mutant draw changed with the RTL, and caught 25 of 30, one below the
+limit, with a new survivor in the channelizer's multiplier (a one-LSB error
+that the outputs' rounding hides).
+
+Alone and without wires, the first stage of ``channelizer_transform`` gained
+0.78 ns (+3.02 to +3.80 ns). In the block it did not help. Trial ``t10`` ran
+the flow of e613362 with this RTL from synthesis to global route (six
+threads):
+
+=====================================  ====================  ====================
+Setup WNS / TNS (ns)                   Release run e613362   ``t10``
+=====================================  ====================  ====================
+after placement                        +0.343 / 0.0          -0.387 / -0.4
+global route, before repair            -1.456 / -130.8       -5.678 / -1184.7
+first round, repair's own figure       -0.273, 356 failing   -0.606, 1,131 failing
+=====================================  ====================  ====================
+
+The worst endpoints are still the demodulator multiplier's first stage
+(``real_imag_part[1][19]``), now with 16 part-product registers whose
+operand fan-out crosses u_survivor1 as before, so the split in placement
+(the cause above) stays and the extra flops add to it. The trial was stopped
+in global route and the RTL change was not taken.

@@ -124,3 +124,43 @@ The full round clears almost every endpoint but leaves the worst one
 0.14 ns further behind, since its 178 resized cells and 85 buffers move
 that path's cells in legalization. A full round followed by a round on the
 worst endpoint is the next thing to try; it was not run.
+
+Far SRAM drivers and the hold margin
+------------------------------------
+
+Two small misses of the release run of a02ae9e were fixed before routing.
+The slew of ``u_estimates`` A_DIN[60] read 0.292 ns at global route and
+0.645 ns on sign-off's slow SPEF (limit 0.595 ns). Its driver is a
+``sg13g2_buf_2`` 460 um from the pin, as are the drivers of the two other
+pins over the limit, and 161 SRAM inputs have a driver more than 150 um
+away. The hold misses (-0.018 ns on three ``u_survivor0`` data pins from
+``u_decoder.u_acs.decision``) read +0.02 ns on the same SPEF with the
+flow's Liberty, so the 0.03 ns hold margin at global route left too little.
+
+A buffer beside every far SRAM input was tried first, on the run's own
+``route_global.odb``: 164 buffers, legalization and the new routes took
+global-route setup from -0.350 to -0.691 ns, although no SRAM input is near
+critical (over 4.5 ns of slack). Resizing the far buffers and inverters to
+strength 8 instead (124 cells) left setup at -0.350 ns and took hold to
+-0.043 ns, since the stronger drivers are faster. The flow now resizes them
+before the repair rounds and again after them, repairs hold after the
+second pass, and repairs hold with a 0.08 ns margin.
+
+Trial ``t8`` ran these and the new tree (``runs/clock_tree.rst``) from the
+release run's ``place_detail.odb`` to global route (eight threads at global
+route):
+
+=====================================  ====================  ====================
+Global route                           Release run a02ae9e   ``t8``
+=====================================  ====================  ====================
+before repair                          -1.506 / -129.2       -1.410 / -128.0
+first round, repair's own figure       -0.285                -0.193
+first round, after legalization        -0.511 / -27.8        -0.461 / -21.3
+end of the stage                       -0.350 / -29.3        -0.283 / -10.5
+hold at the end                        +0.030                +0.073
+hold buffers, both rounds              118                   303
+far SRAM drivers resized               none                  121, then 0
+=====================================  ====================  ====================
+
+With run-to-run differences of about 0.3 ns at this stage, the setup gain
+is not all the changes' own. The routed figures are in the release record.
