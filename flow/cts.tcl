@@ -228,14 +228,16 @@ foreach port [$block getBTerms] {
 }
 set mac_output_flops [llength [lsort -unique $mac_flops]]
 
-# Port registers on the ungated branch join the MAC tap too. Sign-off's
+# The MAC unit's other port registers join the MAC tap too. Sign-off's
 # clocks check holds every register that launches to an output or captures
 # from an input within 0.5 ns of the mean arrival of its clock's port
-# registers. In the release run of a02ae9e the MAC FIFO's fill counter and
-# the scheduler's tx_active, which reach outputs through logic, hung on the
-# ungated branch at 2.739 ns against a mean of 2.23 ns (0.509 ns). The test
-# ports are left out: they are constant in func, and are freed here only for
-# repair. The resets are left out as well: the fan-out follows the flops'
+# registers. In the release run of a02ae9e the MAC FIFO's fill counter,
+# which reaches an output through logic, hung on the ungated branch at
+# 2.739 ns against a mean of 2.23 ns (0.509 ns). The scheduler's port
+# registers stay on the ungated branch: with two of them on the MAC tap,
+# clock_tree_synthesis cloned the tap's inverter for them and left them at
+# 0.87 ns. The test ports are left out: they are constant in func, and are
+# freed here only for repair. The resets are left out as well: the fan-out follows the flops'
 # clear arcs, which timing paths do not, and so would reach every flop.
 # Gated port registers stay behind their gate.
 set test_inputs {clk_core clk_cfg clk_adc scan_enable test_mode}
@@ -255,13 +257,13 @@ foreach pin $port_pins {
   }
   set clock_term [[$term getInst] findITerm CLK]
   if {$clock_term ne "NULL" && [$clock_term getNet] ne "NULL" && [[$clock_term getNet] getName] eq "clk_core" &&
-      [[$term getInst] getName] ni $mac_flops} {
+      [string match u_mac_out.* [[$term getInst] getName]] && [[$term getInst] getName] ni $mac_flops} {
     lappend mac_flops [[$term getInst] getName]
     incr port_flops
   }
 }
 set mac_flops [lsort -unique $mac_flops]
-puts "clock: $mac_output_flops MAC output flops and $port_flops other ungated port registers on the MAC tap"
+puts "clock: $mac_output_flops MAC output flops and $port_flops other MAC port registers on the MAC tap"
 
 # clk_core sinks: the gates, the MAC output flops and the ungated branch
 set gate_pins [lmap region $regions {sta::find_pin u_cg_$region.u_cell/CLK}]
@@ -362,6 +364,13 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
   -distance_between_buffers 300 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A cloned tap inverter takes its loads off the tree
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} {
+    error "clock_tree_synthesis cloned [$inst getName], whose loads are off the tree"
+  }
+}
 
 set clock_slew 0.2
 set clock_pin_reach 100.0

@@ -123,7 +123,11 @@ set scan_chains {
 }
 
 # placement and repair
-set place_density 0.62
+# At a target density of 0.62 the band north of u_survivor1 was full, and
+# global placement pushed 45,663 um2 of the demodulator's FFT multiplier
+# south of the macro, where every net between the halves went round its end
+# (runs/fft_multiplier.rst). At 0.68 the multiplier stays on one side.
+set place_density 0.68
 # Every flop without a reset has its reset pin tied high. One tie cell for
 # each pin took over 13,000 cells, so a tie serves up to eight pins.
 set tie_fanout 8
