@@ -95,12 +95,12 @@ best case that a chip grid can offer. The 200 um assumption is therefore not
 yet checked, and the IR check must be given the chip's crossing points as feed
 points to check it.
 
-In the release run of a02ae9e the workload draws 155.9 mW at the typical
+In the release run of e613362 the workload draws 156.7 mW at the typical
 corner, with the activity of the bench's ``workload`` run on the final
-netlist (100% of 462,072 pins annotated, no glitch power). The SRAMs' share
-rests on the kit's typical-only views and is an estimate. Static IR drop at
-the typical supply, fed over every TopMetal1 pin, is 1.3 mV on VDD (0.11%)
-and 1.53 mV on VSS (0.13%). No slow-corner power or drop was run.
+netlist (100% of 462,585 pins annotated, no glitch power). The SRAMs' share
+(3.6 mW) rests on the kit's typical-only views and is an estimate. Static IR
+drop at the typical supply, fed over every TopMetal1 pin, is 1.08 mV on VDD
+(0.090%) and 1.53 mV on VSS (0.128%). No slow-corner power or drop was run.
 
 Clocks
 ======
@@ -310,16 +310,15 @@ views at 1.32 V, -55 C, the nearest that the kit provides.
 Known limitations
 =================
 
-The release run of a02ae9e ended with ``SIGNOFF FAIL``. What affects the
+The release run of e613362 ended with ``SIGNOFF FAIL``. What affects the
 chip:
 
-* Routed timing misses setup by 0.284 ns in ``func`` at the slow corner on 14
-  endpoints (the demodulator's FFT multiplier), and hold by 0.018 ns at the
-  fast corner on three data pins of the SRAM u_survivor0, in both modes.
-* Slew is over the limit on three SRAM data pins at the slow corner (0.645 ns
-  against 0.595), and one net breaks the antenna ratio (223 against 200).
-* ``clk_core`` port skew is 0.509 ns against 0.5 ns, on four port registers
-  of the MAC output.
+* Routed timing misses setup by 0.802 ns in ``func`` at the slow corner on
+  10 endpoints (the demodulator's FFT multiplier). Hold passes in both modes
+  at every corner.
+* ``clk_core`` port skew is 1.356 ns against 0.5 ns, because two scheduler
+  port registers hang on a cloned inverter of the clock tree at 0.86 ns.
+  The flow after that run keeps them on their own branch.
 * LVS passes with the SRAMs as the kit's black boxes, so their contents are
   not compared.
 * IR drop is judged with the block fed over every TopMetal1 pin, so the

@@ -98,8 +98,8 @@ pins are its TopMetal1 straps. Static drop is held to 3% per rail, with feed
 points where the chip's TopMetal2 straps cross the TopMetal1 straps, assumed at
 a 200 um pitch (integration notes). Sign-off's IR check does not yet use those
 points: it feeds each rail over all of its TopMetal1 pins, and there the
-release run of a02ae9e read 0.11% on VDD and 0.13% on VSS at the typical
-supply, with 155.9 mW of workload power.
+release run of e613362 read 0.090% on VDD and 0.128% on VSS at the typical
+supply, with 156.7 mW of workload power.
 
 RTL freeze
 ==========

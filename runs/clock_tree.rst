@@ -326,3 +326,23 @@ a02ae9e release run (trial ``t8``, six threads), ``flow/cts.tcl`` reports::
 
 against a MAC mean of 2.336 ns before. The routed figures are in the release
 record.
+
+In the release run of e613362 two of the twelve, the scheduler's
+``entry_channel[7]`` and ``entry_valid[30]``, came out at 0.87 ns:
+``clock_tree_synthesis`` cloned the MAC tap's output inverter for those two
+flops alone (``clone_1_clk_core_mac_tap_second``), so no tree was built for
+them, and sign-off's port skew read 1.356 ns (``runs/release.rst``). A
+probe of the CTS stage on that run's placed block, with the tap limited to
+the MAC unit's port registers (nine besides the output flops), built the
+tree with no clone. Why the builder cloned for the scheduler's two was not
+found. 33cd3f5 keeps the scheduler's port registers on the ungated branch
+and stops the stage on any cloned clock inverter. On trial ``t12``
+(``runs/fft_multiplier.rst``) sign-off's clocks check passed all 22 items,
+and the trunk report read::
+
+   clk_core            15298     2.288   2.813   0.524  u_coef_store.read_data[12]_reg/CLK
+   mac                    41     2.369   2.526   0.157  u_mac_out.mac_data[4]_reg/CLK
+   trunk: fail sram: func slow: u_ring3.u_macro/A_CLK at 2.383 ns, 0.027 ns after its earliest capture flop
+
+so skew and insertion are met there, and one SRAM is still late by up to
+0.027 ns despite the 0.06 ns floor lead.

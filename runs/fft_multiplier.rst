@@ -171,3 +171,53 @@ The worst endpoints are still the demodulator multiplier's first stage
 operand fan-out crosses u_survivor1 as before, so the split in placement
 (the cause above) stays and the extra flops add to it. The trial was stopped
 in global route and the RTL change was not taken.
+
+Placement density (trials ``t11`` and ``t12``)
+----------------------------------------------
+
+The split comes from the density target: the band north of u_survivor1 was
+full at 0.62, so the placer pushed part of the multiplier south. Trial
+``t11`` ran the flow of e613362 from that run's ``pdn.odb`` to global route
+with ``place_density`` 0.68 (four threads). Measured with the reflection
+trial's grouping, no part of either multiplier lay on the other side of a
+macro, against 45,663 um2 south of u_survivor1 at 0.62, and global route had
+no overflow:
+
+=====================================  ====================  ====================
+Setup WNS / TNS (ns)                   Release run e613362   ``t11``
+=====================================  ====================  ====================
+after placement                        +0.343 / 0.0          +0.282 / 0.0
+global route, before repair            -1.456 / -130.8       -0.627 / -46.4
+first round, repair's own figure       -0.273                -0.074
+end of the stage                       -0.348 / -23.6        -0.132 / -2.3
+hold at the end                        +0.079                +0.025
+=====================================  ====================  ====================
+
+The worst endpoints moved out of the demodulator to the channelizer's
+filter (``u_channelizer.u_filter.product_imag[27]``) and the sync unit.
+33cd3f5 sets the density to 0.68 for the flow.
+
+Trial ``t12`` took ``t11``'s placed block through the flow of 33cd3f5 (the
+same density, and only the MAC unit's port registers on the MAC tap) to GDS
+at eight threads, and sign-off ran its timing, antenna, routing, placement
+and parasitics checks on it (``--only``, own output folder). DRC, LVS, power,
+IR drop and the gate-level checks were not run on it.
+
+=====================================  ====================  ====================
+Setup WNS / TNS (ns)                   Release run e613362   ``t12``
+=====================================  ====================  ====================
+global route, end of the stage         -0.348 / -23.6        -0.120 / -5.9
+finish, nominal extraction             -0.582 / -1.1         -0.212 / -1.8
+sign-off, ``func``, slow corner        -0.802, 10 endpoints  -0.423, 18 endpoints
+sign-off hold, fast corner             +0.026                -0.022, 2 endpoints
+=====================================  ====================  ====================
+
+Sign-off's worst setup path on ``t12`` is no longer the multiplier but the
+decoder's branch metrics into the add-compare-select array
+(``u_decoder.u_branch.branch_metric[5]_reg`` to
+``u_decoder.u_acs.metrics[108]_reg``, -0.423 ns). The two hold misses end on
+the scan data pin of ``u_sample_fifo.u_overflow_sync.first_stage_reg``, from
+a channelizer flop that precedes it in the chain (-0.022 ns, in both modes). Clocks,
+electrical, antenna and the other checks run passed, and the trunk report
+met skew (0.524 ns) and insertion (2.813 ns) but found ``u_ring3`` clocked
+0.027 ns after its earliest capture flop.

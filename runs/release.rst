@@ -1,6 +1,111 @@
 Release runs
 ============
 
+Release run of e613362
+----------------------
+
+``make signoff THREADS=8`` from a clean checkout of commit e613362 (the
+fixes of c3e3bf9 for the misses of the run of a02ae9e below, with three
+pending rows taken off), with an empty home folder, started at 05:46. Trial
+runs of six and four threads ran beside it, and the project's own checks
+ran on its build folder by hand beside sign-off, as ``make`` targets of the
+same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - detailed placement
+     - +0.343
+     - 0.0
+     - -0.264 (ideal clocks)
+     - as in the run of a02ae9e
+   * - clock tree
+     - -1.378
+     - -6.0
+     - -1.206
+     - 53 flops on the MAC tap, 757 leaves raised (placement estimate)
+   * - repair after the tree
+     - +0.223
+     - 0.0
+     - +0.014
+     -
+   * - global route, before repair
+     - -1.456
+     - -130.8
+     - -0.113
+     - no overflow, 155 SRAM inputs buffered, 122 far drivers resized
+   * - global route, after two rounds
+     - -0.348
+     - -23.6
+     - +0.079
+     - 247 hold buffers with the 0.08 ns margin
+   * - detailed route
+     -
+     -
+     -
+     - 0 violations in 26 minutes, one diode round (9 nets)
+   * - finish, nominal extraction
+     - -0.582
+     - -1.1
+     - -0.003
+     - design area 3,061,950 um2 (69%)
+
+Sign-off of e613362
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off took 73 minutes for DRC, the longest check, and ended::
+
+   SIGNOFF FAIL caloocan_rx (not signed off): 26 passed; failed: clocks; open: slack, record
+
+Design, bench (12 runs and the extra bench), gatesim (24 items, both
+netlists), placement, size (105,922 cells), structure, grid, antenna, equiv,
+coverage (lines 97.6%, branches 96.7%), mutants (26 of 30, 17 of 20
+control, with ``soft_erasure``), parasitics, electrical, corners, macros,
+crossings, constrained, exceptions, SDC, power (156.7 mW on the workload at
+the typical corner, 100% of 462,585 pins annotated), routing, IR drop (VDD
+0.090%, 1.08 mV; VSS 0.128%, 1.53 mV), LVS, rtl (83 of 83 outputs, 2,728
+SRAM inputs and 15,892 of 15,898 registers proved, no difference in 64
+random runs), DRC (862 rules, 0 markers) and goals (``symbol_cycles`` 276,
+``last_byte_ns`` 33,768) passed. Hold passes in both modes at every corner,
+worst +0.026 ns at the fast corner.
+
+The misses that the run of a02ae9e left in electrical (slew on three SRAM
+data pins), antenna (one net) and hold (three SRAM data pins) are closed on
+this block. Setup is worse, at -0.802 ns on 10 endpoints (2.274 ns in all),
+and again in the demodulator's FFT multiplier
+(``u_demod.u_fft.operand_twiddle_real[7]_reg`` to
+``u_multiplier.real_real_high[23]_reg``), whose halves were placed round
+u_survivor1 as before. The run-to-run spread of this path is large: -0.284 ns
+in the run of a02ae9e from the same placement.
+
+The clocks check failed on a fault of the new tree::
+
+   fail port_skew/func/slow_1p08V_125C/clk_core: 1.3562 ns (at most 0.5),
+        u_scheduler.entry_channel[7]_reg/CLK at 0.8566, mean 2.213; 2 of 63 port registers over
+
+Two scheduler port registers, moved to the MAC tap with the MAC unit's,
+were cut off the tree: ``clock_tree_synthesis`` cloned the tap's output
+inverter (``clone_1_clk_core_mac_tap_second``) for those two flops only, so
+they hang on the inverter at 0.87 ns. A probe of the CTS stage on this run's
+placed block found no clone once only the MAC unit's port registers join the
+tap, and why the builder cloned for those two was not found. 33cd3f5 takes
+the scheduler's registers off the tap and stops the stage on any cloned
+clock inverter. Every other port register was within the bound.
+
+The own checks passed, with every fault trial caught, except the trunk
+report: unit co-simulation (13 units, 0 mismatches), four-state (14 outputs
+known on RTL, 13 on the final netlist), scan shift (chains of 2,548 flops
+five times, 2,544, 150 and 240), gated share (86.3%, starting utilization
+54.5%) and the hand-off views. The trunk report failed on the same two flops
+(``clk_core`` span 1.867 ns from 0.869 ns) and on two SRAMs
+(``u_contexts`` 0.030 ns and ``u_ring3`` 0.009 ns after their earliest
+capture flop), with insertion met (latest sink 2.736 ns).
+
 Release run of a02ae9e
 ----------------------
 

@@ -137,3 +137,18 @@ writes and reads one (commit fb2d1cf); read back, the same database gives
 -6.83 ns at nominal RC.
 
 What sign-off found on this block is in ``signoff_trial.rst``.
+
+Diode rounds after detailed routing
+-----------------------------------
+
+One diode round with a 20% ratio margin after the detailed route left
+``net36306`` at a ratio of 222.94 against 200 in the release run of a02ae9e.
+The stage now runs up to three rounds, each with a margin 20% wider than the
+last, until ``check_antennas`` finds nothing. A round reroutes only the
+touched nets. In the release run of e613362 (eight threads) the first pass
+took 26 minutes and the one round it needed took 5 minutes::
+
+   antenna round 1: 9 nets over the ratio
+   antenna round 2: 0 nets over the ratio
+
+and sign-off's antenna check passed on that block.

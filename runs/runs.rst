@@ -251,3 +251,63 @@ Hold is at the fast corner. Cell area excludes macros.
      -
      -
      - ``repair_margins.rst``
+   * - far SRAM drivers, hold margin, port registers on the MAC tap (trial ``t8``)
+     - c3e3bf9's clock tree and global route on a02ae9e's placement
+     - global route
+     - -0.283
+     - -10.5
+     - +0.073
+     - 0
+     -
+     -
+     - ``repair_margins.rst``
+   * - FFT multiplier reflected across u_survivor1 (trial ``t9``)
+     - c3e3bf9 with a reflection step in global placement
+     - detailed placement, stopped
+     - -6.393
+     - -538.5
+     - -0.264
+     -
+     -
+     -
+     - ``fft_multiplier.rst``
+   * - release run, ``make signoff`` from a clean checkout
+     - e613362
+     - GDS, full sign-off, own checks
+     - -0.802 (sign-off)
+     - -2.27
+     - +0.026 (sign-off)
+     - 0
+     - 0 after one diode round
+     - 3,061,950 (route)
+     - ``release.rst``
+   * - third multiplier stage in the RTL (trial ``t10``)
+     - e613362 with an RTL branch not taken
+     - global route, stopped after the first round
+     - -0.606
+     - -223.6
+     -
+     -
+     -
+     -
+     - ``fft_multiplier.rst``
+   * - placement density 0.68 (trial ``t11``)
+     - e613362 with ``place_density`` 0.68
+     - global route
+     - -0.132
+     - -2.3
+     - +0.025
+     - 0
+     -
+     -
+     - ``fft_multiplier.rst``
+   * - flow of 33cd3f5 on ``t11``'s placement (trial ``t12``)
+     - 33cd3f5
+     - GDS, sign-off's timing, antenna, routing, placement and parasitics checks
+     - -0.423 (sign-off)
+     - -5.06
+     - -0.022 (sign-off)
+     - 0
+     - 0 after two diode rounds
+     - 3,076,975 (route)
+     - ``fft_multiplier.rst``

@@ -13,33 +13,36 @@ port.
 
 Figures come from the runs named; a run's record in `runs/` gives its
 command. The block is not signed off. The release run (`make signoff` from
-a clean checkout at a02ae9e, with the finish stage of 502ec19, the first
-section of `runs/release.rst`) ended with `SIGNOFF FAIL`, and
-`signoff/pending` lists every open check with its figure.
+a clean checkout at e613362, the first section of `runs/release.rst`) ended
+with `SIGNOFF FAIL`, and `signoff/pending` lists every open check with its
+figure. Trial `t12` ran the flow of 33cd3f5, which changes placement density
+and the clock tree's MAC tap after that run, to GDS with sign-off's timing
+and layout checks but not DRC, LVS or the gate-level checks
+(`runs/fft_multiplier.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | release run, a02ae9e |
-| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | release run, a02ae9e |
-| Bench runs (twelve, on RTL) | all pass | 12 of 12 | release run, a02ae9e |
-| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | release run, a02ae9e |
-| Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,892 of 15,898 registers, the rest by random runs) | release run, a02ae9e |
-| Coverage of lines and branches | 90% | 97.6% and 96.7% | release run, a02ae9e |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 with the extra bench (25 of 30 by the twelve runs alone, which binds at a release) | release run, a02ae9e |
-| Cells | 214,000 | 105,922, buffers and ties aside | release run, a02ae9e |
+| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | release run, e613362 |
+| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | release run, e613362 |
+| Bench runs (twelve, on RTL) | all pass | 12 of 12 | release run, e613362 |
+| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | release run, e613362 |
+| Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,892 of 15,898 registers, the rest by random runs) | release run, e613362 |
+| Coverage of lines and branches | 90% | 97.6% and 96.7% | release run, e613362 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 with the extra bench (25 of 30 by the twelve runs alone, which binds at a release) | release run, e613362 |
+| Cells | 214,000 | 105,922, buffers and ties aside | release run, e613362 |
 | Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um | RTL freeze |
-| Starting utilization | 54% at 1.4:1 | 54.5% | release run, a02ae9e, gated share check |
-| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.343 ns | release run, a02ae9e |
-| Routed setup and hold, every mode and corner | met | setup -0.284 ns in `func` at slow, 14 endpoints; hold -0.018 ns at fast on 3 SRAM data pins (open) | release run, a02ae9e |
-| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.865 ns, skew 0.778 ns, window 0.000 ns, four SRAMs up to 0.043 ns late (open) | release run, a02ae9e, trunk report |
-| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | slew and fanout met, port skew 0.509 ns (open) | release run, a02ae9e |
-| Slew and capacitance | Liberty limits | 3 SRAM data pins over in slew, worst 0.645 ns against 0.595 (open) | release run, a02ae9e |
-| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS and routing clean | release run, a02ae9e |
-| Antennas | clean | one net at a ratio of 223 against 200 (open) | release run, a02ae9e |
-| Workload power | reported | 155.9 mW at typical, 100% of 462,072 pins annotated | release run, a02ae9e |
-| Static IR drop | 3% per rail | VDD 0.11%, VSS 0.13% at the typical supply, fed over every TopMetal1 pin | release run, a02ae9e |
-| Scan shift through every chain | passes | eight chains pass (2,548 x5, 2,544, 150, 240 flops) | release run, a02ae9e |
-| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | release run, a02ae9e |
+| Starting utilization | 54% at 1.4:1 | 54.5% | release run, e613362, gated share check |
+| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.343 ns (+0.282 ns at density 0.68) | release run, e613362 (trial `t11`) |
+| Routed setup and hold, every mode and corner | met | setup -0.802 ns in `func` at slow, 10 endpoints, hold met (open); setup -0.423 ns, 18 endpoints, hold -0.022 ns on 2 scan data pins in `t12` | release run, e613362; trial `t12` |
+| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.736 ns, skew 1.867 ns, two SRAMs up to 0.030 ns late (open); in `t12` insertion 2.813 ns, skew 0.524 ns, window 0.003 ns, one SRAM 0.027 ns late | release run, e613362 and trial `t12`, trunk report |
+| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | slew and fanout met, port skew 1.356 ns (open); all met in `t12` | release run, e613362; trial `t12` |
+| Slew and capacitance | Liberty limits | met | release run, e613362; trial `t12` |
+| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS and routing clean | release run, e613362 |
+| Antennas | clean | clean after the diode rounds (one in the release run, two in `t12`) | release run, e613362; trial `t12` |
+| Workload power | reported | 156.7 mW at typical, 100% of 462,585 pins annotated | release run, e613362 |
+| Static IR drop | 3% per rail | VDD 0.090%, VSS 0.128% at the typical supply, fed over every TopMetal1 pin | release run, e613362 |
+| Scan shift through every chain | passes | eight chains pass (2,548 x5, 2,544, 150, 240 flops) | release run, e613362 |
+| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | release run, e613362 |
 
 ![Routed layout](runs/layout.png)
 
@@ -59,22 +62,24 @@ synthesis to GDS with its checks, and the hand-off views (`make views`,
 described in the Hand-off views document). The final netlist is proved equal
 to the RTL by sign-off's `rtl` check since synthesis keeps memories' words
 and read flops (`flow/synth.tcl`), and behaves as the RTL in every bench run.
-Crossings, structure, size, coverage, hold apart from three SRAM data pins,
+Crossings, structure, size, coverage, hold, electrical rules, antennas,
 the shift mode, power and IR drop, DRC, LVS and routing pass in the release
-run of a02ae9e.
+run of e613362.
 
 What is open, each with its figure in `signoff/pending`:
 
-* Setup in `func` at the slow corner, -0.284 ns on 14 endpoints of the
-  demodulator's FFT multiplier, whose halves the placer puts on both sides of
-  an SRAM (`runs/fft_multiplier.rst`). Repair margins before global route and
-  two repair rounds there took the run from -0.730 ns (`runs/repair_margins.rst`).
-* Hold at the fast corner, -0.018 ns on three data pins of u_survivor0.
-* The clock tree (`runs/clock_tree.rst`): insertion delay is met, but the
-  MAC output flops span 0.78 ns against the 0.6 ns skew limit, clk_core port
-  skew is 0.509 ns against 0.5 ns, and four SRAMs are clocked up to 0.043 ns
-  after their earliest capture flop.
-* Slew on three SRAM data pins, and one antenna net at a ratio of 223.
+* Setup in `func` at the slow corner: -0.802 ns on 10 endpoints of the
+  demodulator's FFT multiplier in the release run, whose halves the placer
+  puts on both sides of an SRAM (`runs/fft_multiplier.rst`). A placement
+  density of 0.68 keeps the multiplier together (33cd3f5), and trial `t12`
+  read -0.423 ns, now in the decoder's branch metrics, with hold -0.022 ns on
+  two scan data pins. A fence, a reflection of the split half and a third
+  multiplier stage were tried and did not serve.
+* The clock tree (`runs/clock_tree.rst`): in the release run, two scheduler
+  port registers hung on a cloned inverter, which broke port skew (1.356 ns)
+  and trunk skew. 33cd3f5 keeps them off the MAC tap, and `t12` meets both.
+  One or two SRAMs are still clocked up to 0.030 ns after their earliest
+  capture flop.
 * The ECO stage (`make eco`) exists but its detailed route does not converge,
   so it is not in the chain to GDS (`runs/eco.rst`).
 * Mutants reach 26 of 30 only with the `soft_erasure` case, which runs as an
@@ -89,7 +94,7 @@ What is open, each with its figure in `signoff/pending`:
 
 Release 1.0 is not made: the block is not signed off, and `signoff run
 --release` was not run, since its bars fail on every open item above.
-Chip integration can take the views of the release run of a02ae9e as a
+Chip integration can take the views of the release run of e613362 as a
 preliminary hand-off with those items open.
 
 ## Building and testing
