@@ -236,10 +236,10 @@ set mac_output_flops [llength [lsort -unique $mac_flops]]
 # 2.739 ns against a mean of 2.23 ns (0.509 ns). The scheduler's port
 # registers stay on the ungated branch: with two of them on the MAC tap,
 # clock_tree_synthesis cloned the tap's inverter for them and left them at
-# 0.87 ns. The test ports are left out: they are constant in func, and are
-# freed here only for repair. The resets are left out as well: the fan-out follows the flops'
-# clear arcs, which timing paths do not, and so would reach every flop.
-# Gated port registers stay behind their gate.
+# 0.87 ns. The test ports are left out, since they are constant in func
+# and are freed here only for repair. So are the resets, whose fan-out
+# follows the flops' clear arcs, which timing paths do not, and so reaches
+# every flop. Gated port registers stay behind their gate.
 set test_inputs {clk_core clk_cfg clk_adc scan_enable test_mode}
 set inputs {}
 foreach port [all_inputs] {
