@@ -196,8 +196,8 @@ proc write_stage {odb} {
 
 # Detailed route with rounds of diodes on what it leaves. A diode round
 # reroutes only the touched nets, in 5 to 8 minutes against 26 to 60 for the
-# first pass (release runs of a02ae9e and e613362). One round
-# with a 20% ratio margin left net36306 of that run at 222.94 against 200,
+# first pass (release runs of a02ae9e and e613362). One round in the run
+# of a02ae9e, with a 20% ratio margin, left net36306 at 222.94 against 200,
 # so up to three rounds run, each with a wider margin, until check_antennas
 # finds nothing.
 proc route_with_diodes {drc_report} {
