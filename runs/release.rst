@@ -6,10 +6,12 @@ Release run of e613362
 
 ``make signoff THREADS=8`` from a clean checkout of commit e613362 (the
 fixes of c3e3bf9 for the misses of the run of a02ae9e below, with three
-pending rows taken off), with an empty home folder, started at 05:46. Trial
+pending rows taken off), with an empty home folder. Trial
 runs of six and four threads ran beside it, and the project's own checks
 ran on its build folder by hand beside sign-off, as ``make`` targets of the
-same checkout.
+same checkout. The repetition of those checks that ``make signoff`` starts
+after sign-off was stopped in the unit co-simulation, since the runs by hand
+had finished, so the run has no exit status of its own.
 
 .. list-table::
    :header-rows: 1
