@@ -67,7 +67,8 @@ Sign-off took 73 minutes for DRC, the longest check, and ended::
 Design, bench (12 runs and the extra bench), gatesim (24 items, both
 netlists), placement, size (105,922 cells), structure, grid, antenna, equiv,
 coverage (lines 97.6%, branches 96.7%), mutants (26 of 30, 17 of 20
-control, with ``soft_erasure``), parasitics, electrical, corners, macros,
+control, with ``soft_erasure``; 25 of 30, 83.3%, by the twelve runs alone),
+parasitics, electrical, corners, macros,
 crossings, constrained, exceptions, SDC, power (156.7 mW on the workload at
 the typical corner, 100% of 462,585 pins annotated), routing, IR drop (VDD
 0.090%, 1.08 mV; VSS 0.128%, 1.53 mV), LVS, rtl (83 of 83 outputs, 2,728
