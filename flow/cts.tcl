@@ -625,9 +625,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # A sg13g2_buf_2 is counted as 0.1 ns. An SRAM clock pin is raised to
 # sram_floor_lead below the others, since its capture flops may be raised
 # to the floor too: in the release run of a02ae9e four SRAMs raised so came
-# out up to 0.043 ns after their earliest capture flop.
+# out up to 0.043 ns after their earliest capture flop. With a lead of 0.06
+# ns, trial t12 still had three ring SRAMs up to 0.047 ns after theirs at
+# the slow corner (extracted), so the lead is 0.12 ns. Its skew to the
+# latest leaf stays under the 0.6 ns target (0.524 ns in t12, with the
+# earliest pin a flop at 2.288 ns).
 set spread_limit 0.5
-set sram_floor_lead 0.06
+set sram_floor_lead 0.12
 sta::worst_slack -max
 set leaf_arrival [dict create]
 foreach tap $taps {

@@ -2,6 +2,12 @@
 source flow/settings.tcl
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/final.odb"}]
 set parasitics [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$build/final.spef"}]
+# Each corner reads the copy of the extraction that carries sign-off's
+# capacitance scaling (flow/settings.tcl, extract_to_spef).
+proc corner_parasitics {corner} {
+  global parasitics
+  return [file rootname $parasitics]_$corner.spef
+}
 set regions {chan sync demod dec}
 set clocks {clk_core clk_cfg clk_adc}
 
@@ -28,10 +34,16 @@ if {![info exists ::env(TRUNK_SESSION)]} {
 
   # inputs
   set absent {}
-  foreach {check file} [list database $database parasitics $parasitics] {
+  set inputs [list database $database parasitics $parasitics]
+  foreach corner $corner_names {
+    lappend inputs parasitics [corner_parasitics $corner]
+  }
+  foreach {check file} $inputs {
     if {![file exists $file]} {
       puts "trunk: fail $check: no file $file"
-      lappend absent $check
+      if {$check ni $absent} {
+        lappend absent $check
+      }
     }
   }
   if {[llength $absent]} {
@@ -179,7 +191,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-read_spef -corner $corner $parasitics
+read_spef -corner $corner [corner_parasitics $corner]
 set block [ord::get_db_block]
 sta::worst_slack -max
 
@@ -298,7 +310,7 @@ foreach line [split $listing \n] {
     lappend unannotated $name
   }
 }
-puts "trunk-data: [list parasitics $parasitics [array size clock_nets] [lsort -unique $unannotated]]"
+puts "trunk-data: [list parasitics [corner_parasitics $corner] [array size clock_nets] [lsort -unique $unannotated]]"
 
 proc is_register {inst} {
   global register_pins
