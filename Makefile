@@ -2,6 +2,9 @@
 
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a
+# release run whose figures are then committed.
+SIGNOFF_FLAGS ?=
 BUILD ?= build/caloocan_rx
 CONFIG := signoff/caloocan_rx.toml
 
@@ -34,7 +37,7 @@ OWN_CHECKS := four-state four-state-fault unit-cosim unit-cosim-fault four-state
 
 signoff: flow-final
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \

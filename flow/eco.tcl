@@ -1,16 +1,21 @@
-# Timing and electrical ECO on the routed block, with extracted parasitics
-source flow/settings.tcl
-read_stage route_detail.odb
-set ::clock_tree_built 1
-read_constraints func
+# Timing and electrical ECO on the routed block, with extracted parasitics.
+# flow/route_detail.tcl sources it once route_detail.odb is written, in the
+# same session: the detailed router keeps its own view of the wires there and
+# routes only what the repair changed. A new session has to read the wires
+# back from the database, and the router reads some of its own wires (a
+# segment that ends in an extended point at an SRAM pin) as diagonal pieces
+# (DRT-1010, 58 nets in trial e3); routing those nets again as well counted
+# 1.07 million violations in the first pass (trial e2, runs/eco.rst).
+if {![info exists routed_session]} {
+  error "eco.tcl runs inside flow/route_detail.tcl, after the detailed route"
+}
 set_dont_use $dont_use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
 
-# The rules are nominal, and sign-off scales their capacitance by 1.12 at
-# the slow corner and 0.88 at the fast one, which the margins cover.
+# Each corner reads the extraction with sign-off's capacitance scaling, so
+# the repair sees sign-off's slack and needs only a small margin.
 define_process_corner -ext_model_index 0 nominal
-extract_to_spef $build/eco_before.spef
+extract_to_spef $build/eco_before
 puts "before: [slack_summary]"
 
 # cells and places before the repair
@@ -18,15 +23,15 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Slew and capacitance on the long nets, then setup and hold. The extraction
-# is nominal, and the margins cover sign-off's scaled capacitance.
-set eco_margin 20
-set eco_setup_margin 0.05
+# Slew and capacitance, then setup and hold. The worst routed paths of trial
+# t12 were weak drivers on long nets (a sg13g2_buf_1 on 122 fF, 0.77 ns of
+# slew, in the decoder branch metrics), which sizing cures.
+set eco_margin 10
+set eco_setup_margin 0.03
 set eco_hold_margin 0.03
 global_route -start_incremental
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_last_gasp \
-  -repair_tns $repair_tns
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
 # Unchanged cells are locked while the new and resized ones are legalized,
@@ -46,48 +51,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net of a new, resized or moved cell loses its wires and is routed again.
-set touched {}
+# The router follows every change through the database's callbacks (new,
+# moved and resized cells, new connections) and routes the nets concerned.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] &&
-      $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+  if {![info exists before($name)] ||
+      $before($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
   }
 }
-
-# The router cannot read back some of its own wires that end in an extended
-# point (DRT-1010, a non-orthogonal wire, on a tie net that the ECO had not
-# touched), so those nets are routed again too.
-set decoder [odb::dbWireDecoder]
-set extended 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  $decoder begin $wire
-  while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$operation == $odb::dbWireDecoder_POINT_EXT} {
-      dict set touched [$net getName] $net
-      incr extended
-      break
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets rerouted, $extended of them for extended points"
+puts "eco: $changed cells new, resized or moved"
 global_route -end_incremental
 global_connect
 
@@ -97,6 +71,6 @@ if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
 }
 
-extract_to_spef $build/eco_after.spef
+extract_to_spef $build/eco_after
 puts "after: [slack_summary]"
 write_stage eco.odb

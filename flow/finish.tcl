@@ -41,7 +41,7 @@ if {[info exists ::env(IMAGE)]} {
   save_image -width 1400 $::env(IMAGE)
 }
 
-# slack on extracted parasitics
+# slack on extracted parasitics, with sign-off's capacitance scaling at each corner
 define_process_corner -ext_model_index 0 nominal
-extract_to_spef $build/final.spef
+extract_to_spef $build/final
 puts "extracted: [slack_summary]"

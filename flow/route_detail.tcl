@@ -16,3 +16,7 @@ if {![design_is_routed]} {
 }
 report_design_area
 write_stage route_detail.odb
+
+# the ECO on extracted parasitics, in this session (flow/eco.tcl)
+set routed_session 1
+source flow/eco.tcl

@@ -217,11 +217,28 @@ proc route_with_diodes {drc_report} {
 }
 
 # Extraction with the kit's nominal rules, read back as SPEF, since timing
-# takes extracted values only from a file. The caller defines the corner.
-proc extract_to_spef {spef} {
+# takes extracted values only from a file. The rules are nominal, and
+# sign-off scales every capacitance by 1.12 at the slow corner and by 0.88 at
+# the fast one (the C_UNIT of its SPEF, as doc/views.rst says). Each corner
+# reads a copy of the nominal SPEF with that unit, as sign-off does. Trial
+# t12 read -0.212 ns on the nominal extraction and -0.423 ns at sign-off;
+# read so, the same block gave -0.621 ns in the flow (trial e3), which times
+# with the kit's Liberty and with scan_enable and test_mode free. The caller
+# defines the extraction corner.
+set cap_factor(slow) 1.12
+set cap_factor(fast) 0.88
+proc extract_to_spef {stem} {
+  global cap_factor corner_names
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  write_spef $stem.spef
+  foreach corner $corner_names {
+    set unit "*C_UNIT $cap_factor($corner) PF"
+    exec sed "s/^\\*C_UNIT 1 PF\$/$unit/" $stem.spef > ${stem}_$corner.spef
+    if {[catch {exec grep -c -x -F $unit ${stem}_$corner.spef} count] || $count != 1} {
+      error "extraction: no capacitance unit of 1 PF in $stem.spef"
+    }
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
 }
 
 # A query that matches nothing stops the stage, so that a renamed port or

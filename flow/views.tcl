@@ -23,10 +23,8 @@ proc env_choice {name choices} {
 
 # Extraction as in flow/finish.tcl, with the kit's copy of the same rules.
 # They are nominal only, so the slow and fast SPEF scale every capacitance
-# by 1.12 and 0.88, as sign-off does.
+# by cap_factor (flow/settings.tcl), 1.12 and 0.88, as sign-off does.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set cap_factor(slow) 1.12
-set cap_factor(fast) 0.88
 
 # the final database with one corner's Liberty and nothing else
 proc read_corner {corner} {
