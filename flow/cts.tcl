@@ -626,11 +626,14 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # sram_floor_lead below the others, since its capture flops may be raised
 # to the floor too: in the release run of a02ae9e four SRAMs raised so came
 # out up to 0.043 ns after their earliest capture flop. With a lead of 0.06
-# ns, trial t12 still had three ring SRAMs up to 0.047 ns after theirs at
-# the slow corner (extracted), so the lead is 0.12 ns. Its skew to the
-# latest leaf stays under the 0.6 ns target (0.524 ns in t12, with the
-# earliest pin a flop at 2.288 ns).
-set spread_limit 0.5
+# ns and a spread of 0.5 ns, trial t12 still had two ring SRAMs up to 0.044
+# ns after theirs at the slow corner, with sign-off's scaled extraction, and
+# a skew of 0.548 ns against the 0.6 ns target: its flops came out about
+# 0.05 ns earlier than the floor, its SRAMs about 0.02 ns later than their
+# target. The spread is therefore 0.45 ns and the lead 0.12 ns, which should
+# leave each SRAM about 0.05 ns ahead of its capture flops and the skew near
+# 0.55 ns.
+set spread_limit 0.45
 set sram_floor_lead 0.12
 sta::worst_slack -max
 set leaf_arrival [dict create]

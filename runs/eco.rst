@@ -2,65 +2,87 @@ ECO stage on the routed block
 =============================
 
 flow/eco.tcl repairs the routed block on its own extracted parasitics and
-routes the touched nets again: nominal extraction read back as SPEF, then
-``repair_design`` (20% slew and capacitance margin), ``repair_timing -setup``
-(0.05 ns) and ``-hold`` (0.03 ns), legalization of the new and resized cells
-with every other cell locked, the wires of every net of a new or resized
-cell destroyed, ``global_route -end_incremental`` and ``detailed_route``.
-``make eco`` runs it on ``route_detail.odb``. It is not yet in the chain to
-fill and GDS, because no trial has finished its detailed route.
+routes again what the repair changed. flow/route_detail.tcl sources it in
+its own session, once ``route_detail.odb`` is written, and the ECO writes
+``eco.odb``, which the fill stage reads. Make builds both databases with
+one rule (``make eco`` or ``make route_detail``).
 
-Trials
-------
+Steps:
 
-==============================  ==========================  ============================================
-Database                        Repair                      Outcome
-==============================  ==========================  ============================================
-release run 126ecb9, no locks   767 hold buffers            2,049 nets routed again, route not finished
-same, cells locked              29 slew buffers, 32         DRT-1010 on tie_2544_net, a net the ECO had
-                                resized, 33 hold buffers    not touched
-same, extended points rerouted  as above                    3,581 nets routed again, 285,187 violations
-                                                            at 30% of the first pass, stopped
-``build/f1`` (eeed583 flow)     17 slew buffers, 10         3,527 nets routed again, 1,085,124
-                                resized, 18 hold buffers    violations at 90% of the first pass, stopped
-==============================  ==========================  ============================================
+* extraction with the kit's nominal rules, written as SPEF, and read back at
+  each corner from a copy whose capacitance unit carries sign-off's scaling
+  (1.12 at the slow corner, 0.88 at the fast one, as the C_UNIT of its
+  SPEF files shows);
+* ``repair_design`` with a 10% slew and capacitance margin,
+  ``repair_timing -setup`` with 0.03 ns on every failing endpoint, and
+  ``repair_timing -hold`` with 0.03 ns, inside ``global_route
+  -start_incremental`` and ``-end_incremental``;
+* legalization of the new and resized cells with every other cell locked;
+* the detailed route with diode rounds (``route_with_diodes``), which
+  routes only the nets that the repair changed, since the router follows
+  each change through the database's callbacks;
+* extraction again, with the slack printed as ``before:`` and ``after:``.
 
-Locking the unchanged cells took the touched nets from 2,049 to 199. The
-router then stopped on a net that the ECO had not touched::
+Why the same session
+--------------------
 
-   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2424, 1651.99) end=(2425.44, 1648.8), layer Metal2 on net tie_2544_net
+Up to 1b5f16c the ECO was a stage of its own, which read
+``route_detail.odb`` in a new session, destroyed the wires of every net of a
+new, resized or moved cell, and routed them again. Its detailed route never
+converged. Trials on the routed block of trial t12 (the flow of 33cd3f5),
+at 7 or 8 threads:
 
-The stored wire of that net is orthogonal. It holds a segment that ends in
-an extended point, followed by a new path from the segment's start, which
-the router reads back as one diagonal piece. 3,399 of the block's 137,056
-routed nets hold an extended point, so the script now routes all of them
-again.
+========  =============================================  ==========================================
+Trial     What ran                                       Outcome
+========  =============================================  ==========================================
+e1 A      a new session, ``global_route                  0 violations through 80% of the first
+          -start_incremental`` and ``-end_incremental``  pass, no DRT-1010; stopped
+          with no change, then ``detailed_route``
+e1 B      the same without the global-route calls        the same
+e2        the ECO of 987e567 (nominal extraction, 9      3,504 nets routed again, 3,463 of them for
+          slew buffers, 3 resized, 10 hold buffers),     extended points; 1,068,500 violations at
+          wires of the touched and extended-point nets   the end of the first pass; stopped
+          destroyed
+e3        e218d42's repair in a new session,             44 cells changed, 99 nets routed again;
+          wires of the touched nets only destroyed       DRT-1010 on 58 nets in the first 20% of
+                                                         the first pass; stopped
+========  =============================================  ==========================================
 
-With that, the router ran, but its first pass counted 1.09 million
-violations on ``build/f1``, where the full detailed route of the same block
-counted 18,355 at the end of its first pass::
+With nothing changed, a new session reads the routed block back without a
+fault, so the router's reading of the database is sound. Once some nets
+change, the router takes up the wires of their neighbourhood and fails on
+wires that it wrote itself, mostly tie nets at SRAM pins::
 
-   Completing 90% with 1085124 violations.
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2337.84, 129.99) end=(2337.12, 131.88), layer Metal2 on net tie_3507_net
 
-Such a count means that the router sees the kept wires of most nets as
-violations, not only the 3,527 new routes. It would not have converged in
-the time of a full route, so the run was stopped. The cause was not found.
-Candidates are the state that the router reads back for kept wires (the
-access points of ``route_detail.tcl``'s own session are gone) and the
-incremental global route, which may have given kept nets new guides.
+Those wires hold a segment that ends in an extended point, followed by a
+new path from the segment's start, which the router reads back as one
+diagonal piece. Routing those nets again as well (e2) did not help: the
+first pass counted over a million violations, where the full route of the
+same block counted 34,732 at the end of its first pass. The diode rounds of
+``route_with_diodes`` run in the router's own session and converge in 5 to
+8 minutes a round, so the ECO now runs there too. Why a new session reads
+the extended points wrongly was not found.
 
-Slack on the nominal extraction before the repair (``build/f1``)::
+Repair on t12's block
+---------------------
 
-   before: slack: setup WNS -0.712 ns TNS -10.4 ns (slow), hold WNS -0.012 ns TNS -0.0 ns (fast)
+In trial e3 the repair ran to the end before the route was stopped, and
+showed what the ECO has to do. The extraction read with sign-off's scaling::
 
-The setup repair resized only ten cells and gave up (RSZ-0062): the worst
-paths are the FFT multiplier's nets round u_survivor1, which sizing cannot
-shorten (runs/fft_multiplier.rst).
+   before: slack: setup WNS -0.621 ns TNS -16.4 ns (slow), hold WNS -0.063 ns TNS -0.1 ns (fast)
 
-Not tried
----------
+Sign-off read -0.423 ns on the same block, and the nominal extraction
+-0.212 ns. The flow times with the kit's Liberty and with scan_enable and
+test_mode free, and reads 0.2 ns worse than sign-off here; the cause of that
+difference was not traced. The repair:
 
-A metal-only round on the filled database, with ``remove_fillers`` and the
-sign-off SPEF per corner, and a route of the touched nets alone with the
-other nets' wires fixed (for example by ``detailed_route`` on a copy that
-holds only those nets). Neither was run here.
+* ``repair_design``: 9 buffers on 7 nets with fanout violations;
+* setup: 84 failing endpoints, all repaired, 21 cells sized up and 11 pin
+  swaps, WNS +0.030 ns;
+* hold: 18 failing endpoints, 17 hold buffers, WNS +0.030 ns (the worst
+  was u_sample_fifo.u_overflow_sync.first_stage_reg/SCD, -0.063 ns).
+
+The worst setup paths of t12 were weak drivers on long nets, for example
+u_decoder.u_branch.branch_metric[5]_reg (sg13g2_sdfrbpq_1 on 65 fF) into a
+sg13g2_buf_1 on 122 fF with 0.77 ns of slew, which sizing cures.
