@@ -15,16 +15,16 @@ responses, the registers after every reset, the counters and ``STATUS`` at the
 end, and the 60 us latency of every packet that no event delays.
 
 Each run plays one case, named by ``+test=``. The sign-off bench check allows
-40 s for the twelve runs together. They took 32.1 s, the sum of the runs' wall
-times in ``signoff run signoff/caloocan_rx.toml --only bench,coverage -j 4``
-on the cases of commit eeed583, which ran the coverage build beside them.
+40 s for the twelve runs together. They took 25.8 s (the bench check's
+``rtl_simulation_s``), of which ``lone`` took 1.90 s, in the run of the last
+row of the table under Mutants.
 
-The bench check runs the twelve runs of ``design.json``, which holds twelve at
-most. A thirteenth case, ``soft_erasure``, therefore runs from the same
-testbench as an extra bench of the sign-off configuration (``[[extra_bench]]``).
-The coverage and mutants checks run it, but the bench check does not, and a
-release run does not count it among the mutants' runs. It took 0.85 s of wall
-time without a mutant in the mutants run named under Mutants.
+The twelve runs of ``design.json`` are all the runs there are, since it holds
+twelve at most and the sign-off configuration has no extra bench. The two
+packets of the former ``soft_erasure`` case, which ran as an extra bench and
+so did not count at a release, are now part of ``lone``. That case and its
+``[[extra_bench]]`` entry were removed, and the bench, coverage and mutants
+checks run the same twelve runs, at a release too.
 
 Bench runs
 ==========
@@ -43,8 +43,9 @@ Bench runs
        symbols complete 3 us before the last one of channel 3's first packet.
        A second station starts on channel 3 straight after it.
    * - ``lone``
-     - A strong and two weak MCS 7 stations (``DETECT_FLOOR`` at 32), then one
-       MCS 5 station with nothing else on the air.
+     - A strong and two weak MCS 7 stations (``DETECT_FLOOR`` at 32), with two
+       single-symbol MCS 3 packets beside them whose decoding rests on soft
+       value 70 alone. Then one MCS 5 station with nothing else on the air.
    * - ``reset_core``
      - Short packets, four 60-byte packets cut by ``rst_core_n`` at 720 us,
        then eight single-symbol packets from 100 us after the reset, 1 us apart
@@ -73,10 +74,6 @@ Bench runs
    * - ``coef_swap``
      - Bank swaps and coefficient loads during packets and during a
        transmission, after a swap at each of 72 clk_cfg steps of a frame.
-   * - ``soft_erasure``
-     - Two single-symbol MCS 3 packets, on channels 4 and 11, 50 dB above the
-       noise, with no echo or frequency offset. In each the decoder's choice
-       of one data bit rests on soft value 70 alone (extra bench).
 
 In ``reset_core`` the SIG results of the eight packets after the reset are
 decoded back to back. Because their channels span 14, the data-symbol count of
@@ -86,20 +83,26 @@ sample has just produced. This depends on the slot length of the present RTL
 (277 cycles for these symbols). The bench cannot see the coincidence, so a
 change of the slot length moves it without any run failing.
 
-In ``soft_erasure`` the generator builds the data symbol from points of its
-own instead of the mapped ones. Inverting one input bit of the code changes ten
-coded bits, and for input bit 29 (channel 4) and bit 35 (channel 11) of the data
-field these include coded bit 70, which the generator makes a 1. The other nine
-are sent on their decision boundaries, so their soft values are 0. An inner bit
-is erased by putting its axis at twice the half-spacing, and a sign bit by
-putting the axis at 0. The latter is used only where the inner bit of that axis
-is a 1, because a point at 0 reads as a strong inner point. The generator draws
-PSDUs and scrambler seeds until the coded bits allow this. The correct path
-then leads the path with the inverted bit by soft value 70 only (3 steps). If
-position 70 reads -1, the inverted bit wins and one PSDU byte comes out wrong.
-At 0 the two paths tie, and channel 11's packet comes out wrong in the model.
-The noise is 50 dB down, so the boundary points read as 0 in the RTL as in the
-model, and every other soft value of the symbol is at least 2 steps from 0.
+The MCS 3 packets of ``lone`` are on channels 4 and 11. They start at 20 us
+and 80 us, beside the stations on channels 1, 5 and 9, and end before the
+MCS 5 station starts. They have no echo or frequency offset, and their level
+is ten times the case's noise level (170 against the weak stations' 17),
+which puts them 50 dB above the noise. The generator builds their data
+symbol from points of its own instead of the mapped ones. Inverting one
+input bit of the code changes ten coded bits, and for input bit 29
+(channel 4) and bit 35 (channel 11) of the data field these include coded
+bit 70, which the generator makes a 1. The other nine are sent on their
+decision boundaries, so their soft values are 0. An inner bit is erased by
+putting its axis at twice the half-spacing, and a sign bit by putting the
+axis at 0. The latter is used only where the inner bit of that
+axis is a 1, because a point at 0 reads as a strong inner point. The
+generator draws PSDUs and scrambler seeds until the coded bits allow this.
+The correct path then leads the path with the inverted bit by soft value 70
+only (3 steps). If position 70 reads -1, the inverted bit wins and one PSDU
+byte comes out wrong. At 0 the two paths tie, and both packets come out
+wrong in the model. With the noise 50 dB down, the boundary values lie
+within 0.07 step of 0 in the model, and every other soft value of the symbol
+is at least 2 steps from 0.
 
 Mutants
 =======
@@ -125,24 +128,37 @@ control logic, and needs 26 and 14 of them caught.
    * - with ``soft_erasure`` (commit 10b06a6 with the case added)
      - 26 of 30
      - 17 of 20
+   * - with its packets in ``lone`` (commit dccba21 with the change)
+     - 26 of 30
+     - 17 of 20
 
-Both later runs used ``signoff run signoff/caloocan_rx.toml --only mutants -j 4``
-on commit 10d8790, whose RTL, bench and cases are those of the release run, and
-they drew the same 50 mutants. The ``reset_core`` change catches the ring writer's ``sample_here_count`` stuck
-at 0: channel 15's data symbol is then written a frame late and its bytes come
-out wrong.
+The second and third rows used ``signoff run signoff/caloocan_rx.toml --only
+mutants -j 4`` on commit 10d8790, whose RTL, bench and cases are those of the
+release run, and they drew the same 50 mutants. The ``reset_core`` change
+catches the ring writer's ``sample_here_count`` stuck at 0: channel 15's data
+symbol is then written a frame late and its bytes come out wrong.
 
-The last row is ``signoff run signoff/caloocan_rx.toml --only mutants -j 4``
+The fourth row is ``signoff run signoff/caloocan_rx.toml --only mutants -j 4``
 on commit 10b06a6 with ``soft_erasure`` and its extra bench added, which drew
-the same 50 mutants. The extra bench catches mutant 17 (soft buffer port 0
-never writes position 70), and the check prints 83.3% (25 of 30) for the twelve
-runs of ``design.json`` alone, the figure that binds at a release. Position 70
-then keeps its power-up value, which is -1 in the check because it starts
-unreset flops at all ones. Both packets of ``soft_erasure`` come out with one
-byte wrong (``00475c0c`` for ``00477c0c`` on channel 4, ``00e2f4b2`` for
-``00eaf4b2`` on channel 11). The mutated bench of the same run, started from
-zeros, fails on channel 11 only. From a random start it fails for seeds 2, 3
-and 4 and passes for seed 1, where the value happens to be positive.
+the same 50 mutants. The extra bench caught mutant 17 (soft buffer port 0
+never writes position 70), and the check printed 83.3% (25 of 30) for the
+twelve runs of ``design.json`` alone, the figure that binds at a release.
+
+The last row is ``signoff run signoff/caloocan_rx.toml --only
+bench,coverage,mutants -j 3`` on commit dccba21 with the packets moved into
+``lone`` and ``soft_erasure`` removed with its extra bench, so that every run
+of the check is one of ``design.json``. It drew the same 50 mutants and
+printed 86.667% (26 of 30) and 85% (17 of 20). Mutant 17 was caught by
+``lone``. Bench and coverage passed in the same run. A release run was not
+made with the change, because ``--release`` runs every check and does not
+take ``--only``.
+
+Under mutant 17, position 70 keeps its power-up value, which is -1 in the
+check because it starts unreset flops at all ones. Both MCS 3 packets of
+``lone`` then come out with one byte wrong (``00b0aec1`` for ``00b08ec1`` on
+channel 4, ``00be35f4`` for ``00b635f4`` on channel 11). The mutated bench of
+the same run fails in the same way when started from zeros. From a random
+start it fails for seeds 2, 3 and 4 and passes for seed 1.
 
 The survivors below change nothing that the ports can show, or change it only
 below what a byte-exact check of a decodable packet sees. Hand-made copies of

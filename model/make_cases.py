@@ -451,6 +451,9 @@ def lone(seed):
     for channel in (1, 9):
         case.packet(channel, 7, 50, first_line=us(20)).level = WEAK_RMS
     case.packet(12, 5, 30, first_line=us(740))
+    # The erasure packets share the first stretch on channels clear of the weak stations, and they
+    # end before the lone station starts.
+    erasure_packets(case, (us(20), us(80)))
     return case
 
 
@@ -625,13 +628,14 @@ def erasure_points(packet, flip_step, kept):
     return (levels[:, 0] + 1j * levels[:, 1]) * s1g.QAM_NORMALIZATION[4]
 
 
-def soft_erasure(seed):
-    case = Case("soft_erasure", seed, us(760))
-    # Single-symbol 16-QAM packets whose decoding rests on soft position 70 alone, for two error
-    # events. The noise is 50 dB down, so that the boundary points read as 0 in the RTL too.
-    case.noise_level = STATION_RMS / 10
-    for step, (channel, flip_step) in enumerate(((4, 29), (11, 35))):
-        packet = case.packet(channel, 3, longest_psdu(3, 1), first_line=us(20 + 60 * step))
+def erasure_packets(case, first_lines):
+    """Single-symbol 16-QAM packets on channels 4 and 11 whose decoding rests on soft position 70
+    alone, for two error events."""
+    # At ten times noise_level the packets have the noise 50 dB down, so that the boundary points
+    # read as 0 in the RTL too.
+    for (channel, flip_step), first_line in zip(((4, 29), (11, 35)), first_lines):
+        packet = case.packet(channel, 3, longest_psdu(3, 1), first_line=first_line)
+        packet.level = 10 * case.noise_level
         packet.frequency_offset_hz = 0.0
         packet.paths = ((0, 1.0),)
         points = erasure_points(packet, flip_step, 70)
@@ -640,7 +644,6 @@ def soft_erasure(seed):
             packet.seed = int(case.rng.integers(1, 128))
             points = erasure_points(packet, flip_step, 70)
         packet.data_points[0] = points
-    return case
 
 
 SCENARIOS = [
@@ -656,7 +659,6 @@ SCENARIOS = [
     ("tx_sweep", tx_sweep),
     ("coef_swap", coef_swap),
     ("overrun", overrun),
-    ("soft_erasure", soft_erasure),
 ]
 
 

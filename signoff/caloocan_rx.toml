@@ -109,10 +109,3 @@ reason = "Every register is a whole 32-bit word at a multiple of 4, so address b
 what = "unread_input"
 names = ["cfg_wstrb"]
 reason = "Write strobes are ignored, and every write replaces the whole register."
-
-# The thirteenth case, beyond the twelve runs of design.json
-[[extra_bench]]
-top = "caloocan_rx_tb"
-files = ["tb/caloocan_rx_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=soft_erasure"]

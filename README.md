@@ -82,10 +82,12 @@ What is open, each with its figure in `signoff/pending`:
   capture flop.
 * The ECO stage (`make eco`) exists but its detailed route does not converge,
   so it is not in the chain to GDS (`runs/eco.rst`).
-* Mutants reach 26 of 30 only with the `soft_erasure` case, which runs as an
-  extra bench of the sign-off configuration because `design.json` holds
-  twelve runs at most. The twelve runs alone catch 25 of 30, and that figure
-  binds at a release (Verification document, Mutants).
+* The release run of e613362 counted 25 of 30 mutants for the twelve runs
+  of `design.json`, the figure that binds at a release, and reached 26 only
+  with the `soft_erasure` extra bench. Those packets now run in `lone`, and
+  the twelve runs catch 26 of 30 and 17 of 20 in a run of the bench,
+  coverage and mutants checks, but not yet in a release run (Verification
+  document, Mutants).
 * Fitted wire parasitics exist (`runs/parasitic_estimates.rst`) but stopped
   global-route repair at the utilization limit, so the flow keeps the
   platform's values.
