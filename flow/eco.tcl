@@ -23,15 +23,22 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Slew and capacitance, then setup and hold. The worst routed paths of trial
-# t12 were weak drivers on long nets (a sg13g2_buf_1 on 122 fF, 0.77 ns of
-# slew, in the decoder branch metrics), which sizing cures.
-set eco_margin 10
-set eco_setup_margin 0.03
+# Setup, then hold. The worst routed paths of trial t12 were weak drivers on
+# long nets (a sg13g2_buf_1 on 122 fF, 0.77 ns of slew, in the decoder branch
+# metrics), which sizing cures. The repair times the nets that it changes
+# without their extracted parasitics (EST-0027, wire-load models, none on
+# this kit), so its own figure is optimistic: in trial t13 it ended at
+# +0.030 ns, and the routed result read -0.173 ns here and -0.052 ns at
+# sign-off.
+# The setup margin is therefore 0.25 ns, on the worst fifth of the
+# endpoints within it. repair_design is not run, since its fanout buffers on
+# the test-port trees, timed with no wire, broke sign-off's slew limit by
+# 0.8 ns in t13, where sign-off had passed every electrical item before the
+# ECO.
+set eco_setup_margin 0.25
 set eco_hold_margin 0.03
 global_route -start_incremental
-repair_design -slew_margin $eco_margin -cap_margin $eco_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
 # Unchanged cells are locked while the new and resized ones are legalized,
