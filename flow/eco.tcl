@@ -6,16 +6,18 @@
 # segment that ends in an extended point at an SRAM pin) as diagonal pieces
 # (DRT-1010, 58 nets in trial e3); routing those nets again as well counted
 # 1.07 million violations in the first pass (trial e2, runs/eco.rst).
+source flow/settings.tcl
 if {![info exists routed_session]} {
   error "eco.tcl runs inside flow/route_detail.tcl, after the detailed route"
 }
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Each corner reads the extraction with sign-off's capacitance scaling, so
-# the repair sees sign-off's slack and needs only a small margin.
-define_process_corner -ext_model_index 0 nominal
-extract_to_spef $build/eco_before
+# Each corner reads the extraction with sign-off's capacitance scaling. The
+# extraction runs in a session of its own on the database just written, since
+# it would drop the router's patches here: trial t13 extracted in this
+# session, and sign-off's routing check then found 18,572 min-area misses.
+extract_to_spef $build/eco_before $build/route_detail.odb
 puts "before: [slack_summary]"
 
 # cells and places before the repair
@@ -78,6 +80,6 @@ if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
 }
 
-extract_to_spef $build/eco_after
-puts "after: [slack_summary]"
 write_stage eco.odb
+extract_to_spef $build/eco_after $build/eco.odb
+puts "after: [slack_summary]"

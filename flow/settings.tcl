@@ -224,13 +224,26 @@ proc route_with_diodes {drc_report} {
 # t12 read -0.212 ns on the nominal extraction and -0.423 ns at sign-off;
 # read so, the same block gave -0.621 ns in the flow (trial e3), which times
 # with the kit's Liberty and with scan_enable and test_mode free. The caller
-# defines the extraction corner.
+# defines the extraction corner, or names a database that a session of its
+# own extracts.
 set cap_factor(slow) 1.12
 set cap_factor(fast) 0.88
-proc extract_to_spef {stem} {
-  global cap_factor corner_names
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $stem.spef
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+proc extract_to_spef {stem {database ""}} {
+  global cap_factor corner_names extraction_rules
+  if {$database eq ""} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $stem.spef
+  } else {
+    set script [open $stem.tcl w]
+    puts $script "set_thread_count $::threads"
+    puts $script "read_db $database"
+    puts $script "define_process_corner -ext_model_index 0 nominal"
+    puts $script "extract_parasitics -ext_model_file $extraction_rules"
+    puts $script "write_spef $stem.spef"
+    close $script
+    exec openroad -no_init -exit $stem.tcl > $stem.log 2>@1
+  }
   foreach corner $corner_names {
     set unit "*C_UNIT $cap_factor($corner) PF"
     exec sed "s/^\\*C_UNIT 1 PF\$/$unit/" $stem.spef > ${stem}_$corner.spef
