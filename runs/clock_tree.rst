@@ -346,3 +346,25 @@ and the trunk report read::
 
 so skew and insertion are met there, and one SRAM is still late by up to
 0.027 ns despite the 0.06 ns floor lead.
+
+Sixth version: spread and SRAM lead from the scaled extraction (dccba21)
+------------------------------------------------------------------------
+
+The trunk report now reads each corner's copy of the extraction with
+sign-off's capacitance scaling (1.12 at the slow corner, 0.88 at the fast
+one), as the flow's ECO does (``runs/eco.rst``). On ``t12``'s final block
+it read, at the slow corner::
+
+   clk_core            15298     2.352   2.900   0.548  u_ring1.b_read_data[26]_reg/CLK
+   trunk: fail sram: func slow: u_ring0.u_macro/A_CLK at 2.421 ns, 0.042 ns after its earliest capture flop
+   trunk: fail sram: func slow: u_ring3.u_macro/A_CLK at 2.456 ns, 0.044 ns after its earliest capture flop
+
+Against the early-leaf step's targets, its flops came out about 0.05 ns
+earlier than the floor and its SRAM clock pins about 0.02 ns later than
+theirs (u_ring0 B_CLK, the earliest SRAM pin, at 0.54 ns before the latest
+leaf against a target of 0.56 ns). A larger SRAM lead alone would make an
+SRAM the earliest sink and take the skew to about 0.60 ns. The spread limit
+is therefore 0.45 ns and the SRAM lead 0.12 ns, which should put the SRAM
+pins about 0.55 ns before the latest leaf and 0.05 ns ahead of their
+capture flops. More leaves are raised than at 0.5 ns. The routed figures
+are in the release record.

@@ -9,19 +9,19 @@ one rule (``make eco`` or ``make route_detail``).
 
 Steps:
 
-* extraction with the kit's nominal rules, written as SPEF, and read back at
-  each corner from a copy whose capacitance unit carries sign-off's scaling
-  (1.12 at the slow corner, 0.88 at the fast one, as the C_UNIT of its
-  SPEF files shows);
-* ``repair_design`` with a 10% slew and capacitance margin,
-  ``repair_timing -setup`` with 0.03 ns on every failing endpoint, and
-  ``repair_timing -hold`` with 0.03 ns, inside ``global_route
-  -start_incremental`` and ``-end_incremental``;
+* extraction with the kit's nominal rules, in a session of its own on
+  ``route_detail.odb``, written as SPEF and read back at each corner from a
+  copy whose capacitance unit carries sign-off's scaling (1.12 at the slow
+  corner, 0.88 at the fast one, as the C_UNIT of its SPEF files shows);
+* ``repair_timing -setup`` with a 0.25 ns margin on the worst fifth of the
+  endpoints within it, and ``repair_timing -hold`` with 0.03 ns, inside
+  ``global_route -start_incremental`` and ``-end_incremental``;
 * legalization of the new and resized cells with every other cell locked;
 * the detailed route with diode rounds (``route_with_diodes``), which
   routes only the nets that the repair changed, since the router follows
   each change through the database's callbacks;
-* extraction again, with the slack printed as ``before:`` and ``after:``.
+* ``eco.odb`` written and extracted again in a session of its own, with the
+  slack printed as ``before:`` and ``after:``.
 
 Why the same session
 --------------------
@@ -86,3 +86,62 @@ difference was not traced. The repair:
 The worst setup paths of t12 were weak drivers on long nets, for example
 u_decoder.u_branch.branch_metric[5]_reg (sg13g2_sdfrbpq_1 on 65 fF) into a
 sg13g2_buf_1 on 122 fF with 0.77 ns of slew, which sizing cures.
+
+Trial t13
+---------
+
+Trial t13 ran the route stage of e218d42 (detailed route, then the ECO in the
+same session, with ``repair_design`` and a 0.03 ns setup margin on every
+failing endpoint, and the extraction inside the session) on the global route
+of t12, at 7 threads, then fill, finish and ``signoff run --only
+timing,antenna,routing,placement,parasitics``. The detailed route repeated
+t12's exactly (34,732 violations after the first pass, three diode rounds).
+The ECO then read and did:
+
+* before: setup -0.621 ns (TNS -16.4 ns), hold -0.063 ns;
+* 9 fanout buffers, 21 cells sized up, 11 pin swaps, 17 hold buffers, 44
+  cells changed in all, with the repair's own figure at +0.030 ns;
+* its detailed route: 762, 42, 27, 1 and 0 violations in 15 minutes, and
+  one diode round for one net;
+* after: setup -0.173 ns (TNS -1.3 ns), hold +0.031 ns.
+
+Sign-off on the result:
+
+======================  =====================  =============================
+Item                    t12 (no ECO)           t13 (ECO)
+======================  =====================  =============================
+setup, func, slow       -0.423 ns, 18 ends     -0.052 ns, 2 ends
+hold, fast              -0.022 ns, 2 ends      +0.045 ns
+electrical              pass                   5 slew and 1 capacitance
+                                               misses
+routing                 pass                   18,572 min-area and 7 spacing
+                                               misses
+clocks, antenna         pass                   pass
+======================  =====================  =============================
+
+The remaining setup path, ``u_decoder.u_output.bit_count[10]_reg`` to
+``word_data[28]_reg``, runs through a ``sg13g2_nand3_1`` on 68 fF (0.93 ns of
+slew) and a ``sg13g2_nor2_2`` on 131 fF. The repair had tried to rebuffer its
+drivers and failed (RSZ-0075), and it timed the nets that it changed without
+their extracted parasitics (EST-0027, wire-load models, none on this kit), so
+it stopped at an optimistic +0.030 ns. The slew misses were on the
+``test_mode`` and ``scan_enable`` trees (``u_cg_sync.u_cell/SCE`` at
+3.284 ns, ``_422599_/S`` at 3.308 ns against 2.507), behind the fanout
+buffers that ``repair_design`` added there with no wire. The min-area misses
+came from the extraction inside the routing session, which drops the
+router's patches from the database (as finish.tcl notes for its own
+extraction): the ECO's route then wrote back only the nets that it changed.
+
+Three changes followed, all in flow/eco.tcl and extract_to_spef:
+
+* no ``repair_design`` in the ECO, since sign-off passed every electrical
+  item before it (t12);
+* a setup margin of 0.25 ns on the worst fifth of the endpoints within it,
+  to allow for the 0.2 ns between the repair's figure and the routed one;
+* extraction in a child session on the written database (``route_detail.odb``
+  before the repair, ``eco.odb`` after), which reads the same slack as the
+  in-session extraction on t13's ``eco.odb`` (-0.173 ns) and leaves the
+  routing session's wires alone.
+
+The release run of 60fe229 is the first run with all three
+(``runs/release.rst``).

@@ -311,3 +311,23 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0 after two diode rounds
      - 3,076,975 (route)
      - ``fft_multiplier.rst``
+   * - ECO in a new session on ``t12``'s routed block (trials ``e2``, ``e3``)
+     - 987e567 and e218d42's repair
+     - first pass of the ECO's detailed route, stopped
+     - -0.621 (before repair, scaled extraction)
+     - -16.4
+     - -0.063
+     -
+     - 1,068,500 (``e2``), DRT-1010 on 58 nets (``e3``)
+     -
+     - ``eco.rst``
+   * - route stage of e218d42 on ``t12``'s global route (trial ``t13``)
+     - e218d42
+     - GDS, sign-off's timing, antenna, routing, placement and parasitics checks
+     - -0.052 (sign-off)
+     - -0.06
+     - +0.045 (sign-off)
+     - 0
+     - 0 after the ECO's route; sign-off's routing check 18,572 min-area misses
+     -
+     - ``eco.rst``
