@@ -27,24 +27,22 @@ foreach inst [$block getInsts] {
 
 # Setup, then hold. The worst routed paths of trial t12 were weak drivers on
 # long nets (a sg13g2_buf_1 on 122 fF, 0.77 ns of slew, in the decoder branch
-# metrics), which sizing cures. The repair times the nets that it changes
-# without their extracted parasitics (EST-0027, wire-load models, none on
-# this kit), so its own figure is optimistic: in trial t13 it ended at
+# metrics), which sizing cures. In trial t13 the repair's own figure ended at
 # +0.030 ns, and the routed result read -0.173 ns here and -0.052 ns at
-# sign-off.
-# The setup margin is therefore 0.25 ns, on the worst fifth of the
-# endpoints within it. repair_design is not run, since its fanout buffers on
-# the test-port trees, timed with no wire, broke sign-off's slew limit by
-# 0.8 ns in t13, where sign-off had passed every electrical item before the
-# ECO.
+# sign-off, so the setup margin is 0.25 ns, on the worst fifth of the
+# endpoints within it. The setup repair only sizes cells and swaps pins: its
+# buffer moves build trees from the global routes, and some of those no
+# longer reach every pin after the diode rounds (RSZ-0074 on net _105439_
+# stopped the release run of 60fe229). repair_design is not run, since its
+# fanout buffers on the test-port trees broke sign-off's slew limit by 0.8
+# ns in t13, where sign-off had passed every electrical item before the ECO.
 set eco_setup_margin 0.25
 set eco_hold_margin 0.03
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20 \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
-# Unchanged cells are locked while the new and resized ones are legalized,
-# so that only their nets need new wires.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -54,6 +52,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# unchanged cells locked, so that only the new and resized ones move
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
