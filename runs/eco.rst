@@ -14,8 +14,9 @@ Steps:
   copy whose capacitance unit carries sign-off's scaling (1.12 at the slow
   corner, 0.88 at the fast one, as the C_UNIT of its SPEF files shows);
 * ``repair_timing -setup`` with a 0.25 ns margin on the worst fifth of the
-  endpoints within it, and ``repair_timing -hold`` with 0.03 ns, inside
-  ``global_route -start_incremental`` and ``-end_incremental``;
+  endpoints within it, by sizing and pin swaps alone, and ``repair_timing
+  -hold`` with 0.03 ns, inside ``global_route -start_incremental`` and
+  ``-end_incremental``;
 * legalization of the new and resized cells with every other cell locked;
 * the detailed route with diode rounds (``route_with_diodes``), which
   routes only the nets that the repair changed, since the router follows
@@ -143,5 +144,41 @@ Three changes followed, all in flow/eco.tcl and extract_to_spef:
   in-session extraction on t13's ``eco.odb`` (-0.173 ns) and leaves the
   routing session's wires alone.
 
-The release run of 60fe229 is the first run with all three
+The release run of 60fe229 was the first run with all three
 (``runs/release.rst``).
+
+Buffer moves on the routed block
+--------------------------------
+
+That run stopped in the ECO's setup repair, on its 337 endpoints within the
+0.25 ns margin::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_377326_/Y' and net '_105439_' at grid (507600, 1508400): found route to 1 pins, expected 2
+
+Trials q3 ran the repair alone in a new session on that run's
+``route_detail.odb`` and ECO extraction, at 4 threads:
+
+=======  ===============================================  =====================================
+Trial    Repair                                           Outcome
+=======  ===============================================  =====================================
+V1       as the ECO, with ``global_route                  RSZ-0074 on net16283 in the first
+         -start_incremental``                             iteration
+V2       the same after ``estimate_parasitics             the same
+         -placement``
+V3       without the router's incremental mode            crash (signal 11) in
+                                                          ``grt::GRouteDbCbk`` on the first
+                                                          ``swapMaster``
+V7       as V1 with ``-skip_buffering                     109 cells sized up, 37 pin swaps,
+         -skip_buffer_removal -skip_gate_cloning``        -0.698 to -0.348 ns (the repair's own
+                                                          figure), then 10 hold buffers,
+                                                          +0.032 ns
+=======  ===============================================  =====================================
+
+net16283 joins ``place16283`` to two loads (``rebuffer33529`` and
+``_257664_``), and the repair's tree from the routes reached only one of
+them. Why was not found. Setting a moved cell down on its own place (V4) or moving it by one unit and
+back (V5) made no net dirty for ``global_route -end_incremental`` in a new
+session (``Routed nets: 0``). The setup repair of the ECO now sizes cells and
+swaps pins only (2fb388b). In t13 the ECO's route converged with the
+router's incremental mode doing nothing that it printed, so the detailed
+router does not need new guides for the ECO's cells.

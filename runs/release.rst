@@ -1,6 +1,81 @@
 Release runs
 ============
 
+Release run of dccba21 to 60fe229 (stopped in the ECO)
+------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
+dccba21, with an empty home folder, the first release run with the ECO in
+the chain and the sixth clock tree. It did not reach GDS. While it ran, its
+checkout was moved forward three times, each time to a commit that changes
+no file that a finished stage had read:
+
+* 13:15, to f418e77 (the bench's ``lone`` case and the generator), during
+  the detailed route;
+* 13:41, to 12c077b (``flow/eco.tcl``), after the run was stopped by hand
+  in its first ECO, once trial t13 had shown that ECO's electrical and
+  routing faults (``runs/eco.rst``); make then ran the route stage again;
+* 13:48, to 60fe229 (``flow/eco.tcl`` and ``extract_to_spef``), during that
+  stage's detailed route, before the ECO sourced them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - detailed placement
+     - +0.282
+     - 0.0
+     - -0.271 (ideal clocks)
+     - the same database as trial t12's, byte for byte
+   * - clock tree
+     - -1.483
+     - -7.8
+     - -1.266
+     - 14,893 leaves raised by 3,321 delay buffers (placement estimate)
+   * - repair after the tree
+     - +0.176
+     - 0.0
+     - -0.021
+     -
+   * - global route, before repair
+     - -0.964
+     - -106.2
+     - -0.250
+     - no overflow, 149 SRAM inputs buffered, 135 far drivers resized
+   * - global route, after two rounds
+     - -0.080
+     - -5.4
+     - +0.070
+     - design area 3,086,299 um2 (70%)
+   * - detailed route
+     -
+     -
+     -
+     - 0 violations, three diode rounds (9, 1 and 0 nets) in the second
+       run of the stage
+   * - ECO, extraction with sign-off's scaling
+     - -0.698
+     - -14.5
+     - +0.012
+     - 337 endpoints within the 0.25 ns margin
+
+The second ECO stopped in its setup repair::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_377326_/Y' and net '_105439_' at grid (507600, 1508400): found route to 1 pins, expected 2
+   Error: route_detail.tcl, 22 RSZ-0074
+   make signoff rc=2
+
+So there is no final database, no sign-off and no ``signoff run --release``
+from this run. Trials on its ``route_detail.odb`` and ECO extraction
+(``runs/eco.rst``) showed that the repair's buffer moves fail this way, and
+2fb388b limits the setup repair to sizing and pin swaps. The first ECO, of
+e218d42's script, read the same -0.698 ns before its repair, added 7 fanout
+buffers and 10 hold buffers, and was stopped in its route.
+
 Release run of e613362
 ----------------------
 
