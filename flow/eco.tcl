@@ -1,6 +1,6 @@
 # Timing and electrical ECO on the routed block, with extracted parasitics.
-# flow/route_detail.tcl sources it once route_detail.odb is written, in the
-# same session: the detailed router keeps its own view of the wires there and
+# flow/route_detail.tcl sources it after the detailed route when ECO is set,
+# in the same session: the detailed router keeps its own view of the wires there and
 # routes only what the repair changed. A new session has to read the wires
 # back from the database, and the router reads some of its own wires (a
 # segment that ends in an extended point at an SRAM pin) as diagonal pieces
@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 # extraction runs in a session of its own on the database just written, since
 # it would drop the router's patches here: trial t13 extracted in this
 # session, and sign-off's routing check then found 18,572 min-area misses.
-extract_to_spef $build/eco_before $build/route_detail.odb
+extract_to_spef $build/eco_before $build/eco_start.odb
 puts "before: [slack_summary]"
 
 # cells and places before the repair

@@ -15,8 +15,13 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 report_design_area
-write_stage route_detail.odb
 
-# the ECO on extracted parasitics, in this session (flow/eco.tcl)
-set routed_session 1
-source flow/eco.tcl
+# With ECO set, the ECO on extracted parasitics follows in this session
+# (flow/eco.tcl, make eco). It is not in the chain to GDS (runs/eco.rst).
+if {[info exists ::env(ECO)]} {
+  write_stage eco_start.odb
+  set routed_session 1
+  source flow/eco.tcl
+} else {
+  write_stage route_detail.odb
+}
