@@ -2,15 +2,17 @@ ECO stage on the routed block
 =============================
 
 flow/eco.tcl repairs the routed block on its own extracted parasitics and
-routes again what the repair changed. flow/route_detail.tcl sources it in
-its own session, once ``route_detail.odb`` is written, and the ECO writes
-``eco.odb``, which the fill stage reads. Make builds both databases with
-one rule (``make eco`` or ``make route_detail``).
+routes again what the repair changed. ``make eco`` runs the detailed route
+with ``ECO`` set, and flow/route_detail.tcl then writes ``eco_start.odb``
+and sources the ECO in its own session, which writes ``eco.odb``. The ECO is
+not in the chain to fill and GDS: the last two trials stopped in it (t14
+below, and the release run of 60fe229), so the fill stage reads
+``route_detail.odb``.
 
 Steps:
 
 * extraction with the kit's nominal rules, in a session of its own on
-  ``route_detail.odb``, written as SPEF and read back at each corner from a
+  ``eco_start.odb``, written as SPEF and read back at each corner from a
   copy whose capacitance unit carries sign-off's scaling (1.12 at the slow
   corner, 0.88 at the fast one, as the C_UNIT of its SPEF files shows);
 * ``repair_timing -setup`` with a 0.25 ns margin on the worst fifth of the
@@ -182,3 +184,30 @@ session (``Routed nets: 0``). The setup repair of the ECO now sizes cells and
 swaps pins only (2fb388b). In t13 the ECO's route converged with the
 router's incremental mode doing nothing that it printed, so the detailed
 router does not need new guides for the ECO's cells.
+
+Trial t14
+---------
+
+Trial t14 ran the route stage of 2fb388b (sizing and pin swaps only) on the
+global route of the release run of 60fe229, at 10 threads. Its detailed
+route reached 0 violations, and the ECO's repair ran through: 51 cells sized
+up, 26 pin swaps and 10 hold buffers, 60 cells changed, with its own figures
+at +0.034 ns setup and +0.032 ns hold from -0.698 and +0.012 ns. The
+incremental global route then stopped::
+
+   [WARNING GRT-0304] Fail to restore routing segments from guides for net _048713_. The following pins are not covered: _316839_/A2 _316624_/Y .
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The router rebuilds its routes from the stored guides, and those of some
+nets no longer cover every pin by the end of the detailed route, which is
+also what stopped the buffer moves (RSZ-0074). The global-route stage's own
+diode pass (``repair_antennas`` after its last incremental route) and the
+diode rounds after the detailed route place and connect cells without a new
+global route, and are the likely cause; it was not shown. In t13 no net
+that the ECO touched had such guides.
+
+0201c15 therefore takes the ECO out of the chain again. Next steps: write
+the global-route database after the diode pass with guides that the router
+rebuilds whole (a last ``-start_incremental`` and ``-end_incremental`` round
+after ``repair_antennas``), check every net's guides against its pins before
+the ECO, and run the ECO's incremental global route only on nets that pass.

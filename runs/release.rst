@@ -70,11 +70,41 @@ The second ECO stopped in its setup repair::
    make signoff rc=2
 
 So there is no final database, no sign-off and no ``signoff run --release``
-from this run. Trials on its ``route_detail.odb`` and ECO extraction
+from this run. 0201c15 then took the ECO out of the chain again (trial t14,
+``runs/eco.rst``). Trials on its ``route_detail.odb`` and ECO extraction
 (``runs/eco.rst``) showed that the repair's buffer moves fail this way, and
 2fb388b limits the setup repair to sizing and pin swaps. The first ECO, of
 e218d42's script, read the same -0.698 ns before its repair, added 7 fanout
 buffers and 10 hold buffers, and was stopped in its route.
+
+Build rel6b
+~~~~~~~~~~~
+
+The run's ``route_detail.odb``, which the stage wrote before the ECO, is the
+database that 0201c15's route stage writes, since that commit changes no
+step of the route before it. Build rel6b ran 0201c15's fill and finish
+stages on it at 8 threads, then ``signoff run --only
+timing,antenna,routing,placement,parasitics -j 11`` and the trunk report.
+Finish read -0.698 ns setup (TNS -14.5 ns) and +0.012 ns hold on the
+extraction with sign-off's scaling. Sign-off ended::
+
+   fail setup/func/slow_1p08V_125C: -0.52134 ns (at least 0), u_decoder.u_branch.branch_metric[5]_reg/Q to u_decoder.u_acs.metrics[106]_reg/D; 27 of 31940 endpoints miss, by 8.597 ns in all
+   SIGNOFF FAIL caloocan_rx (not signed off): 10 passed; failed: slack
+
+Placement, antenna, parasitics, electrical, corners, constrained, clocks (22
+items), exceptions, SDC and routing passed, and hold is met (+0.045 ns). DRC,
+LVS, power, IR drop and the bench, gate-level, mutant and coverage checks
+were not run on it. The trunk report read, at the slow corner::
+
+   clk_core            15298     2.356   2.884   0.528  u_ring1.b_read_data[21]_reg/CLK
+   trunk: fail sram: func slow: u_ring0.u_macro/A_CLK at 2.466 ns, 0.010 ns after its earliest capture flop
+   trunk: fail sram: func slow: u_ring3.u_macro/B_CLK at 2.591 ns, 0.064 ns after its earliest capture flop
+
+so insertion (2.884 ns), skew (0.528 ns) and the gate window (0.005 ns) are
+met. u_ring3's port B hangs on a clock-pin buffer of its own
+(``clock_pin_buffer33657``, the buffer beside a clock pin far from its
+driver) and came out 0.064 ns after its earliest capture flop. Whether the
+early-leaf step raised it was not checked.
 
 Release run of e613362
 ----------------------

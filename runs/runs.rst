@@ -331,3 +331,33 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0 after the ECO's route; sign-off's routing check 18,572 min-area misses
      -
      - ``eco.rst``
+   * - release run, ``make signoff`` from a clean checkout
+     - dccba21, moved to 60fe229 before the ECO
+     - detailed route, then stopped in the ECO's repair (RSZ-0074)
+     - -0.080 (global route), -0.698 (before the ECO, scaled extraction)
+     - -5.4, -14.5
+     - +0.070, +0.012
+     - 0
+     - 0 after three diode rounds
+     - 3,086,299 (global route)
+     - ``release.rst``
+   * - route stage of 2fb388b on the release run's global route (trial ``t14``)
+     - 2fb388b
+     - ECO, stopped in its incremental global route (GRT-0116)
+     - -0.698 (before the ECO)
+     - -14.5
+     - +0.012
+     -
+     - 0 before the ECO
+     -
+     - ``eco.rst``
+   * - fill and finish of 0201c15 on the release run's routed block (build ``rel6b``)
+     - 0201c15
+     - GDS, sign-off's timing, antenna, routing, placement and parasitics checks
+     - -0.521 (sign-off)
+     - -8.60
+     - +0.045 (sign-off)
+     - 0
+     - 0 after three diode rounds, routing check clean
+     - 2,249,900 (sign-off)
+     - ``release.rst``

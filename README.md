@@ -12,13 +12,13 @@ port.
 ## Targets and results
 
 Figures come from the runs named; a run's record in `runs/` gives its
-command. The block is not signed off. The release run (`make signoff` from
-a clean checkout at e613362, the first section of `runs/release.rst`) ended
+command. The block is not signed off. The last complete release run
+(`make signoff` from a clean checkout at e613362, `runs/release.rst`) ended
 with `SIGNOFF FAIL`, and `signoff/pending` lists every open check with its
-figure. Trial `t12` ran the flow of 33cd3f5, which changes placement density
-and the clock tree's MAC tap after that run, to GDS with sign-off's timing
-and layout checks but not DRC, LVS or the gate-level checks
-(`runs/fft_multiplier.rst`).
+figure. The release run of dccba21 stopped in the ECO stage, before GDS.
+Build `rel6b` finished that run's routed block with the flow of 0201c15
+(fill and finish) and ran sign-off's timing and layout checks on it, but not
+DRC, LVS or the gate-level checks (`runs/release.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,23 +28,25 @@ and layout checks but not DRC, LVS or the gate-level checks
 | Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | release run, e613362 |
 | Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,892 of 15,898 registers, the rest by random runs) | release run, e613362 |
 | Coverage of lines and branches | 90% | 97.6% and 96.7% | release run, e613362 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 with the extra bench (25 of 30 by the twelve runs alone, which binds at a release) | release run, e613362 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 by the twelve runs of `design.json` alone (25 of 30 in the release run of e613362, which ran `soft_erasure` as an extra bench) | `signoff run --only bench,coverage,mutants` on f418e77's change; release run, e613362 |
 | Cells | 214,000 | 105,922, buffers and ties aside | release run, e613362 |
 | Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um | RTL freeze |
 | Starting utilization | 54% at 1.4:1 | 54.5% | release run, e613362, gated share check |
 | Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.343 ns (+0.282 ns at density 0.68) | release run, e613362 (trial `t11`) |
-| Routed setup and hold, every mode and corner | met | setup -0.802 ns in `func` at slow, 10 endpoints, hold met (open); setup -0.423 ns, 18 endpoints, hold -0.022 ns on 2 scan data pins in `t12` | release run, e613362; trial `t12` |
-| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.736 ns, skew 1.867 ns, two SRAMs up to 0.030 ns late (open); in `t12` insertion 2.813 ns, skew 0.524 ns, window 0.003 ns, one SRAM 0.027 ns late | release run, e613362 and trial `t12`, trunk report |
-| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | slew and fanout met, port skew 1.356 ns (open); all met in `t12` | release run, e613362; trial `t12` |
-| Slew and capacitance | Liberty limits | met | release run, e613362; trial `t12` |
-| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS and routing clean | release run, e613362 |
-| Antennas | clean | clean after the diode rounds (one in the release run, two in `t12`) | release run, e613362; trial `t12` |
+| Routed setup and hold, every mode and corner | met | setup -0.802 ns in `func` at slow, 10 endpoints, hold met (open); setup -0.521 ns, 27 endpoints, hold met in `rel6b`; -0.052 ns with the ECO in `t13` | release run, e613362; build `rel6b`; trial `t13` |
+| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.736 ns, skew 1.867 ns, two SRAMs up to 0.030 ns late (open); in `rel6b`, with sign-off's scaled extraction, insertion 2.884 ns, skew 0.528 ns, window 0.005 ns, two SRAMs up to 0.064 ns late | release run, e613362 and build `rel6b`, trunk report |
+| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | slew and fanout met, port skew 1.356 ns (open); all met in `t12` and `rel6b` | release run, e613362; trial `t12`, build `rel6b` |
+| Slew and capacitance | Liberty limits | met | release run, e613362; trial `t12`; build `rel6b` |
+| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS and routing clean; routing clean in `rel6b` | release run, e613362; build `rel6b` |
+| Antennas | clean | clean after the diode rounds (one in the release run, three in `rel6b`) | release run, e613362; build `rel6b` |
 | Workload power | reported | 156.7 mW at typical, 100% of 462,585 pins annotated | release run, e613362 |
 | Static IR drop | 3% per rail | VDD 0.090%, VSS 0.128% at the typical supply, fed over every TopMetal1 pin | release run, e613362 |
 | Scan shift through every chain | passes | eight chains pass (2,548 x5, 2,544, 150, 240 flops) | release run, e613362 |
 | No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | release run, e613362 |
 
-![Routed layout](runs/layout.png)
+The routed block of build `rel6b`:
+
+![Routed layout of build rel6b](runs/layout.png)
 
 ## Status
 
@@ -69,35 +71,43 @@ run of e613362.
 What is open, each with its figure in `signoff/pending`:
 
 * Setup in `func` at the slow corner: -0.802 ns on 10 endpoints of the
-  demodulator's FFT multiplier in the release run, whose halves the placer
-  puts on both sides of an SRAM (`runs/fft_multiplier.rst`). A placement
-  density of 0.68 keeps the multiplier together (33cd3f5), and trial `t12`
-  read -0.423 ns, now in the decoder's branch metrics, with hold -0.022 ns on
-  two scan data pins. A fence, a reflection of the split half and a third
-  multiplier stage were tried and did not serve.
-* The clock tree (`runs/clock_tree.rst`): in the release run, two scheduler
-  port registers hung on a cloned inverter, which broke port skew (1.356 ns)
-  and trunk skew. 33cd3f5 keeps them off the MAC tap, and `t12` meets both.
-  One or two SRAMs are still clocked up to 0.030 ns after their earliest
-  capture flop.
-* The ECO stage (`make eco`) exists but its detailed route does not converge,
-  so it is not in the chain to GDS (`runs/eco.rst`).
-* The release run of e613362 counted 25 of 30 mutants for the twelve runs
-  of `design.json`, the figure that binds at a release, and reached 26 only
-  with the `soft_erasure` extra bench. Those packets now run in `lone`, and
-  the twelve runs catch 26 of 30 and 17 of 20 in a run of the bench,
-  coverage and mutants checks, but not yet in a release run (Verification
-  document, Mutants).
+  demodulator's FFT multiplier in the release run of e613362, whose halves
+  the placer put on both sides of an SRAM (`runs/fft_multiplier.rst`). A
+  placement density of 0.68 keeps the multiplier together (33cd3f5), and the
+  worst paths are now weak drivers on long nets: trial `t12` read -0.423 ns
+  at sign-off, with hold -0.022 ns on two scan data pins, and build `rel6b`
+  read -0.521 ns on 27 endpoints with hold met.
+* The ECO stage (`make eco`, `runs/eco.rst`) now runs in the detailed
+  router's own session, repairs on an extraction with sign-off's
+  capacitance scaling in a session of its own, and its route converges. In
+  trial `t13` it took sign-off's setup from -0.423 to -0.052 ns and hold to
+  +0.045 ns, though with faults since fixed. It is not in the chain to GDS:
+  the release run of dccba21 stopped in its repair (RSZ-0074), and trial
+  `t14` in its incremental global route (GRT-0116), both on stored guides
+  that no longer cover every pin of some nets.
+* The clock tree (`runs/clock_tree.rst`): port skew failed in the release
+  run of e613362 on a cloned inverter, fixed in 33cd3f5 and met in `t12`.
+  SRAM clock pins came out up to 0.044 ns after their capture flops in `t12`
+  at sign-off's scaled extraction; dccba21 raises them less and narrows the
+  spread, but in `rel6b` u_ring3's port B was still 0.064 ns late.
 * Fitted wire parasitics exist (`runs/parasitic_estimates.rst`) but stopped
   global-route repair at the utilization limit, so the flow keeps the
-  platform's values.
+  platform's values. The flow's extractions now read with sign-off's
+  capacitance scaling, and time about 0.2 ns worse than sign-off on the same
+  block (trial `e3`), which was not traced.
+
+The mutant figure that binds at a release is closed: the `soft_erasure`
+packets now run inside `lone`, and the twelve runs of `design.json` catch
+26 of 30 and 17 of 20 in `signoff run --only bench,coverage,mutants`
+(Verification document, Mutants), and in CI.
 
 ## Release 1.0
 
 Release 1.0 is not made: the block is not signed off, and `signoff run
---release` was not run, since its bars fail on every open item above.
-Chip integration can take the views of the release run of e613362 as a
-preliminary hand-off with those items open.
+--release` was not run, since no release run reached sign-off after
+e613362 and its bars fail on every open item above. Chip integration can
+take the views of the release run of e613362 as a preliminary hand-off with
+those items open.
 
 ## Building and testing
 
@@ -116,7 +126,7 @@ The test command is `make ci`, which `.ci/run` calls. It needs:
 | `make place` | synthesis to detailed placement in `build/caloocan_rx/` |
 | `make signoff` | the whole flow to GDS, every sign-off check, then the unit co-simulation, four-state, scan shift, trunk report and gated share checks with their fault trials, and the hand-off views (about four hours at eight threads) |
 | `make views` | the hand-off views of a finished block in `build/caloocan_rx/views/` |
-| `make eco` | the ECO stage on the routed block (not yet in the chain to GDS) |
+| `make eco` | the detailed route followed by the ECO on the routed block, in one session (not in the chain to GDS) |
 
 ## Layout of the repository
 
