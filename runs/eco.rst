@@ -199,8 +199,8 @@ incremental global route then stopped::
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 The router rebuilds its routes from the stored guides, and those of some
-nets no longer cover every pin by the end of the detailed route, which is
-also what stopped the buffer moves (RSZ-0074). The global-route stage's own
+nets no longer cover every pin by the end of the detailed route, which may
+also be what stopped the buffer moves (RSZ-0074). The global-route stage's own
 diode pass (``repair_antennas`` after its last incremental route) and the
 diode rounds after the detailed route place and connect cells without a new
 global route, and are the likely cause; it was not shown. In t13 no net
@@ -211,3 +211,12 @@ the global-route database after the diode pass with guides that the router
 rebuilds whole (a last ``-start_incremental`` and ``-end_incremental`` round
 after ``repair_antennas``), check every net's guides against its pins before
 the ECO, and run the ECO's incremental global route only on nets that pass.
+
+On the release run's ``route_detail.odb`` in a new session (trial q3 V8),
+the same sizing repair (109 cells, 37 pin swaps, 10 hold buffers) and
+``global_route -end_incremental -allow_congestion`` rerouted 125 nets with
+no overflow and no GRT-0304, so the stale guides show up only in the
+detailed router's session. 5bb9c1e allows congestion in the ECO's
+incremental route. Trial t15 runs the route stage of 5bb9c1e with ``ECO``
+set on the release run's global route, at 14 threads; it had not reached the
+ECO when this record was written.
