@@ -217,6 +217,24 @@ the same sizing repair (109 cells, 37 pin swaps, 10 hold buffers) and
 ``global_route -end_incremental -allow_congestion`` rerouted 125 nets with
 no overflow and no GRT-0304, so the stale guides show up only in the
 detailed router's session. 5bb9c1e allows congestion in the ECO's
-incremental route. Trial t15 runs the route stage of 5bb9c1e with ``ECO``
-set on the release run's global route, at 14 threads; it had not reached the
-ECO when this record was written.
+incremental route.
+
+Trial t15 ran the route stage of 5bb9c1e with ``ECO`` set on the release
+run's global route, at 14 threads. The detailed route and its diode rounds
+came out as in t14, and the ECO's repair did the same 60 changes. The
+incremental global route warned instead of stopping::
+
+   [WARNING GRT-0304] Fail to restore routing segments from guides for net _048713_. The following pins are not covered: _316839_/A2 _316624_/Y .
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The ECO's detailed route then reached 0 violations (1,388, 113, 101 and 0
+after its passes). Its first diode round found one net over the ratio, and
+the detailed route after the diode stopped::
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+So the congestion that the incremental route leaves is refused by the
+router's next pass. The trial ended there, with no extraction after the
+ECO and no sign-off. Keeping the stored guides whole (above) would remove
+the congestion at its source; until then the ECO cannot run its diode
+rounds.

@@ -361,3 +361,13 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0 after three diode rounds, routing check clean
      - 2,249,900 (sign-off)
      - ``release.rst``
+   * - route stage of 5bb9c1e with ``ECO`` set on the release run's global route (trial ``t15``)
+     - 5bb9c1e
+     - ECO's first diode round, stopped (DRT-0352)
+     - -0.698 (before the ECO)
+     - -14.5
+     - +0.012
+     -
+     - 0 after the ECO's route
+     -
+     - ``eco.rst``

@@ -82,9 +82,10 @@ What is open, each with its figure in `signoff/pending`:
   capacitance scaling in a session of its own, and its route converges. In
   trial `t13` it took sign-off's setup from -0.423 to -0.052 ns and hold to
   +0.045 ns, though with faults since fixed. It is not in the chain to GDS:
-  the release run of dccba21 stopped in its repair (RSZ-0074), and trial
-  `t14` in its incremental global route (GRT-0116), both on stored guides
-  that no longer cover every pin of some nets.
+  the release run of dccba21 stopped in its repair (RSZ-0074), trial `t14`
+  in its incremental global route (GRT-0116), and trial `t15`, with that
+  congestion allowed, in its first diode round (DRT-0352), all on stored
+  guides that no longer cover every pin of some nets.
 * The clock tree (`runs/clock_tree.rst`): port skew failed in the release
   run of e613362 on a cloned inverter, fixed in 33cd3f5 and met in `t12`.
   SRAM clock pins came out up to 0.044 ns after their capture flops in `t12`
