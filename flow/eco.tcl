@@ -1,12 +1,12 @@
 # Timing and electrical ECO on the routed block, with extracted parasitics.
 # flow/route_detail.tcl sources it after the detailed route when ECO is set,
-# in the same session: the detailed router keeps its own view of the wires there and
-# routes only what the repair changed. A new session has to read the wires
-# back from the database, and the router reads some of its own wires (a
-# segment that ends in an extended point at an SRAM pin) as diagonal pieces
-# (DRT-1010, 58 nets in trial e3); routing those nets again as well counted
-# 1.07 million violations in the first pass (trial e2, runs/eco.rst).
-source flow/settings.tcl
+# in the same session, where the settings are already read: the detailed
+# router keeps its own view of the wires there and routes only what the
+# repair changed. A new session has to read the wires back from the
+# database, and the router reads some of its own wires (a segment that ends
+# in an extended point at an SRAM pin) as diagonal pieces (DRT-1010, 58 nets
+# in trial e3); routing those nets again as well counted 1.07 million
+# violations in the first pass (trial e2, runs/eco.rst).
 if {![info exists routed_session]} {
   error "eco.tcl runs inside flow/route_detail.tcl, after the detailed route"
 }
