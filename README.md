@@ -32,13 +32,13 @@ DRC, LVS or the gate-level checks (`runs/release.rst`).
 | Cells | 214,000 | 105,922, buffers and ties aside | release run, e613362 |
 | Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um | RTL freeze |
 | Starting utilization | 54% at 1.4:1 | 54.5% | release run, e613362, gated share check |
-| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.343 ns (+0.282 ns at density 0.68) | release run, e613362 (trial `t11`) |
-| Routed setup and hold, every mode and corner | met | setup -0.802 ns in `func` at slow, 10 endpoints, hold met (open); setup -0.521 ns, 27 endpoints, hold met in `rel6b`; -0.052 ns with the ECO in `t13` | release run, e613362; build `rel6b`; trial `t13` |
-| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.736 ns, skew 1.867 ns, two SRAMs up to 0.030 ns late (open); in `rel6b`, with sign-off's scaled extraction, insertion 2.884 ns, skew 0.528 ns, window 0.005 ns, two SRAMs up to 0.064 ns late | release run, e613362 and build `rel6b`, trunk report |
-| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | slew and fanout met, port skew 1.356 ns (open); all met in `t12` and `rel6b` | release run, e613362; trial `t12`, build `rel6b` |
-| Slew and capacitance | Liberty limits | met | release run, e613362; trial `t12`; build `rel6b` |
-| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS and routing clean; routing clean in `rel6b` | release run, e613362; build `rel6b` |
-| Antennas | clean | clean after the diode rounds (one in the release run, three in `rel6b`) | release run, e613362; build `rel6b` |
+| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.343 ns (+0.282 ns at density 0.68) | release run, e613362 (trial `t11`, e613362 with density 0.68) |
+| Routed setup and hold, every mode and corner | met | setup -0.802 ns in `func` at slow, 10 endpoints, hold met (open); setup -0.521 ns, 27 endpoints, hold met in `rel6b`; -0.052 ns with the ECO in `t13` | release run, e613362; build `rel6b`, 0201c15; trial `t13`, e218d42 |
+| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.736 ns, skew 1.867 ns, two SRAMs up to 0.030 ns late (open); in `rel6b`, with sign-off's scaled extraction, insertion 2.884 ns, skew 0.528 ns, window 0.005 ns, two SRAMs up to 0.064 ns late | release run, e613362 and build `rel6b`, 0201c15, trunk report |
+| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | slew and fanout met, port skew 1.356 ns (open); all met in `t12` and `rel6b` | release run, e613362; trial `t12`, 33cd3f5; build `rel6b`, 0201c15 |
+| Slew and capacitance | Liberty limits | met | release run, e613362; trial `t12`, 33cd3f5; build `rel6b`, 0201c15 |
+| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS and routing clean; routing clean in `rel6b` | release run, e613362; build `rel6b`, 0201c15 |
+| Antennas | clean | clean after the diode rounds (one in the release run, three in `rel6b`) | release run, e613362; build `rel6b`, 0201c15 |
 | Workload power | reported | 156.7 mW at typical, 100% of 462,585 pins annotated | release run, e613362 |
 | Static IR drop | 3% per rail | VDD 0.090%, VSS 0.128% at the typical supply, fed over every TopMetal1 pin | release run, e613362 |
 | Scan shift through every chain | passes | eight chains pass (2,548 x5, 2,544, 150, 240 flops) | release run, e613362 |
