@@ -25,22 +25,35 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The global router's routes in this session are the ones read from
+# route_global.odb, and the diode rounds have moved cells since. Restored
+# from the stored guides, some no longer reach every pin: the setup repair's
+# buffer moves, which build their trees from the global routes, stopped on
+# one such net (RSZ-0074 on net _105439_ in the release run of 60fe229), and
+# the incremental route after the repair ended congested on another
+# (GRT-0304 on net _048713_, then GRT-0116 in trial t14). A global route of
+# the whole block, with route_global.tcl's settings, first gives every net a
+# route to its present pins. The detailed router keeps its wires, and routes
+# again only the nets that the repair changes.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $build/eco_route_global.rpt -congestion_iterations 50
+
 # Setup, then hold. The worst routed paths of trial t12 were weak drivers on
 # long nets (a sg13g2_buf_1 on 122 fF, 0.77 ns of slew, in the decoder branch
 # metrics), which sizing cures. In trial t13 the repair's own figure ended at
 # +0.030 ns, and the routed result read -0.173 ns here and -0.052 ns at
 # sign-off, so the setup margin is 0.25 ns, on the worst fifth of the
-# endpoints within it. The setup repair only sizes cells and swaps pins: its
-# buffer moves build trees from the global routes, and some of those no
-# longer reach every pin after the diode rounds (RSZ-0074 on net _105439_
-# stopped the release run of 60fe229). repair_design is not run, since its
-# fanout buffers on the test-port trees broke sign-off's slew limit by 0.8
-# ns in t13, where sign-off had passed every electrical item before the ECO.
+# endpoints within it. Sizing alone took the release run's block of dccba21
+# from -0.698 to -0.348 ns (trial q3 V7), so buffer moves are allowed again
+# on the new global routes. repair_design is not run, since its fanout
+# buffers on the test-port trees broke sign-off's slew limit by 0.8 ns in
+# t13, where sign-off had passed every electrical item before the ECO.
 set eco_setup_margin 0.25
 set eco_hold_margin 0.03
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20 \
-  -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
 set locked {}
@@ -72,11 +85,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new, resized or moved"
 
-# The router rebuilds its other routes from the stored guides, and in trial
-# t14 those of net _048713_ no longer covered two of its pins (GRT-0304), so
-# the incremental route ended in GRT-0116. Congestion is allowed here, since
-# the detailed router routes the changed nets and sign-off judges the result.
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -congestion_report_file $build/eco_route_incremental.rpt
 global_connect
 
 route_with_diodes eco_drc.rpt

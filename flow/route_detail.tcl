@@ -16,8 +16,8 @@ if {![design_is_routed]} {
 }
 report_design_area
 
-# With ECO set, the ECO on extracted parasitics follows in this session
-# (flow/eco.tcl, make eco). It is not in the chain to GDS (runs/eco.rst).
+# With ECO set (make eco, in the chain to GDS), the ECO on extracted
+# parasitics follows in this session (flow/eco.tcl, runs/eco.rst).
 if {[info exists ::env(ECO)]} {
   write_stage eco_start.odb
   set routed_session 1
