@@ -40,19 +40,27 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $build/eco_route_global.rpt -congestion_iterations 50
 
-# Setup, then hold. The worst routed paths of trial t12 were weak drivers on
-# long nets (a sg13g2_buf_1 on 122 fF, 0.77 ns of slew, in the decoder branch
-# metrics), which sizing cures. In trial t13 the repair's own figure ended at
-# +0.030 ns, and the routed result read -0.173 ns here and -0.052 ns at
-# sign-off, so the setup margin is 0.25 ns, on the worst fifth of the
+# SRAM clock order first (flow/sram_clock_order.tcl): on the release run's
+# block of dccba21 it raised 75 capture flops with 96 buffers at a margin of
+# 0.03 ns, where u_ring3's port B was 0.062 ns late. The margin here is 0.04
+# ns, for the routes of the new clock nets.
+#
+# Then setup, then hold. The worst routed paths of trial t12 were weak drivers
+# on long nets (a sg13g2_buf_1 on 122 fF, 0.77 ns of slew, in the decoder
+# branch metrics), which sizing cures. In trial t13 the repair's own figure
+# ended at +0.030 ns, and the routed result read -0.173 ns here and -0.052 ns
+# at sign-off, so the setup margin is 0.25 ns, on the worst fifth of the
 # endpoints within it. Sizing alone took the release run's block of dccba21
-# from -0.698 to -0.348 ns (trial q3 V7), so buffer moves are allowed again
-# on the new global routes. repair_design is not run, since its fanout
-# buffers on the test-port trees broke sign-off's slew limit by 0.8 ns in
-# t13, where sign-off had passed every electrical item before the ECO.
+# from -0.698 to -0.348 ns (trial q3 V7), so buffer moves are allowed again on
+# the new global routes. repair_design is not run, since its fanout buffers on
+# the test-port trees broke sign-off's slew limit by 0.8 ns in t13, where
+# sign-off had passed every electrical item before the ECO.
 set eco_setup_margin 0.25
 set eco_hold_margin 0.03
 global_route -start_incremental
+source flow/sram_clock_order.tcl
+set sram_order_margin 0.04
+puts "eco: [repair_sram_clock_order $sram_order_margin] delay buffers ahead of SRAM capture flops"
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
