@@ -13,13 +13,6 @@ if {![info exists routed_session]} {
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Each corner reads the extraction with sign-off's capacitance scaling. The
-# extraction runs in a session of its own on the database just written, since
-# it would drop the router's patches here: trial t13 extracted in this
-# session, and sign-off's routing check then found 18,572 min-area misses.
-extract_to_spef $build/eco_before $build/eco_start.odb
-puts "before: [slack_summary]"
-
 # cells and places before the repair
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -39,6 +32,20 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $build/eco_route_global.rpt -congestion_iterations 50
+
+# The repair estimates the nets that it changes from these global routes.
+# With no parasitics source set in this session it used wire-load models,
+# of which the kit has none (EST-0027), and every buffer move failed
+# (RSZ-0075, trial t16). The extraction read next replaces the estimates
+# of every net that it holds.
+estimate_parasitics -global_routing
+
+# Each corner reads the extraction with sign-off's capacitance scaling. The
+# extraction runs in a session of its own on the database just written, since
+# it would drop the router's patches here: trial t13 extracted in this
+# session, and sign-off's routing check then found 18,572 min-area misses.
+extract_to_spef $build/eco_before $build/eco_start.odb
+puts "before: [slack_summary]"
 
 # SRAM clock order first (flow/sram_clock_order.tcl): on the release run's
 # block of dccba21 it raised 75 capture flops with 96 buffers at a margin of
