@@ -27,18 +27,13 @@ foreach inst [$block getInsts] {
 # (GRT-0304 on net _048713_, then GRT-0116 in trial t14). A global route of
 # the whole block, with route_global.tcl's settings, first gives every net a
 # route to its present pins. The detailed router keeps its wires, and routes
-# again only the nets that the repair changes.
+# again only the nets that the repair changes. In trial t16 the incremental
+# route after the repair then ended without congestion, where t14 had
+# stopped (GRT-0116) and t15 had left congested guides (DRT-0352).
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $build/eco_route_global.rpt -congestion_iterations 50
-
-# The repair estimates the nets that it changes from these global routes.
-# With no parasitics source set in this session it used wire-load models,
-# of which the kit has none (EST-0027), and every buffer move failed
-# (RSZ-0075, trial t16). The extraction read next replaces the estimates
-# of every net that it holds.
-estimate_parasitics -global_routing
 
 # Each corner reads the extraction with sign-off's capacitance scaling. The
 # extraction runs in a session of its own on the database just written, since
@@ -57,10 +52,14 @@ puts "before: [slack_summary]"
 # branch metrics), which sizing cures. In trial t13 the repair's own figure
 # ended at +0.030 ns, and the routed result read -0.173 ns here and -0.052 ns
 # at sign-off, so the setup margin is 0.25 ns, on the worst fifth of the
-# endpoints within it. Sizing alone took the release run's block of dccba21
-# from -0.698 to -0.348 ns (trial q3 V7), so buffer moves are allowed again on
-# the new global routes. repair_design is not run, since its fanout buffers on
-# the test-port trees broke sign-off's slew limit by 0.8 ns in t13, where
+# endpoints within it. The setup repair only sizes cells and swaps pins.
+# Its buffer moves build their trees from the global routes, and failed on
+# every net in trial t16 (RSZ-0075) and stopped the release run of ed2feb7
+# (RSZ-0074 on net _105439_, whose load _377371_/A lies on a gcell edge
+# that its guides miss), even after the new global route. Sizing alone took
+# the release run's block of dccba21 from -0.698 to -0.348 ns (trials q3 V7
+# and t16). repair_design is not run, since its fanout buffers on the
+# test-port trees broke sign-off's slew limit by 0.8 ns in t13, where
 # sign-off had passed every electrical item before the ECO.
 set eco_setup_margin 0.25
 set eco_hold_margin 0.03
@@ -68,7 +67,8 @@ global_route -start_incremental
 source flow/sram_clock_order.tcl
 set sram_order_margin 0.04
 puts "eco: [repair_sram_clock_order $sram_order_margin] delay buffers ahead of SRAM capture flops"
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20 \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
 set locked {}
