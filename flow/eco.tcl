@@ -61,12 +61,23 @@ puts "before: [slack_summary]"
 # and t16). repair_design is not run, since its fanout buffers on the
 # test-port trees broke sign-off's slew limit by 0.8 ns in t13, where
 # sign-off had passed every electrical item before the ECO.
+#
+# After sizing, the release run of 3be5d5e to 792765b still missed by
+# -0.120 ns at sign-off, through a sg13g2_nand3_1 on 71 fF and a
+# sg13g2_nor2_2 on 164 fF (1.0 ns of slew each), cells with no larger size
+# in reach. Each such weak driver on the worst paths then gets a strong
+# buffer beside it for all its loads (flow/eco_isolate.tcl), and sizing
+# runs again on the new cells.
 set eco_setup_margin 0.25
 set eco_hold_margin 0.03
 global_route -start_incremental
 source flow/sram_clock_order.tcl
 set sram_order_margin 0.04
 puts "eco: [repair_sram_clock_order $sram_order_margin] delay buffers ahead of SRAM capture flops"
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20 \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
+source flow/eco_isolate.tcl
+puts "eco: [isolate_weak_drivers $eco_setup_margin 0.4 200 sg13g2_buf_8] weak drivers isolated"
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
