@@ -368,3 +368,31 @@ is therefore 0.45 ns and the SRAM lead 0.12 ns, which should put the SRAM
 pins about 0.55 ns before the latest leaf and 0.05 ns ahead of their
 capture flops. More leaves are raised than at 0.5 ns. The routed figures
 are in the release record.
+
+SRAM clock order on the routed block (ed2feb7)
+----------------------------------------------
+
+In build rel6b (the sixth version, routed) u_ring3's port B still came out
+0.064 ns after its earliest capture flop, behind a clock-pin buffer of its
+own, and u_ring0's port A 0.010 ns. The placement estimate cannot see that
+far, so the ECO now settles the order on the routed block, with the
+extraction loaded: flow/sram_clock_order.tcl finds the flops that capture
+each SRAM port's read data (the first registers after its DOUT pins, as the
+trunk report does) and puts ``sg13g2_buf_2`` delay buffers ahead of the
+clock pin of each one that sees its edge less than 0.04 ns after the SRAM's,
+one per 0.08 ns short, then measures again. The timing repair that follows
+in the ECO repairs the paths that start at the raised flops.
+
+On the release run's block of dccba21 (trial t16) it raised 83 flops with
+103 buffers (up to 0.102 ns short), and none was short in its second pass.
+After the ECO's route, fill and finish, the trunk report passed at both
+corners::
+
+   clk_core            15298     2.356   2.884   0.528  u_ring1.b_read_data[21]_reg/CLK
+   u_ring3.u_macro/B_CLK        demod      2.593      32     2.661
+   trunk: PASS
+
+with every SRAM port at least 0.036 ns ahead of its earliest capture flop
+at the slow corner (u_ring3 port A, 2.449 against 2.485 ns) and 0.020 ns
+at the fast one (the same port), and insertion,
+skew and the gate window (0.005 ns) as before.

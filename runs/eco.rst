@@ -2,23 +2,26 @@ ECO stage on the routed block
 =============================
 
 flow/eco.tcl repairs the routed block on its own extracted parasitics and
-routes again what the repair changed. ``make eco`` runs the detailed route
-with ``ECO`` set, and flow/route_detail.tcl then writes ``eco_start.odb``
-and sources the ECO in its own session, which writes ``eco.odb``. The ECO is
-not in the chain to fill and GDS: the last two trials stopped in it (t14
-below, and the release run of 60fe229), so the fill stage reads
-``route_detail.odb``.
+routes again what the repair changed. flow/route_detail.tcl writes
+``eco_start.odb`` after the detailed route and, with ``ECO`` set, sources
+the ECO in its own session, which writes ``eco.odb``. ``make eco`` runs
+that, and since 3be5d5e it is in the chain again: the fill stage reads
+``eco.odb``. ``make route_detail`` stops before the ECO.
 
-Steps:
+Steps (e93ac23):
 
 * extraction with the kit's nominal rules, in a session of its own on
   ``eco_start.odb``, written as SPEF and read back at each corner from a
   copy whose capacitance unit carries sign-off's scaling (1.12 at the slow
   corner, 0.88 at the fast one, as the C_UNIT of its SPEF files shows);
-* ``repair_timing -setup`` with a 0.25 ns margin on the worst fifth of the
-  endpoints within it, by sizing and pin swaps alone, and ``repair_timing
-  -hold`` with 0.03 ns, inside ``global_route -start_incremental`` and
-  ``-end_incremental``;
+* a global route of the whole block with the global-route stage's layer
+  adjustments, so that every net has a route to its present pins;
+* inside ``global_route -start_incremental`` and ``-end_incremental``: the
+  SRAM clock order (flow/sram_clock_order.tcl, below), ``repair_timing
+  -setup`` with a 0.25 ns margin on the worst fifth of the endpoints within
+  it, by sizing and pin swaps alone, then a ``sg13g2_buf_8`` beside each
+  weak driver on the worst paths (flow/eco_isolate.tcl, below) and sizing
+  again, and ``repair_timing -hold`` with 0.03 ns;
 * legalization of the new and resized cells with every other cell locked;
 * the detailed route with diode rounds (``route_with_diodes``), which
   routes only the nets that the repair changed, since the router follows
@@ -238,3 +241,134 @@ router's next pass. The trial ended there, with no extraction after the
 ECO and no sign-off. Keeping the stored guides whole (above) would remove
 the congestion at its source; until then the ECO cannot run its diode
 rounds.
+
+Guides against pins
+-------------------
+
+``scripts/guide_pins.tcl``, a diagnostic run by hand in a new session on
+the release run of dccba21, holds every signal net's stored guides against
+its pins:
+
+* by each pin's centre: 4,256 of 140,465 nets have a pin outside every
+  guide box in ``route_global.odb``, and 4,260 in ``route_detail.odb``;
+  the four more are nets of the diode rounds (two diodes' own nets, a ring
+  read-data net and a decoder context net);
+* by each pin's bounding box: none, in either database.
+
+So the stored guides touch every pin; what fails is the global router's
+own view of a pin when it rebuilds routes from them. Net ``_105439_`` of
+RSZ-0074 has three pins. The load ``_377371_/A`` has its centre 5 dbu west
+of a gcell edge (x = 583,195 against 583,200), and the guides cover the
+gcells west of that edge and the next but one east of it, joined on
+Metal5, but not the gcell east of the edge, where the router may place
+the pin. The next steps named under t15 (a last incremental round after
+the global-route stage's diodes, guides checked against pins before the
+ECO) were not taken.
+
+Trial t16
+---------
+
+Trial t16 ran the route stage of 3be5d5e with ``ECO`` set on the release
+run's global route of dccba21, at 6 threads, with ed2feb7's
+``flow/eco.tcl`` and ``flow/sram_clock_order.tcl`` copied in before the
+detailed route ended. That ECO ran a global route of the whole block after
+the extraction, the SRAM clock order, and the setup repair with buffer
+moves allowed. The detailed route and its three diode rounds repeated
+t15's figures exactly (35,180 violations after the first pass, 0 at the
+end; 9, 1 and 0 nets over the ratio). The ECO then did:
+
+* before: setup -0.698 ns (TNS -14.5 ns), hold +0.012 ns;
+* SRAM clock order: 83 capture flops less than 0.04 ns after their SRAM,
+  up to 0.102 ns short, raised by 103 buffers; none left in the second
+  pass;
+* setup repair: 105 cells sized up and 34 pin swaps, its own figure
+  -0.348 ns (TNS -1.7 ns), as by sizing alone; every buffer move failed
+  (``RSZ-0075 makeBufferedNet failed``), and the nets that it changed were
+  timed without parasitics (EST-0027);
+* hold: 10 buffers, +0.032 ns; 211 cells new, resized or moved;
+* the incremental global route ended without congestion and without
+  GRT-0304;
+* its detailed route: 2,306, 328, 220, 9 and 0 violations; one diode round
+  for one net, then 0 nets over the ratio, with no DRT-0352;
+* after: setup -0.522 ns (TNS -3.5 ns), hold +0.027 ns.
+
+So the new global route lets the ECO run to the end. Its routed setup is
+0.17 ns worse than the repair's own figure, which timed the changed nets
+with no wire.
+
+The release run of 3be5d5e (``runs/release.rst``) reached the ECO with the
+same ``flow/eco.tcl`` on its own detailed route, and its setup repair
+stopped with RSZ-0074 on net ``_105439_``, as in the release run of
+60fe229. Trial q4 set the parasitics source to the global routes
+(``estimate_parasitics -global_routing``) in a new session on the release
+run of dccba21's ``route_detail.odb``, after a global route of the whole
+block, and read -0.079 ns on the estimate and -0.698 ns once the
+extraction was read over it; the first ``insert_buffer`` of the SRAM clock
+order then crashed (signal 8 in ``dpl::Opendp::pointOffMacro``, from
+``rsz::Resizer::insertBufferPostProcess``). 792765b therefore keeps the new
+global route and the SRAM clock order, and repairs setup by sizing and pin
+swaps alone.
+
+With 792765b the release run's ECO ran to the end on its own detailed route
+(``runs/release.rst``):
+
+* before: setup -0.729 ns (TNS -13.4 ns), hold +0.011 ns, 384 endpoints
+  within the margin;
+* SRAM clock order: 81 capture flops raised by 101 buffers (up to 0.122 ns
+  short), none short in the second pass;
+* setup repair: 120 cells sized up and 33 pin swaps, its own figure
+  -0.283 ns (TNS -1.2 ns); hold: 7 buffers; 219 cells new, resized or
+  moved;
+* the incremental global route ended without congestion and without
+  GRT-0304; the detailed route took 2,303, 312, 237, 1 and 0 violations,
+  and no net was over the antenna ratio;
+* after: setup -0.240 ns (TNS -1.3 ns), hold +0.024 ns.
+
+Trial q5 ran the setup repair with buffer moves in a new session on the
+same database after ``estimate_parasitics -placement`` and
+``detailed_placement``, with the extraction read over the estimate: the
+buffer moves failed one after another (RSZ-0075) and the repair stopped on
+RSZ-0074 at net16283, as in q3 V1. The buffer moves take their trees from
+the global router whenever it holds routes, whatever the parasitics
+source.
+
+Trial q6 repeated q4 with ``detailed_placement`` ahead of the global
+route, which sets up the placer that ``insert_buffer`` calls: the SRAM
+clock order then ran (83 flops, 103 buffers, as in t16), and the setup
+repair with buffer moves stopped in its first iteration on RSZ-0074 at net
+``_105439_``, on routes that a global route of the whole block had just
+made in that session. So the global router itself leaves that net's load
+at the gcell edge off its route; no global route in the ECO cures it.
+
+Weak drivers on long nets
+-------------------------
+
+t16's worst routed path, ``u_decoder.u_output.bit_count[10]_reg`` to
+``word_data[28]_reg``, is the one that t13 left: a ``sg13g2_nand3_1``,
+which has no larger size in the kit, on a long net. Without buffer moves
+the ECO cannot shorten such a net. flow/eco_isolate.tcl puts a
+``sg13g2_buf_8`` beside each driver on the worst paths (slack under the
+0.25 ns margin, 200 paths) whose output slew passes 0.4 ns, and gives it
+all of the driver's loads, by ``insert_buffer``, which needs no global
+route. On t16's ``eco.odb`` in a new session (trials q7 and q8) it chose 21
+drivers on the extraction and 10 on the placement estimate; timed on the
+placement estimate before and after, setup went from -0.493 to -0.366 ns
+(TNS -83.7 to -42.2 ns). Timed on the extraction it read worse (-0.522 to
+-0.636 ns), since the driver's net kept its extracted wire while the new
+net had none, which says nothing of the routed result.
+
+Run rel8 (``runs/release.rst``) took the step into the chain: e93ac23's ECO
+on the release run's detailed route, after the sizing repair above
+(-0.283 ns by its own figure):
+
+* 4 weak drivers isolated (``eco_isolate39496`` to ``39499``), then 8
+  more cells sized up and 5 pin swaps, its own figure -0.360 ns on the
+  extraction that still gave the isolated drivers' nets their old wires;
+* 7 hold buffers; 229 cells new, resized or moved; no congestion in the
+  incremental global route;
+* its detailed route: 2,242, 288, 229, 5 and 0 violations; no net over the
+  antenna ratio;
+* after: setup +0.020 ns (TNS 0.0), hold +0.024 ns, against -0.240 ns
+  without the step in the release run.
+
+Sign-off's figures of that block are in the release record.
