@@ -95,12 +95,12 @@ best case that a chip grid can offer. The 200 um assumption is therefore not
 yet checked, and the IR check must be given the chip's crossing points as feed
 points to check it.
 
-In the release run of e613362 the workload draws 156.7 mW at the typical
-corner, with the activity of the bench's ``workload`` run on the final
-netlist (100% of 462,585 pins annotated, no glitch power). The SRAMs' share
-(3.6 mW) rests on the kit's typical-only views and is an estimate. Static IR
-drop at the typical supply, fed over every TopMetal1 pin, is 1.08 mV on VDD
-(0.090%) and 1.53 mV on VSS (0.128%). No slow-corner power or drop was run.
+In run rel8 (e93ac23, the release record) the workload draws 167.8 mW
+at the typical corner, with the activity of the bench's ``workload`` run on
+the final netlist (100% of 467,648 pins annotated, no glitch power). The SRAMs'
+share (3.6 mW) rests on the kit's typical-only views and is an
+estimate. Static IR drop at the typical supply, fed over every TopMetal1
+pin, is 0.99 mV on VDD (0.082%) and 1.26 mV on VSS (0.105%). No slow-corner power or drop was run.
 
 Clocks
 ======
@@ -310,15 +310,16 @@ views at 1.32 V, -55 C, the nearest that the kit provides.
 Known limitations
 =================
 
-The release run of e613362 ended with ``SIGNOFF FAIL``. What affects the
-chip:
+Run rel8 (e93ac23) ended with ``SIGNOFF PASS``; it ran from the stage that
+changed on the release run of 3be5d5e, which ended with ``SIGNOFF FAIL`` on
+setup alone (-0.120 ns). What affects the chip:
 
-* Routed timing misses setup by 0.802 ns in ``func`` at the slow corner on
-  10 endpoints (the demodulator's FFT multiplier). Hold passes in both modes
-  at every corner.
-* ``clk_core`` port skew is 1.356 ns against 0.5 ns, because two scheduler
-  port registers hang on a cloned inverter of the clock tree at 0.86 ns.
-  The flow after that run keeps them on their own branch.
+* The block is not yet signed off by a release run from a clean checkout
+  (README, Release 1.0).
+* The SRAM clock order is met by delay buffers that the ECO puts ahead of
+  the capture flops' clock pins on the routed block, not by the clock
+  tree itself; the trunk report on the routed, extracted block is the
+  figure to use.
 * LVS passes with the SRAMs as the kit's black boxes, so their contents are
   not compared.
 * IR drop is judged with the block fed over every TopMetal1 pin, so the

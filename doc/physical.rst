@@ -98,8 +98,12 @@ pins are its TopMetal1 straps. Static drop is held to 3% per rail, with feed
 points where the chip's TopMetal2 straps cross the TopMetal1 straps, assumed at
 a 200 um pitch (integration notes). Sign-off's IR check does not yet use those
 points: it feeds each rail over all of its TopMetal1 pins, and there the
-release run of e613362 read 0.090% on VDD and 0.128% on VSS at the typical
-supply, with 156.7 mW of workload power.
+sign-off of run rel8 (e93ac23, the release record) read 0.082% on VDD
+and 0.105% on VSS at the typical supply, with 167.8 mW of workload power at
+the typical corner (clock 83.7 mW, SRAMs 3.6 mW as an estimate from the
+kit's typical-only views, leakage 0.03 mW; activity from the bench's
+``workload`` run on the final netlist, 100% of 467,648 pins annotated, no
+glitch power). No slow-corner power or drop was run.
 
 RTL freeze
 ==========

@@ -1,6 +1,233 @@
 Release runs
 ============
 
+Run rel8: the ECO stage of e93ac23 on the release run's global route
+---------------------------------------------------------------------
+
+The release run of 3be5d5e to 792765b (below) missed setup by 0.120 ns at
+sign-off, on a path that e93ac23's ECO step for weak drivers addresses. Run
+rel8 is the same command, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+with an empty home folder, in a clean checkout of e93ac23 whose build
+folder held that release run's databases and logs up to
+``route_global.odb`` (synthesis, floorplan, scan, grid, placement, clock
+tree, repair after the tree, global route), copied in stage order. Between
+3be5d5e and e93ac23 no file that those stages read changed, so make ran
+only the ECO stage (the detailed route again, then the ECO), fill, finish,
+sign-off and the own checks. It started at 20:04.
+
+The ECO stage repeated the release run's detailed route exactly (34,899
+violations after the first pass, 0 at the end, two diode rounds of 11 and
+0 nets) and its ECO up to the sizing repair; the weak-driver step then
+isolated 4 drivers (``runs/eco.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - ECO, before (extraction with sign-off's scaling)
+     - -0.729
+     - -13.4
+     - +0.011
+     - as in the release run
+   * - ECO, after its route
+     - +0.020
+     - 0.0
+     - +0.024
+     - 81 capture flops raised by 101 buffers, 128 cells sized up, 38 pin
+       swaps, 4 drivers isolated, 7 hold buffers; 2,242, 288, 229, 5 and 0
+       violations; no net over the antenna ratio
+   * - finish (scaled extraction)
+     - -0.017
+     - 0.0
+     - +0.024
+     - 449 cells written to the GDS
+
+``signoff run signoff/caloocan_rx.toml --record`` then ended::
+
+   PASS  slack        39 of 39 items passed, 435 s
+   PASS  drc          3 of 3 items passed, 4056 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_symbol_cycles=276 bench_last_byte_ns=33768 synth_cells=2.2725e+05 die_area_um2=4.5255e+06 core_area_um2=4.4327e+06 cell_area_um2=2.2515e+06 wire_length_um=6.7347e+06 power_mw=167.78 period_ns=6.944 setup_slack_ns=0.27808 hold_slack_ns=0.044976 timed_endpoints=70530 exceptions=13 excepted_endpoints=10462 max_delays_ns=53.888
+   SIGNOFF PASS caloocan_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Lock had nothing to compare from the run's folder. Slack, both modes, each
+corner:
+
+======  ================  ===========  ==========
+Mode    Corner            Setup (ns)   Hold (ns)
+======  ================  ===========  ==========
+func    slow 1.08 V 125C  +0.278       +0.200
+func    typ 1.20 V 25C    +1.759       +0.117
+func    fast 1.32 V -40C  +2.450       +0.070
+shift   slow              +4.519       +0.200
+shift   typ               +5.496       +0.107
+shift   fast              +6.036       +0.045
+======  ================  ===========  ==========
+
+The worst setup path is now ``u_channelizer.u_filter.product_real[0]_reg``
+to ``accumulator_real[0][27]_reg``; the decoder's output path of the release
+run passes. Other figures: clocks 22 items (clock-pin slew 42.6 ps at
+typical, port skew at most 0.259 ns), electrical 19 items (worst slew
+``u_contexts.u_macro/A_DIN[49]`` 0.442 ns against 0.595), power 167.8 mW at
+typical (clock 83.7, sequential 69.3, combinational 11.1, SRAMs 3.6,
+leakage 0.03 mW; 100% of 467,648 pins annotated), IR drop VDD 0.082% and
+VSS 0.105%, LVS on 283,993 instances and 140,612 nets, DRC 862 rules with 0
+markers, coverage 97.688% and 96.842%, mutants 26 of 30 and 17 of 20
+control, rtl 83 of 83 outputs, 2,728 SRAM inputs and 15,892 of 15,898
+registers proved (the rest by random runs), 24 gate-level bench items.
+``runs/signoff.csv`` holds the 15 figures that the record check wrote.
+
+The own checks ran by hand in the same checkout while sign-off ran, with
+the Makefile's targets (``make scan-shift``, ``trunk-report`` and the
+rest, at 4 threads), and all passed: scan shift through all eight chains
+and its fault trial, the four-state runs (14 outputs on RTL, 13 on the
+final netlist) and their fault trial, the unit co-simulation (13 units,
+no mismatch) and its fault trial, the trunk report (PASS at both corners:
+insertion 2.890 ns, skew 0.533 ns, gate window 0.003 ns at the slow
+corner, every SRAM port ahead of its capture flops), the gated share
+(86.3% of flops behind a regional gate, 54.5% at the start), the clock
+report faults (every one caught), and the hand-off views with their fault
+trial. make then ran the same checks after sign-off; that phase had not ended
+when this record was written.
+
+Trunk report, slow corner::
+
+   clk_core            15298     2.357   2.890   0.533  u_mac_out.fifo_data[6][18]_reg/CLK
+   gate clock pins: chan 0.530, sync 0.529, demod 0.527, dec 0.527, window 0.003 ns
+   trunk: PASS
+
+``signoff run signoff/caloocan_rx.toml --release`` started at 22:19 in the
+same checkout, moved to 9644060 (the trunk report's pending row out, and
+records), and had not ended when this record was written.
+
+Release run of 3be5d5e to 792765b
+----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
+3be5d5e, with an empty home folder: the ECO back in the chain, with a
+global route of the whole block ahead of its repair. Its checkout was moved
+forward three times, each time to a commit that changes only
+``flow/eco.tcl``, ``flow/sram_clock_order.tcl`` (new) and the ECO's rule in
+``flow/Makefile.flow``, which no stage before the ECO reads:
+
+* 17:45, to ed2feb7 (the SRAM clock order in the ECO), during the clock
+  tree stage;
+* 18:33, to 964591a, while the first ECO ran; that ECO had already read
+  ed2feb7's script;
+* 18:46, to 792765b (setup repair by sizing and pin swaps alone), after the
+  first ECO stopped; the same command then ran again from the ECO stage,
+  on the first invocation's ``route_global.odb``.
+
+The first ECO stopped in its setup repair, on a buffer move::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_377326_/Y' and net '_105439_' at grid (507600, 1508400): found route to 1 pins, expected 2
+   make signoff rc=2
+
+The second ran to the end (``runs/eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - detailed placement
+     - +0.282
+     - 0.0
+     - -0.271 (ideal clocks)
+     - the same database as the release run of dccba21's, byte for byte
+   * - clock tree
+     - -1.483
+     - -7.8
+     - -1.266
+     - 14,893 leaves raised by 3,321 delay buffers (placement estimate)
+   * - repair after the tree
+     - +0.176
+     - 0.0
+     - -0.021
+     -
+   * - global route, before repair
+     - -0.964
+     - -106.2
+     - -0.250
+     - no overflow, 149 SRAM inputs buffered, 135 far drivers resized
+   * - global route, after two rounds
+     - -0.080
+     - -5.4
+     - +0.070
+     - as in the release run of dccba21
+   * - detailed route
+     -
+     -
+     -
+     - 34,899 violations after the first pass, 0 at the end; two diode
+       rounds (11 and 0 nets), the same in both invocations
+   * - ECO, before (extraction with sign-off's scaling)
+     - -0.729
+     - -13.4
+     - +0.011
+     - 384 endpoints within the 0.25 ns margin
+   * - ECO, repair
+     - -0.283 (the repair's figure)
+     - -1.2
+     -
+     - 81 SRAM capture flops raised by 101 buffers; 120 cells sized up, 33
+       pin swaps, 7 hold buffers; 219 cells new, resized or moved
+   * - ECO, after its route
+     - -0.240
+     - -1.3
+     - +0.024
+     - 2,303, 312, 237, 1 and 0 violations; no net over the antenna ratio;
+       no congestion in the incremental global route
+   * - finish (scaled extraction)
+     - -0.240
+     - -1.8
+     - +0.024
+     - 449 cells written to the GDS
+
+``signoff run signoff/caloocan_rx.toml --record`` then ended::
+
+   FAIL  slack        38 of 39 items passed, 467 s
+           fail setup/func/slow_1p08V_125C: -0.11964 ns (at least 0), u_decoder.u_output.bit_count[10]_reg/Q to u_decoder.u_output.word_data[28]_reg/D; 4 of 31940 endpoints miss, by 0.2532 ns in all
+   SIGNOFF FAIL caloocan_rx (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every other check passed: design, bench (17 items), placement, size
+(105,922 cells, buffers and ties aside), structure, grid, antenna, equiv,
+coverage (97.688% of lines, 96.842% of branches), parasitics, electrical
+(19 items), corners, constrained, clocks (22 items, port skew at most
+0.259 ns), exceptions, SDC, power (167.8 mW on the workload at the typical
+corner, 100% of 467,640 pins annotated), crossings, macros, gatesim (24
+items), IR drop (VDD 0.082%, VSS 0.105%), mutants (26 of 30, 17 of 20
+control), routing, LVS (284,003 instances, 140,608 nets), rtl (83 of 83
+outputs, 2,728 SRAM inputs and 15,892 of 15,898 registers proved, the rest
+by random runs) and DRC (862 rules, 0 markers, 4,185 s). Hold is met
+(+0.045 ns). The record check writes the run's 15 figures to
+``runs/signoff.csv`` and compares nothing.
+
+The failing path runs through a ``sg13g2_nand3_1`` on 70.6 fF (0.97 ns of
+slew, 0.79 ns of delay) and a ``sg13g2_nor2_2`` on 164 fF (1.06 ns, 0.81
+ns), each driving a long wire to a buffer that placement put at its far
+end. Sizing has nothing larger for them. e93ac23 puts a strong buffer
+beside such drivers in the ECO (``runs/eco.rst``).
+
+make then ran the project's own checks, and every one passed: the four-state
+run on RTL (14 outputs known after reset) and on the final netlist (13),
+each with its fault trial caught; the unit co-simulation (13 units, 20,000
+cycles each, no mismatch) with its fault trial (3,115 mismatches in the
+add-compare-select array); the scan shift through all eight chains (2,548
+flops x5, 2,544, 150, 240) with its fault trial (chain 6 fails); the trunk
+report (PASS at both corners: insertion 2.890 ns, skew 0.533 ns and gate
+window 0.003 ns at the slow corner, every SRAM port ahead of its capture
+flops); the gated share (PASS, 54.5% at the start); the clock report
+faults (every fault caught); and the hand-off views with their fault trial.
+The run ended ``make signoff rc=2``, from sign-off's ``SIGNOFF FAIL``.
+
 Release run of dccba21 to 60fe229 (stopped in the ECO)
 ------------------------------------------------------
 

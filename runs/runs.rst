@@ -371,3 +371,43 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0 after the ECO's route
      -
      - ``eco.rst``
+   * - route stage of 3be5d5e with ed2feb7's ECO (new global route, SRAM clock order, buffer moves allowed) on the release run's global route of dccba21 (trial ``t16``), then fill, finish and sign-off's timing, clocks, antenna, routing, placement, parasitics and electrical checks
+     - 3be5d5e, ECO of ed2feb7
+     - GDS and that sign-off subset
+     - -0.698 before the ECO, -0.522 after (scaled extraction); -0.401 at sign-off, 9 endpoints
+     - -14.5, -3.5; -2.41 (sign-off)
+     - +0.012, +0.027; +0.045 (sign-off)
+     - none in the ECO's incremental route
+     - 0 after the ECO's route and one diode round; routing check clean
+     - 2,251,400 (sign-off)
+     - ``eco.rst``
+   * - repair trials in a new session on the release run of dccba21's ``route_detail.odb`` (``q4`` to ``q8``)
+     - 964591a and 792765b
+     - repair only, no route
+     - see ``eco.rst``
+     -
+     -
+     -
+     -
+     -
+     - ``eco.rst``
+   * - release run, ``make signoff`` from a clean checkout, resumed once from the ECO stage
+     - 3be5d5e, moved to 792765b before the ECO ran again
+     - sign-off and the own checks
+     - -0.080 (global route), -0.729 before the ECO, -0.240 after (scaled extraction); -0.120 at sign-off, 4 endpoints
+     - -5.4, -13.4, -1.3; -0.25 (sign-off)
+     - +0.070, +0.011, +0.024; +0.045 (sign-off)
+     - 0
+     - 0 after two diode rounds and the ECO's route; sign-off's DRC 0 markers
+     - 2,251,400 (sign-off)
+     - ``release.rst``
+   * - run ``rel8``: ``make signoff`` in a clean checkout of e93ac23 on the release run's stages up to the global route
+     - e93ac23
+     - sign-off and the own checks
+     - -0.729 before the ECO, +0.020 after (scaled extraction); +0.278 at sign-off
+     - -13.4, 0.0
+     - +0.011, +0.024; +0.045 (sign-off)
+     - 0
+     - 0 after the ECO's route; sign-off's DRC 0 markers
+     - 2,251,534 (sign-off)
+     - ``release.rst``
