@@ -100,9 +100,24 @@ Trunk report, slow corner::
    gate clock pins: chan 0.530, sync 0.529, demod 0.527, dec 0.527, window 0.003 ns
    trunk: PASS
 
-``signoff run signoff/caloocan_rx.toml --release`` started at 22:19 in the
-same checkout, moved to 9644060 (the trunk report's pending row out, and
-records), and had not ended when this record was written.
+``signoff run signoff/caloocan_rx.toml --release`` then ran from 22:19 to
+22:51 in the same checkout, moved to 9644060 (the trunk report's pending
+row out, and records; no file of the design or the flow changed), and
+ended::
+
+   PASS  drc          3 of 3 items passed, 1628 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS caloocan_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff --release rc=0
+
+Every figure of the release bars was met, and the record check found the
+run's figures within 2% of ``runs/signoff.csv``. The lock check had nothing
+to compare from that run's folder; ``signoff lock`` passes in the working
+checkout. This is not the release run that release 1.0 asks for, which is
+``make signoff`` from a clean checkout with an empty build folder at the
+release commit (README, Release 1.0).
 
 Release run of 3be5d5e to 792765b
 ----------------------------------

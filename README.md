@@ -28,8 +28,9 @@ command. Two runs decide the present state (`runs/release.rst`):
   `SIGNOFF PASS` (28 checks passed; lock, frozen, rebuilt, levels, faults
   and record had nothing to judge), and every own check passed.
 
-The block is therefore not signed off by a release run from a clean
-checkout, and release 1.0 is not made (below).
+`signoff run --release` on run `rel8`'s block also ended `SIGNOFF PASS`.
+The block is not yet signed off by a release run from a clean checkout,
+and release 1.0 is not made (below).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -105,9 +106,14 @@ Release 1.0 is not made. The release bar asks for `make signoff` from a
 clean checkout at the release commit, then `signoff run --release`. The
 clean release run of 3be5d5e missed setup by 0.120 ns; the change that
 closes it (e93ac23) has been shown only by run `rel8`, from the stage that
-changed. `signoff run --release` was started in run `rel8` after its
-sign-off, at 9644060 (the same flow and design as e93ac23), and had not ended when this
-was written (`runs/release.rst`).
+changed. `signoff run --release` ran in run `rel8` after its sign-off, at
+9644060 (the same flow and design as e93ac23), and ended `SIGNOFF PASS`
+(29 passed; `runs/release.rst`). What remains for release 1.0 is `make
+signoff` from a clean checkout with an empty build folder at the release
+commit, then `signoff run --release` after it. Until that run passes, the
+block's `SIGNOFF PASS` rests on run `rel8` alone.
+
+
 
 Chip integration can take the views of run `rel8` (`make views` on its
 block, in `build/caloocan_rx/views/`), with the open items above.
