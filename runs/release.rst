@@ -91,8 +91,9 @@ insertion 2.890 ns, skew 0.533 ns, gate window 0.003 ns at the slow
 corner, every SRAM port ahead of its capture flops), the gated share
 (86.3% of flops behind a regional gate, 54.5% at the start), the clock
 report faults (every one caught), and the hand-off views with their fault
-trial. make then ran the same checks after sign-off; that phase had not ended
-when this record was written.
+trial. make then ran the same checks after sign-off (the views were already
+built, so ``make views`` rebuilt none), all passed again, and the run ended
+``make signoff rc=0`` at 22:58.
 
 Trunk report, slow corner::
 
