@@ -10,7 +10,6 @@
 # takes over all of its net's loads. insert_buffer needs no global route.
 
 proc isolate_weak_drivers {slack_limit slew_limit path_count buffer_cell} {
-  set block [ord::get_db_block]
   set drivers {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
                       -slack_max $slack_limit -sort_by_slack] {
@@ -20,7 +19,7 @@ proc isolate_weak_drivers {slack_limit slew_limit path_count buffer_cell} {
         continue
       }
       set term [sta::sta_to_db_pin $pin]
-      if {$term eq "NULL" || [[$term getInst] getMaster] eq "NULL" || [[[$term getInst] getMaster] isBlock]} {
+      if {$term eq "NULL" || [[[$term getInst] getMaster] isBlock]} {
         continue
       }
       set net [$term getNet]
