@@ -43,6 +43,14 @@ signoff: flow-final
 	done; \
 	exit $$status
 
+# Power and static IR drop at the slow corner: sign-off's power and ir checks
+# with signoff/caloocan_rx_slow.toml, which adds only the slow corner under
+# [power]. Sign-off itself runs them at the typical corner. The run ends
+# SIGNOFF PARTIAL when both pass, and fails otherwise.
+.PHONY: power-slow
+power-slow: flow-final
+	$(SIGNOFF) run signoff/caloocan_rx_slow.toml --only power,ir --out build/signoff/caloocan_rx_slow
+
 # four-state simulation: RTL in CI, the final netlist at sign-off
 .PHONY: four-state four-state-fault four-state-netlist scan-shift scan-shift-fault \
   trunk-report gated-share clock-faults

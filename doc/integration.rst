@@ -89,18 +89,25 @@ chip's grid may run anywhere over it.
 
 The physical design notes ("Floorplan, clocking and power", section Power)
 assume the chip's TopMetal2 crossings at a pitch of 200 um. The sign-off IR
-check, as it is configured, does not use that pitch: with no feed points given,
-it feeds each net over the whole length of its TopMetal1 pins, which is the
-best case that a chip grid can offer. The 200 um assumption is therefore not
-yet checked, and the IR check must be given the chip's crossing points as feed
-points to check it.
+check, as configured in ``signoff/caloocan_rx.toml``, does not use that pitch:
+with no feed points given, it feeds each net over the whole length of its
+TopMetal1 pins, which is the best case that a chip grid can offer.
+``make power-slow`` checks the assumption at the slow corner: each rail's
+TopMetal2 straps every 200 um from y = 100 um (VDD 5 um below each such line,
+VSS 5 um above it), fed at every crossing with a TopMetal1 strap of the same
+net, 297 points a rail. A chip grid with fewer crossings than these must be
+checked again with its own points (``scripts/power_sources.tcl`` writes them).
 
 In run rel8 (e93ac23, the release record) the workload draws 167.8 mW
 at the typical corner, with the activity of the bench's ``workload`` run on
 the final netlist (100% of 467,648 pins annotated, no glitch power). The SRAMs'
 share (3.6 mW) rests on the kit's typical-only views and is an
 estimate. Static IR drop at the typical supply, fed over every TopMetal1
-pin, is 0.99 mV on VDD (0.082%) and 1.26 mV on VSS (0.105%). No slow-corner power or drop was run.
+pin, is 0.99 mV on VDD (0.082%) and 1.26 mV on VSS (0.105%). At the slow corner
+(``make power-slow`` on run rel8's block, ``runs/power_slow.rst``) the
+workload draws 134.9 mW (SRAMs 3.2 mW, an estimate; leakage 0.15 mW), and
+the drop at the 200 um crossings is 1.00 mV on VDD (0.092%) and 1.24 mV on
+VSS (0.115%).
 
 Clocks
 ======

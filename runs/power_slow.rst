@@ -1,0 +1,90 @@
+Power and static IR drop at the slow corner
+===========================================
+
+Sign-off's ``power`` and ``ir`` checks run at the typical corner, and its IR
+check feeds each rail over the whole length of its TopMetal1 pins, the best
+case that a chip grid can give. The specification bounds static IR drop at
+3% a rail at the slow corner, and the physical design plan assumes feed
+points where the chip's TopMetal2 straps cross the block's TopMetal1 straps,
+at a pitch of 200 um.
+
+``make power-slow`` runs those two sign-off checks with
+``signoff/caloocan_rx_slow.toml``: the block's own configuration with only a
+``[power]`` table added, naming the slow corner (``slow_1p08V_125C``) and
+each rail's feed points. ``scripts/power_sources.tcl`` writes that file from
+the routed block: each rail's TopMetal2 straps are taken every 200 um from
+y = 100 um, VDD 5 um below each such line and VSS 5 um above it, and every
+crossing with a TopMetal1 strap of the same net is a feed point on the
+strap's centre line (33 straps and 297 points a rail)::
+
+   DB=build/caloocan_rx/final.odb OUT=signoff/caloocan_rx_slow.toml \
+     openroad -no_init -exit scripts/power_sources.tcl
+   make power-slow     # signoff run signoff/caloocan_rx_slow.toml --only power,ir
+
+The run ends ``SIGNOFF PARTIAL``, since it runs two checks only; a failing
+check fails it.
+
+Run rel8's block (e93ac23)
+--------------------------
+
+The same ``signoff run`` command, with ``-j 4`` and an ``--out`` of its own,
+on run rel8's final database. A first run named only the corner (no feed
+points, so fed over every TopMetal1 pin); the second had the generated file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, feed
+     - Total (mW)
+     - Clock
+     - Sequential
+     - Combinational
+     - SRAMs
+     - Leakage
+     - IR drop VDD
+     - IR drop VSS
+   * - typical, every pin (sign-off, run rel8)
+     - 167.8
+     - 83.7
+     - 69.3
+     - 11.1
+     - 3.6
+     - 0.03
+     - 0.082% (0.99 mV)
+     - 0.105% (1.26 mV)
+   * - slow, every pin
+     - 134.9
+     - 66.5
+     - 56.1
+     - 9.1
+     - 3.2
+     - 0.15
+     - 0.082% (0.89 mV)
+     - 0.104% (1.13 mV)
+   * - slow, 297 points a rail at 200 um
+     - 134.9
+     - 66.5
+     - 56.1
+     - 9.1
+     - 3.2
+     - 0.15
+     - 0.092% (1.00 mV)
+     - 0.115% (1.24 mV)
+
+Sign-off's lines, second run::
+
+   PASS  power        5 of 5 items passed, 297 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 652 s
+           note: static, with ideal supplies: VDD at the 297 points of power.sources; VSS at the 297 points of power.sources
+   drop/VDD 0.092407 % (at most 3), 0.998 mV at clkbuf_4_12_0_clk_core_ungated33543_regs (1088.88, 763.052)
+   drop/VSS 0.11481 % (at most 3), 1.24 mV at _260144_ (730.536, 1228.17)
+   SIGNOFF PARTIAL caloocan_rx_slow (not signed off): 2 passed
+
+Activity comes from the bench's ``workload`` run on the final netlist (100% of
+467,648 pins annotated, 1,139 us of workload). Power at the slow corner is
+lower than at the typical one, since the supply there is 1.08 V against
+1.2 V; leakage is 4.6 times the typical figure. The SRAMs' share comes from
+the kit's SRAM views at each corner and rests on their abstract model, so it
+is an estimate. Glitch power is left out, and the chip's own TopMetal2 grid
+and package are not modelled: the feed points are ideal sources.

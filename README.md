@@ -51,8 +51,8 @@ and release 1.0 is not made (below).
 | Slew and capacitance | Liberty limits | met (19 items) | `rel8`, e93ac23 |
 | DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS clean (283,993 instances, 140,612 nets), routing clean | `rel8`, e93ac23 |
 | Antennas | clean | clean | `rel8`, e93ac23 |
-| Workload power | reported | 167.8 mW at typical (clock 83.7, sequential 69.3, combinational 11.1, SRAMs 3.6 as an estimate, leakage 0.03), 100% of 467,648 pins annotated; no slow-corner figure | `rel8`, e93ac23 |
-| Static IR drop | 3% per rail | VDD 0.082%, VSS 0.105% at the typical supply, fed over every TopMetal1 pin | `rel8`, e93ac23 |
+| Workload power | reported | 167.8 mW at typical (clock 83.7, sequential 69.3, combinational 11.1, SRAMs 3.6 as an estimate, leakage 0.03), 100% of 467,648 pins annotated; 134.9 mW at slow (clock 66.5, SRAMs 3.2, leakage 0.15) | `rel8`, e93ac23; slow: `make power-slow` on `rel8`'s block (`runs/power_slow.rst`) |
+| Static IR drop | 3% per rail at slow | VDD 0.092%, VSS 0.115% at the slow corner, fed at 297 assumed TopMetal2 crossings a rail (200 um pitch); VDD 0.082%, VSS 0.105% at typical, fed over every TopMetal1 pin (sign-off) | slow: `make power-slow` on `rel8`'s block; typical: `rel8`, e93ac23 |
 | Scan shift through every chain | passes | eight chains pass (2,548 x5, 2,544, 150, 240 flops) | `rel8`, e93ac23 |
 | No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | `rel8`, e93ac23 |
 
@@ -93,9 +93,14 @@ What is open:
   drivers with a buffer of its own: the resizer's buffer moves take their
   trees from the global routes and stop on a net whose load sits on a
   gcell edge (RSZ-0074, `runs/eco.rst`).
-* The flow's timing on its scaled extraction reads 0.1 to 0.2 ns worse than
-  sign-off on the same block (the release run: -0.240 against -0.120 ns),
-  which was not traced.
+* Sign-off times with the flow installation's copy of the cell Liberty
+  (revision 0.1.3), the flow with the kit's (0.1.4), which is slower: on run
+  `rel8`'s block, sign-off's extraction and constraints, the kit's Liberty
+  leaves +0.027 ns of setup at the slow corner and +0.024 ns of hold at the
+  fast one in `func`, against +0.278 and +0.070 ns (`runs/sta_inputs.rst`).
+  This, and the flow's freed test ports, make the flow's timing read 0.1 to
+  0.25 ns worse than sign-off's. `shift` was not timed with the kit's
+  Liberty.
 * Fitted wire parasitics exist (`runs/parasitic_estimates.rst`) but stopped
   global-route repair at the utilization limit, so the flow keeps the
   platform's values.
@@ -135,6 +140,7 @@ The test command is `make ci`, which `.ci/run` calls. It needs:
 | `make place` | synthesis to detailed placement in `build/caloocan_rx/` |
 | `make signoff` | the whole flow to GDS, every sign-off check, then the unit co-simulation, four-state, scan shift, trunk report and gated share checks with their fault trials, and the hand-off views (about four hours at eight threads) |
 | `make views` | the hand-off views of a finished block in `build/caloocan_rx/views/` |
+| `make power-slow` | sign-off's power and IR checks at the slow corner, each rail fed at the assumed TopMetal2 crossings (`signoff/caloocan_rx_slow.toml`, written by `scripts/power_sources.tcl`) |
 | `make eco` | the detailed route followed by the ECO on the routed block, in one session (in the chain to GDS) |
 
 ## Layout of the repository
@@ -147,7 +153,7 @@ The test command is `make ci`, which `.ci/run` calls. It needs:
 | `tests/cases/` | test vectors written by `model/make_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow/Makefile.flow` |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, diagnostics and the generator of `signoff/caloocan_rx_slow.toml` |
 | `signoff/` | sign-off configuration, the locked limits and the open items (`signoff/pending`) |
 | `doc/` | specification, interface, physical design, integration notes, review results |
 | `runs/` | the table of runs, run records, layout pictures |
