@@ -98,16 +98,16 @@ VSS 5 um above it), fed at every crossing with a TopMetal1 strap of the same
 net, 297 points a rail. A chip grid with fewer crossings than these must be
 checked again with its own points (``scripts/power_sources.tcl`` writes them).
 
-In run rel8 (e93ac23, the release record) the workload draws 167.8 mW
-at the typical corner, with the activity of the bench's ``workload`` run on
-the final netlist (100% of 467,648 pins annotated, no glitch power). The SRAMs'
-share (3.6 mW) rests on the kit's typical-only views and is an
-estimate. Static IR drop at the typical supply, fed over every TopMetal1
-pin, is 0.99 mV on VDD (0.082%) and 1.26 mV on VSS (0.105%). At the slow corner
-(``make power-slow`` on run rel8's block, ``runs/power_slow.rst``) the
-workload draws 134.9 mW (SRAMs 3.2 mW, an estimate; leakage 0.15 mW), and
-the drop at the 200 um crossings is 1.00 mV on VDD (0.092%) and 1.24 mV on
-VSS (0.115%).
+In the release run rel9 (07c9e7a) the workload draws 167.7 mW at the
+typical corner, with the activity of the bench's ``workload`` run on the
+final netlist (100% of 467,565 pins annotated, no glitch power). The SRAMs'
+share (3.6 mW) rests on the kit's SRAM views and is an estimate. Static IR
+drop at the typical supply, fed over every TopMetal1 pin, is 0.99 mV on VDD
+(0.083%) and 1.16 mV on VSS (0.097%). At the slow corner (``make
+power-slow``'s command on the release block, at 5528c49,
+``runs/power_slow.rst``) the workload draws 134.9 mW (SRAMs 3.2 mW, an
+estimate; leakage 0.15 mW), and the drop at the 200 um crossings is 1.00 mV
+on VDD (0.093%) and 1.12 mV on VSS (0.104%).
 
 Clocks
 ======
@@ -317,20 +317,24 @@ views at 1.32 V, -55 C, the nearest that the kit provides.
 Known limitations
 =================
 
-Run rel8 (e93ac23) ended with ``SIGNOFF PASS``; it ran from the stage that
-changed on the release run of 3be5d5e, which ended with ``SIGNOFF FAIL`` on
-setup alone (-0.120 ns). What affects the chip:
+The release run rel9 (07c9e7a, a clean checkout) ended with ``SIGNOFF
+PASS``. What affects the chip:
 
-* The block is not yet signed off by a release run from a clean checkout
-  (README, Release 1.0).
+* Setup at the slow corner has 0.018 ns to spare as sign-off reads it, with
+  the flow installation's cell Liberty (revision 0.1.3). With the kit's
+  revision 0.1.4, which is slower, the block misses setup by 0.191 ns at
+  the slow corner on the channelizer filter's accumulator path
+  (``runs/sta_inputs.rst``); hold stays met. The timing models of ``make
+  views`` are written with the kit's 0.1.4, so they carry that miss.
 * The SRAM clock order is met by delay buffers that the ECO puts ahead of
   the capture flops' clock pins on the routed block, not by the clock
   tree itself; the trunk report on the routed, extracted block is the
   figure to use.
 * LVS passes with the SRAMs as the kit's black boxes, so their contents are
   not compared.
-* IR drop is judged with the block fed over every TopMetal1 pin, so the
-  chip's TopMetal2 pitch is not modelled (see Supplies).
+* Sign-off's IR check feeds the block over every TopMetal1 pin; the
+  assumed TopMetal2 crossings at a 200 um pitch are checked only by ``make
+  power-slow``, with ideal sources there (see Supplies).
 * No path is reserved for the monitor's connections (see Keep-out and
   monitor).
 * Scan capture is not constrained or simulated, and no test patterns exist.

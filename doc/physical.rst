@@ -98,16 +98,16 @@ pins are its TopMetal1 straps. Static drop is held to 3% per rail, with feed
 points where the chip's TopMetal2 straps cross the TopMetal1 straps, assumed at
 a 200 um pitch (integration notes). Sign-off's own IR check does not use those
 points: it feeds each rail over all of its TopMetal1 pins, and there the
-sign-off of run rel8 (e93ac23, the release record) read 0.082% on VDD
-and 0.105% on VSS at the typical supply, with 167.8 mW of workload power at
-the typical corner (clock 83.7 mW, SRAMs 3.6 mW as an estimate from the
-kit's typical-only views, leakage 0.03 mW; activity from the bench's
-``workload`` run on the final netlist, 100% of 467,648 pins annotated, no
-glitch power). At the slow corner, with each rail fed at 297 points where
-TopMetal2 straps at a 200 um pitch a rail would cross its TopMetal1 straps
-(``make power-slow``, ``runs/power_slow.rst``, on run rel8's block), the
-workload draws 134.9 mW (clock 66.5 mW, SRAMs 3.2 mW as an estimate,
-leakage 0.15 mW) and the static drop is 0.092% on VDD and 0.115% on VSS.
+sign-off of the release run rel9 (07c9e7a) read 0.083% on VDD and 0.097% on
+VSS at the typical supply, with 167.7 mW of workload power at the typical
+corner (clock 83.7 mW, SRAMs 3.6 mW as an estimate from the kit's SRAM
+views, leakage 0.03 mW; activity from the bench's ``workload`` run on the
+final netlist, 100% of 467,565 pins annotated, no glitch power). At the slow
+corner, with each rail fed at 297 points where TopMetal2 straps at a 200 um
+pitch a rail would cross its TopMetal1 straps (``make power-slow``'s command
+on the release block, ``runs/power_slow.rst``), the workload draws 134.9 mW
+(clock 66.5 mW, SRAMs 3.2 mW as an estimate, leakage 0.15 mW) and the static
+drop is 0.093% on VDD and 0.104% on VSS.
 
 RTL freeze
 ==========

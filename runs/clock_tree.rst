@@ -396,3 +396,27 @@ with every SRAM port at least 0.036 ns ahead of its earliest capture flop
 at the slow corner (u_ring3 port A, 2.449 against 2.485 ns) and 0.020 ns
 at the fast one (the same port), and insertion,
 skew and the gate window (0.005 ns) as before.
+
+The release run rel9 (07c9e7a)
+------------------------------
+
+The ECO raised 66 flops with 68 buffers (up to 0.032 ns short in its first
+pass, 2 flops in its second, none in its third). The trunk report on the
+final block (``make trunk-report``, run by ``make signoff``) passed at both
+corners and in both modes. ``func``, slow corner::
+
+   gate clock pins: chan 0.528, sync 0.528, demod 0.525, dec 0.525, window 0.003 ns
+   chan                 3126     2.424   2.703   0.279  u_ring1.a_read_data[31]_reg/CLK
+   sync                 4345     2.490   2.738   0.249  u_sync.average_imag[0][13]_reg/CLK
+   demod                3859     2.371   2.875   0.503  u_ring1.b_read_data[21]_reg/CLK
+   dec                  1871     2.350   2.666   0.315  u_decoder.u_acs.metrics[428]_reg/CLK
+   ungated              2056     2.431   2.865   0.434  u_mac_out.fifo_data[6][18]_reg/CLK
+   clk_core            15298     2.350   2.875   0.524  u_ring1.b_read_data[21]_reg/CLK
+   clk_core+clk_cfg    15448     2.350   2.875   0.524  u_ring1.b_read_data[21]_reg/CLK
+   trunk: PASS
+
+Insertion 2.875 ns (limit 3.0), skew 0.524 ns (limit 0.6), gate window
+0.003 ns (limit 0.25). Every SRAM port is ahead of its earliest capture
+flop, by at least 0.045 ns at the slow corner (u_ring2 port A, 2.434 against
+2.479 ns) and 0.041 ns at the fast one (the same port, 1.054 against
+1.095 ns). At the fast corner insertion is 1.326 ns and skew 0.324 ns.

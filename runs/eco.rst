@@ -372,3 +372,21 @@ on the release run's detailed route, after the sizing repair above
   without the step in the release run.
 
 Sign-off's figures of that block are in the release record.
+
+The release run rel9 (07c9e7a, ``runs/release.rst``) ran the same ECO from
+its own global route, which differed from the earlier release run's
+(-0.139 against -0.080 ns after repair):
+
+* before: setup -0.918 ns (TNS -17.2 ns), hold -0.006 ns, on the scaled
+  extraction after the detailed route and three diode rounds (15, 1, 0
+  nets);
+* SRAM clock order: 66 capture flops in the first pass, 2 in the second,
+  68 delay buffers in all;
+* sizing: 108 cells sized and 32 pin swaps; 2 weak drivers isolated; then
+  8 more sized and 12 pin swaps; 8 hold buffers; 185 cells new, resized or
+  moved;
+* its detailed route: 2,265, 254, 192, 2, 1, 1 and 0 violations; no net
+  over the antenna ratio;
+* after: setup -0.191 ns (TNS -1.2 ns), hold +0.032 ns. Sign-off read
+  +0.018 ns on the same block; the difference is the kit's Liberty
+  (``runs/sta_inputs.rst``).

@@ -81,6 +81,45 @@ Sign-off's lines, second run::
    drop/VSS 0.11481 % (at most 3), 1.24 mV at _260144_ (730.536, 1228.17)
    SIGNOFF PARTIAL caloocan_rx_slow (not signed off): 2 passed
 
+Run rel9's block (07c9e7a, the release run)
+-------------------------------------------
+
+The same command (``-j 2``, an ``--out`` of its own) from a checkout of
+5528c49 whose ``build/caloocan_rx`` is run rel9's, while that run's sign-off
+went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, feed
+     - Total (mW)
+     - Clock
+     - Sequential
+     - Combinational
+     - SRAMs
+     - Leakage
+     - IR drop VDD
+     - IR drop VSS
+   * - slow, 297 points a rail at 200 um
+     - 134.9
+     - 66.5
+     - 56.1
+     - 9.1
+     - 3.2
+     - 0.15
+     - 0.093% (1.00 mV)
+     - 0.104% (1.12 mV)
+
+::
+
+   PASS  power        5 of 5 items passed, 477 s
+   drop/VDD 0.09287 % (at most 3), 1 mV at clkbuf_4_12_0_clk_core_ungated33543_regs (1088.88, 763.052)
+   drop/VSS 0.1038 % (at most 3), 1.12 mV at antenna_sram_1783 (739.92, 1455.3)
+   figures: power_mw=134.89
+   SIGNOFF PARTIAL caloocan_rx_slow (not signed off): 2 passed
+
+100% of 467,565 pins annotated.
+
 Activity comes from the bench's ``workload`` run on the final netlist (100% of
 467,648 pins annotated, 1,139 us of workload). Power at the slow corner is
 lower than at the typical one, since the supply there is 1.08 V against

@@ -1,6 +1,164 @@
 Release runs
 ============
 
+Release run rel9 of 07c9e7a (release 1.0)
+-----------------------------------------
+
+``make signoff THREADS=8 PYTHON=/usr/bin/python3 SIGNOFF_FLAGS=--record`` in a
+clean clone of 07c9e7a (no build folder), with an empty home folder and
+nothing else in the environment but ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``,
+``TMPDIR``, ``PYTHON`` and ``TERM``. It started at 23:37 and ran every stage
+from synthesis; the checkout did not move during the run. The clone sits
+beside the working checkout, so sign-off's lock check had the locked limits
+to compare.
+
+Stages (flow's own lines, slow-corner setup and fast-corner hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - detailed placement
+     - +0.282
+     - 0.0
+     - -0.271
+     - ideal clocks; synthesis, scan and placement byte-identical to the
+       release run of 3be5d5e
+   * - global route, after its repair
+     - -0.139
+     - -7.9
+     - +0.080
+     - no overflow; 0.059 ns worse than that release run's -0.080 (below)
+   * - ECO, before (extraction with sign-off's scaling)
+     - -0.918
+     - -17.2
+     - -0.006
+     - after the detailed route (35,100 violations after the first pass, 0
+       at the end) and three diode rounds (15, 1, 0 nets)
+   * - ECO, after its route
+     - -0.191
+     - -1.2
+     - +0.032
+     - 66 capture flops raised by 68 buffers, 116 cells sized and 44 pin
+       swaps, 2 drivers isolated, 8 hold buffers, 185 cells new, resized or
+       moved; 2,265 violations after the first pass, 0 at the end; no net
+       over the antenna ratio
+   * - finish (scaled extraction)
+     - -0.191
+     - -1.2
+     - +0.032
+     - 449 cells written to the GDS
+
+The global route did not repeat the earlier release run's: the clock tree
+and the repair after it gave the same logs (run times aside) but databases of a
+different content, and the first global route then differed (1,159,808
+vias against 1,159,776; setup -0.995 against -0.964 ns before repair). The
+flow is therefore not exactly repeatable from the clock tree on at eight
+threads, against what the earlier runs showed for placement and the detailed
+route.
+
+The flow's figures read worse than sign-off's: it times with the kit's
+Liberty and with the test ports free (``runs/sta_inputs.rst``). On the ECO's
+own extraction, read as sign-off reads it (``scripts/sta_inputs.tcl`` with
+the flow installation's Liberty and plain constraints), the block gave
++0.018 ns before sign-off ran.
+
+``signoff run signoff/caloocan_rx.toml --record`` then ran from 01:23 to
+02:31 and ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 358 s
+   PASS  rtl          7 of 7 items passed, 1562 s
+   PASS  drc          3 of 3 items passed, 4055 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_symbol_cycles=276 bench_last_byte_ns=33768 synth_cells=2.2725e+05 die_area_um2=4.5255e+06 core_area_um2=4.4327e+06 cell_area_um2=2.251e+06 wire_length_um=6.7398e+06 power_mw=167.74 period_ns=6.944 setup_slack_ns=0.018114 hold_slack_ns=0.045265 timed_endpoints=70530 exceptions=13 excepted_endpoints=10462 max_delays_ns=53.888
+   SIGNOFF PASS caloocan_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Slack, both modes, each corner:
+
+======  ================  ===========  ==========
+Mode    Corner            Setup (ns)   Hold (ns)
+======  ================  ===========  ==========
+func    slow 1.08 V 125C  +0.018       +0.189
+func    typ 1.20 V 25C    +1.719       +0.112
+func    fast 1.32 V -40C  +2.415       +0.068
+shift   slow              +4.507       +0.189
+shift   typ               +5.489       +0.106
+shift   fast              +6.033       +0.045
+======  ================  ===========  ==========
+
+The worst setup path is ``u_channelizer.u_filter.stage_half[3]_reg`` to
+``accumulator_real[0][27]_reg``, through nine placement buffers of
+``stage_half[3]``'s fanout tree. It has 18 ps to spare: the least margin of
+any run that passed. Other figures:
+
+* recovery +2.529 ns and removal +0.841 ns (func, slow); output setup
+  +2.318 ns, output hold +0.108 ns (fast);
+* clocks, 22 items: clock-pin slew 42.9 ps at typical (limit 150), port skew
+  at most 0.254 ns (``clk_core``, slow; limit 0.5);
+* electrical, 19 items: worst slew ``u_contexts.u_macro/A_DIN[49]`` 0.507 ns
+  (limit 0.595), worst capacitance 43.96 fF, fanout at most 8;
+* power 167.7 mW at typical (clock 83.7, sequential 69.3, combinational
+  11.1, SRAMs 3.6 as an estimate, leakage 0.03 mW; 100% of 467,565 pins
+  annotated); IR drop VDD 0.083% (0.99 mV), VSS 0.097% (1.16 mV), fed over
+  every TopMetal1 pin;
+* routing: 0 violations, opens and shorts on 140,557 signal nets;
+  6,739,844 um of wire, 1,011,016 vias; cell area 2,251,034 um2;
+* DRC: 862 rules, 0 markers (density not checked; the SRAMs are the kit's
+  black boxes); LVS: 284,065 instances, 140,559 nets and 201 ports compared,
+  clean;
+* coverage 97.688% of lines and 96.842% of branches; mutants 26 of 30 and
+  17 of 20 control; rtl: 83 of 83 outputs, 15,892 of 15,898 registers and
+  2,728 of 2,728 SRAM inputs proved equal to the RTL, the rest in 64 random
+  runs of 20,000 cycles without a difference; 24 gate-level bench items;
+  goals: 276 cycles a slot, 33.8 us to the last byte, die 4,525,536 um2.
+
+``runs/signoff.csv`` is this run's ``--record`` output.
+
+Power and IR drop at the slow corner (``make power-slow``'s command, run on
+this block from a checkout of 5528c49 while sign-off ran;
+``runs/power_slow.rst``): 134.9 mW, IR drop VDD 0.093% and VSS 0.104% with
+each rail fed at 297 assumed TopMetal2 crossings.
+
+make then ran the own checks in the same checkout, and every one passed:
+the four-state runs (14 outputs known after reset on RTL, 13 on the final
+netlist) and their fault trial (``cfg_awready`` unknown, caught); the unit
+co-simulation (13 units, 20,000 cycles each, no mismatch) and its fault
+trial (3,115 mismatches, caught); scan shift through all eight chains
+(2,548 flops x5, 2,544, 150, 240) and its fault trial (chain 6, caught);
+the trunk report (PASS in both modes at both corners: insertion 2.875 ns,
+skew 0.524 ns, gate window 0.003 ns at the slow corner, every SRAM port at
+least 0.045 ns ahead of its capture flops; ``runs/clock_tree.rst``); the
+gated share (13,189 of 15,284 flops behind a regional gate, 86.3%;
+utilization 54.5% at the start); the clock report faults (every one
+caught); the hand-off views (abstract with the keep-out open on Metal1 to
+Metal4, GDS with the SRAM layouts merged and equal to the kit's, netlists,
+SPEF, timing models with the abstract's 201 pins, stand-alone SDC compared
+with the project's) and their fault trial. The run ended ``make signoff
+rc=0`` at 03:18.
+
+``signoff run signoff/caloocan_rx.toml --release --out build/signoff/release``
+then ran in the same checkout, with the same environment, from 02:31 to
+02:56, while make went on with the own checks. Its checkout held the
+record run's ``runs/signoff.csv`` (the only changed file) and nothing else
+new. It ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1406 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS caloocan_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff --release rc=0
+
+Every release bar was met, and the record check found the run's figures
+within 2% of ``runs/signoff.csv``. Release 1.0 is 07c9e7a.
+
+
 Run rel8: the ECO stage of e93ac23 on the release run's global route
 ---------------------------------------------------------------------
 

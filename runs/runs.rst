@@ -411,3 +411,53 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0 after the ECO's route; sign-off's DRC 0 markers
      - 2,251,534 (sign-off)
      - ``release.rst``
+   * - slow-corner power and IR drop (``make power-slow``'s command) on run ``rel8``'s block, without and with the 200 um feed points
+     - 5528c49 on e93ac23's block
+     - sign-off's power and ir checks only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_slow.rst``
+   * - the flow's timing inputs against sign-off's (``scripts/sta_inputs.tcl``) on run ``rel8``'s block
+     - 5528c49 on e93ac23's block
+     - timing only
+     - +0.278 as sign-off reads it; +0.027 with the kit's Liberty
+     -
+     - +0.070 (func, fast); +0.024 with the kit's Liberty
+     -
+     -
+     -
+     - ``sta_inputs.rst``
+   * - release run ``rel9``: ``make signoff`` from a clean checkout, empty build and home folders
+     - 07c9e7a
+     - sign-off and the own checks
+     - +0.282 (placement); -0.139 (global route); -0.918 before the ECO, -0.191 after (scaled extraction, kit's Liberty); +0.018 at sign-off
+     - 0.0, -7.9, -17.2, -1.2; 0.0 (sign-off)
+     - -0.271, +0.080, -0.006, +0.032; +0.045 (sign-off)
+     - 0
+     - 0 after three diode rounds and the ECO's route; sign-off's DRC 0 markers
+     - 2,251,034 (sign-off)
+     - ``release.rst``
+   * - slow-corner power and IR drop (``make power-slow``'s command) on ``rel9``'s block
+     - 5528c49 on 07c9e7a's block
+     - sign-off's power and ir checks only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_slow.rst``
+   * - the flow's timing inputs against sign-off's (``scripts/sta_inputs.tcl``) on ``rel9``'s ECO database and extraction
+     - 5528c49 on 07c9e7a's block
+     - timing only
+     - +0.018 as sign-off reads it; -0.191 with the kit's Liberty
+     - 0.0; -1.2
+     - +0.068 (func, fast); +0.032 with the kit's Liberty
+     -
+     -
+     -
+     - ``sta_inputs.rst``

@@ -29,8 +29,8 @@ the flow's timing inputs at a time:
    CORNER=slow LIB=kit SDC=flow DB=.../final.odb SPEF=.../slow_1p08V_125C.spef \
      openroad -no_init -exit scripts/sta_inputs.tcl
 
-Results
--------
+Results on run rel8's block
+---------------------------
 
 Mode ``func``, run rel8's block (e93ac23), sign-off's extraction, 2 threads:
 
@@ -109,10 +109,70 @@ Findings
   run rel8's block. The ECO stage's own last figure for that block, on its
   extraction before fill, was +0.020 ns, 6 ps from this.
 
-So the block, as signed off, also meets ``func`` at both corners with the
-kit's newer Liberty, with 0.027 ns of setup and 0.024 ns of hold to spare.
+So run rel8's block also met ``func`` at both corners with the kit's newer
+Liberty, with 0.027 ns of setup and 0.024 ns of hold to spare. The release
+run's block does not (next section).
 The ``shift`` mode was not run with the kit's Liberty. The hand-off's timing
 models (``make views``) are written with the kit's Liberty.
+
+Release run rel9's block (07c9e7a)
+----------------------------------
+
+The same script on the release run's ECO database (``eco.odb``) with the
+ECO's own extraction after its route (``eco_after_slow.spef`` and
+``eco_after_fast.spef``, scaled as sign-off scales). On run rel8's block
+that extraction, read with the platform's Liberty and plain constraints,
+gave sign-off's figures to the picosecond (+0.278 and +0.200 ns at slow),
+and on rel9's block it gave sign-off's fast-corner figures to the
+picosecond (below); fill adds only filler cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty
+     - Constraints
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+   * - slow
+     - platform 0.1.3
+     - plain
+     - +0.018
+     - 0.0
+     - +0.189
+   * - slow
+     - kit 0.1.4
+     - plain
+     - **-0.191**
+     - -1.2
+     - +0.126
+   * - slow
+     - kit 0.1.4
+     - flow
+     - -0.191
+     - -1.2
+     - +0.126
+   * - fast
+     - platform 0.1.3
+     - plain
+     - +2.415
+     - 0.0
+     - +0.068
+   * - fast
+     - kit 0.1.4
+     - plain
+     - +2.330
+     - 0.0
+     - +0.032
+
+Sign-off on the release block read +0.018 ns at slow and +2.415 / +0.068 ns
+at fast. With the kit's Liberty the release block misses setup at the slow
+corner by 0.191 ns, on ``u_channelizer.u_filter.stage_half[3]_reg`` to
+``accumulator_real[0][27]_reg``, the path that sign-off finds worst. The
+flow's own ``after:`` line (-0.191 ns) is this figure: the flow's ECO closed
+what sign-off judges, not what the kit's Liberty gives. Hold stays met at
+both corners with either Liberty.
 
 Nothing in the flow was changed for this: repairing on the slower Liberty is
 the safe side, and the freed test ports give the scan enable and test mode
