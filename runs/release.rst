@@ -54,8 +54,8 @@ Stages (flow's own lines, slow-corner setup and fast-corner hold):
      - 449 cells written to the GDS
 
 The global route did not repeat the earlier release run's: the clock tree
-and the repair after it gave the same logs (run times aside) but databases of a
-different content, and the first global route then differed (1,159,808
+and the repair after it gave the same logs (run times aside) but databases
+that differ byte for byte, and the first global route then differed (1,159,808
 vias against 1,159,776; setup -0.995 against -0.964 ns before repair). The
 flow is therefore not exactly repeatable from the clock tree on at eight
 threads, against what the earlier runs showed for placement and the detailed
