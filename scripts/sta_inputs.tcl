@@ -15,31 +15,31 @@ foreach name {CORNER LIB SDC DB SPEF PDK_ROOT FLOW_HOME} {
     error "sta_inputs: $name is not set"
   }
 }
-# the kit's SRAM views at the fast corner are at -55 C, as flow/settings.tcl reads them
-set corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $::env(CORNER)]
-set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $::env(CORNER)]
+# the flow's own corner views and constraints
+source flow/settings.tcl
+set corner $::env(CORNER)
+if {$corner ni $corner_names} {
+  error "sta_inputs: CORNER is one of $corner_names, not $corner"
+}
 set cell_lib [dict get [list \
-  kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
-  platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib] $::env(LIB)]
+  kit $cell_libs($corner) \
+  platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/[file tail $cell_libs($corner)]] $::env(LIB)]
 if {$::env(SDC) ni {flow plain}} {
   error "sta_inputs: SDC is flow or plain, not $::env(SDC)"
 }
 set_thread_count 2
 read_liberty $cell_lib
-foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
-                RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_$macro_corner.lib
+# the kit's SRAM views, as the flow reads them (at -55 C for the fast corner)
+foreach lib [lrange $corner_libs($corner) 1 end] {
+  read_liberty $lib
 }
 read_db $::env(DB)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/caloocan_rx_func.sdc
 if {$::env(SDC) eq "flow"} {
-  set test_ports [get_ports {scan_enable test_mode}]
-  unset_case_analysis $test_ports
-  set_input_delay -clock clk_core 0.0 $test_ports
-  set_max_delay 40.0 -from $test_ports
-  set_false_path -hold -from $test_ports
+  read_constraints func
+} else {
+  read_sdc constraints/${design}_func.sdc
 }
 puts [format "sta_inputs: CORNER=%s LIB=%s SDC=%s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns" \
   $::env(CORNER) $::env(LIB) $::env(SDC) [expr {[sta::worst_slack_cmd max] * 1e9}] \
