@@ -522,10 +522,15 @@ estimate_parasitics -placement
 
 # The builder hangs SRAMs from across the die on one buffer, and leaves some
 # flops on long branch nets, so their clock pins see a slow edge. Each slow
-# or far clock pin gets a buffer beside it.
-set buffered_pins [lsort -unique [concat [slow_clock_pins $clock_slew] [far_clock_pins $clock_pin_reach]]]
+# or far clock pin gets a buffer beside it, in the order of the pins' names.
+# Sorted as Tcl handles, which are memory addresses, the pins came in another
+# order in each run, and so did the buffers' names and everything after.
+set buffered_pins [lsort -unique [lmap pin [concat [slow_clock_pins $clock_slew] [far_clock_pins $clock_pin_reach]] {
+  get_full_name $pin
+}]]
 puts "clock: [llength $buffered_pins] clock pins get a buffer beside them"
-foreach pin $buffered_pins {
+foreach name $buffered_pins {
+  set pin [sta::find_pin $name]
   set term [sta::sta_to_db_pin $pin]
   insert_buffer -net [get_full_name [$pin net]] -load_pins $pin -buffer_cell sg13g2_buf_8 \
     -location [microns [lrange [$term getAvgXY] 1 2]] -buffer_name clock_pin_buffer
