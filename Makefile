@@ -35,9 +35,13 @@ ci: ci-model ci-function four-state four-state-fault ci-unit-cosim unit-cosim-fa
 OWN_CHECKS := four-state four-state-fault unit-cosim unit-cosim-fault four-state-netlist \
   scan-shift scan-shift-fault trunk-report gated-share clock-faults views views-faults
 
+# make -n runs this recipe for its $(MAKE) calls, and with it the sign-off
+# command, so that command is only echoed then.
+DRY_RUN_ECHO := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo)
+
 signoff: flow-final
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(DRY_RUN_ECHO) $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
@@ -125,3 +129,32 @@ include flow/Makefile.views
 # routed database and GDS for sign-off
 .PHONY: flow-final
 flow-final: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.v
+
+# Stamps
+#
+# Whether a stage of the flow or of the views runs again is decided by
+# content, not by file dates, so a fresh clone over a kept build folder
+# redoes nothing. Each stage keeps a stamp in $(BUILD)/stamps with digests of
+# what it read: its scripts, the constraints, its input databases, and only
+# those commands of flow/settings.tcl whose names its scripts use, directly
+# or through other settings. A settings command that we cannot attribute
+# counts for every stage. When make starts, scripts/stamps.py names each
+# stage whose stamp is missing, unreadable or different, or whose output is
+# missing, with every stage after it, and these get FORCE. The dates of the
+# databases then only order the stages. A stamp is written once its stage has
+# passed, from digests taken when it started. It records THREADS without
+# comparing it. A sub-make judges again, quietly.
+STALE_STAGES := $(shell $(STAMPS) stale $(if $(filter-out 0,$(MAKELEVEL)),--quiet) \
+  $(foreach stage,$(STAGES),$(call stamp_spec,$(stage))))
+ifneq ($(.SHELLSTATUS),0)
+$(error scripts/stamps.py failed, so no stage can be judged)
+endif
+$(foreach stage,$(STALE_STAGES),$(eval $($(stage)_outputs): FORCE))
+
+.PHONY: FORCE adopt-stamps
+FORCE:
+
+# A build folder made before the stamps, or copied in, is stamped as it
+# stands. It must be known to match the checkout.
+adopt-stamps:
+	$(STAMPS) adopt $(foreach stage,$(STAGES),$(call stamp_spec,$(stage)))
