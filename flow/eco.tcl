@@ -69,7 +69,7 @@ puts "before: [slack_summary]"
 # buffer beside it for all its loads (flow/eco_isolate.tcl), and sizing
 # runs again on the new cells.
 set eco_setup_margin 0.25
-set eco_hold_margin 0.03
+set eco_hold_margin 0.05
 global_route -start_incremental
 source flow/sram_clock_order.tcl
 set sram_order_margin 0.04

@@ -45,3 +45,7 @@ if {[info exists ::env(IMAGE)]} {
 define_process_corner -ext_model_index 0 nominal
 extract_to_spef $build/final
 puts "extracted: [slack_summary]"
+
+# shift in a session of its own, on the same extraction
+exec env MODE=shift openroad -no_init -exit flow/report_final.tcl > $build/report_final_shift.log 2>@1
+puts [exec grep {^final shift:} $build/report_final_shift.log]
