@@ -14,6 +14,11 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin -max_utilization $max_utilization \
   -repair_tns $place_repair_tns
+set chained [rebuffer_chains]
+puts "repair: [llength $chained] chained rebuffer cells removed"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
 global_connect
 
 detailed_placement

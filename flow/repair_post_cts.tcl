@@ -7,33 +7,6 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
 
-# Setup repair can string dozens of rebuffer cells along a side path and
-# then fail on it. Chained rebuffers, one driving the next, are taken out
-# ahead of our own repair, which buffers those nets again where it pays.
-proc rebuffer_chains {} {
-  set chained {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set neighbours {}
-    foreach term [[[$inst findITerm A] getNet] getITerms] {
-      if {[$term isOutputSignal]} {
-        lappend neighbours [[$term getInst] getName]
-      }
-    }
-    foreach term [[[$inst findITerm X] getNet] getITerms] {
-      lappend neighbours [[$term getInst] getName]
-    }
-    foreach name $neighbours {
-      if {$name ne [$inst getName] && [string match rebuffer* $name]} {
-        lappend chained [$inst getName]
-        break
-      }
-    }
-  }
-  return $chained
-}
 set chained [rebuffer_chains]
 puts "repair: [llength $chained] chained rebuffer cells removed"
 if {[llength $chained] > 0} {

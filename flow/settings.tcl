@@ -148,6 +148,34 @@ set place_repair_tns 100
 # (RSZ-0025) with parasitics of the fitted wire RC.
 set max_utilization 75
 
+# Setup repair can string dozens of rebuffer cells along a side path and
+# then fail on it (44 in a row on u_demod.u_fft.operand_lent at placement).
+# Chained rebuffers, one driving the next, are taken out after the placement
+# repair and ahead of the repair after the tree.
+proc rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set neighbours {}
+    foreach term [[[$inst findITerm A] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        lappend neighbours [[$term getInst] getName]
+      }
+    }
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+      lappend neighbours [[$term getInst] getName]
+    }
+    foreach name $neighbours {
+      if {$name ne [$inst getName] && [string match rebuffer* $name]} {
+        lappend chained [$inst getName]
+        break
+      }
+    }
+  }
+  return $chained
+}
 # Library pin of a tie cell, for repair_tie_fanout
 proc tie_port {level} {
   global tie_high tie_low
