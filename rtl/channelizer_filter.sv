@@ -2,9 +2,10 @@
 // Each delay line word holds the samples of two neighbouring branches at one
 // tap group, so the pass takes the branches in pairs (15 and 14 first) and,
 // for each pair, the eight tap groups from the oldest (q = 7) to the newest.
-// A word is read every other cycle and its two samples go to the two branch
-// accumulators in turn. Branch sums leave rounded to 18 bits with one
-// fraction bit.
+// A word is read every other cycle, its two samples go in turn to a rotating
+// pair of branch accumulators, and each sum is added in two halves on
+// consecutive cycles. Branch sums leave rounded to 18 bits with one fraction
+// bit.
 module channelizer_filter (
   input  logic               clk,
   input  logic               rst_n,
@@ -140,38 +141,104 @@ module channelizer_filter (
     product_imag <= operand_imag * operand_coefficient;
   end
 
-  // accumulators, one per branch of the pair
-  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_real [2];
-  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_imag [2];
-  logic signed [ACCUMULATOR_WIDTH-1:0] base_real;
-  logic signed [ACCUMULATOR_WIDTH-1:0] base_imag;
-  logic signed [ACCUMULATOR_WIDTH-1:0] sum_real;
-  logic signed [ACCUMULATOR_WIDTH-1:0] sum_imag;
+  // Accumulators. Each branch of the pair takes an item every other cycle, so
+  // the low half of a sum (bits 13:0) is added in stage 3 and the high half
+  // in stage 4 with the registered carry. A first tap group starts from the
+  // rounding offset, which leaves the rounded sum in the high half.
+  localparam int LOW_WIDTH = ROUND_SHIFT;
+  localparam int HIGH_WIDTH = ACCUMULATOR_WIDTH - LOW_WIDTH;
+  localparam logic [LOW_WIDTH-1:0] ROUND_OFFSET = LOW_WIDTH'(1 << (ROUND_SHIFT - 1));
+
+  // An item adds to the sum of the item two before it, so each base is taken
+  // from the sum one cycle ahead. These flops run freely and hold nothing of
+  // use between passes.
+  logic [LOW_WIDTH-1:0]         sum_low_real;
+  logic [LOW_WIDTH-1:0]         sum_low_imag;
+  logic [LOW_WIDTH-1:0]         base_low_real;
+  logic [LOW_WIDTH-1:0]         base_low_imag;
+  logic signed [HIGH_WIDTH-1:0] base_high_real;
+  logic signed [HIGH_WIDTH-1:0] base_high_imag;
+
+  // low half
+  logic [LOW_WIDTH:0] low_add_real;
+  logic [LOW_WIDTH:0] low_add_imag;
+  logic [LOW_WIDTH:0] low_subtract_real;
+  logic [LOW_WIDTH:0] low_subtract_imag;
+  logic [LOW_WIDTH:0] low_real;
+  logic [LOW_WIDTH:0] low_imag;
 
   // The sum and the difference are both formed and one is picked, rather
-  // than negating the product ahead of a single adder.
-  assign base_real = stage_first[3] ? '0 : accumulator_real[stage_half[3]];
-  assign base_imag = stage_first[3] ? '0 : accumulator_imag[stage_half[3]];
-  assign sum_real = stage_negate[3] ? base_real - ACCUMULATOR_WIDTH'(product_real) : base_real + ACCUMULATOR_WIDTH'(product_real);
-  assign sum_imag = stage_negate[3] ? base_imag - ACCUMULATOR_WIDTH'(product_imag) : base_imag + ACCUMULATOR_WIDTH'(product_imag);
+  // than negating the product ahead of a single adder. Bit 14 is the carry.
+  assign low_add_real = {1'b0, base_low_real} + {1'b0, product_real[LOW_WIDTH-1:0]};
+  assign low_add_imag = {1'b0, base_low_imag} + {1'b0, product_imag[LOW_WIDTH-1:0]};
+  assign low_subtract_real = {1'b0, base_low_real} + {1'b0, ~product_real[LOW_WIDTH-1:0]} + (LOW_WIDTH+1)'(1);
+  assign low_subtract_imag = {1'b0, base_low_imag} + {1'b0, ~product_imag[LOW_WIDTH-1:0]} + (LOW_WIDTH+1)'(1);
+  assign low_real = stage_negate[3] ? low_subtract_real : low_add_real;
+  assign low_imag = stage_negate[3] ? low_subtract_imag : low_add_imag;
 
   always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      accumulator_real[stage_half[3]] <= sum_real;
-      accumulator_imag[stage_half[3]] <= sum_imag;
+    sum_low_real <= low_real[LOW_WIDTH-1:0];
+    sum_low_imag <= low_imag[LOW_WIDTH-1:0];
+    base_low_real <= stage_first[2] ? ROUND_OFFSET : sum_low_real;
+    base_low_imag <= stage_first[2] ? ROUND_OFFSET : sum_low_imag;
+  end
+
+  // carry and high operand towards stage 4
+  logic                         high_write;
+  logic                         carry_real;
+  logic                         carry_imag;
+  logic signed [27-LOW_WIDTH:0] operand_high_real;
+  logic signed [27-LOW_WIDTH:0] operand_high_imag;
+
+  // These flops have no reset, so that a high half follows its low half even
+  // when abort or reset comes between them.
+  always_ff @(posedge clk) begin
+    high_write <= stage_valid[3];
+    carry_real <= low_real[LOW_WIDTH];
+    carry_imag <= low_imag[LOW_WIDTH];
+    operand_high_real <= product_real[27:LOW_WIDTH] ^ {(28 - LOW_WIDTH){stage_negate[3]}};
+    operand_high_imag <= product_imag[27:LOW_WIDTH] ^ {(28 - LOW_WIDTH){stage_negate[3]}};
+  end
+
+  // high half
+  logic                         newer_half;
+  logic signed [HIGH_WIDTH-1:0] newer_high_real;
+  logic signed [HIGH_WIDTH-1:0] newer_high_imag;
+  logic signed [HIGH_WIDTH-1:0] older_high_real;
+  logic signed [HIGH_WIDTH-1:0] older_high_imag;
+  logic signed [HIGH_WIDTH-1:0] high_real;
+  logic signed [HIGH_WIDTH-1:0] high_imag;
+
+  assign high_real = base_high_real + HIGH_WIDTH'(operand_high_real) + HIGH_WIDTH'(carry_real);
+  assign high_imag = base_high_imag + HIGH_WIDTH'(operand_high_imag) + HIGH_WIDTH'(carry_imag);
+
+  always_ff @(posedge clk) begin
+    base_high_real <= stage_first[3] ? '0 : newer_high_real;
+    base_high_imag <= stage_first[3] ? '0 : newer_high_imag;
+  end
+
+  // The last two high halves are kept, since between branch sums the output
+  // shows the latest sum of stage 4's half. The older one moves over only
+  // when the half changes, as an abort can leave an odd number of items and
+  // the next pass then starts on the same half.
+  always_ff @(posedge clk) begin
+    if (high_write) begin
+      if (stage_half[4] != newer_half) begin
+        older_high_real <= newer_high_real;
+        older_high_imag <= newer_high_imag;
+      end
+      newer_half <= stage_half[4];
+      newer_high_real <= high_real;
+      newer_high_imag <= high_imag;
     end
   end
 
   // rounded branch sums
-  logic signed [ACCUMULATOR_WIDTH-1:0] finished_real;
-  logic signed [ACCUMULATOR_WIDTH-1:0] finished_imag;
-  logic signed [17:0]                  rounded_real;
-  logic signed [17:0]                  rounded_imag;
+  logic signed [HIGH_WIDTH-1:0] finished_real;
+  logic signed [HIGH_WIDTH-1:0] finished_imag;
 
-  assign finished_real = accumulator_real[stage_half[4]];
-  assign finished_imag = accumulator_imag[stage_half[4]];
-  assign rounded_real = 18'((finished_real + ACCUMULATOR_WIDTH'(1 << (ROUND_SHIFT - 1))) >>> ROUND_SHIFT);
-  assign rounded_imag = 18'((finished_imag + ACCUMULATOR_WIDTH'(1 << (ROUND_SHIFT - 1))) >>> ROUND_SHIFT);
+  assign finished_real = high_write ? high_real : stage_half[4] == newer_half ? newer_high_real : older_high_real;
+  assign finished_imag = high_write ? high_imag : stage_half[4] == newer_half ? newer_high_imag : older_high_imag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,8 +252,8 @@ module channelizer_filter (
 
   always_ff @(posedge clk) begin
     branch_index <= stage_branch[4];
-    branch_real <= rounded_real;
-    branch_imag <= rounded_imag;
+    branch_real <= 18'(finished_real);
+    branch_imag <= 18'(finished_imag);
   end
 
 endmodule
