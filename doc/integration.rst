@@ -7,10 +7,11 @@ Its die is 2509.92 x 1803.06 um, with the origin at the south-west corner.
 The files handed to the chip are written by ``make views``, and the document
 "Hand-off views" describes each of them, its corners and how it is made.
 
-Figures below come from the release run (``make signoff THREADS=8`` at commit
-126ecb9, described in the run record "Release run") unless another run is
-named. That run did not end in ``SIGNOFF PASS``, and the block is not signed
-off (see Known limitations).
+Figures below come from the release run rel11 (``make signoff THREADS=8``
+from a clean checkout of commit f7f23ed, release 1.1, described in the run
+record "Release runs") unless another run is named. That run ended with
+``SIGNOFF PASS`` with the kit's cell Liberty, revision 0.1.4, at the slow,
+typical and fast corners.
 
 Pins
 ====
@@ -33,19 +34,19 @@ south-west corner (y on the west and east edges, x on the south edge).
    * - rst_adc_n, adc_valid
      - west
      - Metal3
-     - 1475.88, 1488.48
+     - 1473.78, 1494.78
    * - adc_data[23:0]
      - west
      - Metal3
-     - 1515.78 to 1648.08
+     - 1536.78 to 1650.18
    * - clk_adc
      - west
      - Metal3
-     - 1669.08
+     - 1666.98
    * - mac_data, mac_status, mac_channel, mac_last, mac_valid, mac_ready
      - east
      - Metal3
-     - 154.98 to 301.98
+     - 154.98 to 346.08
    * - mac_tx_active
      - east
      - Metal3
@@ -98,16 +99,16 @@ VSS 5 um above it), fed at every crossing with a TopMetal1 strap of the same
 net, 297 points a rail. A chip grid with fewer crossings than these must be
 checked again with its own points (``scripts/power_sources.tcl`` writes them).
 
-In the release run rel9 (07c9e7a) the workload draws 167.7 mW at the
+In the release run rel11 (f7f23ed) the workload draws 164.5 mW at the
 typical corner, with the activity of the bench's ``workload`` run on the
-final netlist (100% of 467,565 pins annotated, no glitch power). The SRAMs'
+final netlist (100% of 461,985 pins annotated, no glitch power). The SRAMs'
 share (3.6 mW) rests on the kit's SRAM views and is an estimate. Static IR
-drop at the typical supply, fed over every TopMetal1 pin, is 0.99 mV on VDD
-(0.083%) and 1.16 mV on VSS (0.097%). At the slow corner (``make
-power-slow``'s command on the release block, at 5528c49,
-``runs/power_slow.rst``) the workload draws 134.9 mW (SRAMs 3.2 mW, an
-estimate; leakage 0.15 mW), and the drop at the 200 um crossings is 1.00 mV
-on VDD (0.093%) and 1.12 mV on VSS (0.104%).
+drop at the typical supply, fed over every TopMetal1 pin, is 1.21 mV on VDD
+(0.101%) and 1.06 mV on VSS (0.089%). At the slow corner (``make
+power-slow`` in the release run's checkout, ``runs/power_slow.rst``) the
+workload draws 132.2 mW (SRAMs 3.2 mW, an estimate; leakage 0.15 mW), and the
+drop at the 200 um crossings is 1.16 mV on VDD (0.107%) and 1.01 mV on VSS
+(0.094%).
 
 Clocks
 ======
@@ -122,22 +123,23 @@ Clocks
    * - clk_core
      - 144 MHz
      - chip PLL
-     - 1.487 / 0.653
+     - 2.295 / 0.999
    * - clk_cfg
      - 72 MHz
      - derived from the clk_core PLL, its rising edges aligned with every
        second clk_core rising edge at the pins
-     - 1.454 / 0.627
+     - 2.301 / 0.972
    * - clk_adc
      - 16 MHz
      - the ADC, asynchronous to both
-     - 0.403 / 0.175
+     - 0.706 / 0.302
 
-Arrival times are from the trunk report on the release run's final database,
-in ``func`` mode with extracted parasitics. At the slow corner the
-``clk_core`` registers and SRAM clock pins see the clock between 1.268 and
-1.567 ns after the pin, against a limit of 3.0 ns, and the clock pins of the
-four regional gates arrive together (window 0.000 ns, limit 0.25 ns).
+Arrival times are sign-off's mean register arrivals on the release run's
+final database, in ``func`` mode with extracted parasitics. At the slow corner
+the ``clk_core`` registers and SRAM clock pins see the clock between 2.234 and
+2.833 ns after the pin, against a limit of 3.0 ns, and the clock pins of the
+four regional gates arrive together (window 0.000 ns, limit 0.25 ns), as the
+trunk report gives them.
 
 Paths between ``clk_cfg`` and ``clk_core`` are timed as synchronous, with both
 clocks defined at their pins with coincident rising edges. Any skew that the
@@ -201,10 +203,10 @@ must be traced from the final netlist of the same layout, as
      - Flops
    * - 0 to 4
      - clk_core
-     - 2,550 each
+     - 2,559 each
    * - 5
      - clk_core
-     - 2,545
+     - 2,555
    * - 6
      - clk_cfg
      - 150
@@ -215,7 +217,7 @@ must be traced from the final netlist of the same layout, as
 For shifting, ``test_mode`` and ``scan_enable`` are held at 1 and all three
 clock pins run at 25 MHz (40 ns), in phase. ``test_mode`` opens the four
 regional clock gates and hands each reset pin straight to its flops, so the
-three reset pins must be held high during shift. A full load takes 2,550
+three reset pins must be held high during shift. A full load takes 2,559
 shift cycles, and the shorter chains need leading padding bits. The shift
 constraints leave the tester 10 ns of each 40 ns period to drive an input and
 10 ns to sample an output, at the scan pins and at the functional ports, and
@@ -223,7 +225,7 @@ give each reset pin 30 ns to reach its flops. In functional use ``test_mode`` an
 tied to 0. ``scan_in`` may then be tied or left driven, and ``scan_out``
 toggles with the last flop of its chain.
 
-In the release run every chain gave its pattern back after 2,678 shifts at
+In the release run every chain gave its pattern back after 2,687 shifts at
 40 ns, simulated on the final netlist with the kit's cell models (the scan
 shift check). Capture is neither constrained nor simulated, and no test
 patterns exist yet.
@@ -314,18 +316,24 @@ The flow's timing corners pair the kit's slow cells (1.08 V, 125 C) with the
 SRAM views at the same corner, and the fast cells (1.32 V, -40 C) with the SRAM
 views at 1.32 V, -55 C, the nearest that the kit provides.
 
+The block, its sign-off and its timing models all use the kit's standard-cell
+Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``,
+``sg13g2_stdcell_slow_1p08V_125C.lib``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``). Release 1.0 was signed off with the flow installation's
+copy, revision 0.1.3, which is faster. A chip that times the block with 0.1.3
+sees more margin than the block was signed off with, and one with an older or
+newer revision must time it again from the SPEF.
+
 Known limitations
 =================
 
-The release run rel9 (07c9e7a, a clean checkout) ended with ``SIGNOFF
-PASS``. What affects the chip:
+The release run rel11 (f7f23ed, a clean checkout) is signed off with the
+kit's Liberty 0.1.4 (see Timing model and port budgets). What affects the chip:
 
-* Setup at the slow corner has 0.018 ns to spare as sign-off reads it, with
-  the flow installation's cell Liberty (revision 0.1.3). With the kit's
-  revision 0.1.4, which is slower, the block misses setup by 0.191 ns at
-  the slow corner on the channelizer filter's accumulator path
-  (``runs/sta_inputs.rst``); hold stays met. The timing models of ``make
-  views`` are written with the kit's 0.1.4, so they carry that miss.
+* Setup at the slow corner has 0.056 ns to spare as sign-off reads it, on
+  the MAC unit's path from ``mac_ready`` to its FIFO's full flag, after the
+  input's 3.1 ns budget. The chip must keep ``mac_ready`` inside that
+  budget.
 * The SRAM clock order is met by delay buffers that the ECO puts ahead of
   the capture flops' clock pins on the routed block, not by the clock
   tree itself; the trunk report on the routed, extracted block is the

@@ -127,3 +127,50 @@ lower than at the typical one, since the supply there is 1.08 V against
 the kit's SRAM views at each corner and rests on their abstract model, so it
 is an estimate. Glitch power is left out, and the chip's own TopMetal2 grid
 and package are not modelled: the feed points are ideal sources.
+
+Release run rel11
+=================
+
+``make power-slow`` ran in the release run's checkout of f7f23ed after its
+sign-off, and rebuilt nothing, since every stage's stamp matched. On this
+block ``scripts/power_sources.tcl`` gave the same 297 feed points a rail as
+the committed ``signoff/caloocan_rx_slow.toml``, to the byte::
+
+   PASS  power        5 of 5 items passed, 296 s
+   drop/VDD 0.10694 % (at most 3), 1.16 mV at u_scheduler.entry_tag[97]_reg (27.892, 627.971)
+   drop/VSS 0.093889 % (at most 3), 1.01 mV at antenna_sram_1803 (736.56, 1447.74)
+   figures: power_mw=132.21
+   SIGNOFF PARTIAL caloocan_rx_slow (not signed off): 2 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Power (mW)
+     - Clock
+     - Sequential
+     - Combinational
+     - SRAMs
+     - Leakage
+     - IR drop VDD
+     - IR drop VSS
+   * - rel9, 07c9e7a
+     - 134.9
+     - 66.5
+     - 56.1
+     - 9.1
+     - 3.2
+     - 0.15
+     - 0.093%
+     - 0.104%
+   * - rel11, f7f23ed
+     - 132.2
+     - 63.2
+     - 57.0
+     - 8.9
+     - 3.2
+     - 0.15
+     - 0.107%
+     - 0.094%
+
+The SRAMs' share is an estimate, as above.

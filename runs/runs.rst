@@ -461,3 +461,73 @@ Hold is at the fast corner. Cell area excludes macros.
      -
      -
      - ``sta_inputs.rst``
+   * - worst setup endpoints with the kit's Liberty (``scripts/worst_paths.tcl``) on run ``rel8``'s block
+     - bb7d379 on e93ac23's block
+     - timing only
+     - +0.027 (200 worst endpoints from +0.027 to +0.429)
+     - 0.0
+     -
+     -
+     -
+     -
+     - ``worst_paths.rst``
+   * - clock tree to global route twice at once from ``rel7``'s placement (``det``, folders a and b), before and after the fix of the clock-pin buffer order
+     - e0cd115, then bb7d379
+     - global route
+     - -0.080 (global route) in both runs after the fix
+     - -5.1
+     - +0.070
+     - 0
+     -
+     -
+     - ``repeatability.rst``
+   * - synthesis with ABC delay targets of 5,000 to 20,000 ps, and without area recovery
+     - bb7d379's flow with release 1.0's RTL
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,458,184 (5,000 and 8,000 ps: the netlist without a target); 3,849,189 without area recovery
+     - ``worst_paths.rst``
+   * - trial ``t1``: the new filter RTL to detailed placement at ``THREADS=6``, then ``place_detail`` again with the rebuffer chains taken out
+     - 2af5491 with the filter of f7f23ed's first version
+     - detailed placement
+     - -0.397 (47 chained rebuffer cells on one path); +0.107 without them
+     - -0.4; 0.0
+     - -0.265
+     -
+     -
+     -
+     - ``worst_paths.rst``
+   * - release run ``rel11``: ``make signoff`` from a clean checkout, empty build and home folders, the kit's Liberty at sign-off
+     - f7f23ed
+     - sign-off, the own checks and ``signoff run --release``
+     - +0.264 (placement); -0.083 (global route); -0.386 before the ECO, +0.042 after (scaled extraction, kit's Liberty, test ports free); +0.056 at sign-off
+     - 0.0, -1.1, -8.0, 0.0; 0.0 (sign-off)
+     - -0.266, +0.072, -0.002, +0.041; +0.034 (sign-off, ``shift`` at fast)
+     - 0
+     - 0 after three diode rounds and the ECO's route; sign-off's DRC 0 markers
+     - 2,229,885 (sign-off)
+     - ``release.rst``
+   * - second run ``rel11b`` of the same commit, started with ``rel11``: ``make flow-final``, then sign-off's timing check
+     - f7f23ed
+     - final database and sign-off timing
+     - the same as ``rel11`` at every stage; +0.056 at sign-off
+     - the same
+     - the same; +0.034 (sign-off)
+     - 0
+     - the same
+     - the same
+     - ``repeatability.rst``
+   * - worst setup endpoints with the kit's Liberty (``scripts/worst_paths.tcl``) on ``rel11b``'s final block
+     - f7f23ed
+     - timing only
+     - +0.056 (200 worst endpoints from +0.056 to +0.411)
+     - 0.0
+     -
+     -
+     -
+     -
+     - ``worst_paths.rst``

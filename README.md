@@ -12,42 +12,45 @@ port.
 ## Targets and results
 
 Figures come from the runs named; a run's record in `runs/` gives its
-command. The release run `rel9` decides the present state
+command. The release run `rel11` decides the present state
 (`runs/release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from
-a clean checkout of 07c9e7a, with an empty build folder and an empty home
-folder. It ended with `SIGNOFF PASS` (29 checks passed; frozen, rebuilt,
-levels, faults and record had nothing to judge), every own check passed,
-and `signoff run --release` after it ended `SIGNOFF PASS` (30 passed, the record within 2% of `runs/signoff.csv`). The slow-corner power
-and IR figures come from `make power-slow`'s command on `rel9`'s block, at
-5528c49 (`runs/power_slow.rst`).
+a clean checkout of f7f23ed, with an empty build folder and an empty home
+folder, timed at the three locked corners with the kit's cell Liberty
+(revision 0.1.4). It ended with `SIGNOFF PASS` (29 checks passed; frozen,
+rebuilt, levels, faults and record had nothing to judge), and every own
+check passed but the trunk report, on which one SRAM port came 0.001 ns
+after its capture flops at the fast corner, so `make signoff` failed. `signoff run --release` after it ended `SIGNOFF PASS` (30 passed,
+the record within 2% of `runs/signoff.csv`). The slow-corner power and IR
+figures come from `make power-slow` in the same checkout.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | `rel9`, 07c9e7a |
-| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | `rel9`, 07c9e7a |
-| Bench runs (twelve, on RTL) | all pass | 12 of 12 | `rel9`, 07c9e7a |
-| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | `rel9`, 07c9e7a |
-| Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,892 of 15,898 registers, the rest by random runs) | `rel9`, 07c9e7a |
-| Coverage of lines and branches | 90% | 97.688% and 96.842% | `rel9`, 07c9e7a |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `rel9`, 07c9e7a |
-| Cells | 214,000 | 105,922, buffers and ties aside | `rel9`, 07c9e7a |
-| Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um (4,525,536 um2) | RTL freeze; `rel9`, 07c9e7a |
-| Starting utilization | 54% at 1.4:1 | 54.5% | `rel9`, 07c9e7a, gated share check |
-| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.282 ns | `rel9`, 07c9e7a |
-| Routed setup and hold, every mode and corner | met | met: setup +0.018 ns in `func` at slow, +1.719 ns at typical, +2.415 ns at fast; `shift` +4.507 ns; hold +0.045 ns (worst, `shift` at fast) | `rel9`, 07c9e7a |
-| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.875 ns, skew 0.524 ns, window 0.003 ns, every SRAM port at least 0.045 ns ahead of its capture flops (0.041 ns at fast), at the slow corner on the scaled extraction | `rel9`, 07c9e7a, trunk report |
-| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | clock-pin slew 42.9 ps, fanout at most 8, port skew at most 0.254 ns (`clk_core`, slow) | `rel9`, 07c9e7a |
-| Slew and capacitance | Liberty limits | met (19 items; worst slew 0.507 ns against 0.595 at an SRAM input) | `rel9`, 07c9e7a |
-| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS clean (284,065 instances, 140,559 nets), routing clean | `rel9`, 07c9e7a |
-| Antennas | clean | clean | `rel9`, 07c9e7a |
-| Workload power | reported | 167.7 mW at typical (clock 83.7, sequential 69.3, combinational 11.1, SRAMs 3.6 as an estimate, leakage 0.03), 100% of 467,565 pins annotated; 134.9 mW at slow (clock 66.5, SRAMs 3.2 as an estimate, leakage 0.15) | `rel9`, 07c9e7a; slow: `make power-slow`'s command on `rel9`'s block |
-| Static IR drop | 3% per rail at slow | VDD 0.093%, VSS 0.104% at the slow corner, fed at 297 assumed TopMetal2 crossings a rail (200 um pitch); VDD 0.083%, VSS 0.097% at typical, fed over every TopMetal1 pin (sign-off) | slow: `make power-slow`'s command on `rel9`'s block; typical: `rel9`, 07c9e7a |
-| Scan shift through every chain | passes | eight chains pass (2,548 x5, 2,544, 150, 240 flops) | `rel9`, 07c9e7a |
-| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | `rel9`, 07c9e7a |
+| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | `rel11`, f7f23ed |
+| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | `rel11`, f7f23ed |
+| Bench runs (twelve, on RTL) | all pass | 12 of 12 | `rel11`, f7f23ed |
+| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | `rel11`, f7f23ed |
+| Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,958 of 15,964 registers, the rest by random runs) | `rel11`, f7f23ed |
+| Coverage of lines and branches | 90% | 97.700% and 96.871% | `rel11`, f7f23ed |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `rel11`, f7f23ed |
+| Cells | 214,000 | 105,553, buffers and ties aside | `rel11`, f7f23ed |
+| Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um (4,525,536 um2) | RTL freeze; `rel11`, f7f23ed |
+| Starting utilization | 54% at 1.4:1 | 54.5% | `rel11`, f7f23ed, floorplan checks |
+| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.264 ns | `rel11`, f7f23ed |
+| Routed setup and hold, every mode and corner, kit's Liberty 0.1.4 | met | met: setup +0.056 ns in `func` at slow, +1.430 ns at typical, +2.220 ns at fast; `shift` +4.488 ns; hold +0.034 ns (worst, `shift` at fast), +0.041 ns in `func` at fast | `rel11`, f7f23ed |
+| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.833 ns, `clk_core` skew 0.599 ns, window 0.000 ns at the slow corner; every SRAM port at least 0.053 ns ahead of its capture flops at the slow corner, but u_estimates 0.001 ns behind at the fast corner (**missed**) | `rel11`, f7f23ed, trunk report |
+| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | clock-pin slew 58.7 ps, fanout at most 8, port skew at most 0.240 ns (`clk_cfg`, slow) | `rel11`, f7f23ed |
+| Slew and capacitance | Liberty limits | met (19 items; worst slew 0.462 ns against 0.595 at an SRAM input) | `rel11`, f7f23ed |
+| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS clean (283,190 instances, 137,787 nets), routing clean | `rel11`, f7f23ed |
+| Antennas | clean | clean | `rel11`, f7f23ed |
+| Workload power | reported | 164.5 mW at typical (clock 79.6, sequential 70.4, combinational 10.9, SRAMs 3.6 as an estimate, leakage 0.03), 100% of 461,985 pins annotated; 132.2 mW at slow (clock 63.2, SRAMs 3.2 as an estimate, leakage 0.15) | `rel11`, f7f23ed; slow: `make power-slow` in `rel11`'s checkout |
+| Static IR drop | 3% per rail at slow | VDD 0.107%, VSS 0.094% at the slow corner, fed at 297 assumed TopMetal2 crossings a rail (200 um pitch); VDD 0.101%, VSS 0.089% at typical, fed over every TopMetal1 pin (sign-off) | slow: `make power-slow` in `rel11`'s checkout; typical: `rel11`, f7f23ed |
+| Scan shift through every chain | passes | eight chains pass (2,559 x5, 2,555, 150, 240 flops) | `rel11`, f7f23ed |
+| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | `rel11`, f7f23ed |
+| Same block from two runs of one commit | identical | every database from synthesis to `final.odb`, the DEF and the netlist byte-identical; GDS and SPEF equal but for timestamps; the same sign-off timing figures | `rel11` and `rel11b`, f7f23ed (`runs/repeatability.rst`) |
 
-The routed block of the release run `rel9`:
+The routed block of the release run `rel11`:
 
-![Routed layout of run rel9](runs/layout.png)
+![Routed layout of run rel11](runs/layout.png)
 
 ## Status
 
@@ -56,63 +59,102 @@ gives a starting utilization of 54.5% in a die of 2509.92 x 1803.06 um
 (1.39:1), with the 150 um keep-out centred at 40% of the width from the
 west and 45% of the height from the south. After the freeze, an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. No RTL changed after it.
+commit. One RTL change followed it: the channelizer filter's accumulation
+(f7f23ed), for the setup miss that the kit's Liberty showed
+(`runs/worst_paths.rst`).
 
 What is closed: the specification and the interface specification, the
 review table, the reference model and its test vectors, the full RTL, the
 self-checking testbench, the constraints of both modes, the flow from
 synthesis to GDS with its checks and its ECO stage, and the hand-off views
 (`make views`, described in the Hand-off views document). In the release
-run `rel9` every sign-off check and every own check passed
-(`SIGNOFF PASS`), and `signoff/pending` is empty.
+run `rel11` every sign-off check passed (`SIGNOFF PASS`, with `--release`
+too), and every own check but the trunk report.
 
 What is open:
 
-* **Setup margin against the kit's newer Liberty.** Sign-off times with the
-  flow installation's copy of the cell Liberty (revision 0.1.3); the kit
-  holds revision 0.1.4, which is slower, and the flow times with it. The
-  release block has 0.018 ns of setup at the slow corner as sign-off reads
-  it; read with the kit's Liberty, on the ECO's extraction and sign-off's
-  constraints, it misses by 0.191 ns (TNS -1.2 ns) at the slow corner, on
-  the same channelizer filter path (`runs/sta_inputs.rst`). Run `rel8`'s
-  block kept +0.027 ns that way. A chip that signs off with the kit's
-  revision 0.1.4 must close this first.
+* **SRAM clock order at the fast corner.** The trunk report of `rel11`
+  finds u_estimates' port A clocked 0.001 ns after its earliest capture
+  flop at the fast corner, in both modes (`signoff/pending`). The ECO's
+  SRAM clock order measured the slow corner only. It now measures both
+  (branch `trial-order`, trial `t2` in `runs/release.rst`), which needs a
+  release run before it is on main. Until then release 1.1 is not signed off
+  as a whole.
+
 * The SRAM clock order (each SRAM port's clock ahead of the flops that
   capture its read data) is met by the ECO on the routed block
-  (`flow/sram_clock_order.tcl`, 68 delay buffers ahead of 66 capture flops
-  in `rel9`), not by the clock-tree stage as the closure plan asked: the
-  sixth tree version left u_ring3's port B 0.064 ns late after routing
-  (`runs/clock_tree.rst`).
+  (`flow/sram_clock_order.tcl`, 105 delay buffers in `rel11`), not by the
+  clock-tree stage as the closure plan asked (`runs/clock_tree.rst`).
 * The ECO's setup repair sizes cells and swaps pins only, and isolates weak
   drivers with a buffer of its own: the resizer's buffer moves take their
   trees from the global routes and stop on a net whose load sits on a
   gcell edge (RSZ-0074, `runs/eco.rst`).
-* The flow is not exactly repeatable from the clock tree on: `rel9`'s
-  global route differed from the earlier release run's on the same inputs
-  and thread count (-0.139 against -0.080 ns after repair), and its ECO
-  ended at +0.018 ns at sign-off where `rel8`'s ended at +0.278 ns.
-* The flow's timing reads 0.1 to 0.25 ns worse than sign-off's, from the
-  kit's Liberty and the freed test ports (`runs/sta_inputs.rst`). `shift`
-  was not timed with the kit's Liberty.
+* The setup margin at the slow corner is 0.056 ns. The classes of paths
+  that pass with under 0.3 ns (the MAC input `mac_ready`, the filter's
+  output add, the decoder's branch-metric fanout, the demodulator's FFT
+  control decode) are listed with their causes in `runs/worst_paths.rst`,
+  and were left as they are. ABC maps every cone shallower than the block's
+  deepest one for area, so adders come out as ripple chains, and a global
+  delay target does not change that (`runs/worst_paths.rst`).
+* The flow's timing reads a little worse than sign-off's, since it frees
+  `scan_enable` and `test_mode` (`runs/sta_inputs.rst`): +0.044 ns against
+  +0.056 ns in `rel11`.
 * Fitted wire parasitics exist (`runs/parasitic_estimates.rst`) but stopped
   global-route repair at the utilization limit, so the flow keeps the
   platform's values.
+* Stamps hold no digest of what lies outside the repository (the kit, the
+  flow installation, the tools). After a change there, build from an empty
+  folder (`runs/make_stamps.rst`).
+
+## Release 1.1
+
+Release 1.1 is commit f7f23ed. Sign-off passes with the kit's cell Liberty,
+revision 0.1.4, at the three corners that the locked limits name
+(slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C): `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean checkout of f7f23ed, with an empty build
+folder and an empty home folder (run `rel11`), ended with `SIGNOFF PASS`
+(29 passed), and `signoff run --release` in the same checkout with `SIGNOFF
+PASS` (30 passed). `runs/signoff.csv` is that run's `--record` output, and the
+record is in `runs/release.rst`. The release is **not signed off as a
+whole**: the project's own trunk report failed on the SRAM clock order at the
+fast corner, by 0.001 ns, so `make signoff` failed. That miss stands in
+`signoff/pending` and first among the open items.
+
+What changed from release 1.0, and why:
+
+* **Sign-off Liberty.** Release 1.0 was signed off with the flow
+  installation's Liberty 0.1.3. With the kit's 0.1.4 its block missed setup
+  by 0.191 ns on the channelizer filter's accumulation.
+* **Filter accumulation (RTL, f7f23ed).** The accumulation is added in two
+  halves on consecutive cycles, with no selected accumulator, so neither the
+  31-bit carry chain nor the select's 127-load fanout tree is in one cycle
+  any more. The outputs are the same in every cycle.
+* **A repeatable flow (bb7d379).** The clock-tree stage buffered its slow
+  and far clock pins in the order of their Tcl handles, which are memory
+  addresses, so two runs of one placement named the buffers differently and
+  diverged from there. The pins are now taken in the order of their names,
+  and two runs of f7f23ed gave the same block (`runs/repeatability.rst`).
+* **Stages redone by content (7e9b948).** make decides what to redo from
+  digests of what each stage reads, not from file dates, so a fresh clone
+  over a kept build folder redoes nothing (`runs/make_stamps.rst`).
+* **Placement repair (d67457d).** Chained rebuffer cells are taken out after
+  the placement repair, as after the tree.
+* **Final timing in both modes (2af5491).** The finish stage also times
+  `shift` on the final extraction, and the ECO repairs hold to 0.05 ns.
+
+Chip integration takes the views of the release run (`make views` on its
+block, in `build/caloocan_rx/views/`), timed with the same Liberty as
+sign-off, with the open items above.
 
 ## Release 1.0
 
-Release 1.0 is commit 07c9e7a. The block is signed off: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean checkout of 07c9e7a, with an empty build
-folder and an empty home folder (run `rel9`), ended with `SIGNOFF PASS`
-(29 passed) and every own check passing, and `signoff run
-signoff/caloocan_rx.toml --release` after it, in the same checkout, ended
-with `SIGNOFF PASS` (30 passed: every release bar met and the record within
-2% of `runs/signoff.csv`, which is that run's `--record` output). The
-record is in `runs/release.rst`. The open items above stand beside the
-release; the first of them, the setup margin against the kit's newer
-Liberty, is the one that a chip signed off with that Liberty must close.
-
-Chip integration takes the views of the release run (`make views` on its
-block, in `build/caloocan_rx/views/`), with the open items above.
+Release 1.0 is commit 07c9e7a. The block was signed off with the flow
+installation's cell Liberty (revision 0.1.3): `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean checkout of 07c9e7a (run `rel9`) ended
+with `SIGNOFF PASS` (29 passed) and every own check passing, and `signoff
+run signoff/caloocan_rx.toml --release` after it ended with `SIGNOFF PASS`
+(30 passed). Its block misses setup by 0.191 ns with the kit's Liberty 0.1.4
+(`runs/sta_inputs.rst`), which release 1.1 closes.
 
 ## Building and testing
 
@@ -133,6 +175,15 @@ The test command is `make ci`, which `.ci/run` calls. It needs:
 | `make views` | the hand-off views of a finished block in `build/caloocan_rx/views/` |
 | `make power-slow` | sign-off's power and IR checks at the slow corner, each rail fed at the assumed TopMetal2 crossings (`signoff/caloocan_rx_slow.toml`, written by `scripts/power_sources.tcl`) |
 | `make eco` | the detailed route followed by the ECO on the routed block, in one session (in the chain to GDS) |
+
+make decides by content what to redo. Each stage keeps a stamp in
+`build/caloocan_rx/stamps/` with the digests of its scripts, the constraints,
+its input database, the RTL for synthesis, and the settings that it reads,
+and runs again only when one of them changes or its stamp or output is
+missing (`runs/make_stamps.rst`). The kit, the flow installation and the
+tools are not in a stamp: after a change there, start from an empty build
+folder. `make adopt-stamps` stamps a build folder made before the stamps,
+which must match the checkout.
 
 ## Layout of the repository
 
