@@ -98,16 +98,16 @@ pins are its TopMetal1 straps. Static drop is held to 3% per rail, with feed
 points where the chip's TopMetal2 straps cross the TopMetal1 straps, assumed at
 a 200 um pitch (integration notes). Sign-off's own IR check does not use those
 points: it feeds each rail over all of its TopMetal1 pins, and there the
-sign-off of the release run rel9 (07c9e7a) read 0.083% on VDD and 0.097% on
-VSS at the typical supply, with 167.7 mW of workload power at the typical
-corner (clock 83.7 mW, SRAMs 3.6 mW as an estimate from the kit's SRAM
+sign-off of the release run rel11 (f7f23ed) read 0.101% on VDD and 0.089% on
+VSS at the typical supply, with 164.5 mW of workload power at the typical
+corner (clock 79.6 mW, SRAMs 3.6 mW as an estimate from the kit's SRAM
 views, leakage 0.03 mW; activity from the bench's ``workload`` run on the
-final netlist, 100% of 467,565 pins annotated, no glitch power). At the slow
+final netlist, 100% of 461,985 pins annotated, no glitch power). At the slow
 corner, with each rail fed at 297 points where TopMetal2 straps at a 200 um
-pitch a rail would cross its TopMetal1 straps (``make power-slow``'s command
-on the release block, ``runs/power_slow.rst``), the workload draws 134.9 mW
-(clock 66.5 mW, SRAMs 3.2 mW as an estimate, leakage 0.15 mW) and the static
-drop is 0.093% on VDD and 0.104% on VSS.
+pitch a rail would cross its TopMetal1 straps (``make power-slow`` on the
+release block, ``runs/power_slow.rst``), the workload draws 132.2 mW
+(clock 63.2 mW, SRAMs 3.2 mW as an estimate, leakage 0.15 mW) and the static
+drop is 0.107% on VDD and 0.094% on VSS.
 
 RTL freeze
 ==========
@@ -119,4 +119,6 @@ floorplan study set it: a die of 2509.92 x 1803.06 um (1.39:1), a core
 150 um keep-out square centred at 40% of the die's width from the west edge
 and 45% of its height from the south edge. After the freeze, an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit.
+commit. The channelizer filter's accumulation changed once after the freeze
+(f7f23ed), for the setup miss that the kit's Liberty 0.1.4 showed
+(``runs/worst_paths.rst``).

@@ -130,7 +130,8 @@ Timing models
 =============
 
 The model is written for func only, at each corner in a session of its own
-with only that corner's Liberty and its SPEF. With both corners loaded the
+with only that corner's Liberty and its SPEF. The cell Liberty is the kit's,
+revision 0.1.4, the same that sign-off times the block with. With both corners loaded the
 fast model would take the slow corner's clock-to-output times. The
 constraints are the stand-alone func SDC without its ``set_driving_cell``,
 since ``write_timing_model`` counts the driver of the clock port into every

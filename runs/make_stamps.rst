@@ -85,3 +85,12 @@ ran on a copy of the stamps beside links to the databases.
      - cts to finish
    * - the fill stamp cut to 100 bytes
      - fill, finish (``stamps: fill runs again: its stamp is unreadable``)
+
+Once the release run ``rel11`` had finished, views included, a fresh clone of
+its commit over its build folder gave, for ``make -n signoff``, the sign-off
+command (echoed, as every recipe under ``-n``) and the own checks (trunk
+report, gated share, clock report faults, views faults), which are checks
+and always run, and not one stage of the flow or of the views: no
+``stamps.py begin`` line among them. In the release run's own checkout,
+``make power-slow`` after sign-off likewise went straight to sign-off's
+power and IR checks.
