@@ -531,3 +531,13 @@ Hold is at the fast corner. Cell area excludes macros.
      -
      -
      - ``worst_paths.rst``
+   * - trial ``t2``: the ECO stage, fill and finish again over a copy of ``rel11``'s stages, with the SRAM clock order measured at both corners, at ``THREADS=14``; then the trunk report and sign-off's timing check
+     - c433087 (off main)
+     - final database, trunk report and sign-off timing
+     - -0.386 before the ECO, +0.042 after; +0.058 at sign-off
+     - -8.0, 0.0
+     - +0.031; +0.031 (sign-off)
+     - 0
+     - 0
+     -
+     - ``release.rst``

@@ -76,10 +76,12 @@ What is open:
 * **SRAM clock order at the fast corner.** The trunk report of `rel11`
   finds u_estimates' port A clocked 0.001 ns after its earliest capture
   flop at the fast corner, in both modes (`signoff/pending`). The ECO's
-  SRAM clock order measured the slow corner only. It now measures both
-  (branch `trial-order`, trial `t2` in `runs/release.rst`), which needs a
-  release run before it is on main. Until then release 1.1 is not signed off
-  as a whole.
+  SRAM clock order measured the slow corner only. One attempt, measuring
+  both corners (trial `t2`, `runs/release.rst`), met the order but pushed
+  the raised capture flops past the latest sink, and `clk_core` skew came to
+  0.624 ns against 0.6 (it was 0.599 ns in `rel11`). So the fix has to make
+  the SRAM's clock earlier rather than its capture flops later. Until then
+  release 1.1 is not signed off as a whole.
 
 * The SRAM clock order (each SRAM port's clock ahead of the flops that
   capture its read data) is met by the ECO on the routed block
