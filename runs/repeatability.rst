@@ -138,3 +138,30 @@ their ``*DATE`` line. The flow's own figures agree to the last digit:
      - +0.044 ns / +0.041 ns
    * - final extraction, ``shift``
      - +4.488 ns / +0.034 ns
+
+Sign-off's timing check, at the three locked corners with the kit's Liberty,
+gave the same figures on both blocks (``signoff run`` of ``rel11``, and
+``signoff run --only timing`` of ``rel11b``)::
+
+   figures: period_ns=6.944 setup_slack_ns=0.055517 hold_slack_ns=0.034032 timed_endpoints=70794 exceptions=13 excepted_endpoints=10462 max_delays_ns=53.888
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel11
+     - rel11b
+   * - setup, ``func`` slow / typical / fast (ns)
+     - +0.056 / +1.430 / +2.220
+     - +0.056 / +1.430 / +2.220
+   * - hold, ``func`` fast, ``shift`` fast (ns)
+     - +0.041, +0.034
+     - +0.041, +0.034
+   * - clock-pin slew, clock skew, port skew
+     - 58.7 ps, 0.534 ns, 0.240 ns
+     - 58.7 ps, 0.534 ns, 0.240 ns
+
+The detailed route also repeats across thread counts here: trial ``t2``
+(``release.rst``) ran it at 14 threads from rel11's global route and wrote
+rel11's ``eco_start.odb`` to the byte. We pin ``THREADS=8`` for release runs
+all the same, since that is the count the repeatability above was shown at.

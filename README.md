@@ -19,8 +19,9 @@ folder, timed at the three locked corners with the kit's cell Liberty
 (revision 0.1.4). It ended with `SIGNOFF PASS` (29 checks passed; frozen,
 rebuilt, levels, faults and record had nothing to judge), and every own
 check passed but the trunk report, on which one SRAM port came 0.001 ns
-after its capture flops at the fast corner, so `make signoff` failed. `signoff run --release` after it ended `SIGNOFF PASS` (30 passed,
-the record within 2% of `runs/signoff.csv`). The slow-corner power and IR
+after its capture flops at the fast corner, so `make signoff` failed.
+`signoff run --release` after it ended `SIGNOFF PASS` (30 passed, the
+record within 2% of `runs/signoff.csv`). The slow-corner power and IR
 figures come from `make power-slow` in the same checkout.
 
 | Target (specification) | Limit | Measured | Run |
