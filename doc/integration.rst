@@ -248,7 +248,7 @@ on the release run's ``final.def`` lists what crosses the square:
      - Over the keep-out
    * - Metal5
      - five horizontal grid straps, 2.2 um wide, at y = 754.11, 807.03 and
-       859.95 um (VDD) and 780.57 and 833.49 um (VSS), and 67 signal nets
+       859.95 um (VDD) and 780.57 and 833.49 um (VSS), and 60 signal nets
    * - TopMetal1
      - four vertical supply straps, 4.0 um wide, at x = 942.48 and 1018.08 um
        (VSS) and 980.28 and 1055.88 um (VDD)
