@@ -9,9 +9,10 @@ The files handed to the chip are written by ``make views``, and the document
 
 Figures below come from the release run rel11 (``make signoff THREADS=8``
 from a clean checkout of commit f7f23ed, release 1.1, described in the run
-record "Release runs") unless another run is named. That run ended with
+record "Release runs") unless another run is named. Sign-off ended with
 ``SIGNOFF PASS`` with the kit's cell Liberty, revision 0.1.4, at the slow,
-typical and fast corners.
+typical and fast corners, but the project's own trunk report failed, so the
+block is not signed off as a whole (see Known limitations).
 
 Pins
 ====
@@ -327,8 +328,13 @@ newer revision must time it again from the SPEF.
 Known limitations
 =================
 
-The release run rel11 (f7f23ed, a clean checkout) is signed off with the
-kit's Liberty 0.1.4 (see Timing model and port budgets). What affects the chip:
+In the release run rel11 (f7f23ed, a clean checkout) sign-off passed with
+the kit's Liberty 0.1.4 (see Timing model and port budgets), and every own
+check passed but the trunk report. What affects the chip:
+
+* The SRAM clock order misses at the fast corner: u_estimates' port A is
+  clocked 0.001 ns after the earliest flop that captures its read data, in
+  ``func`` and ``shift``. Sign-off's hold check on those paths passes.
 
 * Setup at the slow corner has 0.056 ns to spare as sign-off reads it, on
   the MAC unit's path from ``mac_ready`` to its FIFO's full flag, after the

@@ -123,9 +123,9 @@ recovery then turns every shallower cone, the adders among them, into the
 smallest structure that still fits under it. Yosys's Brent-Kung carry logic
 thus comes out as ripple chains of about 0.2 ns a bit at the slow corner.
 
-We tried a delay target (commit 2af5491's netlist, ``{D}`` in the ABC script,
-which our script had left out, so that the ``-D 6944`` that synthesis passes
-had never reached ``map``). At 5,000 and 8,000 ps ABC printed ``Cannot meet
+We tried a delay target on bb7d379's flow with release 1.0's RTL, putting
+``{D}`` in the ABC script. Our script had left it out, so the ``-D 6944``
+that synthesis passes had never reached ``map``. At 5,000 and 8,000 ps ABC printed ``Cannot meet
 the target required times ... Continue anyway.`` and gave the same netlist as
 without a target, to the byte. At 12,000 and 20,000 ps it met the target and
 saved area (793,771 against 811,846 in ABC's units). Without area recovery

@@ -83,7 +83,6 @@ What is open:
   0.624 ns against 0.6 (it was 0.599 ns in `rel11`). So the fix has to make
   the SRAM's clock earlier rather than its capture flops later. Until then
   release 1.1 is not signed off as a whole.
-
 * The SRAM clock order (each SRAM port's clock ahead of the flops that
   capture its read data) is met by the ECO on the routed block
   (`flow/sram_clock_order.tcl`, 105 delay buffers in `rel11`), not by the
