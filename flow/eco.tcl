@@ -73,7 +73,7 @@ set eco_hold_margin 0.05
 global_route -start_incremental
 source flow/sram_clock_order.tcl
 set sram_order_margin 0.04
-puts "eco: [repair_sram_clock_order $sram_order_margin] delay buffers ahead of SRAM capture flops"
+puts "eco: [repair_sram_clock_order $sram_order_margin]"
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 source flow/eco_isolate.tcl

@@ -6,18 +6,31 @@
 # after its earliest capture flop in build rel6b. Here, with the routed
 # block's extraction loaded, each capture flop that sees its edge less than
 # margin after its SRAM's gets delay buffers ahead of its own clock pin.
-# A sg13g2_buf_2 beside one flop is counted as 0.08 ns; a second pass
-# measures again and adds what is still short, and a third only measures.
+# A sg13g2_buf_2 beside one flop is counted as 0.08 ns; each pass measures
+# again and mends what is still short, and the fifth only measures.
+# Both corners are measured, the fast one with half the margin and half the
+# buffer delay: measured at the slow corner alone, u_estimates' port came
+# 0.001 ns after its earliest capture flop at the fast corner in run rel11.
+#
+# An SRAM that is late is first brought earlier, by removing the delay
+# buffers that the clock tree put ahead of its pin alone (flow/cts.tcl's
+# early leaves, sized on placement estimates), one a pass, as long as it
+# stays after the earliest flop of clk_core at the slow corner. Only what is
+# still short then raises its capture flops. In run rel11, u_estimates' port
+# had two such buffers (0.34 ns at the slow corner) behind a repeater whose
+# routed net took 0.12 ns; the ECO raised its capture flops instead, and in
+# trial t2, raised for both corners, they became clk_core's latest leaves
+# (skew 0.624 ns against 0.6).
 # flow/eco.tcl runs it inside its incremental global route, ahead of the
 # timing repair, which then repairs the paths that the later clock moves.
 
-proc clock_order_arrival {pin} {
+proc clock_order_arrival {pin corner} {
   dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-    if {[dict exists $corners slow]} {
-      return [expr {[dict get $corners slow] * 1e9}]
+    if {[dict exists $corners $corner]} {
+      return [expr {[dict get $corners $corner] * 1e9}]
     }
   }
-  error "sram clock order: no clock arrives at [get_full_name $pin]"
+  error "sram clock order: no clock arrives at [get_full_name $pin] at the $corner corner"
 }
 
 # Capture flops of each SRAM clock pin: {sram_pin arrival {flop_clock_pin ...}}
@@ -85,35 +98,124 @@ proc sram_captures {} {
   return $result
 }
 
-proc repair_sram_clock_order {margin} {
-  set delay_cell sg13g2_buf_2
-  set buffer_delay 0.08
-  set srams [sram_captures]
-  set total 0
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    sta::worst_slack -max
-    set need {}
-    set worst 0.0
-    foreach sram $srams {
-      lassign $sram sram_pin clock_pins
-      set sram_time [clock_order_arrival $sram_pin]
-      foreach pin $clock_pins {
-        set short [expr {$sram_time + $margin - [clock_order_arrival $pin]}]
-        if {$short > 0.0} {
-          set name [get_full_name $pin]
-          if {![dict exists $need $name] || [dict get $need $name] < $short} {
-            dict set need $name $short
-          }
-          set worst [expr {max($worst, $short)}]
+# The delay buffers ahead of one SRAM clock pin alone: going up from the
+# pin, each driver on a net with one load (antenna diodes aside), and of
+# those the tree's delay buffers (clock_delay_*, sg13g2_buf_2), nearest the
+# pin first.
+proc sram_own_delays {sram_pin} {
+  set net [[sta::sta_to_db_pin $sram_pin] getNet]
+  set own {}
+  while {$net ne "NULL"} {
+    set driver NULL
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[$term isInputSignal] && ![string match sg13g2_antenna* [[[$term getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || $loads != 1 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match clock_delay_* [$driver getName]] && [[$driver getMaster] getName] eq "sg13g2_buf_2"} {
+      lappend own [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $own
+}
+
+# Earliest arrival of clk_core at a flop's clock pin, at the slow corner
+proc clock_order_floor {} {
+  set floor ""
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      if {$clock eq "clk_core" && [dict exists $corners slow]} {
+        set time [expr {[dict get $corners slow] * 1e9}]
+        if {$floor eq "" || $time < $floor} {
+          set floor $time
         }
       }
     }
-    puts [format "sram clock order pass %d: %d capture flops less than %.3f ns after their SRAM, up to %.3f ns short" \
+  }
+  if {$floor eq ""} {
+    error "sram clock order: no flop of clk_core has an arrival"
+  }
+  return $floor
+}
+
+proc repair_sram_clock_order {margin} {
+  set block [ord::get_db_block]
+  set delay_cell sg13g2_buf_2
+  set scale {slow 1.0 fast 0.5}
+  set buffer_delay 0.08
+  set srams [sram_captures]
+  set total 0
+  set removed 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    sta::worst_slack -max
+    set need {}
+    set late {}
+    set worst 0.0
+    foreach sram $srams {
+      lassign $sram sram_pin clock_pins
+      set sram_name [get_full_name $sram_pin]
+      dict for {corner factor} $scale {
+        set sram_time [clock_order_arrival $sram_pin $corner]
+        foreach pin $clock_pins {
+          set short [expr {($sram_time + $factor * $margin - [clock_order_arrival $pin $corner]) / $factor}]
+          if {$short > 0.0} {
+            set name [get_full_name $pin]
+            if {![dict exists $need $name] || [dict get $need $name] < $short} {
+              dict set need $name $short
+            }
+            dict lappend late $sram_name $name
+            set worst [expr {max($worst, $short)}]
+          }
+        }
+      }
+    }
+    puts [format "sram clock order pass %d: %d capture flops less than %.3f ns (slow) after their SRAM, up to %.3f ns short" \
       $pass [dict size $need] $margin $worst]
-    if {[dict size $need] == 0 || $pass == 3} {
+    if {[dict size $need] == 0 || $pass == 5} {
       break
     }
+    # late SRAMs first: one own delay buffer each, if the SRAM stays after
+    # the earliest flop
+    set floor [clock_order_floor]
+    set pulled {}
+    dict for {sram_name names} $late {
+      set own [sram_own_delays [sta::find_pin $sram_name]]
+      if {[llength $own] == 0} {
+        continue
+      }
+      set buffer [lindex $own 0]
+      set buffer_time [expr {[clock_order_arrival [sta::find_pin $buffer/X] slow] -
+                             [clock_order_arrival [sta::find_pin $buffer/A] slow]}]
+      set sram_time [clock_order_arrival [sta::find_pin $sram_name] slow]
+      if {$sram_time - $buffer_time < $floor} {
+        puts [format "sram clock order: %s keeps %s, since %.3f - %.3f ns would come before the earliest flop at %.3f ns" \
+          $sram_name $buffer $sram_time $buffer_time $floor]
+        continue
+      }
+      remove_buffers $buffer
+      if {[$block findInst $buffer] ne "NULL"} {
+        error "sram clock order: $buffer ahead of $sram_name was not removed"
+      }
+      puts [format "sram clock order: %s at %.3f ns (slow), %s (%.3f ns) removed" $sram_name $sram_time $buffer $buffer_time]
+      incr removed
+      lappend pulled {*}$names
+    }
+    # capture flops of the other late SRAMs
     dict for {name short} $need {
+      if {$name in $pulled} {
+        continue
+      }
       set count [expr {int(ceil($short / $buffer_delay))}]
       for {set buffer 0} {$buffer < $count} {incr buffer} {
         set pin [sta::find_pin $name]
@@ -125,5 +227,5 @@ proc repair_sram_clock_order {margin} {
       }
     }
   }
-  return $total
+  return "$total delay buffers ahead of SRAM capture flops, $removed removed ahead of SRAMs"
 }
