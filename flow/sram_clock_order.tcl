@@ -12,11 +12,15 @@
 # buffer delay: measured at the slow corner alone, u_estimates' port came
 # 0.001 ns after its earliest capture flop at the fast corner in run rel11.
 #
-# An SRAM that is late is first brought earlier, by removing the delay
-# buffers that the clock tree put ahead of its pin alone (flow/cts.tcl's
-# early leaves, sized on placement estimates), one a pass, as long as it
-# stays after the earliest flop of clk_core at the slow corner. Only what is
-# still short then raises its capture flops. In run rel11, u_estimates' port
+# An SRAM that is late is first brought earlier, by taking out of its path
+# a delay buffer that the clock tree put ahead of its pin alone (flow/cts.tcl's
+# early leaves, sized on placement estimates), as long as it stays after the
+# earliest flop of clk_core at the slow corner. Only what is still short then
+# raises its capture flops. The buffer is bypassed, not removed: its load
+# moves to its input net, and the cell stays in place with its input on that
+# net and its output unloaded. Removed in this session (remove_buffers), it
+# crashed the detailed router's pin access after the ECO (signal 11 in
+# FlexGCWorker::initDesign, run rel12c), which still held the cell. In run rel11, u_estimates' port
 # had two such buffers (0.34 ns at the slow corner) behind a repeater whose
 # routed net took 0.12 ns; the ECO raised its capture flops instead, and in
 # trial t2, raised for both corners, they became clk_core's latest leaves
@@ -126,6 +130,33 @@ proc sram_own_delays {sram_pin} {
   return $own
 }
 
+# Takes a buffer out of a path without destroying it, since the detailed
+# router of this session still holds the cell: every load of its output
+# moves to its input net, and its output net keeps the driver alone.
+proc bypass_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "sram clock order: no buffer $name"
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    error "sram clock order: $name is not connected on both sides"
+  }
+  set moved 0
+  foreach term [$output getITerms] {
+    if {[$term getInst] eq $inst} {
+      continue
+    }
+    $term disconnect
+    $term connect $input
+    incr moved
+  }
+  if {$moved == 0} {
+    error "sram clock order: $name drives nothing"
+  }
+}
+
 # Earliest arrival of clk_core at a flop's clock pin, at the slow corner
 proc clock_order_floor {} {
   set floor ""
@@ -203,11 +234,8 @@ proc repair_sram_clock_order {margin} {
           $sram_name $buffer $sram_time $buffer_time $floor]
         continue
       }
-      remove_buffers $buffer
-      if {[$block findInst $buffer] ne "NULL"} {
-        error "sram clock order: $buffer ahead of $sram_name was not removed"
-      }
-      puts [format "sram clock order: %s at %.3f ns (slow), %s (%.3f ns) removed" $sram_name $sram_time $buffer $buffer_time]
+      bypass_buffer $buffer
+      puts [format "sram clock order: %s at %.3f ns (slow), %s (%.3f ns) bypassed" $sram_name $sram_time $buffer $buffer_time]
       incr removed
       lappend pulled {*}$names
     }
@@ -227,5 +255,5 @@ proc repair_sram_clock_order {margin} {
       }
     }
   }
-  return "$total delay buffers ahead of SRAM capture flops, $removed removed ahead of SRAMs"
+  return "$total delay buffers ahead of SRAM capture flops, $removed bypassed ahead of SRAMs"
 }
