@@ -541,3 +541,53 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0
      -
      - ``release.rst``
+   * - release run ``rel12`` of the SRAM's own delay buffer removed in the ECO: ``make signoff`` from a clean checkout
+     - 0b5437d
+     - detailed route before the ECO; stopped by hand at 15:18, since ``rel12c`` had shown the router's crash after the ECO
+     - +0.264 (placement); -0.083 (global route), as ``rel11``
+     - 0.0, -1.1
+     - -0.266, +0.072
+     - 0
+     -
+     -
+     - ``release.rst``
+   * - run ``rel12c``: the same commit over a copy of ``rel11``'s build, ``make trunk-report THREADS=6`` (stamps redo the ECO stage on)
+     - 0b5437d
+     - ECO stage: the detailed router crashed (signal 11) after the ECO's edits
+     - -0.386 before the ECO
+     - -8.0
+     - -0.002
+     - 0
+     - 0 before the ECO
+     -
+     - ``release.rst``
+   * - run ``rel13c``: the SRAM's own delay buffer bypassed, over a copy of ``rel11``'s build at ``THREADS=6``; then the trunk report
+     - b41c7cd
+     - final database and trunk report (u_estimates 0.005 ns late at slow)
+     - -0.386 before the ECO, +0.042 after and at finish
+     - -8.0, 0.0
+     - +0.050
+     - 0
+     - 0
+     -
+     - ``release.rst``
+   * - release run ``rel13``: ``make signoff`` from a clean checkout, empty build and home folders, then ``signoff run --release`` and ``make power-slow``
+     - b41c7cd
+     - sign-off (``SIGNOFF PASS``), the own checks (trunk report failed) and ``--release`` (``SIGNOFF PASS``)
+     - +0.264 (placement); -0.083 (global route); -0.386 before the ECO, +0.042 after; +0.061 at sign-off
+     - 0.0, -1.1, -8.0, 0.0; 0.0 (sign-off)
+     - -0.266, +0.072, -0.002, +0.050; +0.034 (sign-off, ``shift`` at fast)
+     - 0
+     - 0 after three diode rounds and the ECO's route; sign-off's DRC 0 markers
+     - 2,229,223 (sign-off)
+     - ``release.rst``
+   * - trial ``t4``: the SRAM's own delay buffers sized up, over ``rel13c``'s build at ``THREADS=6``; then the trunk report and sign-off's timing and clock checks
+     - d0be4b8 (off main)
+     - final database, trunk report (passed, skew 0.599 ns) and sign-off's ``slack`` and ``clocks`` (passed, setup +0.076 ns, hold +0.034 ns)
+     - -0.386 before the ECO, +0.042 after, +0.045 at finish
+     - -8.0, 0.0
+     - +0.043
+     - 0
+     - 0
+     -
+     - ``release.rst``

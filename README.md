@@ -12,46 +12,46 @@ port.
 ## Targets and results
 
 Figures come from the runs named; a run's record in `runs/` gives its
-command. The release run `rel11` decides the present state
+command. The release run `rel13` decides the present state
 (`runs/release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from
-a clean checkout of f7f23ed, with an empty build folder and an empty home
+a clean checkout of b41c7cd, with an empty build folder and an empty home
 folder, timed at the three locked corners with the kit's cell Liberty
 (revision 0.1.4). It ended with `SIGNOFF PASS` (29 checks passed; frozen,
 rebuilt, levels, faults and record had nothing to judge), and every own
-check passed but the trunk report, on which one SRAM port came 0.001 ns
-after its capture flops at the fast corner, so `make signoff` failed.
-`signoff run --release` after it ended `SIGNOFF PASS` (30 passed, the
-record within 2% of `runs/signoff.csv`). The slow-corner power and IR
+check passed but the trunk report, on which one SRAM port came 0.005 ns
+after its earliest capture flop at the slow corner, so `make signoff`
+failed. `signoff run --release` after it ended `SIGNOFF PASS` (30 passed,
+the record within 2% of `runs/signoff.csv`). The slow-corner power and IR
 figures come from `make power-slow` in the same checkout.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | `rel11`, f7f23ed |
-| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | `rel11`, f7f23ed |
-| Bench runs (twelve, on RTL) | all pass | 12 of 12 | `rel11`, f7f23ed |
-| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | `rel11`, f7f23ed |
-| Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,958 of 15,964 registers, the rest by random runs) | `rel11`, f7f23ed |
-| Coverage of lines and branches | 90% | 97.700% and 96.871% | `rel11`, f7f23ed |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `rel11`, f7f23ed |
-| Cells | 214,000 | 105,553, buffers and ties aside | `rel11`, f7f23ed |
-| Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um (4,525,536 um2) | RTL freeze; `rel11`, f7f23ed |
-| Starting utilization | 54% at 1.4:1 | 54.5% | `rel11`, f7f23ed, floorplan checks |
-| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.264 ns | `rel11`, f7f23ed |
-| Routed setup and hold, every mode and corner, kit's Liberty 0.1.4 | met | met: setup +0.056 ns in `func` at slow, +1.430 ns at typical, +2.220 ns at fast; `shift` +4.488 ns; hold +0.034 ns (worst, `shift` at fast), +0.041 ns in `func` at fast | `rel11`, f7f23ed |
-| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.833 ns, `clk_core` skew 0.599 ns, window 0.000 ns at the slow corner; every SRAM port at least 0.053 ns ahead of its capture flops at the slow corner, but u_estimates 0.001 ns behind at the fast corner (**missed**) | `rel11`, f7f23ed, trunk report |
-| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | clock-pin slew 58.7 ps, fanout at most 8, port skew at most 0.240 ns (`clk_cfg`, slow) | `rel11`, f7f23ed |
-| Slew and capacitance | Liberty limits | met (19 items; worst slew 0.462 ns against 0.595 at an SRAM input) | `rel11`, f7f23ed |
-| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS clean (283,190 instances, 137,787 nets), routing clean | `rel11`, f7f23ed |
-| Antennas | clean | clean | `rel11`, f7f23ed |
-| Workload power | reported | 164.5 mW at typical (clock 79.6, sequential 70.4, combinational 10.9, SRAMs 3.6 as an estimate, leakage 0.03), 100% of 461,985 pins annotated; 132.2 mW at slow (clock 63.2, SRAMs 3.2 as an estimate, leakage 0.15) | `rel11`, f7f23ed; slow: `make power-slow` in `rel11`'s checkout |
-| Static IR drop | 3% per rail at slow | VDD 0.107%, VSS 0.094% at the slow corner, fed at 297 assumed TopMetal2 crossings a rail (200 um pitch); VDD 0.101%, VSS 0.089% at typical, fed over every TopMetal1 pin (sign-off) | slow: `make power-slow` in `rel11`'s checkout; typical: `rel11`, f7f23ed |
-| Scan shift through every chain | passes | eight chains pass (2,559 x5, 2,555, 150, 240 flops) | `rel11`, f7f23ed |
-| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | `rel11`, f7f23ed |
-| Same block from two runs of one commit | identical | every database from synthesis to `final.odb`, the DEF and the netlist byte-identical; GDS and SPEF equal but for timestamps; the same sign-off timing figures | `rel11` and `rel11b`, f7f23ed (`runs/repeatability.rst`) |
+| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | `rel13`, b41c7cd |
+| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | `rel13`, b41c7cd |
+| Bench runs (twelve, on RTL) | all pass | 12 of 12 | `rel13`, b41c7cd |
+| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | `rel13`, b41c7cd |
+| Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,958 of 15,964 registers, the rest by random runs) | `rel13`, b41c7cd |
+| Coverage of lines and branches | 90% | 97.700% and 96.871% | `rel13`, b41c7cd |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `rel13`, b41c7cd |
+| Cells | 214,000 | 105,553, buffers and ties aside | `rel13`, b41c7cd |
+| Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um (4,525,536 um2) | RTL freeze; `rel13`, b41c7cd |
+| Starting utilization | 54% at 1.4:1 | 54.5% | `rel13`, b41c7cd, floorplan checks |
+| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.264 ns | `rel13`, b41c7cd |
+| Routed setup and hold, every mode and corner, kit's Liberty 0.1.4 | met | met: setup +0.061 ns in `func` at slow, +1.442 ns at typical, +2.213 ns at fast; `shift` +4.488 ns; hold +0.034 ns (worst, `shift` at fast), +0.050 ns in `func` at fast | `rel13`, b41c7cd |
+| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.733 ns, `clk_core` skew 0.498 ns, window 0.000 ns at the slow corner; every SRAM port ahead of its capture flops at the fast corner (u_estimates by 0.002 ns), but u_estimates 0.005 ns behind at the slow corner (**missed**) | `rel13`, b41c7cd, trunk report |
+| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | clock-pin slew 54.9 ps, fanout at most 8, port skew at most 0.242 ns (`clk_cfg`, slow) | `rel13`, b41c7cd |
+| Slew and capacitance | Liberty limits | met (19 items; worst slew 0.462 ns against 0.595 at an SRAM input) | `rel13`, b41c7cd |
+| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS clean (283,181 instances, 137,714 nets), routing clean | `rel13`, b41c7cd |
+| Antennas | clean | clean | `rel13`, b41c7cd |
+| Workload power | reported | 164.3 mW at typical (clock 79.5, sequential 70.4, combinational 10.9, SRAMs 3.6 as an estimate, leakage 0.03), 100% of 461,839 pins annotated; 132.1 mW at slow (clock 63.0, SRAMs 3.2 as an estimate, leakage 0.15) | `rel13`, b41c7cd; slow: `make power-slow` in `rel13`'s checkout |
+| Static IR drop | 3% per rail at slow | VDD 0.107%, VSS 0.094% at the slow corner, fed at 297 assumed TopMetal2 crossings a rail (200 um pitch); VDD 0.101%, VSS 0.089% at typical, fed over every TopMetal1 pin (sign-off) | slow: `make power-slow` in `rel13`'s checkout; typical: `rel13`, b41c7cd |
+| Scan shift through every chain | passes | eight chains pass (2,559 x5, 2,555, 150, 240 flops) | `rel13`, b41c7cd |
+| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | `rel13`, b41c7cd |
+| Same block from two runs of one commit | identical | every database from synthesis to `final.odb`, the DEF and the netlist byte-identical; GDS and SPEF equal but for timestamps; the same sign-off timing figures (`rel11` and `rel11b`, f7f23ed, `runs/repeatability.rst`); the same flow lines and trunk report from a clean checkout at eight threads and over a kept build at six (`rel13` and `rel13c`, b41c7cd) | `rel11`, `rel11b`; `rel13`, `rel13c` |
 
-The routed block of the release run `rel11`:
+The routed block of the release run `rel13`:
 
-![Routed layout of run rel11](runs/layout.png)
+![Routed layout of run rel13](runs/layout.png)
 
 ## Status
 
@@ -69,29 +69,39 @@ review table, the reference model and its test vectors, the full RTL, the
 self-checking testbench, the constraints of both modes, the flow from
 synthesis to GDS with its checks and its ECO stage, and the hand-off views
 (`make views`, described in the Hand-off views document). In the release
-run `rel11` every sign-off check passed (`SIGNOFF PASS`, with `--release`
+run `rel13` every sign-off check passed (`SIGNOFF PASS`, with `--release`
 too), and every own check but the trunk report.
 
 What is open:
 
-* **SRAM clock order at the fast corner.** The trunk report of `rel11`
-  finds u_estimates' port A clocked 0.001 ns after its earliest capture
-  flop at the fast corner, in both modes (`signoff/pending`). The ECO's
-  SRAM clock order measured the slow corner only. One attempt, measuring
-  both corners (trial `t2`, `runs/release.rst`), met the order but pushed
-  the raised capture flops past the latest sink, and `clk_core` skew came to
-  0.624 ns against 0.6 (it was 0.599 ns in `rel11`). So the fix has to make
-  the SRAM's clock earlier rather than its capture flops later. Until then
-  release 1.1 is not signed off as a whole.
+* **SRAM clock order.** The trunk report of `rel13` finds u_estimates'
+  port A clocked 0.005 ns after its earliest capture flop at the slow
+  corner, in both modes (`signoff/pending`); in `rel11` (f7f23ed) it was
+  0.001 ns late at the fast corner. The clock-tree stage raised that SRAM
+  with two delay buffers of its own on placement estimates, behind a
+  repeater whose routed net is slow, so routed it comes 0.1 to 0.3 ns after
+  the other SRAMs. Three attempts did not close it (`runs/release.rst`):
+  raising its capture flops for both corners (trial `t2`: `clk_core` skew
+  0.624 ns against 0.6); removing one of its delay buffers in the ECO (run
+  `rel12c`: the detailed router of the session crashed on the removed
+  cell); bypassing that buffer (`rel13`: the ECO timed the joined net
+  without its wire and saw the port 0.25 ns earlier than it came, so the
+  port is 0.005 ns late at the slow corner, with skew down to 0.498 ns). A
+  fourth, trial `t4` (commit d0be4b8, not on main), sizes the two buffers
+  up, which leaves the extraction true, and passed the trunk report over a
+  kept build, with skew at 0.599 ns, and sign-off's timing and clock checks
+  (setup +0.076 ns); it has had no clean-checkout release run. Until one passes, release 1.1 is not signed off as a whole.
 * The SRAM clock order (each SRAM port's clock ahead of the flops that
   capture its read data) is met by the ECO on the routed block
-  (`flow/sram_clock_order.tcl`, 105 delay buffers in `rel11`), not by the
-  clock-tree stage as the closure plan asked (`runs/clock_tree.rst`).
+  (`flow/sram_clock_order.tcl`: one SRAM delay buffer bypassed and 32
+  capture-flop buffers in `rel13`), not by the clock-tree stage as the
+  closure plan asked (`runs/clock_tree.rst`). The bypassed buffer stays in
+  the layout with its output unloaded.
 * The ECO's setup repair sizes cells and swaps pins only, and isolates weak
   drivers with a buffer of its own: the resizer's buffer moves take their
   trees from the global routes and stop on a net whose load sits on a
   gcell edge (RSZ-0074, `runs/eco.rst`).
-* The setup margin at the slow corner is 0.056 ns. The classes of paths
+* The setup margin at the slow corner is 0.061 ns. The classes of paths
   that pass with under 0.3 ns (the MAC input `mac_ready`, the filter's
   output add, the decoder's branch-metric fanout, the demodulator's FFT
   control decode) are listed with their causes in `runs/worst_paths.rst`,
@@ -99,8 +109,8 @@ What is open:
   deepest one for area, so adders come out as ripple chains, and a global
   delay target does not change that (`runs/worst_paths.rst`).
 * The flow's timing reads a little worse than sign-off's, since it frees
-  `scan_enable` and `test_mode` (`runs/sta_inputs.rst`): +0.044 ns against
-  +0.056 ns in `rel11`.
+  `scan_enable` and `test_mode` (`runs/sta_inputs.rst`): +0.042 ns against
+  +0.061 ns in `rel13`.
 * Fitted wire parasitics exist (`runs/parasitic_estimates.rst`) but stopped
   global-route repair at the utilization limit, so the flow keeps the
   platform's values.
@@ -110,17 +120,19 @@ What is open:
 
 ## Release 1.1
 
-Release 1.1 is commit f7f23ed. Sign-off passes with the kit's cell Liberty,
+Release 1.1 is commit b41c7cd. Sign-off passes with the kit's cell Liberty,
 revision 0.1.4, at the three corners that the locked limits name
 (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C): `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean checkout of f7f23ed, with an empty build
-folder and an empty home folder (run `rel11`), ended with `SIGNOFF PASS`
+SIGNOFF_FLAGS=--record` from a clean checkout of b41c7cd, with an empty build
+folder and an empty home folder (run `rel13`), ended with `SIGNOFF PASS`
 (29 passed), and `signoff run --release` in the same checkout with `SIGNOFF
 PASS` (30 passed). `runs/signoff.csv` is that run's `--record` output, and the
 record is in `runs/release.rst`. The release is **not signed off as a
 whole**: the project's own trunk report failed on the SRAM clock order at the
-fast corner, by 0.001 ns, so `make signoff` failed. That miss stands in
-`signoff/pending` and first among the open items.
+slow corner, by 0.005 ns, so `make signoff` failed. That miss stands in
+`signoff/pending` and first among the open items. The first release run of
+1.1, `rel11` of f7f23ed, failed the same check by 0.001 ns at the fast
+corner; its record stays in `runs/release.rst`.
 
 What changed from release 1.0, and why:
 
@@ -143,6 +155,11 @@ What changed from release 1.0, and why:
   the placement repair, as after the tree.
 * **Final timing in both modes (2af5491).** The finish stage also times
   `shift` on the final extraction, and the ECO repairs hold to 0.05 ns.
+* **SRAM clock order at both corners (0b5437d, b41c7cd).** The ECO measures
+  the order at the slow and the fast corner, and brings a late SRAM earlier
+  by bypassing a delay buffer of its own before it raises capture flops.
+  `clk_core` skew fell from 0.599 to 0.498 ns, but the order is still
+  0.005 ns short at the slow corner (the open items).
 
 Chip integration takes the views of the release run (`make views` on its
 block, in `build/caloocan_rx/views/`), timed with the same Liberty as
