@@ -543,7 +543,7 @@ Hold is at the fast corner. Cell area excludes macros.
      - ``release.rst``
    * - release run ``rel12`` of the SRAM's own delay buffer removed in the ECO: ``make signoff`` from a clean checkout
      - 0b5437d
-     - detailed route before the ECO; stopped by hand at 15:18, since ``rel12c`` had shown the router's crash after the ECO
+     - detailed route before the ECO; stopped at 15:18, since ``rel12c`` had shown the router's crash after the ECO
      - +0.264 (placement); -0.083 (global route), as ``rel11``
      - 0.0, -1.1
      - -0.266, +0.072
