@@ -79,8 +79,8 @@ What is open:
   corner, in both modes (`signoff/pending`); in `rel11` (f7f23ed) it was
   0.001 ns late at the fast corner. The clock-tree stage raised that SRAM
   with two delay buffers of its own on placement estimates, behind a
-  repeater whose routed net is slow, so routed it comes 0.1 to 0.3 ns after
-  the other SRAMs. Three attempts did not close it (`runs/release.rst`):
+  repeater whose routed net is slow, so routed it came 0.17 to 0.32 ns
+  after the other SRAM ports in `rel11`. Three attempts did not close it (`runs/release.rst`):
   raising its capture flops for both corners (trial `t2`: `clk_core` skew
   0.624 ns against 0.6); removing one of its delay buffers in the ECO (run
   `rel12c`: the detailed router of the session crashed on the removed
@@ -90,7 +90,8 @@ What is open:
   fourth, trial `t4` (commit d0be4b8, not on main), sizes the two buffers
   up, which leaves the extraction true, and passed the trunk report over a
   kept build, with skew at 0.599 ns, and sign-off's timing and clock checks
-  (setup +0.076 ns); it has had no clean-checkout release run. Until one passes, release 1.1 is not signed off as a whole.
+  (setup +0.076 ns); it has had no clean-checkout release run. Until one
+  passes, release 1.1 is not signed off as a whole.
 * The SRAM clock order (each SRAM port's clock ahead of the flops that
   capture its read data) is met by the ECO on the routed block
   (`flow/sram_clock_order.tcl`: one SRAM delay buffer bypassed and 32
