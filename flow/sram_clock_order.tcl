@@ -12,19 +12,22 @@
 # buffer delay: measured at the slow corner alone, u_estimates' port came
 # 0.001 ns after its earliest capture flop at the fast corner in run rel11.
 #
-# An SRAM that is late is first brought earlier, by taking out of its path
-# a delay buffer that the clock tree put ahead of its pin alone (flow/cts.tcl's
-# early leaves, sized on placement estimates), as long as it stays after the
-# earliest flop of clk_core at the slow corner. Only what is still short then
-# raises its capture flops. The buffer is bypassed, not removed: its load
-# moves to its input net, and the cell stays in place with its input on that
-# net and its output unloaded. Removed in this session (remove_buffers), it
-# crashed the detailed router's pin access after the ECO (signal 11 in
-# FlexGCWorker::initDesign, run rel12c), which still held the cell. In run rel11, u_estimates' port
-# had two such buffers (0.34 ns at the slow corner) behind a repeater whose
-# routed net took 0.12 ns; the ECO raised its capture flops instead, and in
-# trial t2, raised for both corners, they became clk_core's latest leaves
-# (skew 0.624 ns against 0.6).
+# An SRAM that is late is first brought earlier: the delay buffers that the
+# clock tree put ahead of its pin alone (flow/cts.tcl's early leaves, sized
+# on placement estimates) take a stronger size, sg13g2_buf_8. Every net
+# stays as it is, so the extraction read here stays true for them. Only what
+# is still short then raises its capture flops. In run rel11, u_estimates'
+# port had two such buffers (0.34 ns at the slow corner) ahead of its pin;
+# the ECO raised its capture flops instead, and in trial t2, raised for both
+# corners, they became clk_core's latest leaves (skew 0.624 ns against 0.6).
+# Two earlier ways of bringing it earlier failed: removing one of the
+# buffers (remove_buffers) crashed the detailed router's pin access after the
+# ECO (signal 11 in FlexGCWorker::initDesign, run rel12c), and bypassing it
+# (its load moved to its input net) left the moved net without extraction in
+# this session, which timed the port at 2.220 ns where the routed block had
+# 2.467 ns, 0.005 ns after its earliest capture flop (run rel13). Sized up,
+# in trial t4, u_estimates' port came 0.076 ns earlier at the slow corner on
+# rel11's database.
 # flow/eco.tcl runs it inside its incremental global route, ahead of the
 # timing repair, which then repairs the paths that the later clock moves.
 
@@ -130,64 +133,15 @@ proc sram_own_delays {sram_pin} {
   return $own
 }
 
-# Takes a buffer out of a path without destroying it, since the detailed
-# router of this session still holds the cell: every load of its output
-# moves to its input net, and its output net keeps the driver alone.
-proc bypass_buffer {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "sram clock order: no buffer $name"
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  if {$input eq "NULL" || $output eq "NULL"} {
-    error "sram clock order: $name is not connected on both sides"
-  }
-  set moved 0
-  foreach term [$output getITerms] {
-    if {[$term getInst] eq $inst} {
-      continue
-    }
-    $term disconnect
-    $term connect $input
-    incr moved
-  }
-  if {$moved == 0} {
-    error "sram clock order: $name drives nothing"
-  }
-}
-
-# Earliest arrival of clk_core at a flop's clock pin, at the slow corner
-proc clock_order_floor {} {
-  set floor ""
-  foreach pin [sta::all_registers -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-      if {$clock eq "clk_core" && [dict exists $corners slow]} {
-        set time [expr {[dict get $corners slow] * 1e9}]
-        if {$floor eq "" || $time < $floor} {
-          set floor $time
-        }
-      }
-    }
-  }
-  if {$floor eq ""} {
-    error "sram clock order: no flop of clk_core has an arrival"
-  }
-  return $floor
-}
-
 proc repair_sram_clock_order {margin} {
   set block [ord::get_db_block]
   set delay_cell sg13g2_buf_2
+  set strong_cell sg13g2_buf_8
   set scale {slow 1.0 fast 0.5}
   set buffer_delay 0.08
   set srams [sram_captures]
   set total 0
-  set removed 0
+  set sized 0
   for {set pass 1} {$pass <= 5} {incr pass} {
     sta::worst_slack -max
     set need {}
@@ -216,27 +170,20 @@ proc repair_sram_clock_order {margin} {
     if {[dict size $need] == 0 || $pass == 5} {
       break
     }
-    # late SRAMs first: one own delay buffer each, if the SRAM stays after
-    # the earliest flop
-    set floor [clock_order_floor]
+    # late SRAMs first: their own delay buffers take a stronger size, which
+    # leaves every net and its extracted parasitics as they are
     set pulled {}
     dict for {sram_name names} $late {
       set own [sram_own_delays [sta::find_pin $sram_name]]
       if {[llength $own] == 0} {
         continue
       }
-      set buffer [lindex $own 0]
-      set buffer_time [expr {[clock_order_arrival [sta::find_pin $buffer/X] slow] -
-                             [clock_order_arrival [sta::find_pin $buffer/A] slow]}]
       set sram_time [clock_order_arrival [sta::find_pin $sram_name] slow]
-      if {$sram_time - $buffer_time < $floor} {
-        puts [format "sram clock order: %s keeps %s, since %.3f - %.3f ns would come before the earliest flop at %.3f ns" \
-          $sram_name $buffer $sram_time $buffer_time $floor]
-        continue
+      foreach buffer $own {
+        replace_cell $buffer $strong_cell
       }
-      bypass_buffer $buffer
-      puts [format "sram clock order: %s at %.3f ns (slow), %s (%.3f ns) bypassed" $sram_name $sram_time $buffer $buffer_time]
-      incr removed
+      puts [format "sram clock order: %s at %.3f ns (slow), %s sized to %s" $sram_name $sram_time [join $own {, }] $strong_cell]
+      incr sized [llength $own]
       lappend pulled {*}$names
     }
     # capture flops of the other late SRAMs
@@ -255,5 +202,5 @@ proc repair_sram_clock_order {margin} {
       }
     }
   }
-  return "$total delay buffers ahead of SRAM capture flops, $removed bypassed ahead of SRAMs"
+  return "$total delay buffers ahead of SRAM capture flops, $sized sized up ahead of SRAMs"
 }
