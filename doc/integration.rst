@@ -7,15 +7,15 @@ Its die is 2509.92 x 1803.06 um, with the origin at the south-west corner.
 The files handed to the chip are written by ``make views``, and the document
 "Hand-off views" describes each of them, its corners and how it is made.
 
-Figures below come from the release run rel13 (``make signoff THREADS=8``
-from a clean checkout of commit b41c7cd, release 1.1, described in the run
+Figures below come from the release run rel14 (``make signoff THREADS=8``
+from a clean checkout of commit 1d98701, release 1.1, described in the run
 record "Release runs") unless another run is named. Sign-off ended with
 ``SIGNOFF PASS`` with the kit's cell Liberty, revision 0.1.4, at the slow,
-typical and fast corners, but the project's own trunk report failed, so the
-block is not signed off as a whole (see Known limitations). The pin table
-and the clock table were derived on the block of the earlier release run
-rel11 (f7f23ed), whose floorplan, placement, clock tree and routes up to the
-ECO are the same to the byte; they were not derived again on rel13's.
+typical and fast corners, and every own check of the project passed. The
+pin table and the clock table were derived on the block of the earlier
+release run rel11 (f7f23ed), whose floorplan, placement, clock tree and
+routes up to the ECO are the same to the byte; they were not derived again
+on rel14's.
 
 Pins
 ====
@@ -103,14 +103,14 @@ VSS 5 um above it), fed at every crossing with a TopMetal1 strap of the same
 net, 297 points a rail. A chip grid with fewer crossings than these must be
 checked again with its own points (``scripts/power_sources.tcl`` writes them).
 
-In the release run rel13 (b41c7cd) the workload draws 164.3 mW at the
+In the release run rel14 (1d98701) the workload draws 164.5 mW at the
 typical corner, with the activity of the bench's ``workload`` run on the
-final netlist (100% of 461,839 pins annotated, no glitch power). The SRAMs'
+final netlist (100% of 461,966 pins annotated, no glitch power). The SRAMs'
 share (3.6 mW) rests on the kit's SRAM views and is an estimate. Static IR
 drop at the typical supply, fed over every TopMetal1 pin, is 1.21 mV on VDD
 (0.101%) and 1.06 mV on VSS (0.089%). At the slow corner (``make
 power-slow`` in the release run's checkout, ``runs/power_slow.rst``) the
-workload draws 132.1 mW (SRAMs 3.2 mW, an estimate; leakage 0.15 mW), and the
+workload draws 132.2 mW (SRAMs 3.2 mW, an estimate; leakage 0.15 mW), and the
 drop at the 200 um crossings is 1.16 mV on VDD (0.107%) and 1.01 mV on VSS
 (0.094%).
 
@@ -331,25 +331,21 @@ newer revision must time it again from the SPEF.
 Known limitations
 =================
 
-In the release run rel13 (b41c7cd, a clean checkout) sign-off passed with
+In the release run rel14 (1d98701, a clean checkout) sign-off passed with
 the kit's Liberty 0.1.4 (see Timing model and port budgets), and every own
-check passed but the trunk report. What affects the chip:
+check passed. What affects the chip:
 
-* The SRAM clock order misses at the slow corner: u_estimates' port A is
-  clocked 0.005 ns after the earliest flop that captures its read data, in
-  ``func`` and ``shift`` (rel11: 0.001 ns at the fast corner). Sign-off's
-  setup and hold checks on those paths pass.
-
-* Setup at the slow corner has 0.061 ns to spare as sign-off reads it, on
+* Setup at the slow corner has 0.076 ns to spare as sign-off reads it, on
   the MAC unit's path from ``mac_ready`` to its FIFO's full flag, after the
   input's 3.1 ns budget. The chip must keep ``mac_ready`` inside that
   budget.
 * The SRAM clock order is met by delay buffers that the ECO puts ahead of
-  the capture flops' clock pins on the routed block, and by one delay
-  buffer of u_estimates' clock that it bypasses, not by the clock tree
+  the capture flops' clock pins on the routed block, and by two delay
+  buffers of u_estimates' clock that it sizes up, not by the clock tree
   itself; the trunk report on the routed, extracted block is the figure to
-  use. The bypassed buffer (clock_delay_82733865) stays placed, its input
-  on the clock net and its output unloaded.
+  use. ``clk_core`` skew inside the block is 0.599 ns at the slow corner,
+  against the block's own limit of 0.6 ns, its latest sink one of those
+  raised flops.
 * LVS passes with the SRAMs as the kit's black boxes, so their contents are
   not compared.
 * Sign-off's IR check feeds the block over every TopMetal1 pin; the

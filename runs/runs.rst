@@ -591,3 +591,23 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0
      -
      - ``release.rst``
+   * - release run ``rel14``: the SRAM's own delay buffers sized up (t4's code); ``make signoff`` from a clean checkout, empty build and home folders, then ``signoff run --release`` and ``make power-slow``
+     - 1d98701
+     - sign-off (``SIGNOFF PASS``), every own check (``make signoff`` rc 0, trunk report passed, skew 0.599 ns) and ``--release`` (``SIGNOFF PASS``)
+     - +0.264 (placement); -0.083 (global route); -0.386 before the ECO, +0.042 after, +0.045 at finish; +0.076 at sign-off
+     - 0.0, -1.1, -8.0, 0.0; 0.0 (sign-off)
+     - -0.266, +0.072, -0.002, +0.043; +0.034 (sign-off, ``shift`` at fast)
+     - 0
+     - 0 after three diode rounds and the ECO's route; sign-off's DRC 0 markers
+     - 2,229,827 (sign-off)
+     - ``release.rst``
+   * - trial ``t5``: one capture-flop buffer for each clock net, over ``t4``'s build at ``THREADS=6``; then the trunk report and sign-off's timing and clock checks
+     - 0745191 (off main)
+     - final database, trunk report (passed, skew 0.545 ns) and sign-off's ``slack`` and ``clocks`` (passed, setup +0.058 ns, hold +0.031 ns)
+     - -0.386 before the ECO, +0.042 after, +0.045 at finish
+     - -8.0, 0.0
+     - +0.031
+     - 0
+     - 0
+     -
+     - ``release.rst``

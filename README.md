@@ -12,46 +12,45 @@ port.
 ## Targets and results
 
 Figures come from the runs named; a run's record in `runs/` gives its
-command. The release run `rel13` decides the present state
+command. The release run `rel14` decides the present state
 (`runs/release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from
-a clean checkout of b41c7cd, with an empty build folder and an empty home
+a clean checkout of 1d98701, with an empty build folder and an empty home
 folder, timed at the three locked corners with the kit's cell Liberty
 (revision 0.1.4). It ended with `SIGNOFF PASS` (29 checks passed; frozen,
 rebuilt, levels, faults and record had nothing to judge), and every own
-check passed but the trunk report, on which one SRAM port came 0.005 ns
-after its earliest capture flop at the slow corner, so `make signoff`
-failed. `signoff run --release` after it ended `SIGNOFF PASS` (30 passed,
-the record within 2% of `runs/signoff.csv`). The slow-corner power and IR
-figures come from `make power-slow` in the same checkout.
+check passed (`make signoff` rc 0). `signoff run --release` after it ended
+`SIGNOFF PASS` (30 passed, the record within 2% of `runs/signoff.csv`). The
+slow-corner power and IR figures come from `make power-slow` in the same
+checkout.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | `rel13`, b41c7cd |
-| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | `rel13`, b41c7cd |
-| Bench runs (twelve, on RTL) | all pass | 12 of 12 | `rel13`, b41c7cd |
-| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | `rel13`, b41c7cd |
-| Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,958 of 15,964 registers, the rest by random runs) | `rel13`, b41c7cd |
-| Coverage of lines and branches | 90% | 97.700% and 96.871% | `rel13`, b41c7cd |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `rel13`, b41c7cd |
-| Cells | 214,000 | 105,553, buffers and ties aside | `rel13`, b41c7cd |
-| Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um (4,525,536 um2) | RTL freeze; `rel13`, b41c7cd |
-| Starting utilization | 54% at 1.4:1 | 54.5% | `rel13`, b41c7cd, floorplan checks |
-| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.264 ns | `rel13`, b41c7cd |
-| Routed setup and hold, every mode and corner, kit's Liberty 0.1.4 | met | met: setup +0.061 ns in `func` at slow, +1.442 ns at typical, +2.213 ns at fast; `shift` +4.488 ns; hold +0.034 ns (worst, `shift` at fast), +0.050 ns in `func` at fast | `rel13`, b41c7cd |
-| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.733 ns, `clk_core` skew 0.498 ns, window 0.000 ns at the slow corner; every SRAM port ahead of its capture flops at the fast corner (u_estimates by 0.002 ns), but u_estimates 0.005 ns behind at the slow corner (**missed**) | `rel13`, b41c7cd, trunk report |
-| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | clock-pin slew 54.9 ps, fanout at most 8, port skew at most 0.242 ns (`clk_cfg`, slow) | `rel13`, b41c7cd |
-| Slew and capacitance | Liberty limits | met (19 items; worst slew 0.462 ns against 0.595 at an SRAM input) | `rel13`, b41c7cd |
-| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS clean (283,181 instances, 137,714 nets), routing clean | `rel13`, b41c7cd |
-| Antennas | clean | clean | `rel13`, b41c7cd |
-| Workload power | reported | 164.3 mW at typical (clock 79.5, sequential 70.4, combinational 10.9, SRAMs 3.6 as an estimate, leakage 0.03), 100% of 461,839 pins annotated; 132.1 mW at slow (clock 63.0, SRAMs 3.2 as an estimate, leakage 0.15) | `rel13`, b41c7cd; slow: `make power-slow` in `rel13`'s checkout |
-| Static IR drop | 3% per rail at slow | VDD 0.107%, VSS 0.094% at the slow corner, fed at 297 assumed TopMetal2 crossings a rail (200 um pitch); VDD 0.101%, VSS 0.089% at typical, fed over every TopMetal1 pin (sign-off) | slow: `make power-slow` in `rel13`'s checkout; typical: `rel13`, b41c7cd |
-| Scan shift through every chain | passes | eight chains pass (2,559 x5, 2,555, 150, 240 flops) | `rel13`, b41c7cd |
-| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | `rel13`, b41c7cd |
-| Same block from two runs of one commit | identical | every database from synthesis to `final.odb`, the DEF and the netlist byte-identical; GDS and SPEF equal but for timestamps; the same sign-off timing figures (`rel11` and `rel11b`, f7f23ed, `runs/repeatability.rst`); the same flow lines and trunk report from a clean checkout at eight threads and over a kept build at six (`rel13` and `rel13c`, b41c7cd) | `rel11`, `rel11b`; `rel13`, `rel13c` |
+| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | `rel14`, 1d98701 |
+| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | `rel14`, 1d98701 |
+| Bench runs (twelve, on RTL) | all pass | 12 of 12 | `rel14`, 1d98701 |
+| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | `rel14`, 1d98701 |
+| Final netlist against the RTL (sign-off `rtl`) | proved equal | proved (83 outputs, 2,728 SRAM inputs, 15,958 of 15,964 registers, the rest by random runs) | `rel14`, 1d98701 |
+| Coverage of lines and branches | 90% | 97.700% and 96.871% | `rel14`, 1d98701 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `rel14`, 1d98701 |
+| Cells | 214,000 | 105,553, buffers and ties aside | `rel14`, 1d98701 |
+| Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um (4,525,536 um2) | RTL freeze; `rel14`, 1d98701 |
+| Starting utilization | 54% at 1.4:1 | 54.5% | `rel14`, 1d98701, floorplan checks |
+| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.264 ns | `rel14`, 1d98701 |
+| Routed setup and hold, every mode and corner, kit's Liberty 0.1.4 | met | met: setup +0.076 ns in `func` at slow, +1.431 ns at typical, +2.213 ns at fast; `shift` +4.488 ns; hold +0.034 ns (worst, `shift` at fast), +0.043 ns in `func` at fast | `rel14`, 1d98701 |
+| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.833 ns, `clk_core` skew 0.599 ns, window 0.000 ns at the slow corner; every SRAM port ahead of its capture flops at both corners (the least: u_ring1 port A by 0.074 ns at slow, u_contexts by 0.044 ns at fast; u_estimates by 0.141 and 0.054 ns) | `rel14`, 1d98701, trunk report |
+| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | clock-pin slew 62.3 ps, fanout at most 8, port skew at most 0.243 ns (`clk_cfg`, slow) | `rel14`, 1d98701 |
+| Slew and capacitance | Liberty limits | met (19 items; worst slew 0.462 ns against 0.595 at an SRAM input) | `rel14`, 1d98701 |
+| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS clean (283,187 instances, 137,778 nets), routing clean | `rel14`, 1d98701 |
+| Antennas | clean | clean | `rel14`, 1d98701 |
+| Workload power | reported | 164.5 mW at typical (clock 79.6, sequential 70.4, combinational 10.9, SRAMs 3.6 as an estimate, leakage 0.03), 100% of 461,966 pins annotated; 132.2 mW at slow (clock 63.1, SRAMs 3.2 as an estimate, leakage 0.15) | `rel14`, 1d98701; slow: `make power-slow` in `rel14`'s checkout |
+| Static IR drop | 3% per rail at slow | VDD 0.107%, VSS 0.094% at the slow corner, fed at 297 assumed TopMetal2 crossings a rail (200 um pitch); VDD 0.101%, VSS 0.089% at typical, fed over every TopMetal1 pin (sign-off) | slow: `make power-slow` in `rel14`'s checkout; typical: `rel14`, 1d98701 |
+| Scan shift through every chain | passes | eight chains pass (2,559 x5, 2,555, 150, 240 flops) | `rel14`, 1d98701 |
+| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | `rel14`, 1d98701 |
+| Same block from two runs of one commit | identical | every database from synthesis to `final.odb`, the DEF and the netlist byte-identical; GDS and SPEF equal but for timestamps; the same sign-off timing figures (`rel11` and `rel11b`, f7f23ed, `runs/repeatability.rst`); the same flow lines and trunk report from a clean checkout at eight threads and over a kept build at six (`rel13` and `rel13c`, b41c7cd; `rel14` of 1d98701 and trial `t4` of the same code) | `rel11`, `rel11b`; `rel13`, `rel13c`; `rel14`, `t4` |
 
-The routed block of the release run `rel13`:
+The routed block of the release run `rel14`:
 
-![Routed layout of run rel13](runs/layout.png)
+![Routed layout of run rel14](runs/layout.png)
 
 ## Status
 
@@ -69,40 +68,36 @@ review table, the reference model and its test vectors, the full RTL, the
 self-checking testbench, the constraints of both modes, the flow from
 synthesis to GDS with its checks and its ECO stage, and the hand-off views
 (`make views`, described in the Hand-off views document). In the release
-run `rel13` every sign-off check passed (`SIGNOFF PASS`, with `--release`
-too), and every own check but the trunk report.
+run `rel14` every sign-off check passed (`SIGNOFF PASS`, with `--release`
+too), and every own check.
 
 What is open:
 
-* **SRAM clock order.** The trunk report of `rel13` finds u_estimates'
-  port A clocked 0.005 ns after its earliest capture flop at the slow
-  corner, in both modes (`signoff/pending`); in `rel11` (f7f23ed) it was
-  0.001 ns late at the fast corner. The clock-tree stage raised that SRAM
-  with two delay buffers of its own on placement estimates, behind a
-  repeater whose routed net is slow, so routed it came 0.17 to 0.32 ns
-  after the other SRAM ports in `rel11`. Three attempts did not close it (`runs/release.rst`):
-  raising its capture flops for both corners (trial `t2`: `clk_core` skew
-  0.624 ns against 0.6); removing one of its delay buffers in the ECO (run
-  `rel12c`: the detailed router of the session crashed on the removed
-  cell); bypassing that buffer (`rel13`: the ECO timed the joined net
-  without its wire and saw the port 0.25 ns earlier than it came, so the
-  port is 0.005 ns late at the slow corner, with skew down to 0.498 ns). A
-  fourth, trial `t4` (commit d0be4b8, not on main), sizes the two buffers
-  up, which leaves the extraction true, and passed the trunk report over a
-  kept build, with skew at 0.599 ns, and sign-off's timing and clock checks
-  (setup +0.076 ns); it has had no clean-checkout release run. Until one
-  passes, release 1.1 is not signed off as a whole.
+* **`clk_core` skew margin.** The SRAM clock order is met in `rel14`, but
+  `clk_core` skew is 0.599 ns against the limit of 0.6, and its latest sink
+  is one of u_estimates' raised capture flops. The ECO inserts their delay
+  buffers at the flops, which lie in a strip along the SRAM where standard
+  cells fill 97% of the area, and its legalization moved the new cells up to
+  118.4 um away, so the routed raise is larger than the ECO measured
+  (`runs/release.rst`, the attempts section). Trial `t5` (commit 0745191,
+  not on main) gives one buffer to the short flops of each clock net in
+  place of one to each flop: skew 0.545 ns and the trunk report passed over
+  a kept build, but hold at the fast corner fell to +0.031 ns, below the
+  ECO's 0.05 ns target. Before the SRAM order passed in `rel14`, three
+  attempts failed (trial `t2`, runs `rel12c` and `rel13`, in the same
+  section).
 * The SRAM clock order (each SRAM port's clock ahead of the flops that
   capture its read data) is met by the ECO on the routed block
-  (`flow/sram_clock_order.tcl`: one SRAM delay buffer bypassed and 32
-  capture-flop buffers in `rel13`), not by the clock-tree stage as the
-  closure plan asked (`runs/clock_tree.rst`). The bypassed buffer stays in
-  the layout with its output unloaded.
+  (`flow/sram_clock_order.tcl`: u_estimates' two own delay buffers sized up
+  to sg13g2_buf_8 and 96 capture-flop buffers in `rel14`), not by the
+  clock-tree stage as the closure plan asked (`runs/clock_tree.rst`). The
+  clock-tree stage raised that SRAM with two delay buffers of its own on
+  placement estimates, behind a repeater whose routed net is slow.
 * The ECO's setup repair sizes cells and swaps pins only, and isolates weak
   drivers with a buffer of its own: the resizer's buffer moves take their
   trees from the global routes and stop on a net whose load sits on a
   gcell edge (RSZ-0074, `runs/eco.rst`).
-* The setup margin at the slow corner is 0.061 ns. The classes of paths
+* The setup margin at the slow corner is 0.076 ns. The classes of paths
   that pass with under 0.3 ns (the MAC input `mac_ready`, the filter's
   output add, the decoder's branch-metric fanout, the demodulator's FFT
   control decode) are listed with their causes in `runs/worst_paths.rst`,
@@ -111,7 +106,7 @@ What is open:
   delay target does not change that (`runs/worst_paths.rst`).
 * The flow's timing reads a little worse than sign-off's, since it frees
   `scan_enable` and `test_mode` (`runs/sta_inputs.rst`): +0.042 ns against
-  +0.061 ns in `rel13`.
+  +0.076 ns in `rel14`.
 * Fitted wire parasitics exist (`runs/parasitic_estimates.rst`) but stopped
   global-route repair at the utilization limit, so the flow keeps the
   platform's values.
@@ -121,19 +116,18 @@ What is open:
 
 ## Release 1.1
 
-Release 1.1 is commit b41c7cd. Sign-off passes with the kit's cell Liberty,
+Release 1.1 is commit 1d98701. Sign-off passes with the kit's cell Liberty,
 revision 0.1.4, at the three corners that the locked limits name
 (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C): `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean checkout of b41c7cd, with an empty build
-folder and an empty home folder (run `rel13`), ended with `SIGNOFF PASS`
-(29 passed), and `signoff run --release` in the same checkout with `SIGNOFF
-PASS` (30 passed). `runs/signoff.csv` is that run's `--record` output, and the
-record is in `runs/release.rst`. The release is **not signed off as a
-whole**: the project's own trunk report failed on the SRAM clock order at the
-slow corner, by 0.005 ns, so `make signoff` failed. That miss stands in
-`signoff/pending` and first among the open items. The first release run of
-1.1, `rel11` of f7f23ed, failed the same check by 0.001 ns at the fast
-corner; its record stays in `runs/release.rst`.
+SIGNOFF_FLAGS=--record` from a clean checkout of 1d98701, with an empty build
+folder and an empty home folder (run `rel14`), ended with `SIGNOFF PASS`
+(29 passed) and every own check passing (`make signoff` rc 0), and
+`signoff run --release` in the same checkout with `SIGNOFF PASS` (30
+passed). `runs/signoff.csv` is that run's `--record` output, and the record
+is in `runs/release.rst`. The two release runs before it failed the
+project's own trunk report on the SRAM clock order: `rel11` of f7f23ed by
+0.001 ns at the fast corner, `rel13` of b41c7cd by 0.005 ns at the slow
+corner; their records stay in `runs/release.rst`.
 
 What changed from release 1.0, and why:
 
@@ -156,11 +150,13 @@ What changed from release 1.0, and why:
   the placement repair, as after the tree.
 * **Final timing in both modes (2af5491).** The finish stage also times
   `shift` on the final extraction, and the ECO repairs hold to 0.05 ns.
-* **SRAM clock order at both corners (0b5437d, b41c7cd).** The ECO measures
-  the order at the slow and the fast corner, and brings a late SRAM earlier
-  by bypassing a delay buffer of its own before it raises capture flops.
-  `clk_core` skew fell from 0.599 to 0.498 ns, but the order is still
-  0.005 ns short at the slow corner (the open items).
+* **SRAM clock order at both corners (0b5437d, b41c7cd, 1d98701).** The
+  ECO measures the order at the slow and the fast corner, and brings a late
+  SRAM earlier by sizing up the delay buffers that the tree put ahead of its
+  pin alone, before it raises capture flops. Sizing leaves every net, and so
+  the extraction that the ECO times, as it was; removing such a buffer
+  crashed the ECO's detailed router, and bypassing it left the ECO timing
+  the joined net without its wire.
 
 Chip integration takes the views of the release run (`make views` on its
 block, in `build/caloocan_rx/views/`), timed with the same Liberty as
