@@ -138,12 +138,19 @@ flow-final: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.v
 # what it read: its scripts, the constraints, its input databases, and only
 # those commands of flow/settings.tcl whose names its scripts use, directly
 # or through other settings. A settings command that we cannot attribute
-# counts for every stage. When make starts, scripts/stamps.py names each
-# stage whose stamp is missing, unreadable or different, or whose output is
-# missing, with every stage after it, and these get FORCE. The dates of the
-# databases then only order the stages. A stamp is written once its stage has
-# passed, from digests taken when it started. It records THREADS without
-# comparing it. A sub-make judges again, quietly.
+# counts for every stage. The stamp also holds the digests of the kit and
+# flow installation files that the stage loads, which its reads name by
+# their settings (kit:NAME, resolved by sourcing the settings in tclsh), and
+# the version line of each tool that runs it (tool:NAME). When make starts,
+# scripts/stamps.py names each stage whose stamp is missing, unreadable or
+# different, or whose output is missing, with every stage after it, and
+# these get FORCE. A stamp written before the kit and tool digests counts as
+# different. The dates of the databases then only order the stages. A kit
+# file that cannot be found or a version line that cannot be read makes the
+# stage stale, and its stamp then cannot be begun, so make stops before the
+# stage runs. A stamp is written once its stage has passed, from digests
+# taken when it started. It records THREADS without comparing it. A sub-make
+# judges again, quietly.
 STALE_STAGES := $(shell $(STAMPS) stale $(if $(filter-out 0,$(MAKELEVEL)),--quiet) \
   $(foreach stage,$(STAGES),$(call stamp_spec,$(stage))))
 ifneq ($(.SHELLSTATUS),0)

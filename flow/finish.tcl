@@ -26,14 +26,10 @@ write_def $build/final.def
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $build/final.v
 
 # GDS: the DEF streamed by KLayout, with the kit's cells and the SRAMs
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set gds_files [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-foreach master $macro_masters {
-  lappend gds_files $kit/sg13g2_sram/gds/$master.gds
-}
 exec klayout -zz -rd design=$design -rd def_file=$build/final.def -rd gds_file=$build/final.gds \
-  -rd tech_file=$platform/sg13g2.lyt -rd layer_map=$platform/sg13g2.map \
-  -rd lef_files=[join [concat [list $tech_lef $cell_lef] $macro_lefs] ,] -rd gds_files=[join $gds_files ,] \
+  -rd tech_file=$klayout_tech -rd layer_map=$layer_map \
+  -rd lef_files=[join [concat [list $tech_lef $cell_lef] $macro_lefs] ,] \
+  -rd gds_files=[join [concat [list $cell_gds] $macro_gds] ,] \
   -r flow/stream_gds.py >@ stdout 2>@ stderr
 
 # picture of the routed block

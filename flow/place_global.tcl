@@ -5,7 +5,7 @@ read_stage pdn.odb
 # scan_enable and test_mode stay under case analysis here, so that the
 # timing-driven round leaves their trees to the repair after placement.
 read_sdc constraints/${design}_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 

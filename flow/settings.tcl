@@ -15,9 +15,20 @@ set macro_masters {
   RM_IHPSG13_2P_256x32_c2_bm_bist
 }
 set macro_lefs {}
+set macro_gds {}
 foreach master $macro_masters {
   lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
+  lappend macro_gds $kit/sg13g2_sram/gds/$master.gds
 }
+set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set kit_extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# flow installation: wire RC, extraction rules and KLayout's technology
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set rc_script $platform/setRC.tcl
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set klayout_tech $platform/sg13g2.lyt
+set layer_map $platform/sg13g2.map
 
 # corners: cell Liberty, then the SRAMs' view at the same corner
 set corner_names {slow fast}
@@ -207,14 +218,14 @@ proc read_stage {odb} {
 # Their paths only get the shift period here, with no hold check. Both are
 # constant in func, and sign-off judges shift with both held at 1.
 proc read_constraints {{mode func}} {
-  global design
+  global design rc_script
   read_sdc constraints/${design}_$mode.sdc
   set test_ports [get_ports {scan_enable test_mode}]
   unset_case_analysis $test_ports
   set_input_delay -clock clk_core 0.0 $test_ports
   set_max_delay 40.0 -from $test_ports
   set_false_path -hold -from $test_ports
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $rc_script
 }
 
 proc write_stage {odb} {
@@ -256,7 +267,6 @@ proc route_with_diodes {drc_report} {
 # own extracts.
 set cap_factor(slow) 1.12
 set cap_factor(fast) 0.88
-set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 proc extract_to_spef {stem {database ""}} {
   global cap_factor corner_names extraction_rules
   if {$database eq ""} {

@@ -21,11 +21,6 @@ proc env_choice {name choices} {
   return $::env($name)
 }
 
-# Extraction as in flow/finish.tcl, with the kit's copy of the same rules.
-# They are nominal only, so the slow and fast SPEF scale every capacitance
-# by cap_factor (flow/settings.tcl), 1.12 and 0.88, as sign-off does.
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
 # the final database with one corner's Liberty and nothing else
 proc read_corner {corner} {
   global build threads corner_libs
@@ -413,8 +408,12 @@ switch $step {
     set corner [env_choice CORNER $corner_names]
     require constraints/${design}_func.sdc
     read_corner $corner
+
+    # Extraction as in flow/finish.tcl, with the kit's copy of the same rules.
+    # They are nominal only, so the slow and fast SPEF scale every capacitance
+    # by cap_factor, 1.12 and 0.88, as sign-off does.
     define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $rcx_rules
+    extract_parasitics -ext_model_file $kit_extraction_rules
     adjust_rc -res_factor 1.0 -cc_factor $cap_factor($corner) -gndc_factor $cap_factor($corner)
     write_spef $views/${design}_$corner.spef
     read_spef $views/${design}_$corner.spef

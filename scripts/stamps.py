@@ -5,15 +5,46 @@ import hashlib
 import json
 import os
 import re
+import shlex
+import subprocess
 import sys
 
-FORMAT = 1
+FORMAT = 2
 CACHED_SIZE = 1 << 20
 SPACE = " \t\r\f\v"
+QUERY_TIMEOUT = 120
+
+# Version lines: the arguments that print one, and the form it must have
+TOOLS = {
+    "yosys": (["-V"], r"Yosys \S+.*"),
+    "openroad": (["-version"], r"[\w.+-]+"),
+    "klayout": (["-v"], r"KLayout \S+"),
+    "klayout-python": (["-c", "import klayout; print('klayout', klayout.__version__)"], r"klayout \S+"),
+}
+
+# Prints the files that each settings name holds, once the settings are read
+VALUES_SCRIPT = r"""
+source [lindex $argv 0]
+puts "\nstamps: values"
+foreach name [lrange $argv 1 end] {
+  if {[catch {set ::$name} value] || [catch {llength $value} count]} {
+    puts "unset $name"
+    continue
+  }
+  puts "list $name $count"
+  foreach item $value {
+    puts $item
+  }
+}
+"""
 
 
 class TclError(Exception):
     pass
+
+
+class InputError(Exception):
+    """A kit file or a tool version that cannot be read."""
 
 
 # Tcl parsing
@@ -398,6 +429,7 @@ class Digests:
     def __init__(self, folder):
         self.path = os.path.join(folder, "digests")
         self.changed = False
+        self.seen = {}
         try:
             with open(self.path) as file:
                 self.cache = json.load(file)
@@ -411,11 +443,12 @@ class Digests:
             return "missing"
         key = os.path.abspath(path)
         identity = [status.st_dev, status.st_ino, status.st_size, status.st_mtime_ns, status.st_ctime_ns]
-        entry = self.cache.get(key)
-        if entry and entry[:-1] == identity:
-            return entry[-1]
+        for entry in (self.seen.get(key), self.cache.get(key)):
+            if entry and entry[:-1] == identity:
+                return entry[-1]
         with open(path, "rb") as file:
             digest = hashlib.file_digest(file, "sha256").hexdigest()
+        self.seen[key] = identity + [digest]
         if status.st_size >= CACHED_SIZE:
             self.cache[key] = identity + [digest]
             self.changed = True
@@ -443,6 +476,107 @@ def write_json(path, value):
     os.replace(temporary, path)
 
 
+# Kit files and tools
+
+class Kit:
+    """The files that settings names hold, from the settings sourced in tclsh."""
+
+    def __init__(self, settings):
+        self.settings = settings
+        self.names = set()
+        self.values = None
+        self.error = None
+
+    def files(self, name):
+        if self.values is None or name not in self.names:
+            self.evaluate(self.names | {name})
+        if self.error:
+            raise InputError(self.error)
+        if name not in self.values:
+            raise InputError(f"the settings hold no {name}")
+        if not self.values[name]:
+            raise InputError(f"{name} is empty in the settings")
+        return self.values[name]
+
+    def evaluate(self, names):
+        self.names |= names
+        self.values, self.error = {}, None
+        command = ["tclsh", "/dev/stdin", self.settings, *sorted(self.names)]
+        try:
+            result = subprocess.run(command, input=VALUES_SCRIPT, capture_output=True, text=True,
+                                    timeout=QUERY_TIMEOUT)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            self.error = f"tclsh cannot read {self.settings}: {error}"
+            return
+        marker = "\nstamps: values\n"
+        if result.returncode or marker not in result.stdout:
+            lines = result.stderr.strip().split("\n")
+            message = lines[0] or f"exit status {result.returncode}"
+            for before, line in zip(lines, lines[1:]):
+                if line.strip().startswith("(file "):
+                    message += f" in {before.strip()} {line.strip()}"
+                    break
+            self.error = f"tclsh cannot read {self.settings}: {message}"
+            return
+        lines = result.stdout.rsplit(marker, 1)[1].split("\n")
+        index = 0
+        while index < len(lines) and lines[index]:
+            kind, name, *count = lines[index].split(" ")
+            index += 1
+            if kind == "list":
+                self.values[name] = lines[index:index + int(count[0])]
+                index += int(count[0])
+
+
+class Tools:
+    """Version lines of the tools, each asked once, all at the same time."""
+
+    def __init__(self, commands):
+        self.commands = commands
+        self.names = set()
+        self.lines = {}
+
+    def line(self, name):
+        if name not in self.lines:
+            self.query(self.names | {name})
+        line = self.lines[name]
+        if isinstance(line, InputError):
+            raise line
+        return line
+
+    def query(self, names):
+        self.names |= names
+        running = {}
+        for name in sorted(self.names - set(self.lines)):
+            arguments, _ = TOOLS[name]
+            command = shlex.split(self.commands.get(name, name)) + arguments
+            shown = " ".join(shlex.quote(word) for word in command)
+            try:
+                running[name] = shown, subprocess.Popen(command, stdin=subprocess.DEVNULL, stdout=subprocess.PIPE,
+                                                        stderr=subprocess.PIPE, text=True)
+            except OSError as error:
+                self.lines[name] = InputError(f"{shown} cannot run ({error.strerror})")
+        for name, (shown, process) in running.items():
+            try:
+                output, errors = process.communicate(timeout=QUERY_TIMEOUT)
+            except subprocess.TimeoutExpired:
+                process.kill()
+                process.communicate()
+                self.lines[name] = InputError(f"{shown} gave no version line in {QUERY_TIMEOUT} s")
+                continue
+            line = output.split("\n", 1)[0].strip()
+            if process.returncode:
+                reason = (errors.strip() or output.strip()).split("\n")[0]
+                self.lines[name] = InputError(f"{shown} exited with status {process.returncode}"
+                                              + (f" ({reason})" if reason else ""))
+            elif not line:
+                self.lines[name] = InputError(f"{shown} printed no version line")
+            elif not re.fullmatch(TOOLS[name][1], line):
+                self.lines[name] = InputError(f"{shown} printed {line!r}, not a version line")
+            else:
+                self.lines[name] = line
+
+
 # Stages
 
 class Stage:
@@ -452,17 +586,37 @@ class Stage:
             raise SystemExit(f"stamps: a stage is name|outputs|reads, not {spec!r}")
         self.name = fields[0].strip()
         self.outputs = fields[1].split()
-        self.reads = [read for read in fields[2].split() if "=" not in read]
-        self.parameters = dict(read.split("=", 1) for read in fields[2].split() if "=" in read)
+        self.reads, self.kit, self.tools, self.parameters = [], [], [], {}
+        for read in fields[2].split():
+            if read.startswith("kit:"):
+                self.kit.append(read.removeprefix("kit:"))
+            elif read.startswith("tool:"):
+                self.tools.append(read.removeprefix("tool:"))
+            elif "=" in read:
+                name, value = read.split("=", 1)
+                self.parameters[name] = value
+            else:
+                self.reads.append(read)
+        for tool in self.tools:
+            if tool not in TOOLS:
+                raise SystemExit(f"stamps: {self.name} names the tool {tool}, which has no known version line")
 
 
 class Flow:
-    def __init__(self, build, settings):
+    def __init__(self, build, settings, tools):
         self.build = build
         self.folder = os.path.join(build, "stamps")
         self.settings_path = settings
         self.settings = None
         self.digests = Digests(self.folder)
+        self.kit = Kit(settings)
+        self.tools = Tools(tools)
+
+    def expect(self, stages):
+        """Kit names and tools of all the stages, read together once the first is needed."""
+        for stage in stages:
+            self.kit.names.update(stage.kit)
+            self.tools.names.update(stage.tools)
 
     def key(self, path):
         path = os.path.abspath(path)
@@ -473,6 +627,17 @@ class Flow:
 
     def in_build(self, path):
         return self.key(path).startswith("$BUILD/")
+
+    # Kit files are named from their installation's root, so that a copy of
+    # the kit elsewhere with the same content leaves every stamp as it is.
+    def kit_key(self, path):
+        path = os.path.abspath(path)
+        roots = [(variable, os.path.abspath(os.environ[variable]))
+                 for variable in ("PDK_ROOT", "FLOW_HOME") if os.environ.get(variable)]
+        for variable, root in sorted(roots, key=lambda item: -len(item[1])):
+            if path.startswith(root + os.sep):
+                return f"${variable}/" + os.path.relpath(path, root)
+        return path
 
     def scripts(self, stage):
         """The stage's Tcl scripts, with the repository's scripts that they source."""
@@ -497,7 +662,16 @@ class Flow:
         files = {}
         for path in stage.reads + scripts:
             files[self.key(path)] = self.digests(path)
-        record = {"format": FORMAT, "stage": stage.name, "files": files, "parameters": stage.parameters}
+        kit = {}
+        for name in stage.kit:
+            for path in self.kit.files(name):
+                if not os.path.isfile(path):
+                    state = "not a file" if os.path.exists(path) else "missing"
+                    raise InputError(f"{name} names {self.kit_key(path)}, which is {state}")
+                kit[self.kit_key(path)] = self.digests(path)
+        tools = {name: self.tools.line(name) for name in stage.tools}
+        record = {"format": FORMAT, "stage": stage.name, "files": files, "kit": kit, "tools": tools,
+                  "parameters": stage.parameters}
         if scripts:
             if self.settings is None:
                 self.settings = Settings(self.settings_path)
@@ -520,18 +694,31 @@ class Flow:
         try:
             with open(self.stamp_path(stage.name)) as file:
                 stamp = json.load(file)
+            if stamp.get("format") == 1 and stamp.get("stage") == stage.name:
+                return ["its stamp holds no kit or tool digests"]
             if stamp.get("format") != FORMAT or stamp.get("stage") != stage.name:
                 return ["its stamp is of another kind"]
         except FileNotFoundError:
             return ["it has no stamp"]
         except (OSError, ValueError, AttributeError):
             return ["its stamp is unreadable"]
-        record = self.record(stage)
+        try:
+            record = self.record(stage)
+        except InputError as error:
+            return [str(error)]
         reasons = []
         files = stamp.get("files", {})
         for key in sorted(set(files) | set(record["files"])):
             if files.get(key) != record["files"].get(key):
                 reasons.append(f"{key} changed")
+        kit = stamp.get("kit", {})
+        for key in sorted(set(kit) | set(record["kit"])):
+            if kit.get(key) != record["kit"].get(key):
+                reasons.append(f"{key} changed")
+        tools = stamp.get("tools", {})
+        for name in sorted(set(tools) | set(record["tools"])):
+            if tools.get(name) != record["tools"].get(name):
+                reasons.append(f"{name} is now {record['tools'].get(name)!r}, was {tools.get(name)!r}")
         if stamp.get("parameters") != record["parameters"]:
             reasons.append("its parameters changed")
         old = stamp.get("settings", {})
@@ -568,11 +755,17 @@ class Flow:
                     pending.append(stage.name)
         return [stage.name for stage in stages if stage.name in stale]
 
-    def write(self, stage, suffix=""):
-        record = self.record(stage)
+    def stamp(self, stage):
+        try:
+            record = self.record(stage)
+        except InputError as error:
+            raise SystemExit(f"stamps: {stage.name} cannot be stamped: {error}")
         record["threads"] = os.environ.get("THREADS", "")
+        return record
+
+    def write(self, name, record):
         os.makedirs(self.folder, exist_ok=True)
-        write_json(self.stamp_path(stage.name) + suffix, record)
+        write_json(self.stamp_path(name), record)
         self.digests.save()
 
 
@@ -580,6 +773,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--tool", action="append", default=[], metavar="NAME=COMMAND",
+                        help="the command that runs a tool, when not its own name")
     commands = parser.add_subparsers(dest="command", required=True)
     stale = commands.add_parser("stale", help="print the stages to run again")
     stale.add_argument("--quiet", action="store_true", help="without the reasons")
@@ -588,20 +783,31 @@ def main():
     commands.add_parser("commit", help="write a stage's stamp once it has run").add_argument("name")
     commands.add_parser("adopt", help="stamp the built stages as they stand").add_argument("stages", nargs="*")
     options = parser.parse_args()
-    flow = Flow(options.build, options.settings)
+    tools = {}
+    for tool in options.tool:
+        name, _, command = tool.partition("=")
+        if name not in TOOLS or not command.strip():
+            raise SystemExit(f"stamps: --tool {tool!r} is not a known tool with its command")
+        tools[name] = command
+    flow = Flow(options.build, options.settings, tools)
 
     if options.command == "stale":
-        print(" ".join(flow.stale([Stage(spec) for spec in options.stages], options.quiet)))
+        stages = [Stage(spec) for spec in options.stages]
+        flow.expect(stages)
+        print(" ".join(flow.stale(stages, options.quiet)))
 
     # The digests are taken before the stage runs, so that a script edited
-    # while it runs leaves the stage stale.
+    # while it runs leaves the stage stale. A stage whose kit or tools
+    # cannot be read stops here and keeps its old stamp.
     elif options.command == "begin":
         stage = Stage(options.stage)
+        flow.expect([stage])
+        record = flow.stamp(stage)
         try:
             os.remove(flow.stamp_path(stage.name))
         except FileNotFoundError:
             pass
-        flow.write(stage, ".pending")
+        flow.write(stage.name + ".pending", record)
 
     elif options.command == "commit":
         pending = flow.stamp_path(options.name) + ".pending"
@@ -610,9 +816,13 @@ def main():
         os.replace(pending, flow.stamp_path(options.name))
 
     elif options.command == "adopt":
-        for stage in map(Stage, options.stages):
-            if all(os.path.exists(path) for path in stage.outputs):
-                flow.write(stage)
+        stages = [Stage(spec) for spec in options.stages]
+        flow.expect(stages)
+        built = [stage for stage in stages if all(os.path.exists(path) for path in stage.outputs)]
+        records = {stage.name: flow.stamp(stage) for stage in built}
+        for stage in stages:
+            if stage.name in records:
+                flow.write(stage.name, records[stage.name])
                 print(f"stamps: {stage.name} stamped")
             else:
                 print(f"stamps: {stage.name} not built, left unstamped")
