@@ -110,9 +110,10 @@ What is open:
 * Fitted wire parasitics exist (`runs/parasitic_estimates.rst`) but stopped
   global-route repair at the utilization limit, so the flow keeps the
   platform's values.
-* Stamps hold no digest of what lies outside the repository (the kit, the
-  flow installation, the tools). After a change there, build from an empty
-  folder (`runs/make_stamps.rst`).
+* Stamps know a tool only by its version line, so a tool rebuilt with the
+  same line, or a changed library that it loads, goes unseen. The kit files
+  of each stage are named in the Makefiles, so a script that starts to load
+  another kit file must be named there too (`runs/make_stamps.rst`).
 
 ## Release 1.1
 
@@ -196,10 +197,11 @@ make decides by content what to redo. Each stage keeps a stamp in
 `build/caloocan_rx/stamps/` with the digests of its scripts, the constraints,
 its input database, the RTL for synthesis, and the settings that it reads,
 and runs again only when one of them changes or its stamp or output is
-missing (`runs/make_stamps.rst`). The kit, the flow installation and the
-tools are not in a stamp: after a change there, start from an empty build
-folder. `make adopt-stamps` stamps a build folder made before the stamps,
-which must match the checkout.
+missing (`runs/make_stamps.rst`). The stamp also holds the digests of the
+kit and flow installation files that the stage loads and the version lines
+of its tools, so a change of the kit or of a tool redoes the stages that
+read it and every stage after them. `make adopt-stamps` stamps a build
+folder made before the stamps, which must match the checkout.
 
 ## Layout of the repository
 
