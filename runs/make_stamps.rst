@@ -194,11 +194,11 @@ tool's form.
      - ``klayout`` and the version
      - ``klayout 0.30.12``
 
-An input that cannot be read is never left out of a stamp. The settings
-not sourcing in ``tclsh``, a name that the settings do not hold or hold
-empty, and a named file that is missing all count, and so do a tool that
-cannot start, exits with an error, prints nothing, prints a line of another
-form or takes more than 120 s. Each makes the stage stale with that reason.
+A kit file or a version line that cannot be read is never skipped. That
+covers settings that do not source in ``tclsh``, a name that the settings do
+not hold or hold empty, a named file that is missing, and a tool that cannot
+start, exits with an error, prints nothing, prints a line of another form or
+takes more than 120 s. Each makes the stage stale with that reason.
 ``stamps.py begin`` and ``adopt`` then stop with an error, so make stops
 before the stage runs and the old stamp stays. A make that needs no stage
 is not held up. With the ``openroad`` of the trials below that prints no
