@@ -7,6 +7,13 @@ synth = "build/caloocan_rx/synth.v"
 odb = "build/caloocan_rx/final.odb"
 gds = "build/caloocan_rx/final.gds"
 
+# Workload power at the typical corner: at most 130 mW, about 21% below
+# release 1.1's 164.5 mW (run rel14). A goal of the project's, not a limit
+# of the specification.
+[[goal]]
+figure = "power_mw"
+max = 130
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
