@@ -180,7 +180,8 @@ The test command is `make ci`, which `.ci/run` calls. It needs:
 * `signoff`, the project's sign-off command, which is not part of this
   repository. Only its `SIGNOFF PASS` counts as signed off.
 * Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog, KLayout,
-  and Python 3 with NumPy.
+  Python 3 with NumPy, and `tclsh` (the stamps read the kit's paths from the
+  flow settings).
 * The IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, with its SRAM macros.
 
 | Command | What it does |
