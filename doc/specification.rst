@@ -270,6 +270,393 @@ asynchronous reset drives ``clk_core`` logic. Only the sample FIFO's Gray
 pointers and single-bit levels cross ``clk_adc``, each through a two-flop
 synchronizer behind a wrapper.
 
+Bank clock gates
+----------------
+
+The four regional gates stop a whole region, but in the workload run the
+channelizer and sync regions are clocked in every cycle, and the demodulator
+and decoder regions in 40.9% of them. Most of the register power is then spent
+on the clock pins of flops that keep their value. A second level of gates, 47
+bank gates inside the regions and on the ungated branch, stops the clock of a
+register bank in every cycle in which none of its flops loads. Together they
+cover 7,580 of the block's 15,753 flops.
+
+A bank gate is the module ``bank_clock_gate``, a wrapper around one
+``sg13g2_slgcp_1`` (instance ``u_cell``). Unlike ``region_clock_gate`` it has
+no enable flop. The enable is computed within the cycle from registered state,
+and the cell's latch holds it while the clock is high. Every gated register
+keeps its own load condition in the RTL, and the enable is 1 whenever any of
+those conditions is. The gate therefore removes only edges at which no flop of
+the bank would take a new value, and the gated design equals the ungated RTL
+at every register in every cycle.
+
+.. list-table:: Ports of bank_clock_gate
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Use
+   * - clk
+     - input
+     - the region's clock, or ``clk_core`` on the ungated branch
+   * - enable
+     - input
+     - 1 in a cycle in which any flop of the bank loads, to ``GATE``
+   * - test_mode
+     - input
+     - the ``test_mode`` pin, to ``SCE``
+   * - gated_clk
+     - output
+     - the bank's clock, from ``GCLK``
+
+.. list-table:: Gated banks
+   :header-rows: 1
+   :widths: 12 26 8 24 20 10
+
+   * - Unit
+     - Registers
+     - Flops
+     - Gate instance
+     - Enable
+     - Load share
+   * - u_sync
+     - ``average_real``, ``average_imag``, ``average_power``, ``run``,
+       ``entry_real``, ``entry_imag`` and the ``detect_frequency`` field of
+       channel ``c``
+     - 16 x 145
+     - ``g_channel[c].u_cg_channel``
+     - ``write_select[c]`` (which covers ``entry_select[c]``), or
+       ``cordic_done`` with ``cordic_channel`` = ``c``
+     - 0.27%
+   * - u_sync.u_queue
+     - ``entries[i]``
+     - 12 x 69
+     - ``g_entry[i].u_cg_entry``
+     - ``push`` with ``write_index`` = ``i``
+     - 0.36%
+   * - u_scheduler
+     - ready queue: ``entry_valid``, ``entry_ready``, ``entry_dead``,
+       ``entry_slot``, ``entry_channel``, ``entry_tag``
+     - 384
+     - ``u_cg_queue``
+     - ``remove``, ``symbol_accept``, ``drop_go`` or ``sig_accept``
+     - 0.30%
+   * - u_scheduler
+     - ``remaining``, ``channel_mcs``
+     - 192
+     - ``u_cg_table``
+     - ``sig_accept`` or ``start_data``
+     - 0.08%
+   * - u_mac_out
+     - ``fifo_data``, ``fifo_channel``, ``fifo_last``, ``fifo_status``
+     - 320
+     - ``u_cg_fifo``
+     - ``push``
+     - 0.24%
+   * - u_ring_writer
+     - ``grid_mode``, ``slot``, ``position``, ``step``, ``remaining``,
+       ``count_known``
+     - 400
+     - ``u_cg_channels``
+     - ``held_restart``, or any bit of ``sample_select``, ``stop_select``,
+       ``count_select`` or ``detect_select``
+     - 11.1%
+   * - u_channelizer.u_transform
+     - ``buffer_real``, ``buffer_imag``
+     - 544
+     - ``u_cg_branches``
+     - ``branch_valid``
+     - 11.1%
+   * - u_channelizer.u_transform.u_fft
+     - ``bank_real[b]``, ``bank_imag[b]``, words ``4g`` to ``4g + 3``
+     - 4 x 144
+     - ``g_write[b].g_group[g].u_cg_group``
+     - ``write_enable`` of bank ``b`` with ``write_word / 4`` = ``g``
+     - 13.9%
+   * - u_soft_buffer
+     - ``write_bank``
+     - 432
+     - ``u_cg_write``
+     - any bit of ``write``
+     - 12.9%
+   * - u_soft_buffer
+     - ``read_data``
+     - 432
+     - ``u_cg_read``
+     - ``swap``
+     - 0.38%
+   * - u_demod.u_fft
+     - ``bank_real[b]``, ``bank_imag[b]``, words ``4g`` to ``4g + 3``
+     - 8 x 144
+     - ``g_write[b].g_group[g].u_cg_group``
+     - as for the channelizer's FFT
+     - 8.7%
+
+Flops are counted after a generic synthesis of the RTL of 1d98701 (release
+run rel14) with Yosys, before mapping, which gives 15,753 flops in all. The
+load share is the share of the gate's own clock cycles in which the enable is
+1, in the testbench's workload run on the same RTL (Verilator, 164,019
+``clk_core`` cycles, of which the demodulator and decoder regions were clocked
+in 67,083). A monitor compiled beside the testbench counted the cycles. It is
+not part of the repository. With every channel in search, the sync shares
+would rise to one cycle in 144 for each channel (0.69%) and 0.93% for each
+queue entry. Every enable in the table is formed from flops, of its own unit
+or of the units and registers that feed it, a few gate levels away, so it
+settles early in the cycle.
+
+The banks are unit-level groups, large enough that a gate costs under 1% of
+what it saves. A finer split pays only where a whole-unit gate would be open
+often. One gate per sync channel saves 0.45 mW more than one gate for all
+sixteen, and the FFT memories are split into groups of four words because a
+whole bank is written on 28% (channelizer) and 35% (demodulator) of the
+cycles. The ring writer's channel state loads in one cycle in nine. Sixteen
+per-channel gates there would save only 0.16 mW more than one, so one gate
+covers it.
+
+The same monitor checked the enables against the ungated RTL in all twelve
+bench runs. No bank changed after a cycle in which its enable was 0 (outside
+``rst_core_n``), and no enable was 1 while ``rst_core_n`` was asserted. A trial
+with two enables cut short, the scheduler queue's without ``symbol_accept``
+and the ring writer's without ``held_restart``, was caught in the workload run
+(240 changes) and the ``reset_adc`` run (1 change).
+
+Placement in the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+A bank gate sits in the clock tree of its unit's region, behind the region's
+gate. The sync unit's gates are behind ``u_cg_sync``, the ring writer's and
+the channelizer's behind ``u_cg_chan``, and the soft buffer's and the
+demodulator's behind ``u_cg_demod``. The scheduler and the MAC output are on
+the ungated branch, and so are their bank gates. The gate is placed among its
+flops and drives one ``sg13g2_buf_8`` that roots the bank's own tree, because
+the cell is weak (the regional gates have their inverter pair for the same
+reason). With at most eight loads a buffer, the largest bank (544 flops) has
+four stages below its gate. The clock tree is built on every bank gate's
+output, and a bank's flops are balanced with the rest of their region through
+the gate. ``test_mode`` reaches every ``SCE`` pin.
+
+Power
+~~~~~
+
+The kit's typical Liberty gives 5.58 uW for an ``sg13g2_sdfrbpq_1`` whose clock
+pin toggles at 144 MHz while D and Q are steady (OpenSTA). This is nearly all
+of rel14's sequential power. The 5,723 flops of the demodulator and decoder
+regions are clocked on 40.9% of the workload's cycles and the other 10,030 on
+every cycle, and 5.58 uW x (10,030 + 0.409 x 5,723) = 69.0 mW, against the
+70.4 mW that sign-off reported.
+
+A gate costs 4.5 uW while its clock runs: 3.4 uW inside the cell with the
+latch closed, 0.6 uW for its clock pin on the tree and an estimated 0.5 uW for
+the enable logic. In a cycle in which it is open it costs 26.5 uW more, 5.5 uW
+inside the cell and 21 uW for the ``sg13g2_buf_8`` behind it driving 50 fF. That
+buffer takes the place of a tree buffer that the bank had anyway, so the cost
+is overstated. With ``c`` the share of cycles in which the region is clocked
+and ``s`` the load share, a bank saves::
+
+   flops x 5.58 uW x c x (1 - s)  -  gates x c x (4.5 uW + 26.5 uW x s)
+
+.. list-table:: Expected saving in the workload run, typical corner
+   :header-rows: 1
+
+   * - Bank
+     - Flops
+     - c
+     - s
+     - Clock pins now (mW)
+     - Saved (mW)
+     - Gates (mW)
+     - Net (mW)
+   * - sync channels (16 gates)
+     - 2,320
+     - 1
+     - 0.27%
+     - 12.95
+     - 12.91
+     - 0.073
+     - 12.84
+   * - sync queue entries (12 gates)
+     - 828
+     - 1
+     - 0.36%
+     - 4.62
+     - 4.60
+     - 0.055
+     - 4.55
+   * - scheduler ready queue
+     - 384
+     - 1
+     - 0.30%
+     - 2.14
+     - 2.14
+     - 0.005
+     - 2.13
+   * - scheduler channel table
+     - 192
+     - 1
+     - 0.08%
+     - 1.07
+     - 1.07
+     - 0.005
+     - 1.07
+   * - MAC FIFO
+     - 320
+     - 1
+     - 0.24%
+     - 1.79
+     - 1.78
+     - 0.005
+     - 1.78
+   * - ring writer channel state
+     - 400
+     - 1
+     - 11.1%
+     - 2.23
+     - 1.98
+     - 0.007
+     - 1.98
+   * - channelizer branch buffer
+     - 544
+     - 1
+     - 11.1%
+     - 3.04
+     - 2.70
+     - 0.007
+     - 2.69
+   * - channelizer FFT (4 gates)
+     - 576
+     - 1
+     - 13.9%
+     - 3.21
+     - 2.77
+     - 0.033
+     - 2.74
+   * - soft buffer write bank
+     - 432
+     - 0.409
+     - 12.9%
+     - 0.99
+     - 0.86
+     - 0.003
+     - 0.86
+   * - soft buffer read bank
+     - 432
+     - 0.409
+     - 0.38%
+     - 0.99
+     - 0.98
+     - 0.002
+     - 0.98
+   * - demodulator FFT (8 gates)
+     - 1,152
+     - 0.409
+     - 8.7%
+     - 2.63
+     - 2.40
+     - 0.022
+     - 2.38
+   * - total (47 gates)
+     - 7,580
+     -
+     -
+     - 35.65
+     - 34.20
+     - 0.217
+     - 33.98
+
+For example, the sync channels save 2,320 x 5.58 uW x (1 - 0.0027) = 12.91 mW,
+and their gates cost 16 x (4.5 + 26.5 x 0.0027) uW = 0.073 mW. In all, the bank
+gates should take about 34 mW off the 164.5 mW of rel14's workload at the
+typical corner, about a fifth, and the sequential power from 70.4 to about
+36 mW. The tree buffers behind a closed gate stop as well, which is not
+counted. These figures are estimates from the Liberty and the RTL's load
+shares. No power run has been made on a gated netlist.
+
+The decoder's path metrics (512 flops) and overlap values (320) are left on
+the plain tree. They load on 37% and 34% of the decoder's cycles and would
+save about 1.2 mW together, and the metrics close the add-compare-select
+recursion in one cycle, where we want no change to the tree. The MAC output's
+port flops stay on their early tap for the output budget. The sync unit's
+arrival register loads in every cycle in the RTL, so a gate there would change
+its value in idle cycles.
+
+Worked cases
+~~~~~~~~~~~~
+
+Enable timing at the slow corner
+   The cell latches the enable at the rising edge of its own clock pin, which
+   leads the bank's flops by the gate and the stages below it. At the slow
+   corner the gate driving one ``sg13g2_buf_8`` takes 0.26 ns and an
+   ``sg13g2_buf_8`` stage 0.16 ns (OpenSTA on the kit's slow Liberty, 10 fF of
+   wire on each net). A gate with four stages below it therefore leads by about
+   0.9 ns, and the budget for the lead is 1.0 ns. The enable's launch flops may
+   arrive up to 0.6 ns after the bank's flops (the skew limit). The enable logic
+   then has 6.944 - 0.208 (uncertainty) - 0.6 (skew) - 1.0 (lead) - 0.16 (setup
+   of ``GATE``) - 0.36 (clock to Q) - 0.25 (the 5% derate on both clock paths) =
+   4.4 ns. The deepest enable is the scheduler queue's, whose removal term waits
+   on the ORs of the pending drops and aborts. It is about nine gate levels,
+   under 2.5 ns by estimate. The check is the clock-gating setup check at
+   ``GATE``. Hold there is timed at the fast corner like any other endpoint, and
+   is helped by the lead.
+
+A region wakes
+   The regional gate opens within four cycles of the wake request (see
+   Scheduler). While the region is stopped, the bank gate's clock pin is low
+   and its latch follows the enable, which is computed from registered state
+   and so does not move. The first edge through the
+   regional gate finds the enable settled, and the bank loads in that cycle
+   exactly when the ungated design would. A bank gate has no enable flop, so
+   it adds no cycle, and the region still clocks within four cycles.
+
+Scan shift
+   With ``test_mode`` and ``scan_enable`` at 1, every gate, regional or bank,
+   has ``SCE`` at 1 and passes every shift edge, so every flop of a chain
+   shifts. The enables play no part, and ``test_mode`` is a case value in the
+   ``shift`` constraints, so no enable path is timed there. The scan shift
+   simulation through every chain is the check for this once the gates are
+   in the netlist.
+
+Each reset alone, in mid-traffic
+   ``rst_core_n`` clears every ``clk_core`` flop that has a reset, among them
+   the valid and state flops that qualify every enable, so every bank gate stays
+   closed while it is asserted. Registers of a bank with an asynchronous reset
+   clear without a clock, and those without one keep their value, as in the
+   ungated RTL, where the same enables are 0. ``rst_cfg_n`` does not reach any
+   enable, since no enable uses a ``clk_cfg`` flop and ``CONTROL`` keeps its
+   value. ``rst_adc_n`` alone restarts the channelizer and returns every channel
+   to search. The restart reaches the ring writer as ``held_restart``, which is
+   in its enable, empties the sync queue by its pointers only, so no entry gate
+   opens, and drops the symbols queued for busy channels through ``drop_go``,
+   which is in the scheduler queue's enable. In every cycle in which a gate is open, its flops
+   see the same edge and the same data as in the ungated design, so a bank
+   neither misses a load nor makes an extra one. The ``reset_core``,
+   ``reset_cfg``, ``reset_adc`` and ``reset_min`` bench runs, all with traffic,
+   were among the twelve runs checked above.
+
+Gated share
+   A bank gate adds no flop and moves no flop off a regional gate. rel14 had
+   13,255 of 15,350 ``clk_core`` flops (86.4%) behind a regional gate, and the
+   bank gates leave these figures as they are. The 896 flops of the scheduler
+   and MAC banks sit behind a bank gate on the ungated branch. They count as
+   ungated for the 85% target, which counts regional gates.
+
+Clock trunk report
+   The bank gates are inside the region trees, not on the trunk. The 0.25 ns
+   window is for the clock pins of the four regional gates (0.000 ns in
+   rel14), and the bank gates are not in it. Insertion delay and skew are
+   still read at the flops, each flop in the group of the regional gate
+   above it, and the scheduler and MAC banks in the ungated group. A bank's
+   flops arrive through its gate, which takes about 0.09 ns more than the
+   buffer stage that it replaces. rel14 had 0.167 ns of insertion margin and
+   0.001 ns of skew margin, so the tree must balance through the bank gates
+   from its first build, and the skew is the main risk of this change.
+
+The clock tree script, the trunk report and the gated-share count stop today
+at a gate behind another gate. They must walk through a bank gate to the
+regional gate above it. The unit co-simulation builds units alone, and those
+that hold bank gates need a model of the cell. Once the gates are in the RTL,
+the twelve bench runs are repeated on it, and a run of the gated and ungated
+RTL side by side compares every register in every cycle.
+
 Resets
 ------
 
