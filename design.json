@@ -6,6 +6,7 @@
     "rtl/acs_best_state.sv",
     "rtl/acs_unit.sv",
     "rtl/axi_slave.sv",
+    "rtl/bank_clock_gate.sv",
     "rtl/cfg_bridge.sv",
     "rtl/channelizer.sv",
     "rtl/channelizer_filter.sv",

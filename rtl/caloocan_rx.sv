@@ -194,6 +194,7 @@ module caloocan_rx #(
   channelizer u_channelizer (
     .clk(chan_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .fifo_valid(fifo_valid),
     .fifo_data(fifo_data),
     .fifo_pop(fifo_pop),
@@ -262,6 +263,7 @@ module caloocan_rx #(
   ring_writer u_ring_writer (
     .clk(chan_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(chan_out_valid),
     .in_channel(chan_out_channel),
     .in_sample(chan_out_sample),
@@ -357,6 +359,7 @@ module caloocan_rx #(
   sync_detector u_sync (
     .clk(sync_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .lag_valid(lag_valid),
     .lag_channel(lag_channel),
     .lag_current(lag_current),
@@ -527,6 +530,7 @@ module caloocan_rx #(
   demodulator u_demod (
     .clk(demod_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .start(demod_start),
     .channel(demod_channel),
     .slot(demod_slot),
@@ -566,6 +570,7 @@ module caloocan_rx #(
   soft_buffer u_soft_buffer (
     .clk(demod_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .swap(soft_swap),
     .write(soft_write),
     .index(soft_index),
@@ -654,6 +659,7 @@ module caloocan_rx #(
   mac_output u_mac_out (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .dec_enable(dec_enable),
     .word_valid(word_valid),
     .word_ready(word_ready),

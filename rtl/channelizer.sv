@@ -7,6 +7,7 @@
 module channelizer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // sample FIFO
   input  logic        fifo_valid,
@@ -265,6 +266,7 @@ module channelizer (
   channelizer_transform u_transform (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .abort(abort),
     .invalidate(restart_next),
     .branch_valid(branch_valid),

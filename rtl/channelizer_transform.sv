@@ -8,6 +8,7 @@
 module channelizer_transform (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               abort,
   input  logic               invalidate,
 
@@ -86,8 +87,16 @@ module channelizer_transform (
   logic signed [17:0] buffer_imag [16];
   logic               buffer_full;
   logic               buffer_ok;
+  logic               buffer_clock;
 
-  always_ff @(posedge clk) begin
+  bank_clock_gate u_cg_branches (
+    .clk(clk),
+    .enable(branch_valid),
+    .test_mode(test_mode),
+    .gated_clk(buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock) begin
     if (branch_valid) begin
       buffer_real[branch_index] <= branch_real;
       buffer_imag[branch_index] <= branch_imag;
@@ -116,6 +125,7 @@ module channelizer_transform (
   ) u_fft (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .load(product_valid),
     .load_index(load_index),
     .load_real(WIDTH'(product_imag)),

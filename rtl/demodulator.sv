@@ -34,6 +34,7 @@ module demodulator
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         start,
   input  logic [3:0]   channel,
@@ -224,6 +225,7 @@ module demodulator
   ) u_fft (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .load(fft_load),
     .load_index(fft_load_index),
     .load_real(fft_load_real),

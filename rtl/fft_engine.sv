@@ -13,6 +13,7 @@ module fft_engine #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_mode,
 
   // load, natural sample order, only while idle
   input  logic                              load,
@@ -351,8 +352,18 @@ module fft_engine #(
 
   // bank writes, the butterfly's pair or a loaded sample
   logic [INDEX_BITS-1:0] load_position;
+  logic [1:0]            bank_write;
+  logic                  memory_clock;
 
   assign load_position = bit_reverse(load_index);
+
+  // One gate covers both banks, which synthesis takes as one array.
+  bank_clock_gate u_cg_memory (
+    .clk(clk),
+    .enable(|bank_write),
+    .test_mode(test_mode),
+    .gated_clk(memory_clock)
+  );
 
   for (genvar b = 0; b < 2; b++) begin : g_write
     logic                    write_enable;
@@ -378,7 +389,9 @@ module fft_engine #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    assign bank_write[b] = write_enable;
+
+    always_ff @(posedge memory_clock) begin
       for (int i = 0; i < DEPTH; i++) begin
         if (write_enable && write_word == (INDEX_BITS - 1)'(i)) begin
           bank_real[b][i] <= write_real;

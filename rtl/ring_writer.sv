@@ -7,6 +7,7 @@
 module ring_writer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // channelizer output
   input  logic         in_valid,
@@ -365,7 +366,21 @@ module ring_writer (
   assign detect_base_slot = sample_here_detect ? next_slot : stored_detect_slot;
   assign detect_free_slot = held_kept[{held_detect_channel, detect_base_slot}] ? ~detect_base_slot : detect_base_slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate covers every channel's state, which loads in about one cycle in
+  // nine. Every branch of the update below needs one of these terms.
+  logic state_load;
+  logic state_clock;
+
+  assign state_load = held_restart || (|sample_select) || (|stop_select) || (|count_select) || (|detect_select);
+
+  bank_clock_gate u_cg_channels (
+    .clk(clk),
+    .enable(state_load),
+    .test_mode(test_mode),
+    .gated_clk(state_clock)
+  );
+
+  always_ff @(posedge state_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         grid_mode[c] <= 1'b0;

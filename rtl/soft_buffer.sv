@@ -6,6 +6,7 @@
 module soft_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         swap,
   input  logic [5:0]   write,
   input  logic [47:0]  index,
@@ -35,7 +36,16 @@ module soft_buffer (
   end
 
   // write bank
-  always_ff @(posedge clk) begin
+  logic write_clock;
+
+  bank_clock_gate u_cg_write (
+    .clk(clk),
+    .enable(|write),
+    .test_mode(test_mode),
+    .gated_clk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     for (int i = 0; i < VALUES; i++) begin
       for (int p = 0; p < PORTS; p++) begin
         if (row_hit[p][i / 8] && column_hit[p][i % 8]) begin
@@ -46,7 +56,16 @@ module soft_buffer (
   end
 
   // read bank
-  always_ff @(posedge clk) begin
+  logic read_clock;
+
+  bank_clock_gate u_cg_read (
+    .clk(clk),
+    .enable(swap),
+    .test_mode(test_mode),
+    .gated_clk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (swap) begin
       for (int i = 0; i < VALUES; i++) begin
         read_data[3*i +: 3] <= write_bank[i];

@@ -7,6 +7,7 @@
 module sync_detector (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         lag_valid,
   input  logic [3:0]   lag_channel,
   input  logic [31:0]  lag_current,
@@ -63,6 +64,7 @@ module sync_detector (
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .flush(restart),
     .push(arrival_valid),
     .push_data(arrival_data),
@@ -386,21 +388,6 @@ module sync_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (write_select[c]) begin
-        average_real[c] <= test_real;
-        average_imag[c] <= test_imag;
-        average_power[c] <= test_power;
-        run[c] <= write_run;
-      end
-      if (entry_select[c]) begin
-        entry_real[c] <= test_real;
-        entry_imag[c] <= test_imag;
-      end
-    end
-  end
-
   // shared CORDIC, lowest pending channel first, chosen a cycle ahead
   logic        cordic_choose;
   logic        cordic_take;
@@ -509,13 +496,67 @@ module sync_detector (
       detect_valid <= 1'b0;
       detect_channel <= 4'd0;
       detect_grid <= 16'd0;
-      detect_frequency <= '0;
     end else begin
       detect_valid <= detection && !restart;
       if (detection) begin
         detect_channel <= test_channel;
         detect_grid <= drop_grid;
       end
+    end
+  end
+
+  // Channel state, kept C and frequency, each behind a gate of its own. A
+  // gate covers every channel, because an array written under several clocks
+  // is not mapped to flops by synthesis.
+  logic state_clock;
+  logic entry_clock;
+  logic frequency_clock;
+
+  bank_clock_gate u_cg_state (
+    .clk(clk),
+    .enable(|write_select),
+    .test_mode(test_mode),
+    .gated_clk(state_clock)
+  );
+
+  bank_clock_gate u_cg_entries (
+    .clk(clk),
+    .enable(|entry_select),
+    .test_mode(test_mode),
+    .gated_clk(entry_clock)
+  );
+
+  bank_clock_gate u_cg_frequency (
+    .clk(clk),
+    .enable(cordic_done),
+    .test_mode(test_mode),
+    .gated_clk(frequency_clock)
+  );
+
+  always_ff @(posedge state_clock) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (write_select[c]) begin
+        average_real[c] <= test_real;
+        average_imag[c] <= test_imag;
+        average_power[c] <= test_power;
+        run[c] <= write_run;
+      end
+    end
+  end
+
+  always_ff @(posedge entry_clock) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (entry_select[c]) begin
+        entry_real[c] <= test_real;
+        entry_imag[c] <= test_imag;
+      end
+    end
+  end
+
+  always_ff @(posedge frequency_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_frequency <= '0;
+    end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         if (cordic_done && cordic_channel == 4'(c)) begin
           detect_frequency[16*c +: 16] <= cordic_angle_value >>> 3;

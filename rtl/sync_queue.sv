@@ -5,6 +5,7 @@ module sync_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -49,7 +50,16 @@ module sync_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic entry_clock;
+
+  bank_clock_gate u_cg_entries (
+    .clk(clk),
+    .enable(push),
+    .test_mode(test_mode),
+    .gated_clk(entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
     if (push) begin
       entries[write_index] <= push_data;
     end

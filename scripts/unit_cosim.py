@@ -15,6 +15,11 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
+# The kit's Verilog model of the clock gate times its pins in a specify block,
+# which Verilator leaves out, so both sides of a unit with bank gates take
+# this functional one.
+CLOCK_GATE_MODEL = os.path.join(ROOT, "scripts", "models", "sg13g2_slgcp_1.sv")
+
 # Outputs that only matter while a strobe is high: the estimate word is written
 # only with est_enable and est_write, and holds an unknown bit otherwise.
 QUALIFIERS = {
@@ -121,7 +126,7 @@ def check_unit(unit, build, cycles, seed, rtl_files, fault):
 
     with open(os.path.join(folder, "unit_cosim.sv"), "w") as handle:
         handle.write(bench(unit, ports, cycles, seed))
-    sources = [os.path.join(ROOT, name) for name in rtl_files]
+    sources = [os.path.join(ROOT, name) for name in rtl_files] + [CLOCK_GATE_MODEL]
     run(["verilator", "--binary", "--timing", "--no-assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-UNOPTFLAT", "-Wno-MODDUP", "--top-module", "unit_cosim", "-o", "cosim",
          "unit_cosim.sv", "flat.v"] + sources,
