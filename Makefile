@@ -27,12 +27,13 @@ ci-function:
 ci-early: $(BUILD)/place_detail.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place_detail.odb
 
-ci: ci-model ci-function four-state four-state-fault ci-unit-cosim unit-cosim-fault ci-flow ci-early
+ci: ci-model ci-function four-state four-state-fault bank-gates bank-gates-fault ci-unit-cosim unit-cosim-fault \
+  ci-flow ci-early
 
 # Sign-off: the signoff command on the final database, then the project's
 # own checks, each with its run on a bad input, and the hand-off views.
 # Every one runs, and the target fails if any of them failed.
-OWN_CHECKS := four-state four-state-fault unit-cosim unit-cosim-fault four-state-netlist \
+OWN_CHECKS := four-state four-state-fault bank-gates bank-gates-fault unit-cosim unit-cosim-fault four-state-netlist \
   scan-shift scan-shift-fault trunk-report gated-share clock-faults views views-faults
 
 # make -n runs this recipe for its $(MAKE) calls, and with it the sign-off
@@ -70,6 +71,19 @@ four-state-fault:
 
 four-state-netlist: $(BUILD)/final.v
 	$(PYTHON) scripts/four_state.py --work $(BUILD)/four_state_netlist --netlist $(BUILD)/final.v
+
+# Bank gate enables on the RTL: every bench run with the gates open and a
+# watch on each bank. The fault trial leaves detections out of the ring
+# writer's enable, which the workload run must catch.
+.PHONY: bank-gates bank-gates-fault
+bank-gates:
+	$(PYTHON) scripts/bank_gates.py --work $(BUILD)/bank_gates
+
+bank-gates-fault:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/bank_gates.py --work $(BUILD)/bank_gates_fault --fault ring_detect --runs workload \
+	  > $(BUILD)/bank_gates_fault.log 2>&1; then echo "bank gate fault: not caught"; exit 1; fi
+	@grep '^bank_gates: FAIL workload: .*u_ring_writer.u_watch_grid_mode changed' $(BUILD)/bank_gates_fault.log
 
 # Units synthesized alone and run against their RTL on random inputs. The
 # fault trial synthesizes the add-compare-select array with peepopt, whose
