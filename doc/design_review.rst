@@ -7,7 +7,8 @@ area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. A second
 review of the plan followed. Each finding below has its failing case, its
 severity, the fix (or the reason for none) and the test or run that covers it.
-The last group lists faults found while the design was being built.
+The third group lists faults found while the design was being built, and the
+last one the review of the bank clock gates that came after release 1.1.
 
 Bench runs are the ``+test=`` runs of the top-level testbench. A finding whose
 test is not yet passing is listed in ``tb/pending`` or ``signoff/pending``.
@@ -229,3 +230,112 @@ Found during design
      - medium
      - Abort words are sent at a slot boundary, when the decoder is idle.
      - ``tx_active`` and ``tx_sweep`` runs
+
+Bank clock gates
+================
+
+The plan for bank clock gates behind the regional gates was reviewed before
+the RTL change. The review recomputed its budgets and tables, which held, and
+worked the cases below. B9 was found while the gates were put into the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A bank gate takes about 0.10 ns more than the buffer stage it
+       replaces, and a whole 0.26 ns stage where the buffer above it also
+       drives other branches. rel14 had 0.001 ns of skew margin and 0.167 ns
+       of insertion margin, so a gated bank among the latest sinks takes skew
+       to about 0.86 ns and insertion to 3.09 ns until the tree rebalances.
+     - high
+     - The clock tree is built through the bank gates and balances each
+       bank with the rest of its region. The gates cover whole arrays (B9),
+       eleven in place of the 47 planned. Skew is read over every
+       ``clk_core`` sink and against the ``clk_cfg`` sinks.
+     - a trial clock tree with the gates in, then the release run
+       (insertion and skew at the slow corner, hold at the fast one)
+   * - B2
+     - In scan capture ``test_mode`` is 1, so every bank gate is open. No
+       pattern observes the ``GATE`` pins, the latches or the enable logic,
+       and a ``GATE`` pin stuck at 0 on ``u_mac_out.u_cg_fifo`` stops every
+       FIFO load yet passes every scan test.
+     - medium
+     - ``SCE`` stays on ``test_mode``, as the scan rule of the specification
+       (Modes) requires. The specification records the gap under Bank clock
+       gates.
+     - none, a known test gap; the scan shift simulation covers shift
+   * - B3
+     - The plan's enable check skipped the cycles of ``rst_core_n``. A bank
+       register with a synchronous reset would keep its value behind the
+       closed gate while the ungated RTL clears it, and the check could not
+       see it.
+     - medium
+     - Every gated register has an asynchronous reset or none, and a
+       synchronous term must be in the enable (the ring writer's
+       ``held_restart`` is). Each bank was checked against the rule. The
+       enable check compares through reset.
+     - bank gate check in the ``reset_core``, ``reset_cfg``, ``reset_adc``
+       and ``reset_min`` runs
+   * - B4
+     - The testbench checks the ports only, and the plan's register-level
+       check was not in the project. A missed load that changes one register
+       once (the ring writer without ``held_restart`` in ``reset_adc``) may
+       never reach a port.
+     - medium
+     - ``make bank-gates`` runs every bench run with the gates open and a
+       watch on each gated register, in CI and in ``make signoff``. Its fault
+       trial leaves ``detect_select`` out of the ring writer's enable.
+     - ``bank-gates`` on all twelve runs, ``bank-gates-fault`` in the
+       ``workload`` run
+   * - B5
+     - A mutant that forces an enable to 1 or adds a term to it survives
+       every run.
+     - low
+     - The specification states that such mutants are equivalent, because
+       every register keeps its own load condition. A mutant that drops a
+       term is caught by the bank gate check.
+     - sign-off mutant run on the gated RTL (a9f2407: 26 of 30 and 17 of 20,
+       none of them on a bank gate's enable)
+   * - B6
+     - The requirements speak of the ungated scheduler and of enables from
+       scheduler flops, but the plan gated the scheduler's ready queue and
+       channel table (576 flops).
+     - low
+     - The scheduler stays ungated. Its two gates and 3.2 mW of the estimate
+       are gone from the tables and totals.
+     - review only
+   * - B7
+     - The power model clocks the 403 ``clk_cfg`` and ``clk_adc`` flops at
+       144 MHz. Counted per clock the baseline is 67.0 to 67.9 mW, not
+       69.0 mW.
+     - low
+     - Noted in the specification. No bank gate is on those clocks, so the
+       saving is not affected.
+     - the power check of the first gated sign-off run
+   * - B8
+     - The trunk report lists only the four regional gates, so the lead of a
+       bank gate over its flops, which the 1.0 ns lead budget rests on, is
+       never reported.
+     - low
+     - The trunk report will list each bank gate's clock arrival and its
+       lead over its flops.
+     - the trunk report of the first gated tree
+   * - B9
+     - With a gate for each sync channel, queue entry and group of FFT
+       words, one array is written under several clocks. Yosys maps such an
+       array to flops only when all its writes share a clock, so synthesis
+       left it as a memory cell, and sign-off's mutant proofs could not model
+       the design. Splitting the arrays would rename registers that sign-off
+       pairs by name.
+     - high
+     - One gate covers whole arrays, with separate gates where a unit's
+       arrays load under different conditions (the sync unit's state, kept C
+       and frequency). The finer split would have saved about 1.8 mW more.
+     - ``make synth`` on a9f2407 (its 15,740 flops have the names of rel14's
+       netlist), the sign-off mutant run on a9f2407

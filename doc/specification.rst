@@ -275,20 +275,23 @@ Bank clock gates
 
 The four regional gates stop a whole region, but in the workload run the
 channelizer and sync regions are clocked in every cycle, and the demodulator
-and decoder regions in 40.9% of them. Most of the register power is then spent
-on the clock pins of flops that keep their value. A second level of gates, 47
-bank gates inside the regions and on the ungated branch, stops the clock of a
-register bank in every cycle in which none of its flops loads. Together they
-cover 7,580 of the block's 15,753 flops.
+and decoder regions in 40.9% of them. Most of the register power is spent on
+the clock pins of flops that keep their value: in the workload power breakdown
+of release run rel14, 65.2 mW of the registers' 70.4 mW is clock-pin power,
+and the sync unit, whose banks load on 1.7% of the cycles, spends 24.2 mW of
+it. A second level of eleven bank gates therefore sits inside the regions and
+on the ungated branch. Each one stops the clock of a register bank in every
+cycle in which none of its flops loads. Together they cover 7,004 of the
+block's 15,753 flops.
 
 A bank gate is the module ``bank_clock_gate``, a wrapper around one
 ``sg13g2_slgcp_1`` (instance ``u_cell``). Unlike ``region_clock_gate`` it has
 no enable flop. The enable is computed within the cycle from registered state,
 and the cell's latch holds it while the clock is high. Every gated register
-keeps its own load condition in the RTL, and the enable is 1 whenever any of
-those conditions is. The gate therefore removes only edges at which no flop of
-the bank would take a new value, and the gated design equals the ungated RTL
-at every register in every cycle.
+keeps its own load condition in its ``always_ff``, and the enable is 1
+whenever any of those conditions is. The gate therefore removes only edges at
+which no flop of the bank would take a new value, and the gated design equals
+the ungated RTL at every register in every cycle.
 
 .. list-table:: Ports of bank_clock_gate
    :header-rows: 1
@@ -311,42 +314,38 @@ at every register in every cycle.
 
 .. list-table:: Gated banks
    :header-rows: 1
-   :widths: 12 26 8 24 20 10
+   :widths: 16 26 7 14 27 10
 
    * - Unit
      - Registers
      - Flops
-     - Gate instance
+     - Gate
      - Enable
      - Load share
    * - u_sync
-     - ``average_real``, ``average_imag``, ``average_power``, ``run``,
-       ``entry_real``, ``entry_imag`` and the ``detect_frequency`` field of
-       channel ``c``
-     - 16 x 145
-     - ``g_channel[c].u_cg_channel``
-     - ``write_select[c]`` (which covers ``entry_select[c]``), or
-       ``cordic_done`` with ``cordic_channel`` = ``c``
-     - 0.27%
+     - ``average_real``, ``average_imag``, ``average_power``, ``run``
+     - 1,312
+     - ``u_cg_state``
+     - any bit of ``write_select``
+     - 4.28%
+   * - u_sync
+     - ``entry_real``, ``entry_imag``
+     - 800
+     - ``u_cg_entries``
+     - any bit of ``entry_select``
+     - 0.01%
+   * - u_sync
+     - ``detect_frequency``
+     - 208
+     - ``u_cg_frequency``
+     - ``cordic_done``
+     - 0.01%
    * - u_sync.u_queue
-     - ``entries[i]``
-     - 12 x 69
-     - ``g_entry[i].u_cg_entry``
-     - ``push`` with ``write_index`` = ``i``
-     - 0.36%
-   * - u_scheduler
-     - ready queue: ``entry_valid``, ``entry_ready``, ``entry_dead``,
-       ``entry_slot``, ``entry_channel``, ``entry_tag``
-     - 384
-     - ``u_cg_queue``
-     - ``remove``, ``symbol_accept``, ``drop_go`` or ``sig_accept``
-     - 0.30%
-   * - u_scheduler
-     - ``remaining``, ``channel_mcs``
-     - 192
-     - ``u_cg_table``
-     - ``sig_accept`` or ``start_data``
-     - 0.08%
+     - ``entries``
+     - 828
+     - ``u_cg_entries``
+     - ``push``
+     - 4.29%
    * - u_mac_out
      - ``fifo_data``, ``fifo_channel``, ``fifo_last``, ``fifo_status``
      - 320
@@ -360,25 +359,25 @@ at every register in every cycle.
      - ``u_cg_channels``
      - ``held_restart``, or any bit of ``sample_select``, ``stop_select``,
        ``count_select`` or ``detect_select``
-     - 11.1%
+     - 11.10%
    * - u_channelizer.u_transform
      - ``buffer_real``, ``buffer_imag``
      - 544
      - ``u_cg_branches``
      - ``branch_valid``
-     - 11.1%
+     - 11.09%
    * - u_channelizer.u_transform.u_fft
-     - ``bank_real[b]``, ``bank_imag[b]``, words ``4g`` to ``4g + 3``
-     - 4 x 144
-     - ``g_write[b].g_group[g].u_cg_group``
-     - ``write_enable`` of bank ``b`` with ``write_word / 4`` = ``g``
-     - 13.9%
+     - ``bank_real``, ``bank_imag``
+     - 576
+     - ``u_cg_memory``
+     - ``write_enable`` of either bank
+     - 33.26%
    * - u_soft_buffer
      - ``write_bank``
      - 432
      - ``u_cg_write``
      - any bit of ``write``
-     - 12.9%
+     - 12.88%
    * - u_soft_buffer
      - ``read_data``
      - 432
@@ -386,39 +385,49 @@ at every register in every cycle.
      - ``swap``
      - 0.38%
    * - u_demod.u_fft
-     - ``bank_real[b]``, ``bank_imag[b]``, words ``4g`` to ``4g + 3``
-     - 8 x 144
-     - ``g_write[b].g_group[g].u_cg_group``
+     - ``bank_real``, ``bank_imag``
+     - 1,152
+     - ``u_cg_memory``
      - as for the channelizer's FFT
-     - 8.7%
+     - 40.69%
 
-Flops are counted after a generic synthesis of the RTL of 1d98701 (release
-run rel14) with Yosys, before mapping, which gives 15,753 flops in all. The
-load share is the share of the gate's own clock cycles in which the enable is
-1, in the testbench's workload run on the same RTL (Verilator, 164,019
-``clk_core`` cycles, of which the demodulator and decoder regions were clocked
-in 67,083). A monitor compiled beside the testbench counted the cycles. It is
-not part of the repository. With every channel in search, the sync shares
-would rise to one cycle in 144 for each channel (0.69%) and 0.93% for each
-queue entry. Every enable in the table is formed from flops, of its own unit
-or of the units and registers that feed it, a few gate levels away, so it
-settles early in the cycle.
+Flops are counted after a generic synthesis of the gated RTL (commit
+a9f2407) with Yosys, before mapping. It gives 15,753 flops in all, with the
+same names as the RTL of release run rel14 (1d98701). The load share is the
+share of the gate's own clock cycles in which the enable is 1, counted by the
+bank gate check (see Checking the enables) in the testbench's workload run on
+the same RTL. That run has 164,078 ``clk_core`` cycles, of which the
+demodulator region was clocked in 67,082 (40.9%). With every channel in
+search, each channel is decided once in 144 cycles, and the sync state and the
+queue would load in one cycle in nine (11.1%).
 
-The banks are unit-level groups, large enough that a gate costs under 1% of
-what it saves. A finer split pays only where a whole-unit gate would be open
-often. One gate per sync channel saves 0.45 mW more than one gate for all
-sixteen, and the FFT memories are split into groups of four words because a
-whole bank is written on 28% (channelizer) and 35% (demodulator) of the
-cycles. The ring writer's channel state loads in one cycle in nine. Sixteen
-per-channel gates there would save only 0.16 mW more than one, so one gate
-covers it.
+The synthesis of the same RTL (``make synth``) maps 227,038 cells against
+rel14's 226,519. It holds 15 ``sg13g2_slgcp_1``, the four regional gates and
+the eleven bank gates, and its 15,740 flops have the names of rel14's
+netlist.
 
-The same monitor checked the enables against the ungated RTL in all twelve
-bench runs. No bank changed after a cycle in which its enable was 0 (outside
-``rst_core_n``), and no enable was 1 while ``rst_core_n`` was asserted. A trial
-with two enables cut short, the scheduler queue's without ``symbol_accept``
-and the ring writer's without ``held_restart``, was caught in the workload run
-(240 changes) and the ``reset_adc`` run (1 change).
+The scheduler is not gated. The requirements speak of the ungated scheduler
+and of enables that come from scheduler flops, so its ready queue and channel
+table (576 flops) stay on the plain tree.
+
+Each gate covers whole arrays, never a part of one. Yosys maps an unpacked
+array to flops only when all of its writes share one clock, and sign-off reads
+the RTL in the same way for its mutant proofs. A gate for each sync channel,
+queue entry or group of FFT words would put one array under several clocks,
+and splitting the arrays instead would rename their flops, which sign-off
+pairs with the RTL by name. Where a unit's arrays load under different
+conditions they get gates of their own, as the sync unit's state, kept C and
+frequency do. The finer split of the plan would have saved about 1.8 mW more
+by the formula under Power, most of it in the two FFT memories.
+
+Every gated register has an asynchronous reset or none. A synchronous reset
+or clear would be missed in the cycles in which the gate is closed, so a bank
+register that needs one must have that term in its enable. Every bank was
+checked against this rule. The ring writer's channel state and
+``detect_frequency`` clear asynchronously, and ``held_restart``, the
+synchronous restart of the ring writer's channels, is a term of their
+enable. The other banks have no reset. The sync queue's flush clears only its
+pointers, which are not gated.
 
 Placement in the tree
 ~~~~~~~~~~~~~~~~~~~~~
@@ -426,14 +435,22 @@ Placement in the tree
 A bank gate sits in the clock tree of its unit's region, behind the region's
 gate. The sync unit's gates are behind ``u_cg_sync``, the ring writer's and
 the channelizer's behind ``u_cg_chan``, and the soft buffer's and the
-demodulator's behind ``u_cg_demod``. The scheduler and the MAC output are on
-the ungated branch, and so are their bank gates. The gate is placed among its
-flops and drives one ``sg13g2_buf_8`` that roots the bank's own tree, because
-the cell is weak (the regional gates have their inverter pair for the same
-reason). With at most eight loads a buffer, the largest bank (544 flops) has
-four stages below its gate. The clock tree is built on every bank gate's
-output, and a bank's flops are balanced with the rest of their region through
-the gate. ``test_mode`` reaches every ``SCE`` pin.
+demodulator's behind ``u_cg_demod``. The MAC FIFO's gate is on the ungated
+branch. The gate is placed among its flops and drives one ``sg13g2_buf_8``
+that roots the bank's own tree, because the cell is weak. With at most eight
+loads a buffer, the largest bank (1,312 flops) has four stages below its gate.
+The clock tree is built on every bank gate's output, and a bank's flops are
+balanced with the rest of their region through the gate. ``test_mode``
+reaches every ``SCE`` pin.
+
+A bank's flops arrive through their gate, which takes about 0.10 ns more than
+a buffer stage. rel14 had 0.167 ns of insertion margin and 0.001 ns of skew
+margin, so the tree must balance through the bank gates from its first build.
+Keeping to eleven gates limits the branches that it has to balance. The trial
+clock tree with the gates in and the sign-off run will show insertion and
+skew, which are read over every ``clk_core`` sink and against the ``clk_cfg``
+sinks. The trunk report will list each bank gate's clock arrival and its lead
+over its flops.
 
 Power
 ~~~~~
@@ -443,7 +460,10 @@ pin toggles at 144 MHz while D and Q are steady (OpenSTA). This is nearly all
 of rel14's sequential power. The 5,723 flops of the demodulator and decoder
 regions are clocked on 40.9% of the workload's cycles and the other 10,030 on
 every cycle, and 5.58 uW x (10,030 + 0.409 x 5,723) = 69.0 mW, against the
-70.4 mW that sign-off reported.
+70.4 mW that sign-off reported. The model clocks the 403 ``clk_cfg`` and
+``clk_adc`` flops at 144 MHz too, where they run at 72 and 16 MHz. Counted per
+clock it gives 67.0 to 67.9 mW. No bank gate is on those clocks, so the
+saving is not affected.
 
 A gate costs 4.5 uW while its clock runs: 3.4 uW inside the cell with the
 latch closed, 0.6 uW for its clock pin on the tree and an estimated 0.5 uW for
@@ -464,40 +484,40 @@ and ``s`` the load share, a bank saves::
      - s
      - Clock pins now (mW)
      - Saved (mW)
-     - Gates (mW)
+     - Gate (mW)
      - Net (mW)
-   * - sync channels (16 gates)
-     - 2,320
+   * - sync state
+     - 1,312
      - 1
-     - 0.27%
-     - 12.95
-     - 12.91
-     - 0.073
-     - 12.84
-   * - sync queue entries (12 gates)
+     - 4.28%
+     - 7.32
+     - 7.01
+     - 0.006
+     - 7.00
+   * - sync kept C
+     - 800
+     - 1
+     - 0.01%
+     - 4.46
+     - 4.46
+     - 0.005
+     - 4.46
+   * - sync frequency
+     - 208
+     - 1
+     - 0.01%
+     - 1.16
+     - 1.16
+     - 0.005
+     - 1.16
+   * - sync queue entries
      - 828
      - 1
-     - 0.36%
+     - 4.29%
      - 4.62
-     - 4.60
-     - 0.055
-     - 4.55
-   * - scheduler ready queue
-     - 384
-     - 1
-     - 0.30%
-     - 2.14
-     - 2.14
-     - 0.005
-     - 2.13
-   * - scheduler channel table
-     - 192
-     - 1
-     - 0.08%
-     - 1.07
-     - 1.07
-     - 0.005
-     - 1.07
+     - 4.42
+     - 0.006
+     - 4.42
    * - MAC FIFO
      - 320
      - 1
@@ -509,7 +529,7 @@ and ``s`` the load share, a bank saves::
    * - ring writer channel state
      - 400
      - 1
-     - 11.1%
+     - 11.10%
      - 2.23
      - 1.98
      - 0.007
@@ -517,23 +537,23 @@ and ``s`` the load share, a bank saves::
    * - channelizer branch buffer
      - 544
      - 1
-     - 11.1%
+     - 11.09%
      - 3.04
      - 2.70
      - 0.007
      - 2.69
-   * - channelizer FFT (4 gates)
+   * - channelizer FFT
      - 576
      - 1
-     - 13.9%
+     - 33.26%
      - 3.21
-     - 2.77
-     - 0.033
-     - 2.74
+     - 2.15
+     - 0.013
+     - 2.13
    * - soft buffer write bank
      - 432
      - 0.409
-     - 12.9%
+     - 12.88%
      - 0.99
      - 0.86
      - 0.003
@@ -546,30 +566,31 @@ and ``s`` the load share, a bank saves::
      - 0.98
      - 0.002
      - 0.98
-   * - demodulator FFT (8 gates)
+   * - demodulator FFT
      - 1,152
      - 0.409
-     - 8.7%
+     - 40.69%
      - 2.63
-     - 2.40
-     - 0.022
-     - 2.38
-   * - total (47 gates)
-     - 7,580
+     - 1.56
+     - 0.006
+     - 1.55
+   * - total (11 gates)
+     - 7,004
      -
      -
-     - 35.65
-     - 34.20
-     - 0.217
-     - 33.98
+     - 32.43
+     - 29.06
+     - 0.064
+     - 29.00
 
-For example, the sync channels save 2,320 x 5.58 uW x (1 - 0.0027) = 12.91 mW,
-and their gates cost 16 x (4.5 + 26.5 x 0.0027) uW = 0.073 mW. In all, the bank
-gates should take about 34 mW off the 164.5 mW of rel14's workload at the
-typical corner, about a fifth, and the sequential power from 70.4 to about
-36 mW. The tree buffers behind a closed gate stop as well, which is not
-counted. These figures are estimates from the Liberty and the RTL's load
-shares. No power run has been made on a gated netlist.
+For example, the sync state saves 1,312 x 5.58 uW x (1 - 0.0428) = 7.01 mW,
+and its gate costs 4.5 + 26.5 x 0.0428 = 5.6 uW. In all, the bank gates should
+take about 29 mW off the 164.5 mW of rel14's workload at the typical corner,
+and the sequential power from 70.4 to about 41 mW. The tree buffers behind a
+closed gate stop as well, which is not counted. These figures are estimates
+from the Liberty and the RTL's load shares. No power run has been made on a
+gated netlist, and the power check of the first gated sign-off run is the
+measure of the saving.
 
 The decoder's path metrics (512 flops) and overlap values (320) are left on
 the plain tree. They load on 37% and 34% of the decoder's cycles and would
@@ -578,6 +599,36 @@ recursion in one cycle, where we want no change to the tree. The MAC output's
 port flops stay on their early tap for the output budget. The sync unit's
 arrival register loads in every cycle in the RTL, so a gate there would change
 its value in idle cycles.
+
+Checking the enables
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench sees the ports only, and a bank that misses a rare load may
+never show it there. The bank gate check (``make bank-gates``) compiles the
+RTL with the testbench in Verilator, with every bank gate replaced by a model
+that passes every edge, and binds a watch to each gated register. The watch
+samples the register and the gate's enable at each falling edge of the gate's
+clock, and fails when the register changed across a rising edge at which the
+enable was 0. Reset cycles are compared as well. Only a register with an
+asynchronous reset may change while its reset is asserted. The check runs all
+twelve bench runs, and a missing tool, a failed build or a run that does not
+end with ``BENCH PASS`` fails it. Its fault trial (``make bank-gates-fault``)
+leaves ``detect_select`` out of the ring writer's enable and must fail in the
+workload run.
+
+On the RTL of a9f2407 the check passed in 37 s with its build, at three jobs.
+Its 30 watches on the eleven banks sampled 72,814,306 clock edges in the
+twelve runs, 64,427,257 of them with the enable at 0, and no register
+changed at any of those. The fault trial took 25 s and failed in the workload
+run, where ``grid_mode``, ``position`` and ``step`` of the ring writer
+changed 15 times each behind the closed gate. Both are therefore in CI as
+well as in ``make signoff``.
+
+A mutant that forces an enable to 1, or adds a term to it, only lets more
+edges through. Every register still loads on its own condition, so such a
+mutant changes no register and no output, and it is equivalent. A mutant that
+drops a term can change a register but may not reach a port, so the bank gate
+check catches it and the bench may not.
 
 Worked cases
 ~~~~~~~~~~~~
@@ -592,70 +643,66 @@ Enable timing at the slow corner
    arrive up to 0.6 ns after the bank's flops (the skew limit). The enable logic
    then has 6.944 - 0.208 (uncertainty) - 0.6 (skew) - 1.0 (lead) - 0.16 (setup
    of ``GATE``) - 0.36 (clock to Q) - 0.25 (the 5% derate on both clock paths) =
-   4.4 ns. The deepest enable is the scheduler queue's, whose removal term waits
-   on the ORs of the pending drops and aborts. It is about nine gate levels,
-   under 2.5 ns by estimate. The check is the clock-gating setup check at
-   ``GATE``. Hold there is timed at the fast corner like any other endpoint, and
-   is helped by the lead.
+   4.4 ns. Every enable is an OR or a short decode of flops, the widest being
+   the ring writer's OR of 65 registered selects. The check is the
+   clock-gating setup check at ``GATE``. Hold there is timed at the fast corner
+   like any other endpoint, and is helped by the lead.
 
 A region wakes
    The regional gate opens within four cycles of the wake request (see
    Scheduler). While the region is stopped, the bank gate's clock pin is low
    and its latch follows the enable, which is computed from registered state
-   and so does not move. The first edge through the
-   regional gate finds the enable settled, and the bank loads in that cycle
-   exactly when the ungated design would. A bank gate has no enable flop, so
-   it adds no cycle, and the region still clocks within four cycles.
+   and so does not move. The first edge through the regional gate finds the
+   enable settled, and the bank loads in that cycle exactly when the ungated
+   design would. A bank gate has no enable flop, so it adds no cycle, and the
+   region still clocks within four cycles.
 
-Scan shift
+Scan shift and capture
    With ``test_mode`` and ``scan_enable`` at 1, every gate, regional or bank,
    has ``SCE`` at 1 and passes every shift edge, so every flop of a chain
-   shifts. The enables play no part, and ``test_mode`` is a case value in the
-   ``shift`` constraints, so no enable path is timed there. The scan shift
-   simulation through every chain is the check for this once the gates are
-   in the netlist.
+   shifts. ``test_mode`` is a case value in the ``shift`` constraints, so no
+   enable path is timed there. In capture ``test_mode`` stays 1 with
+   ``scan_enable`` at 0, so every bank gate is open as well and capture matches
+   the ungated design. The enable logic, the ``GATE`` pins and the cells'
+   latches are therefore not observed by scan. A ``GATE`` pin stuck at 0 (on
+   ``u_mac_out.u_cg_fifo``, say) would stop every load of its bank in
+   functional mode and still pass every scan pattern. This is a known test
+   gap, which we accept to keep ``SCE`` on ``test_mode`` as Modes requires.
 
 Each reset alone, in mid-traffic
    ``rst_core_n`` clears every ``clk_core`` flop that has a reset, among them
    the valid and state flops that qualify every enable, so every bank gate stays
-   closed while it is asserted. Registers of a bank with an asynchronous reset
-   clear without a clock, and those without one keep their value, as in the
-   ungated RTL, where the same enables are 0. ``rst_cfg_n`` does not reach any
-   enable, since no enable uses a ``clk_cfg`` flop and ``CONTROL`` keeps its
-   value. ``rst_adc_n`` alone restarts the channelizer and returns every channel
-   to search. The restart reaches the ring writer as ``held_restart``, which is
-   in its enable, empties the sync queue by its pointers only, so no entry gate
-   opens, and drops the symbols queued for busy channels through ``drop_go``,
-   which is in the scheduler queue's enable. In every cycle in which a gate is open, its flops
-   see the same edge and the same data as in the ungated design, so a bank
-   neither misses a load nor makes an extra one. The ``reset_core``,
-   ``reset_cfg``, ``reset_adc`` and ``reset_min`` bench runs, all with traffic,
-   were among the twelve runs checked above.
+   closed while it is asserted. The ring writer's state and
+   ``detect_frequency`` clear without a clock, and the other banks keep their
+   value, as in the ungated RTL, where the same load conditions are 0.
+   ``rst_cfg_n`` does not reach any enable, since no enable uses a ``clk_cfg``
+   flop and ``CONTROL`` keeps its value. ``rst_adc_n`` alone restarts the
+   channelizer and returns every channel to search. The restart reaches the
+   ring writer as ``held_restart``, which is in its enable, and empties the
+   sync queue by its pointers only, so no entry is written. In every cycle in
+   which a gate is open, its flops see the same edge and the same data as in
+   the ungated design. The ``reset_core``, ``reset_cfg``, ``reset_adc`` and
+   ``reset_min`` runs, all with traffic, are among the twelve runs of the bank
+   gate check.
 
 Gated share
    A bank gate adds no flop and moves no flop off a regional gate. rel14 had
    13,255 of 15,350 ``clk_core`` flops (86.4%) behind a regional gate, and the
-   bank gates leave these figures as they are. The 896 flops of the scheduler
-   and MAC banks sit behind a bank gate on the ungated branch. They count as
-   ungated for the 85% target, which counts regional gates.
+   bank gates leave these figures as they are. The 320 flops of the MAC FIFO
+   sit behind a bank gate on the ungated branch. They count as ungated for the
+   85% target, which counts regional gates.
 
 Clock trunk report
    The bank gates are inside the region trees, not on the trunk. The 0.25 ns
    window is for the clock pins of the four regional gates (0.000 ns in
    rel14), and the bank gates are not in it. Insertion delay and skew are
-   still read at the flops, each flop in the group of the regional gate
-   above it, and the scheduler and MAC banks in the ungated group. A bank's
-   flops arrive through its gate, which takes about 0.09 ns more than the
-   buffer stage that it replaces. rel14 had 0.167 ns of insertion margin and
-   0.001 ns of skew margin, so the tree must balance through the bank gates
-   from its first build, and the skew is the main risk of this change.
+   still read at the flops.
 
 The clock tree script, the trunk report and the gated-share count stop today
 at a gate behind another gate. They must walk through a bank gate to the
-regional gate above it. The unit co-simulation builds units alone, and those
-that hold bank gates need a model of the cell. Once the gates are in the RTL,
-the twelve bench runs are repeated on it, and a run of the gated and ungated
-RTL side by side compares every register in every cycle.
+regional gate above it. The unit co-simulation builds units alone with
+Verilator, which leaves out the specify block of the kit's model of the cell,
+so it takes a functional model of ``sg13g2_slgcp_1`` for both sides.
 
 Resets
 ------

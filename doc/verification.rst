@@ -131,6 +131,9 @@ control logic, and needs 26 and 14 of them caught.
    * - with its packets in ``lone`` (commit dccba21 with the change)
      - 26 of 30
      - 17 of 20
+   * - with the bank clock gates (commit a9f2407)
+     - 26 of 30
+     - 17 of 20
 
 The second and third rows used ``signoff run signoff/caloocan_rx.toml --only
 mutants -j 4`` on commit 10d8790, whose RTL, bench and cases are those of the
@@ -152,6 +155,18 @@ printed 86.667% (26 of 30) and 85% (17 of 20). Mutant 17 was caught by
 ``lone``. Bench and coverage passed in the same run. A release run was not
 made with the change, because ``--release`` runs every check and does not
 take ``--only``.
+
+The row of the bank clock gates is ``signoff run signoff/caloocan_rx.toml
+--only lock,design,bench,coverage,mutants -j 1`` on commit a9f2407, which took
+40 min. It printed 86.667% (26 of 30) and 85% (17 of 20), each with one mutant
+proved equivalent and replaced: bit 0 of the constant in the FFT's
+``twiddle_of`` (mutant 7, where the 4-bit result drops the bits that the mask
+would clear) and the ring writer's ``sample_valid`` stuck at 1 in the update
+of ``symbol_tag`` (mutant 108). The seven survivors
+are those of the row before it.
+None of the fifty mutants lies on a bank gate's enable. Bench and coverage
+passed in the same run, with 97.7% of lines and 96.6% of branches covered,
+``symbol_cycles`` 276 and ``last_byte_ns`` 33768.
 
 Under mutant 17, position 70 keeps its power-up value, which is -1 in the
 check because it starts unreset flops at all ones. Both MCS 3 packets of
