@@ -142,9 +142,13 @@ for {set round 1} {$round <= 2} {incr round} {
   global_connect
 }
 
+# Far drivers are resized ahead of the incremental route: a driver resized
+# inside it left the parasitics inconsistent for the hold repair (EST-0104,
+# trial p1, where two drivers were resized here).
+estimate_parasitics -global_routing
+puts "repair after timing repair: [repair_sram_inputs 0]"
 estimate_parasitics -global_routing
 global_route -start_incremental
-puts "repair after timing repair: [repair_sram_inputs 0]"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_global_sram.rpt
