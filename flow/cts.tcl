@@ -1,5 +1,6 @@
 # Clock tree: the clk_core trunk to the regional gates, then a tree on each tap
 source flow/settings.tcl
+source flow/sram_clock_order.tcl
 read_stage place_detail.odb
 read_constraints func
 set_dont_use $dont_use
@@ -24,7 +25,8 @@ proc instance_output {name} {
   error "$name drives no net"
 }
 
-# Leaf pins of a clock net, through the tree's buffers and inverters
+# Leaf pins of a clock net, through the tree's buffers, inverters and bank
+# gates
 proc tree_sinks {net} {
   set sinks {}
   foreach term [$net getITerms] {
@@ -33,7 +35,8 @@ proc tree_sinks {net} {
     }
     set inst [$term getInst]
     if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] ||
-        [string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
+        [string match {sg13g2_inv_*} [[$inst getMaster] getName]] ||
+        ([[$inst getMaster] findMTerm GCLK] ne "NULL" && [[$term getMTerm] getName] eq "CLK")} {
       lappend sinks {*}[tree_sinks [instance_output [$inst getName]]]
     } else {
       lappend sinks "[$inst getName]/[[$term getMTerm] getName]"
@@ -200,6 +203,33 @@ foreach region $regions {
   incr index
 }
 
+# Bank gates sit at the hub too, in rows under the regional gates, clocked
+# from their regional gate's output ahead of the region's tap (or from the
+# hub on the ungated branch), and each gets a tree of its own. A bank's
+# flops then see the same stages as the rest of its region, a gate in place
+# of the tap's two inverters. Behind a tap of their own beside their banks
+# they came 0.5 to 0.8 ns after the region's flops at placement (trial p2),
+# which put insertion over 3.0 ns. Their enables come from the units, with
+# the time to spare that an early gate clock leaves.
+set regional_gates [lmap region $regions {string cat u_cg_$region.u_cell}]
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && [$inst getName] ni $regional_gates} {
+    lappend bank_gates [$inst getName]
+  }
+}
+set bank_gates [lsort $bank_gates]
+set index 0
+foreach name $bank_gates {
+  set gate [$block findInst $name]
+  set x [expr {[lindex $hub 0] + ($index % 4 - 1.5) * $gate_spacing}]
+  set y [expr {[lindex $hub 1] - (2 + $index / 4) * $row}]
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  set gated_net($name) [[$gate findITerm GCLK] getNet]
+  incr index
+}
+puts "clock: [llength $bank_gates] bank gates at the hub"
+
 # MAC output flops: the flops behind the mac_* outputs, through their port
 # buffers. An output driven by a tie cell has none.
 set mac_flops {}
@@ -265,8 +295,9 @@ foreach pin $port_pins {
 set mac_flops [lsort -unique $mac_flops]
 puts "clock: $mac_output_flops MAC output flops and $port_flops other MAC port registers on the MAC tap"
 
-# clk_core sinks: the gates, the MAC output flops and the ungated branch
-set gate_pins [lmap region $regions {sta::find_pin u_cg_$region.u_cell/CLK}]
+# clk_core sinks: the regional gates, the bank gates of the ungated branch,
+# the MAC output flops and the ungated branch
+set gate_pins [lmap gate [concat $regional_gates $bank_gates] {sta::find_pin $gate/CLK}]
 set mac_pins [lmap flop $mac_flops {sta::find_pin $flop/CLK}]
 set named [lmap pin [concat $gate_pins $mac_pins] {get_full_name $pin}]
 set ungated_pins {}
@@ -276,7 +307,8 @@ foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == inpu
   }
 }
 set sinks [llength [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]]
-if {$sinks != [llength $named] + [llength $ungated_pins]} {
+set clk_core_gates [llength [lmap pin $gate_pins {expr {[[[sta::sta_to_db_pin $pin] getNet] getName] eq "clk_core" ? 1 : [continue]}}]]
+if {$sinks != [llength $mac_pins] + $clk_core_gates + [llength $ungated_pins]} {
   error "clk_core does not reach every gate and MAC output flop"
 }
 
@@ -305,9 +337,23 @@ proc add_tap {net name pins location} {
 }
 foreach region $regions {
   set gate [$block findInst u_cg_$region.u_cell]
-  set loads [get_pins -of_objects [get_nets [$gated_net($region) getName]] -filter "direction == input"]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$gated_net($region) getName]] -filter "direction == input"] {
+    if {[file dirname [get_full_name $pin]] ni $bank_gates} {
+      lappend loads $pin
+    }
+  }
   add_tap [$gated_net($region) getName] ${region}_clk_root $loads [$gate getLocation]
   set gated_net($region) [instance_output ${region}_clk_root_tap_second]
+}
+# Each bank gate gets a tap beside it as well: its long net to the bank,
+# driven by the gate cell alone, had a 1.1 ns edge and put the sync queue's
+# flops 0.9 ns late (trial p2).
+foreach gate $bank_gates {
+  set loads [get_pins -of_objects [get_nets [$gated_net($gate) getName]] -filter "direction == input"]
+  set name [string map {. _} [file rootname $gate]]_clk
+  add_tap [$gated_net($gate) getName] $name $loads [[$block findInst $gate] getLocation]
+  set gated_net($gate) [instance_output ${name}_tap_second]
 }
 set tap_instance(mac) [add_tap clk_core clk_core_mac $mac_pins $hub]
 set tap_instance(ungated) [add_tap clk_core clk_core_ungated $ungated_pins $hub]
@@ -357,11 +403,23 @@ foreach region $regions {
 foreach port {clk_cfg clk_adc} {
   lappend tap_nets [[$block findBTerm $port] getNet]
 }
+foreach gate $bank_gates {
+  lappend tap_nets $gated_net($gate)
+}
+# The builder moves a clock gate whose output net it builds to the centre of
+# its sinks, which took the bank gates back beside their banks: they are
+# held in place for it.
+foreach gate $bank_gates {
+  [$block findInst $gate] setPlacementStatus FIRM
+}
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 1 -macro_clustering_max_diameter 50 \
   -distance_between_buffers 300 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+foreach gate $bank_gates {
+  [$block findInst $gate] setPlacementStatus PLACED
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -376,7 +434,7 @@ set clock_slew 0.2
 set clock_pin_reach 100.0
 
 # Branches of every tap but clk_adc, by their root buffers
-set taps [concat $regions {ungated mac clk_cfg}]
+set taps [concat $regions $bank_gates {ungated mac clk_cfg}]
 set roots {}
 foreach tap $taps {
   foreach term [input_loads [tap_net $tap]] {
@@ -497,6 +555,136 @@ foreach repeat $behind {
 }
 puts "clock: [dict size $repeats] repeaters for far loads, [llength $behind] of them behind their driver"
 
+# SRAM capture subtrees. The SRAM clock order (each SRAM clock pin ahead
+# of the flops that capture its read data) is built into the tree: the
+# capture flops leave the builder's leaves and hang behind buffers of their
+# own on the SRAM's clock net, so they see its edge one or two stages later
+# at every corner. Placement estimates of separate branches missed the
+# routed order by up to 0.13 ns in the release run of 1d98701, where
+# u_estimates came 0.109 ns after its earliest capture flop before the ECO.
+# Groups of up to eight flops are split by position, each behind a leaf
+# buffer at its centre, and more than eight groups share a buffer per eight.
+proc split_by_position {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set groups [expr {int(ceil([llength $items] / double($size)))}]
+  set half [expr {($groups / 2) * $size}]
+  return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_position [lrange $sorted $half end] $size]]
+}
+
+proc centre {items} {
+  set count [llength $items]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double($count))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double($count))}]]
+}
+
+proc new_clock_buffer {name cell location input} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+# A capture flop behind a bank gate stays on its gate's tree.
+proc behind_bank_gate {term} {
+  global bank_gates
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[$driver getName] in $bank_gates} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set subtree_buffers 0
+set emptied 0
+set taken [dict create]
+foreach sram [sram_captures] {
+  lassign $sram sram_pin clock_pins
+  set sram_term [sta::sta_to_db_pin $sram_pin]
+  set sram_net [$sram_term getNet]
+  set stem [string map {. _ / _} [get_full_name $sram_pin]]
+  set items {}
+  foreach pin $clock_pins {
+    set term [sta::sta_to_db_pin $pin]
+    if {[dict exists $taken [$term getId]] || [behind_bank_gate $term]} {
+      continue
+    }
+    dict set taken [$term getId] 1
+    lappend items [list $term {*}[lrange [$term getAvgXY] 1 2]]
+  }
+  if {[llength $items] == 0} {
+    continue
+  }
+  set groups [split_by_position $items $max_loads]
+  set shares [list [list $sram_net $groups]]
+  if {[llength $groups] > 1} {
+    set shares {}
+    set index 0
+    foreach share [split_by_position [lmap group $groups {list $group {*}[centre $group]}] $max_loads] {
+      set parent [new_clock_buffer ${stem}_capture_$index sg13g2_buf_8 [centre $share] $sram_net]
+      lappend shares [list $parent [lmap item $share {lindex $item 0}]]
+      incr subtree_buffers
+      incr index
+    }
+  }
+  set index 0
+  foreach share $shares {
+    lassign $share parent share_groups
+    foreach group $share_groups {
+      set leaf [new_clock_buffer ${stem}_capture_leaf_$index sg13g2_buf_4 [centre $group] $parent]
+      incr subtree_buffers
+      incr index
+      foreach item $group {
+        set term [lindex $item 0]
+        set old [$term getNet]
+        $term disconnect
+        $term connect $leaf
+        # a builder leaf left with no load goes
+        if {[llength [input_loads $old]] == 0} {
+          foreach driver [$old getITerms] {
+            if {[$driver isOutputSignal]} {
+              odb::dbInst_destroy [$driver getInst]
+              incr emptied
+            }
+          }
+          odb::dbNet_destroy $old
+        }
+      }
+    }
+  }
+}
+puts "clock: [dict size $taken] SRAM capture flops behind $subtree_buffers buffers of their SRAM's clock net, $emptied emptied builder leaves removed"
+detailed_placement
+estimate_parasitics -placement
+
 # A level of the tree shorter than the buffer distance gets no buffer, so
 # its driver can see twice the loads that Liberty allows (16 on clk_cfg with
 # a buffer distance of 400 um). The loads of such a net are split by
@@ -538,23 +726,93 @@ foreach name $buffered_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# Drivers sized to their load. The builder characterizes with sg13g2_buf_16
+# and puts it on every level, where a leaf drives eight flops within 60 um.
+# From the leaves up, each clock buffer of the two lowest levels takes the
+# smallest size whose edge at its loads stays within the level's slew at
+# the slow corner; a parent is sized after its loads, whose input
+# capacitance it then sees. Sized so on every level, the tree's mean
+# insertion delay rose from 2.4 to 3.1 ns at placement, since the upper
+# levels drive long wires; they keep the builder's size, as do the trunk,
+# the hub, and the repeaters and splits, which drive a long wire each: a
+# repeater sized to sg13g2_buf_4 made two clk_cfg synchronizer flops 0.37 ns
+# later than the rest of their tree.
+set clock_buffer_slew {1 0.12 2 0.08}
+set clock_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc buffer_height {name heights} {
+  upvar $heights height
+  if {[info exists height($name)]} {
+    return $height($name)
+  }
+  set level 1
+  foreach term [input_loads [instance_output $name]] {
+    set load [$term getInst]
+    if {[string match {sg13g2_buf_*} [[$load getMaster] getName]]} {
+      set level [expr {max($level, 1 + [buffer_height [$load getName] height])}]
+    }
+  }
+  set height($name) $level
+  return $level
+}
+proc load_slew {name} {
+  set worst 0.0
+  foreach term [input_loads [instance_output $name]] {
+    set worst [expr {max($worst, [get_property [sta::find_pin [pin_name $term]] slew_max])}]
+  }
+  return $worst
+}
+set sizable {}
+foreach net [clock_nets] {
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] && [string match {sg13g2_buf_*} [[$inst getMaster] getName]] &&
+        ![string match clk_core_trunk_* [$inst getName]] && ![string match clk_core_hub* [$inst getName]] &&
+        ![string match clock_repeater* [$inst getName]] && ![string match clock_split* [$inst getName]]} {
+      lappend sizable [$inst getName]
+    }
+  }
+}
+foreach name $sizable {
+  lappend ordered [list $name [buffer_height $name height]]
+}
+set sizes [dict create]
+foreach item [lsort -integer -index 1 $ordered] {
+  lassign $item name level
+  if {![dict exists $clock_buffer_slew $level]} {
+    continue
+  }
+  foreach cell $clock_buffer_sizes {
+    replace_cell $name $cell
+    if {[load_slew $name] <= [dict get $clock_buffer_slew $level]} {
+      break
+    }
+  }
+  dict incr sizes $cell
+}
+puts "clock: [tcl::mathop::+ {*}[dict values $sizes]] buffers sized: [join [lmap {cell count} $sizes {format "%d %s" $count $cell}] {, }]"
+detailed_placement
+estimate_parasitics -placement
+
 # Branch delays. The tree builder gives each tap a branch for its SRAMs and
-# one for its flops. A branch that arrives early is brought up to the latest
-# flop branch, as first built, less its lead, by a chain of buffers ahead of
-# its root. Branches inside the lead stay as built, since every buffer adds
-# to the insertion delay. SRAM clocks may come earlier than their capture
-# flops, and the MAC tap is held to the latest flop branch, since the port
-# budgets count from the mean arrival. A chain only grows, so the
-# target stays fixed. Legalization moves the tree too, so the delay of one
-# buffer, learnt from each pass, is kept to a plausible range.
-set flop_lead 0.15
-set sram_lead 0.2
+# one for its flops, and each tap of bank gates is a branch too. A branch
+# that arrives early is brought up to the latest flop branch, as first
+# built, less a small lead, by a chain of buffers ahead of its root. An SRAM
+# branch now carries the SRAMs' capture flops, so it is aimed like a flop
+# branch. With a lead of 0.15 ns, as before, the branches' means spread by
+# up to 0.15 ns, and 7,815 leaves then took early-leaf buffers in the
+# release run of 1d98701; a chain ahead of a branch root costs a few buffers
+# where those cost one or more a leaf net. The MAC tap is held to the
+# latest flop branch, since the port budgets count from the mean arrival. A
+# chain only grows, so the target stays fixed. Legalization moves the tree
+# too, so the delay of one buffer, learnt from each pass, is kept to a
+# plausible range.
+set flop_lead 0.05
 set delay_cell sg13g2_buf_2
 set tolerance 0.04
 # The MAC tap has no lead. Routed and extracted, its flops arrived 0.29 ns
 # before the placement estimate in the release run of a02ae9e, the other
 # branches 0.11 ns before, and its flops were the earliest leaves of clk_core.
-set lead [dict create flops $flop_lead sram $sram_lead mac 0.0]
+set lead [dict create flops $flop_lead sram $flop_lead mac 0.0]
 set branches {}
 foreach tap $taps {
   foreach term [[tap_net $tap] getITerms] {
@@ -624,6 +882,81 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Late leaves. A few leaves far from their tree set the floor of every
+# other leaf: the two flops of clk_cfg's copy of the core reset
+# synchronizer, 720 um from their repeater, came 0.36 ns after the 99th
+# percentile of the leaves of clk_core and clk_cfg, and 10,160 leaves then
+# took early-leaf buffers. The highest buffer above such leaves whose
+# leaves are all late takes its input one level up the tree, one stage
+# earlier, as long as its leaves stay after the percentile and the net
+# above has a load to spare.
+set late_margin 0.1
+proc clock_leaf_arrivals {} {
+  global taps
+  sta::worst_slack -max
+  set arrivals [dict create]
+  foreach tap $taps {
+    foreach name [tree_sinks [tap_net $tap]] {
+      dict set arrivals $name [pin_arrival $name]
+    }
+  }
+  return $arrivals
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+set leaf_arrival [clock_leaf_arrivals]
+set times [lsort -real [dict values $leaf_arrival]]
+set percentile [lindex $times [expr {int(0.99 * [llength $times])}]]
+set late_leaves [dict filter $leaf_arrival script {name time} {expr {$time > $percentile + $late_margin}}]
+set pulled {}
+foreach name [lsort [dict keys $late_leaves]] {
+  set head ""
+  set inst [net_driver [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]]
+  while {$inst ne "NULL" && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+    set below [tree_sinks [instance_output [$inst getName]]]
+    if {[llength [lmap leaf $below {if {[dict exists $late_leaves $leaf]} continue; set leaf}]] > 0} {
+      break
+    }
+    set head $inst
+    set inst [net_driver [[$inst findITerm A] getNet]]
+  }
+  if {$head eq "" || [$head getName] in $pulled} {
+    continue
+  }
+  lappend pulled [$head getName]
+  set leaves [tree_sinks [instance_output [$head getName]]]
+  for {set move 0} {$move < 3} {incr move} {
+    set parent [net_driver [[$head findITerm A] getNet]]
+    if {$parent eq "NULL" || ![string match {sg13g2_buf_*} [[$parent getMaster] getName]]} {
+      break
+    }
+    set above [[$parent findITerm A] getNet]
+    if {[llength [input_loads $above]] >= $max_loads} {
+      break
+    }
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $above
+    sta::worst_slack -max
+    if {[tcl::mathfunc::max {*}[lmap leaf $leaves {pin_arrival $leaf}]] <= $percentile} {
+      break
+    }
+  }
+  puts [format "clock late leaves: %s, %d leaves, now latest %.3f ns" [$head getName] [llength $leaves] \
+    [tcl::mathfunc::max {*}[lmap leaf $leaves {pin_arrival $leaf}]]]
+}
+puts [format "clock: %d leaves over %.3f ns, %d buffers moved up the tree" [dict size $late_leaves] \
+  [expr {$percentile + $late_margin}] [llength $pulled]]
+detailed_placement
+estimate_parasitics -placement
+
 # Early leaves. The latest leaf of clk_core and clk_cfg together may come
 # at most spread_limit after the earliest, so an early leaf gets buffers
 # ahead of it, ahead of its driver where every load of the net is early.
@@ -640,13 +973,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # 0.55 ns.
 set spread_limit 0.45
 set sram_floor_lead 0.12
-sta::worst_slack -max
-set leaf_arrival [dict create]
-foreach tap $taps {
-  foreach name [tree_sinks [tap_net $tap]] {
-    dict set leaf_arrival $name [pin_arrival $name]
-  }
-}
+set leaf_arrival [clock_leaf_arrivals]
 set floor [expr {[tcl::mathfunc::max {*}[dict values $leaf_arrival]] - $spread_limit}]
 proc leaf_floor {name} {
   global block floor sram_floor_lead

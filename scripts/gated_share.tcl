@@ -3,6 +3,7 @@ source flow/settings.tcl
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/final.odb"}]
 set start [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$build/floorplan.odb"}]
 set regions {chan sync demod dec}
+set regional_gates [lmap region $regions {string cat u_cg_$region.u_cell}]
 set min_share 0.85
 set utilization_tolerance 0.02
 set_thread_count $threads
@@ -15,17 +16,18 @@ foreach lib $corner_libs(slow) {
 set block [ord::get_db_block]
 puts "gated: $database, start $start"
 
-# The port behind a clock net and the regional gate, if any, between them.
-# A tie cell gives no port.
+# The port behind a clock net, the regional gate between them if any, and
+# the number of bank gates. A bank gate passes its region on. A tie cell
+# gives no port.
 proc net_origin {net} {
-  global origins
+  global origins regional_gates
   set id [$net getId]
   if {[info exists origins($id)]} {
     return $origins($id)
   }
   foreach port [$net getBTerms] {
     if {[$port getIoType] eq "INPUT"} {
-      return [set origins($id) [list [$port getName] ""]]
+      return [set origins($id) [list [$port getName] "" 0]]
     }
   }
   set driver NULL
@@ -38,15 +40,18 @@ proc net_origin {net} {
     error "clock net [$net getName] has no driver"
   }
   if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} {
-    lassign [net_origin [[$driver findITerm CLK] getNet]] port gate
+    lassign [net_origin [[$driver findITerm CLK] getNet]] port gate banks
+    if {[$driver getName] ni $regional_gates} {
+      return [set origins($id) [list $port $gate [expr {$banks + 1}]]]
+    }
     if {$gate ne ""} {
       error "clock gate [$driver getName] sits behind $gate"
     }
-    return [set origins($id) [list $port [$driver getName]]]
+    return [set origins($id) [list $port [$driver getName] $banks]]
   }
   set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
   if {[llength $inputs] == 0} {
-    return [set origins($id) {{} {}}]
+    return [set origins($id) {{} {} 0}]
   }
   if {[llength $inputs] != 1} {
     error "clock net [$net getName] is driven by [$driver getName] ([[$driver getMaster] getName])"
@@ -56,6 +61,7 @@ proc net_origin {net} {
 
 # register clock pins by kind, clock and gate
 set gates [lmap region $regions {expr {"u_cg_$region.u_cell"}}]
+set banked 0
 foreach kind {flop sram} {
   foreach gate [concat $gates ungated] {
     set count($kind,$gate) 0
@@ -71,8 +77,15 @@ foreach pin [sta::all_registers -clock_pins] {
   set kind [expr {[[$inst getMaster] isBlock] ? "sram" : "flop"}]
   set port ""
   set gate ""
+  set banks 0
   if {[$term getNet] ne "NULL"} {
-    lassign [net_origin [$term getNet]] port gate
+    lassign [net_origin [$term getNet]] port gate banks
+  }
+  if {$banks > 1} {
+    error "[$inst getName] is behind $banks bank gates"
+  }
+  if {$port eq "clk_core" && $kind eq "flop" && $banks} {
+    incr banked
   }
   if {$port ne "clk_core"} {
     incr count($kind,other)
@@ -108,6 +121,7 @@ set passed [expr {$share >= $min_share}]
 puts [format "gated: %s flops %d of %d behind a regional gate (%.1f%%), at least %.0f%%" \
   [expr {$passed ? "pass" : "FAIL"}] $gated(flop) $total(flop) [expr {100 * $share}] [expr {100 * $min_share}]]
 puts [format "gated: SRAM clock pins %d of %d behind a regional gate" $gated(sram) $total(sram)]
+puts [format "gated: flops %d of %d behind a bank gate" $banked $total(flop)]
 if {!$passed} {
   incr failures
 }

@@ -9,6 +9,7 @@ proc corner_parasitics {corner} {
   return [file rootname $parasitics]_$corner.spef
 }
 set regions {chan sync demod dec}
+set regional_gates [lmap region $regions {string cat u_cg_$region.u_cell}]
 set clocks {clk_core clk_cfg clk_adc}
 
 # Each mode and corner is measured in an openroad session of its own, since
@@ -78,12 +79,14 @@ if {![info exists ::env(TRUNK_SESSION)]} {
       set gates {}
       set groups {}
       set srams {}
+      set banks {}
       foreach record $records {
         switch [lindex $record 0] {
           parasitics {set annotation [lrange $record 1 end]}
           gate {dict set gates [lindex $record 1] [lindex $record 2]}
           group {dict set groups [lindex $record 1] [lrange $record 2 end]}
           sram {lappend srams [lrange $record 1 end]}
+          bank {lappend banks [lrange $record 1 end]}
         }
       }
       set missing {}
@@ -142,6 +145,16 @@ if {![info exists ::env(TRUNK_SESSION)]} {
         }
       }
 
+      # bank gates and their flops
+      if {[llength $banks]} {
+        puts [format "  %-44s %7s %6s %9s %7s %6s" "bank gate" arrival flops earliest latest lead]
+        foreach bank $banks {
+          lassign $bank gate arrival count earliest latest
+          puts [format "  %-44s %7.3f %6d %9.3f %7.3f %6.3f" $gate $arrival $count $earliest $latest \
+            [expr {$earliest - $arrival}]]
+        }
+      }
+
       # SRAM clock pins against the flops that capture their read data
       puts [format "  %-28s %-8s %7s %7s %9s" "SRAM clock pin" group arrival capture earliest]
       foreach sram $srams {
@@ -197,7 +210,7 @@ sta::worst_slack -max
 
 # The port behind a clock net and the regional gate, if any, between them
 proc net_origin {net} {
-  global origins clock_nets
+  global origins clock_nets regional_gates
   set id [$net getId]
   if {[info exists origins($id)]} {
     return $origins($id)
@@ -219,6 +232,10 @@ proc net_origin {net} {
   }
   if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} {
     lassign [net_origin [[$driver findITerm CLK] getNet]] port gate
+    # a bank gate passes its region on
+    if {[$driver getName] ni $regional_gates} {
+      return [set origins($id) [list $port $gate]]
+    }
     if {$gate ne ""} {
       error "clock gate [$driver getName] sits behind $gate"
     }
@@ -286,6 +303,33 @@ foreach pin [sta::all_registers -clock_pins] {
     error "[get_full_name $pin] is behind $gate, which is no regional gate"
   }
   dict set sinks [$term getId] [list $port $group $time [get_full_name $pin]]
+}
+
+# bank gates: arrival at the gate and at the earliest and latest flop behind it
+set bank_flops {}
+dict for {id sink} $sinks {
+  set net [[odb::dbITerm_getITerm $block $id] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL" || [dict exists $gate_region [$driver getName]]} {
+      break
+    }
+    if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} {
+      dict lappend bank_flops [$driver getName] [lindex $sink 2]
+      break
+    }
+    set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+dict for {gate times} $bank_flops {
+  lassign [arrival [get_pins $gate/CLK]] clock time
+  puts "trunk-data: [list bank $gate $time [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]"
 }
 
 # Clock nets that the SPEF leaves without parasitics, fully or in part. The
