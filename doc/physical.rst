@@ -53,6 +53,11 @@ or stands back to back with one.
      - u_survivor1 (south)
      - ACS array, branch metrics and traceback
 
+Each SRAM's read flops and the logic in front of them are placed on its
+pins. In their first legalization, cells within 30 um of a pin edge take a
+site of padding on each side, which leaves room beside them for the clock
+tree's buffers (``runs/clock_power.rst``).
+
 Pins
 ====
 
@@ -79,6 +84,31 @@ their read data.
 The enable flop of each gate is a balanced leaf of the ungated branch, placed
 beside the gate. The enable path then has about 3.6 ns of slack against the
 early gate clock.
+
+Eleven bank gates (the specification, Bank clock gates) sit at the hub too,
+in rows below the regional gates. Each is clocked from its regional gate's
+output, ahead of the region's tap, or from the hub on the ungated branch,
+and drives a tap of two inverters beside it, from which the bank gets a tree
+of its own. A bank's flops then see the same stages as the rest of their
+region, with the bank gate in place of nothing more than a short net. The
+enable comes from the unit, and the early gate clock leaves it most of the
+cycle.
+
+The tree builder puts ``sg13g2_buf_16`` on every level. From the leaves up,
+the buffers of the two lowest levels are sized to the smallest cell whose
+edge at its loads stays within 0.12 ns (leaves) or 0.08 ns (the level
+above) at the slow corner; the upper levels, repeaters and splits drive
+long wires and keep their size. Each branch is then brought to the latest
+flop branch less 0.05 ns by a chain of ``sg13g2_buf_2`` ahead of its root,
+leaves far later than the rest are moved one level up the tree, and only
+the leaves still earlier than 0.45 ns before the latest get delay buffers
+of their own.
+
+The SRAM clock order is built into the tree. Each SRAM clock pin's capture
+flops hang, in groups of up to eight, behind leaf buffers on the SRAM's own
+clock net, so the SRAM leads them by one or two buffer stages at every
+corner. The ECO on the routed block checks the order again and raises a
+capture flop only where it is still short.
 
 The MAC output flops drive the east pins directly. With 3.1 ns of output
 delay, the data must reach the pin 3.64 ns after the clock edge at the block's

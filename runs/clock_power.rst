@@ -1,0 +1,122 @@
+Clock and register power
+========================
+
+Release 1.1 drew 164.5 mW at the typical corner in the workload (run
+``rel14``, 1d98701), of which the clock tree took 79.6 mW and the registers
+70.4 mW. The power breakdown (``runs/power_breakdown.rst``) traced both to
+their causes: every buffer that the tree builder placed was an
+``sg13g2_buf_16``, 2,121 of them leaves driving eight flops within 60 um
+(46.9 mW), and 1,314 early-leaf delay buffers took another 7.6 mW. The
+registers' power is almost all clock-pin power of flops that keep their
+value: the sync unit's 4,345 flops load new data in 1.7% of cycles.
+
+The sign-off configuration now has a goal of at most 130 mW on
+``power_mw``. On rel14's block, ``signoff run signoff/caloocan_rx.toml
+--only power,goals`` failed it::
+
+   FAIL  goals        0 of 4 items passed, 0 s
+           fail power_mw: 164.47 (at most 130)
+
+(the other three goals have no figure in a run of the power check alone).
+
+Clock tree, judged at the tree
+------------------------------
+
+Each change was first tried on rel14's placed block (``place_detail.odb``),
+running ``flow/cts.tcl`` alone, with power read by OpenSTA at the typical
+corner from placement parasitics and the workload activity of rel14's
+sign-off. On rel14's own tree this estimate gave 79.1 mW of clock and
+164 mW in all, against sign-off's 79.6 and 164.5 mW on the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clock (mW)
+     - Total (mW)
+     - Mean leaf arrival (ns)
+     - Early-leaf buffers
+   * - rel14 as built
+     - 79.1
+     - 164
+     - 2.42
+     - 1,314
+   * - leaf buffers sized to their load (0.12 ns at slow), before balancing
+     - 43.5
+     - 127
+     - 2.39
+     - not run
+   * - the two lowest levels sized (0.12 and 0.08 ns)
+     - 36.6
+     - 120
+     - 2.50
+     - not run
+   * - every level sized to 0.12 ns
+     - not read
+     - not read
+     - 3.1 to 3.2
+     - not run
+   * - two lowest levels sized, SRAM capture subtrees, branch lead 0.05 ns,
+       late leaves pulled up
+     - 37.2
+     - 121
+     - 2.51 to 2.65 by tap
+     - 27
+
+Sizing every level to the slew alone put the upper levels, which drive long
+wires, on ``sg13g2_buf_4``, and the mean arrival rose to 3.1 ns, over the
+3.0 ns insertion limit. Only the two lowest levels are sized, and the
+repeaters and splits keep their ``sg13g2_buf_16``: a repeater sized to
+``sg13g2_buf_4`` made two ``clk_cfg`` flops 0.37 ns later than the rest.
+
+With the branches aimed at the latest flop branch (a lead of 0.05 ns in
+place of 0.15 ns), a single pair of late leaves still set the floor for the
+rest: the two flops of ``u_rst_core_cfg``, 720 um from their repeater, came
+at 3.157 ns against a 99th percentile of 2.78 ns, and 10,160 leaves took
+1,867 early-leaf buffers. The tree now moves the buffer above such leaves
+one level up when they come more than 0.1 ns after the 99th percentile; it
+moved one buffer, the two flops came at 2.610 ns, and 20 leaves took 27
+buffers.
+
+SRAM clock order in the tree
+----------------------------
+
+Each SRAM clock pin's capture flops are taken off the builder's leaves and
+hung, in groups of up to eight by position, behind leaf buffers on the
+SRAM's own clock net, through a second buffer where there are more than
+eight groups. The SRAM then leads its capture flops by one or two buffer
+stages at every corner, and the long routes above are shared. On rel14's
+placement, 576 capture flops went behind 86 buffers. At the tree, every
+SRAM port led its earliest capture flop by 0.112 ns (u_coef_store) to
+0.385 ns at the slow corner and by 0.050 to 0.172 ns at the fast one. On
+rel14's own tree, u_estimates had led by 0.018 ns at the tree and trailed
+by 0.109 ns once routed, before the ECO raised 64 of its capture flops.
+
+The new leaf buffers stand a median 4.3 um from the centre of their flops
+(at most 27.5 um), where the ECO's capture-flop buffers of rel14 stood a
+median 41.4 um from their flop (at most 123 um).
+
+Room along the SRAM pin edges
+-----------------------------
+
+Global placement leaves every SRAM's read flops and their logic on its
+pins. In the first legalization, cells within 30 um of a pin edge, outside
+the halo, now take a site of padding on each side. On rel14's repaired
+placement this lowered the densest 20 um by 15 um window along each pin
+edge by 2 to 8 points (u_contexts 88.2% to 80.0%, u_survivor0 89.9% to
+85.2%, u_estimates 79.2% to 75.4%), and the placed setup WNS went from
++0.264 to +0.211 ns.
+
+Trials
+------
+
+Trial ``p1`` (tree changes over rel14's placement) stopped at global
+route::
+
+   repair after timing repair: 0 SRAM inputs buffered, 2 far drivers resized
+   [ERROR EST-0104] inconsistent parasitics state
+
+The global-route stage resized far SRAM input drivers inside its last
+incremental route, and the hold repair after it then found the parasitics
+inconsistent. rel14 had resized none there. The drivers are now resized
+ahead of the incremental route.
