@@ -120,3 +120,25 @@ The global-route stage resized far SRAM input drivers inside its last
 incremental route, and the hold repair after it then found the parasitics
 inconsistent. rel14 had resized none there. The drivers are now resized
 ahead of the incremental route.
+
+Bank gates in the tree
+----------------------
+
+The eleven bank gates of the RTL were first given a tap of their own on each
+region's tap net, beside the gates, with the gates left where placement put
+them. Their banks then came 0.1 to 0.6 ns after the rest of their region
+(the sync queue at 3.170 ns against 2.5 ns), since each gate was reached
+through a tap, a tree across the die and the gate. The gates were then moved
+to the hub, clocked from their regional gate ahead of the region's tap, but
+the tree builder moved them back to the centre of their sinks, and a gate
+cell left driving a long net to its bank had a 1.1 ns edge (the sync
+queue's flops came 0.9 ns late). Held in place for the builder, each with a
+tap of two inverters beside it, the bank branches came between 2.459 and
+2.528 ns, and the regions between 2.474 and 2.512 ns, on the placed block of
+the gated RTL (trial ``p2``).
+
+At the same point the setup slack of each bank gate's enable at its
+``GATE`` pin, at the slow corner with placement parasitics, was +0.004 ns
+for the MAC FIFO, whose enable crosses the die from the decoder to the hub,
++0.191 ns for the ring writer and +0.275 and +0.338 ns for the sync unit's
+kept correlations and channel state; the others had over 1 ns.
