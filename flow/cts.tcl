@@ -203,7 +203,7 @@ foreach region $regions {
   incr index
 }
 
-# Bank gates sit at the hub too, in rows under the regional gates, clocked
+# Bank gates sit near the hub too, clocked
 # from their regional gate's output ahead of the region's tap (or from the
 # hub on the ungated branch), and each gets a tree of its own. A bank's
 # flops then see the same stages as the rest of its region, a gate in place
@@ -218,15 +218,27 @@ foreach inst [$block getInsts] {
     lappend bank_gates [$inst getName]
   }
 }
+# Each stands 50 um from the hub towards the centre of its bank, so that
+# the bank's tree and its enable come in from that side: set in rows at
+# the hub, the eleven gates, their taps and their enable repairs left the
+# global route congested there (GRT-0116, trial p2).
+set bank_gate_reach [expr {round(50.0 * $dbu)}]
 set bank_gates [lsort $bank_gates]
-set index 0
 foreach name $bank_gates {
   set gate [$block findInst $name]
-  set x [expr {[lindex $hub 0] + ($index % 4 - 1.5) * $gate_spacing}]
-  set y [expr {[lindex $hub 1] - (2 + $index / 4) * $row}]
-  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  set x_sum 0.0
+  set y_sum 0.0
+  set count 0
+  foreach term [input_loads [[$gate findITerm GCLK] getNet]] {
+    lassign [$term getAvgXY] found x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    incr count
+  }
+  set angle [expr {atan2($y_sum / $count - [lindex $hub 1], $x_sum / $count - [lindex $hub 0])}]
+  $gate setLocation [expr {round([lindex $hub 0] + $bank_gate_reach * cos($angle))}] \
+    [expr {round([lindex $hub 1] + $bank_gate_reach * sin($angle))}]
   set gated_net($name) [[$gate findITerm GCLK] getNet]
-  incr index
 }
 puts "clock: [llength $bank_gates] bank gates at the hub"
 
