@@ -142,3 +142,14 @@ At the same point the setup slack of each bank gate's enable at its
 for the MAC FIFO, whose enable crosses the die from the decoder to the hub,
 +0.191 ns for the ring writer and +0.275 and +0.338 ns for the sync unit's
 kept correlations and channel state; the others had over 1 ns.
+
+Trial ``p2`` then stopped at global route. The first route had no overflow
+(usage 36% in all), but the incremental route at the end of the second
+repair round ended with::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The hub then held the regional gates, their enable flops and taps, the
+eleven bank gates with their taps, and the repair buffers of the bank
+gates' enables, which all cross the die to the hub. Each bank gate now
+stands 50 um from the hub towards the centre of its bank (trial ``p4``).

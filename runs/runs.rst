@@ -611,3 +611,23 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0
      -
      - ``release.rst``
+   * - trial ``p1``: the sized tree with SRAM capture subtrees over rel14's placement, ``make signoff`` at ``THREADS=8`` over a copy of rel14's build up to detailed placement
+     - 0f3748f (off main)
+     - global route, stopped by EST-0104 after the last repair (far drivers resized inside the incremental route)
+     - -1.503 after the tree; -0.812 at global route, -0.110 after its second repair round
+     - -10.7; -5.2
+     - +0.023 (second repair round)
+     - 0
+     -
+     -
+     - ``clock_power.rst``
+   * - trial ``p2``: the eleven bank gates of the RTL with the sized tree, the gates in rows at the hub; ``make signoff`` at ``THREADS=8`` from an empty build
+     - 78b77d7 (off main)
+     - global route, stopped by GRT-0116 (congestion) at the end of its second repair round
+     - +0.335 (placement); +0.004 after the tree's repair; -1.321 at global route, -0.208 after its second repair round
+     - 0.0; -12.5
+     - +0.038 (second repair round)
+     - 0 at the first global route
+     -
+     -
+     - ``clock_power.rst``
