@@ -659,7 +659,6 @@ module caloocan_rx #(
   mac_output u_mac_out (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .test_mode(test_mode),
     .dec_enable(dec_enable),
     .word_valid(word_valid),
     .word_ready(word_ready),

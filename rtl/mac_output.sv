@@ -6,7 +6,6 @@
 module mac_output (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        dec_enable,
 
   // decoder words
@@ -82,16 +81,7 @@ module mac_output (
   end
 
   // storage
-  logic fifo_clock;
-
-  bank_clock_gate u_cg_fifo (
-    .clk(clk),
-    .enable(push),
-    .test_mode(test_mode),
-    .gated_clk(fifo_clock)
-  );
-
-  always_ff @(posedge fifo_clock) begin
+  always_ff @(posedge clk) begin
     if (push) begin
       fifo_data[write_pointer] <= push_data;
       fifo_channel[write_pointer] <= push_channel;

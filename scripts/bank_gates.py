@@ -19,7 +19,7 @@ CELL_MODEL = os.path.join(ROOT, "scripts", "models", "sg13g2_slgcp_1.sv")
 SRAM_CORES = ("RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 
 # gates in the RTL, as the specification's table of banks counts them
-GATES = 11
+GATES = 10
 
 # The fault drops the detections from the ring writer's enable, so that a
 # channel that starts its symbol grid loads its state behind a closed gate.

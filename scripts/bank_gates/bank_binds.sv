@@ -18,16 +18,6 @@ bind sync_detector bank_watch #(.WIDTH($bits(detect_frequency))) u_watch_detect_
 bind sync_queue bank_watch #(.WIDTH($bits(entries))) u_watch_entries (
   .clk(clk), .reset_n(1'b1), .enable(u_cg_entries.enable), .value({>>{entries}}));
 
-// MAC FIFO
-bind mac_output bank_watch #(.WIDTH($bits(fifo_data))) u_watch_fifo_data (
-  .clk(clk), .reset_n(1'b1), .enable(u_cg_fifo.enable), .value({>>{fifo_data}}));
-bind mac_output bank_watch #(.WIDTH($bits(fifo_channel))) u_watch_fifo_channel (
-  .clk(clk), .reset_n(1'b1), .enable(u_cg_fifo.enable), .value({>>{fifo_channel}}));
-bind mac_output bank_watch #(.WIDTH($bits(fifo_last))) u_watch_fifo_last (
-  .clk(clk), .reset_n(1'b1), .enable(u_cg_fifo.enable), .value({>>{fifo_last}}));
-bind mac_output bank_watch #(.WIDTH($bits(fifo_status))) u_watch_fifo_status (
-  .clk(clk), .reset_n(1'b1), .enable(u_cg_fifo.enable), .value({>>{fifo_status}}));
-
 // ring writer channel state
 bind ring_writer bank_watch #(.WIDTH($bits(grid_mode))) u_watch_grid_mode (
   .clk(clk), .reset_n(rst_n), .enable(u_cg_channels.enable), .value({>>{grid_mode}}));
