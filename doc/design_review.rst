@@ -236,7 +236,8 @@ Bank clock gates
 
 The plan for bank clock gates behind the regional gates was reviewed before
 the RTL change. The review recomputed its budgets and tables, which held, and
-worked the cases below. B9 was found while the gates were put into the RTL.
+worked the cases below. B9 was found while the gates were put into the RTL,
+and B10 in a trial of the full flow with them.
 
 .. list-table::
    :header-rows: 1
@@ -256,15 +257,16 @@ worked the cases below. B9 was found while the gates were put into the RTL.
      - high
      - The clock tree is built through the bank gates and balances each
        bank with the rest of its region. The gates cover whole arrays (B9),
-       eleven in place of the 47 planned. Skew is read over every
-       ``clk_core`` sink and against the ``clk_cfg`` sinks.
+       eleven in place of the 47 planned, and ten since B10. Skew is read
+       over every ``clk_core`` sink and against the ``clk_cfg`` sinks.
      - a trial clock tree with the gates in, then the release run
        (insertion and skew at the slow corner, hold at the fast one)
    * - B2
      - In scan capture ``test_mode`` is 1, so every bank gate is open. No
        pattern observes the ``GATE`` pins, the latches or the enable logic,
-       and a ``GATE`` pin stuck at 0 on ``u_mac_out.u_cg_fifo`` stops every
-       FIFO load yet passes every scan test.
+       and a ``GATE`` pin stuck at 0 on ``u_ring_writer.u_cg_channels``
+       stops every load of the ring writer's channel state yet passes every
+       scan test.
      - medium
      - ``SCE`` stays on ``test_mode``, as the scan rule of the specification
        (Modes) requires. The specification records the gap under Bank clock
@@ -339,3 +341,18 @@ worked the cases below. B9 was found while the gates were put into the RTL.
        and frequency). The finer split would have saved about 1.8 mW more.
      - ``make synth`` on a9f2407 (its 15,740 flops have the names of rel14's
        netlist), the sign-off mutant run on a9f2407
+   * - B10
+     - The MAC FIFO's gate sat on the ungated branch at the hub, and its
+       enable (``push``, from the decoder's word valid and the scheduler's
+       abort) crossed the die to a gate clocked about 1.9 ns ahead of the
+       FIFO's flops. In trial p2 (78b77d7) its ``GATE`` pin was the worst
+       setup endpoint at the start of the repair after the clock tree
+       (-1.298 ns, slow corner), and the repair left it at +0.004 ns. The
+       ring writer's gate had the next least slack (+0.191 ns), then the
+       sync unit's (+0.275 ns). The MAC FIFO's gate would also have saved
+       the least (1.78 mW expected).
+     - medium
+     - The gate is taken out, and the MAC FIFO is clocked from ``clk_core``
+       with the rest of the ungated branch, as the requirements describe it.
+       The check expects ten gates and has no MAC FIFO watches.
+     - the next release run (setup at the slow corner)

@@ -145,17 +145,17 @@ the ``clk_core`` registers and SRAM clock pins see the clock between 2.234 and
 four regional gates arrive together (window 0.000 ns, limit 0.25 ns), as the
 trunk report gives them.
 
-Behind the four regional gates, eleven bank gates stop the clock of the
+Behind the four regional gates, ten bank gates stop the clock of the
 register banks that load on few cycles (the sync unit's channel state,
-kept correlations, frequencies and queue, the MAC FIFO, the ring writer's
-channel state, the channelizer's branch buffer, both FFT memories and the
-soft buffer's two banks). Each is an ``sg13g2_slgcp_1`` whose test enable
-is ``test_mode``, so scan shift clocks every flop; in scan capture every
-bank gate is open, and its enable logic is not observed by scan. The bank
-gates sit at the clock hub beside the regional gates and are balanced with
-the rest of their region, so a chip sees one clock per pin with the arrival
-figures above. The MAC FIFO's gate is on the ungated branch; every other
-bank gate is behind its region's gate.
+kept correlations, frequencies and queue, the ring writer's channel state,
+the channelizer's branch buffer, both FFT memories and the soft buffer's two
+banks). Each is an ``sg13g2_slgcp_1`` whose test enable is ``test_mode``,
+so scan shift clocks every flop; in scan capture every bank gate is open,
+and its enable logic is not observed by scan. The bank gates sit at the
+clock hub beside the regional gates and are balanced with the rest of their
+region, so a chip sees one clock per pin with the arrival figures above.
+Every bank gate is behind its region's gate, and the ungated branch, the MAC
+FIFO included, has none.
 
 Paths between ``clk_cfg`` and ``clk_core`` are timed as synchronous, with both
 clocks defined at their pins with coincident rising edges. Any skew that the

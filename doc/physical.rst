@@ -85,14 +85,19 @@ The enable flop of each gate is a balanced leaf of the ungated branch, placed
 beside the gate. The enable path then has about 3.6 ns of slack against the
 early gate clock.
 
-Eleven bank gates (the specification, Bank clock gates) sit at the hub too,
-in rows below the regional gates. Each is clocked from its regional gate's
-output, ahead of the region's tap, or from the hub on the ungated branch,
-and drives a tap of two inverters beside it, from which the bank gets a tree
-of its own. A bank's flops then see the same stages as the rest of their
-region, with the bank gate in place of nothing more than a short net. The
-enable comes from the unit, and the early gate clock leaves it most of the
-cycle.
+Ten bank gates (the specification, Bank clock gates) sit at the hub too, in
+rows below the regional gates. Each is clocked from its regional gate's
+output, ahead of the region's tap, and drives a tap of two inverters beside
+it, from which the bank gets a tree of its own. A bank's flops then see the
+same stages as the rest of their region, with the bank gate in place of
+nothing more than a short net. The enable comes from the unit, and the early
+gate clock leaves it most of the cycle.
+
+The MAC FIFO had an eleventh gate, clocked from the hub on the ungated
+branch. Its enable came across the die from the decoder and the scheduler,
+and in trial p2 (78b77d7) it kept only +0.004 ns of setup slack at the slow
+corner after the repair that follows the clock tree. The FIFO is therefore
+clocked with the rest of the ungated branch again.
 
 The tree builder puts ``sg13g2_buf_16`` on every level. From the leaves up,
 the buffers of the two lowest levels are sized to the smallest cell whose

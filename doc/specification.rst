@@ -279,10 +279,9 @@ and decoder regions in 40.9% of them. Most of the register power is spent on
 the clock pins of flops that keep their value: in the workload power breakdown
 of release run rel14, 65.2 mW of the registers' 70.4 mW is clock-pin power,
 and the sync unit, whose banks load on 1.7% of the cycles, spends 24.2 mW of
-it. A second level of eleven bank gates therefore sits inside the regions and
-on the ungated branch. Each one stops the clock of a register bank in every
-cycle in which none of its flops loads. Together they cover 7,004 of the
-block's 15,753 flops.
+it. A second level of ten bank gates therefore sits inside the regions. Each
+one stops the clock of a register bank in every cycle in which none of its
+flops loads. Together they cover 6,684 of the block's 15,753 flops.
 
 A bank gate is the module ``bank_clock_gate``, a wrapper around one
 ``sg13g2_slgcp_1`` (instance ``u_cell``). Unlike ``region_clock_gate`` it has
@@ -301,7 +300,7 @@ the ungated RTL at every register in every cycle.
      - Use
    * - clk
      - input
-     - the region's clock, or ``clk_core`` on the ungated branch
+     - the region's clock
    * - enable
      - input
      - 1 in a cycle in which any flop of the bank loads, to ``GATE``
@@ -346,12 +345,6 @@ the ungated RTL at every register in every cycle.
      - ``u_cg_entries``
      - ``push``
      - 4.29%
-   * - u_mac_out
-     - ``fifo_data``, ``fifo_channel``, ``fifo_last``, ``fifo_status``
-     - 320
-     - ``u_cg_fifo``
-     - ``push``
-     - 0.24%
    * - u_ring_writer
      - ``grid_mode``, ``slot``, ``position``, ``step``, ``remaining``,
        ``count_known``
@@ -403,8 +396,12 @@ queue would load in one cycle in nine (11.1%).
 
 The synthesis of the same RTL (``make synth``) maps 227,038 cells against
 rel14's 226,519. It holds 15 ``sg13g2_slgcp_1``, the four regional gates and
-the eleven bank gates, and its 15,740 flops have the names of rel14's
-netlist.
+the eleven bank gates of that commit, and its 15,740 flops have the names of
+rel14's netlist. With the MAC FIFO's gate taken out (see Placement in the
+tree), ``make synth`` on commit 73a6e37 maps 227,781 cells. They hold 14
+``sg13g2_slgcp_1``, the four regional gates and the ten bank gates, and the
+same 15,740 flops, and the MAC FIFO's flops keep their names
+(``u_mac_out.fifo_data[0][0]_reg``, for example).
 
 The scheduler is not gated. The requirements speak of the ungated scheduler
 and of enables that come from scheduler flops, so its ready queue and channel
@@ -435,18 +432,28 @@ Placement in the tree
 A bank gate sits in the clock tree of its unit's region, behind the region's
 gate. The sync unit's gates are behind ``u_cg_sync``, the ring writer's and
 the channelizer's behind ``u_cg_chan``, and the soft buffer's and the
-demodulator's behind ``u_cg_demod``. The MAC FIFO's gate is on the ungated
-branch. The gate is placed among its flops and drives one ``sg13g2_buf_8``
-that roots the bank's own tree, because the cell is weak. With at most eight
-loads a buffer, the largest bank (1,312 flops) has four stages below its gate.
-The clock tree is built on every bank gate's output, and a bank's flops are
-balanced with the rest of their region through the gate. ``test_mode``
-reaches every ``SCE`` pin.
+demodulator's behind ``u_cg_demod``. No bank gate is on the ungated branch,
+which the requirements describe as ungated. Each gate is placed among its flops
+and drives one ``sg13g2_buf_8`` that roots the bank's own tree, because the
+cell is weak. With at most eight loads a buffer, the largest bank (1,312
+flops) has four stages below its gate. The clock tree is built on every bank
+gate's output, and a bank's flops are balanced with the rest of their region
+through the gate. ``test_mode`` reaches every ``SCE`` pin.
+
+The MAC FIFO (320 flops) had a gate of its own on the ungated branch at first,
+and it is now clocked from ``clk_core`` again. Its enable (``push``, from the
+decoder's word valid and the scheduler's abort) crossed the die to a gate
+whose clock at the hub ran about 1.9 ns ahead of the FIFO's flops. In trial p2
+(commit 78b77d7) that gate's ``GATE`` pin was the worst setup endpoint when
+the repair after the clock tree began (-1.298 ns at the slow corner), and the
+repair left it at +0.004 ns, the least slack of all the gates. The ring
+writer's gate came next with +0.191 ns and the sync unit's with +0.275 ns.
+The MAC FIFO's gate would also have saved the least (1.78 mW).
 
 A bank's flops arrive through their gate, which takes about 0.10 ns more than
 a buffer stage. rel14 had 0.167 ns of insertion margin and 0.001 ns of skew
 margin, so the tree must balance through the bank gates from its first build.
-Keeping to eleven gates limits the branches that it has to balance. The trial
+Keeping to ten gates limits the branches that it has to balance. The trial
 clock tree with the gates in and the sign-off run will show insertion and
 skew, which are read over every ``clk_core`` sink and against the ``clk_cfg``
 sinks. The trunk report will list each bank gate's clock arrival and its lead
@@ -518,14 +525,6 @@ and ``s`` the load share, a bank saves::
      - 4.42
      - 0.006
      - 4.42
-   * - MAC FIFO
-     - 320
-     - 1
-     - 0.24%
-     - 1.79
-     - 1.78
-     - 0.005
-     - 1.78
    * - ring writer channel state
      - 400
      - 1
@@ -574,19 +573,19 @@ and ``s`` the load share, a bank saves::
      - 1.56
      - 0.006
      - 1.55
-   * - total (11 gates)
-     - 7,004
+   * - total (10 gates)
+     - 6,684
      -
      -
-     - 32.43
-     - 29.06
-     - 0.064
-     - 29.00
+     - 30.65
+     - 27.28
+     - 0.060
+     - 27.22
 
 For example, the sync state saves 1,312 x 5.58 uW x (1 - 0.0428) = 7.01 mW,
 and its gate costs 4.5 + 26.5 x 0.0428 = 5.6 uW. In all, the bank gates should
-take about 29 mW off the 164.5 mW of rel14's workload at the typical corner,
-and the sequential power from 70.4 to about 41 mW. The tree buffers behind a
+take about 27 mW off the 164.5 mW of rel14's workload at the typical corner,
+and the sequential power from 70.4 to about 43 mW. The tree buffers behind a
 closed gate stop as well, which is not counted. These figures are estimates
 from the Liberty and the RTL's load shares. No power run has been made on a
 gated netlist, and the power check of the first gated sign-off run is the
@@ -621,8 +620,11 @@ Its 30 watches on the eleven banks sampled 72,814,306 clock edges in the
 twelve runs, 64,427,257 of them with the enable at 0, and no register
 changed at any of those. The fault trial took 25 s and failed in the workload
 run, where ``grid_mode``, ``position`` and ``step`` of the ring writer
-changed 15 times each behind the closed gate. Both are therefore in CI as
-well as in ``make signoff``.
+changed 15 times each behind the closed gate. Without the MAC FIFO's gate
+(commit 73a6e37) the check passed in 32 s at three jobs. Its 26 watches on
+the ten banks sampled 61,251,866 clock edges, 52,870,573 of them with the
+enable at 0, and the fault trial failed in the workload run in the same way.
+Both are therefore in CI as well as in ``make signoff``.
 
 A mutant that forces an enable to 1, or adds a term to it, only lets more
 edges through. Every register still loads on its own condition, so such a
@@ -665,7 +667,7 @@ Scan shift and capture
    ``scan_enable`` at 0, so every bank gate is open as well and capture matches
    the ungated design. The enable logic, the ``GATE`` pins and the cells'
    latches are therefore not observed by scan. A ``GATE`` pin stuck at 0 (on
-   ``u_mac_out.u_cg_fifo``, say) would stop every load of its bank in
+   ``u_ring_writer.u_cg_channels``, say) would stop every load of its bank in
    functional mode and still pass every scan pattern. This is a known test
    gap, which we accept to keep ``SCE`` on ``test_mode`` as Modes requires.
 
@@ -688,9 +690,7 @@ Each reset alone, in mid-traffic
 Gated share
    A bank gate adds no flop and moves no flop off a regional gate. rel14 had
    13,255 of 15,350 ``clk_core`` flops (86.4%) behind a regional gate, and the
-   bank gates leave these figures as they are. The 320 flops of the MAC FIFO
-   sit behind a bank gate on the ungated branch. They count as ungated for the
-   85% target, which counts regional gates.
+   bank gates leave these figures as they are.
 
 Clock trunk report
    The bank gates are inside the region trees, not on the trunk. The 0.25 ns
