@@ -85,8 +85,9 @@ The enable flop of each gate is a balanced leaf of the ungated branch, placed
 beside the gate. The enable path then has about 3.6 ns of slack against the
 early gate clock.
 
-Ten bank gates (the specification, Bank clock gates) sit at the hub too, in
-rows below the regional gates. Each is clocked from its regional gate's
+Ten bank gates (the specification, Bank clock gates) sit near the hub too,
+each 50 um from it towards the centre of its bank, so that its tree and its
+enable come in from that side. Each is clocked from its regional gate's
 output, ahead of the region's tap, and drives a tap of two inverters beside
 it, from which the bank gets a tree of its own. A bank's flops then see the
 same stages as the rest of their region, with the bank gate in place of

@@ -433,12 +433,11 @@ A bank gate sits in the clock tree of its unit's region, behind the region's
 gate. The sync unit's gates are behind ``u_cg_sync``, the ring writer's and
 the channelizer's behind ``u_cg_chan``, and the soft buffer's and the
 demodulator's behind ``u_cg_demod``. No bank gate is on the ungated branch,
-which the requirements describe as ungated. Each gate is placed among its flops
-and drives one ``sg13g2_buf_8`` that roots the bank's own tree, because the
-cell is weak. With at most eight loads a buffer, the largest bank (1,312
-flops) has four stages below its gate. The clock tree is built on every bank
-gate's output, and a bank's flops are balanced with the rest of their region
-through the gate. ``test_mode`` reaches every ``SCE`` pin.
+which the requirements describe as ungated. Each gate is placed near the clock hub, 50 um from it towards its bank, is
+clocked from its regional gate's output ahead of the region's tap, and drives
+a tap of two inverters beside it, because the cell is weak. The clock tree is
+built on every bank gate's tap, and a bank's flops are balanced with the rest
+of their region (the physical design document, Clock structure). ``test_mode`` reaches every ``SCE`` pin.
 
 The MAC FIFO (320 flops) had a gate of its own on the ungated branch at first,
 and it is now clocked from ``clk_core`` again. Its enable (``push``, from the
