@@ -58,7 +58,15 @@ check passed. Open items:
 * Setup keeps 0.076 ns at the slow corner. Path classes under 0.3 ns were left
   as they are, with ABC's adders as ripple chains (`runs/worst_paths.rst`).
 * The sign-off configuration now sets a goal of at most 130 mW of workload
-  power at typical, against 164.5 mW in `rel14` (`runs/power_breakdown.rst`).
+  power at typical, against 164.5 mW in `rel14` (`runs/power_breakdown.rst`);
+  it stands in `signoff/pending` until a release run meets it.
+* Main after release 1.1 holds the work for release 1.2, which has had no
+  release run yet and is not signed off: the clock tree sized to its loads
+  with the SRAM clock order built in, ten bank clock gates in the RTL
+  (the specification, Bank clock gates), and stamps with digests of the kit
+  and the tools. On rel14's placement the sized tree's clock power came to
+  37.2 mW against 79.1 mW, estimated at the tree; trials `p2` and `p4` of
+  the gated RTL are in `runs/clock_power.rst`.
 * The flow's timing reads +0.042 ns against sign-off's +0.076 ns in `rel14`,
   since it frees `scan_enable` and `test_mode` (`runs/sta_inputs.rst`).
 * Fitted wire parasitics stopped global-route repair at the utilization limit,
