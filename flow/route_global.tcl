@@ -142,11 +142,16 @@ for {set round 1} {$round <= 2} {incr round} {
   global_connect
 }
 
-# Far drivers are resized ahead of the incremental route: a driver resized
-# inside it left the parasitics inconsistent for the hold repair (EST-0104,
-# trial p1, where two drivers were resized here).
+# Far drivers are resized in an incremental route of their own, which
+# legalizes and reroutes them before the hold repair. Resized inside the
+# hold repair's route, or just ahead of it, they left the parasitics
+# inconsistent for it (EST-0104 in trials p1 and p4, with two and four
+# drivers resized here).
 estimate_parasitics -global_routing
+global_route -start_incremental
 puts "repair after timing repair: [repair_sram_inputs 0]"
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
