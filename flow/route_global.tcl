@@ -142,18 +142,15 @@ for {set round 1} {$round <= 2} {incr round} {
   global_connect
 }
 
-# Far drivers are resized in an incremental route of their own, which
-# legalizes and reroutes them before the hold repair. Resized inside the
-# hold repair's route, or just ahead of it, they left the parasitics
-# inconsistent for it (EST-0104 in trials p1 and p4, with two and four
-# drivers resized here).
+# Far drivers resized here need a setup repair ahead of the hold repair, as
+# in the rounds above. With the hold repair alone after them, in the same
+# incremental route or in one of its own, the parasitics were inconsistent
+# for it (EST-0104 in trials p1 and p4, with two and four drivers resized).
 estimate_parasitics -global_routing
 global_route -start_incremental
 puts "repair after timing repair: [repair_sram_inputs 0]"
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
+  -repair_tns $repair_tns
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_global_sram.rpt
