@@ -153,3 +153,29 @@ The hub then held the regional gates, their enable flops and taps, the
 eleven bank gates with their taps, and the repair buffers of the bank
 gates' enables, which all cross the die to the hub. Each bank gate now
 stands 50 um from the hub towards the centre of its bank (trial ``p4``).
+
+Trials ``p3`` and ``p4``
+------------------------
+
+Trial ``p4`` ran the gated RTL of ``p2`` (eleven gates, the MAC FIFO's
+included) from ``p2``'s placement with the gates 50 um from the hub. The
+global route and its two repair rounds then ended without congestion
+(setup WNS -1.366 ns at the first route, -0.101 ns after the second round,
+hold +0.059 ns), and the bank branches came between 2.535 and 2.589 ns at
+the tree, the regions between 2.521 and 2.571 ns, with 19 early-leaf
+buffers. The last step of the global-route stage then met EST-0104 again,
+with four far drivers resized, although they were now resized in an
+incremental route of their own. In the repair rounds above it, where 135
+far drivers were resized, a setup repair precedes the hold repair and no
+error came; the last step now does the same.
+
+On ``p4``'s tree, the trunk report's session printed each bank gate's
+arrival and the spread of its flops (gates at 0.61 to 1.10 ns, their flops
+from 2.65 to 2.83 ns, slow corner with placement parasitics and the late
+derate), and the gated share held at 13,255 of 15,350 flops behind a
+regional gate (86.4%), 7,004 of them behind a bank gate.
+
+Trial ``p3`` ran main's flow on the RTL of release 1.1, without bank gates,
+from an empty placement over ``p1``'s synthesis: the global route had no
+overflow and ended at setup WNS -0.059 ns and hold +0.064 ns (rel14:
+-0.083 and +0.072 ns), with no far driver resized in the last step.
