@@ -176,6 +176,7 @@ derate), and the gated share held at 13,255 of 15,350 flops behind a
 regional gate (86.4%), 7,004 of them behind a bank gate.
 
 Trial ``p3`` ran main's flow on the RTL of release 1.1, without bank gates,
-from an empty placement over ``p1``'s synthesis: the global route had no
+from rel14's stages up to the scan stitching (copied into ``p1``'s build),
+with main's detailed placement and every stage after it: the global route had no
 overflow and ended at setup WNS -0.059 ns and hold +0.064 ns (rel14:
 -0.083 and +0.072 ns), with no far driver resized in the last step.
