@@ -142,12 +142,14 @@ for {set round 1} {$round <= 2} {incr round} {
   global_connect
 }
 
-# Far drivers resized here need a setup repair ahead of the hold repair, as
-# in the rounds above. With the hold repair alone after them, in the same
-# incremental route or in one of its own, the parasitics were inconsistent
-# for it (EST-0104 in trials p1 and p4, with two and four drivers resized).
+# The last step repeats the first round's order: a slew repair, the SRAM
+# inputs, then setup and hold. Drivers resized here with the timing repair
+# alone after them met inconsistent parasitics (EST-0104 in trials p1 and p4,
+# with two and four far drivers resized), whether the hold repair came
+# alone, in an incremental route of its own or after a setup repair.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 20
 puts "repair after timing repair: [repair_sram_inputs 0]"
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
   -repair_tns $repair_tns
