@@ -631,3 +631,23 @@ Hold is at the fast corner. Cell area excludes macros.
      -
      -
      - ``clock_power.rst``
+   * - trial ``p3``: main's flow on the RTL of release 1.1, ``make signoff`` at ``THREADS=5`` over rel14's stages up to the scan stitching
+     - 2845871 (off main)
+     - detailed route, running when the session ended
+     - -0.758 at global route, -0.411 after its second repair round, -0.059 at its end
+     - -111.4; -16.0; -2.3
+     - +0.064 (end of global route)
+     - 0
+     -
+     -
+     - ``clock_power.rst``
+   * - trial ``p4``: the gated RTL of ``p2`` with each bank gate 50 um from the hub, over ``p2``'s placement at ``THREADS=7``
+     - 0574227 and later (off main)
+     - global route; stopped twice by EST-0104 in its last step, a third time running when the session ended
+     - -1.659 after the tree; -1.366 at global route, -0.101 after its second repair round
+     - -11.0; -176.2; -3.1
+     - +0.059 (second repair round)
+     - 0
+     -
+     -
+     - ``clock_power.rst``
