@@ -165,9 +165,11 @@ hold +0.059 ns), and the bank branches came between 2.535 and 2.589 ns at
 the tree, the regions between 2.521 and 2.571 ns, with 19 early-leaf
 buffers. The last step of the global-route stage then met EST-0104 again,
 with four far drivers resized, although they were now resized in an
-incremental route of their own. In the repair rounds above it, where 135
-far drivers were resized, a setup repair precedes the hold repair and no
-error came; the last step now does the same.
+incremental route of their own. In the first repair round, where 135 far drivers were
+resized after a slew repair and before the setup and hold repairs, no error
+came. A setup repair ahead of the hold repair in the last step met the same
+error in the setup repair, so the last step now repeats the first round's
+order, slew repair included.
 
 On ``p4``'s tree, the trunk report's session printed each bank gate's
 arrival and the spread of its flops (gates at 0.61 to 1.10 ns, their flops
