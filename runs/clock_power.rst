@@ -169,7 +169,15 @@ incremental route of their own. In the first repair round, where 135 far drivers
 resized after a slew repair and before the setup and hold repairs, no error
 came. A setup repair ahead of the hold repair in the last step met the same
 error in the setup repair, so the last step now repeats the first round's
-order, slew repair included.
+order, slew repair included. With it (commit 01dce24's global-route
+script), ``p4``'s global-route stage ended with four far drivers resized
+and no error::
+
+   repair after timing repair: 0 SRAM inputs buffered, 4 far drivers resized
+   slack: setup WNS -0.101 ns TNS -0.5 ns (slow), hold WNS 0.069 ns TNS 0.0 ns (fast)
+
+against -0.083 and +0.072 ns in rel14. Its detailed route was running when
+the session ended.
 
 On ``p4``'s tree, the trunk report's session printed each bank gate's
 arrival and the spread of its flops (gates at 0.61 to 1.10 ns, their flops

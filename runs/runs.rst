@@ -643,10 +643,10 @@ Hold is at the fast corner. Cell area excludes macros.
      - ``clock_power.rst``
    * - trial ``p4``: the gated RTL of ``p2`` with each bank gate 50 um from the hub, over ``p2``'s placement at ``THREADS=7``
      - 0574227 and later (off main)
-     - global route; stopped twice by EST-0104 in its last step, a third time running when the session ended
-     - -1.659 after the tree; -1.366 at global route, -0.101 after its second repair round
-     - -11.0; -176.2; -3.1
-     - +0.059 (second repair round)
+     - detailed route, running when the session ended; global route stopped twice by EST-0104 in its last step before its script took the first round's order
+     - -1.659 after the tree; -1.366 at global route, -0.101 after its second repair round, -0.101 at its end
+     - -11.0; -176.2; -3.1; -0.5
+     - +0.069 (end of global route)
      - 0
      -
      -
