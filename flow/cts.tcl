@@ -25,6 +25,15 @@ proc instance_output {name} {
   error "$name drives no net"
 }
 
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
 # Leaf pins of a clock net, through the tree's buffers, inverters and bank
 # gates
 proc tree_sinks {net} {
@@ -614,12 +623,7 @@ proc behind_bank_gate {term} {
   global bank_gates
   set net [$term getNet]
   while {$net ne "NULL"} {
-    set driver NULL
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       return 0
     }
@@ -913,15 +917,6 @@ proc clock_leaf_arrivals {} {
     }
   }
   return $arrivals
-}
-
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return NULL
 }
 
 set leaf_arrival [clock_leaf_arrivals]

@@ -208,7 +208,8 @@ read_spef -corner $corner [corner_parasitics $corner]
 set block [ord::get_db_block]
 sta::worst_slack -max
 
-# The port behind a clock net and the regional gate, if any, between them
+# The port behind a clock net, the regional gate between them if any, and
+# the nearest bank gate above it if any
 proc net_origin {net} {
   global origins clock_nets regional_gates
   set id [$net getId]
@@ -218,7 +219,7 @@ proc net_origin {net} {
   set clock_nets($id) $net
   foreach port [$net getBTerms] {
     if {[$port getIoType] eq "INPUT"} {
-      return [set origins($id) [list [$port getName] ""]]
+      return [set origins($id) [list [$port getName] "" ""]]
     }
   }
   set driver NULL
@@ -234,12 +235,12 @@ proc net_origin {net} {
     lassign [net_origin [[$driver findITerm CLK] getNet]] port gate
     # a bank gate passes its region on
     if {[$driver getName] ni $regional_gates} {
-      return [set origins($id) [list $port $gate]]
+      return [set origins($id) [list $port $gate [$driver getName]]]
     }
     if {$gate ne ""} {
       error "clock gate [$driver getName] sits behind $gate"
     }
-    return [set origins($id) [list $port [$driver getName]]]
+    return [set origins($id) [list $port [$driver getName] ""]]
   }
   set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
   if {[llength $inputs] != 1} {
@@ -280,6 +281,7 @@ foreach region $regions {
 # sinks: register and SRAM clock pins, by clock and region
 set register_pins {}
 set sinks {}
+set bank_flops {}
 foreach pin [sta::all_registers -clock_pins] {
   set term [sta::sta_to_db_pin $pin]
   set inst [$term getInst]
@@ -287,7 +289,7 @@ foreach pin [sta::all_registers -clock_pins] {
   if {[[$inst getMaster] findMTerm GCLK] ne "NULL" || [$term getNet] eq "NULL"} {
     continue
   }
-  lassign [net_origin [$term getNet]] port gate
+  lassign [net_origin [$term getNet]] port gate bank
   if {$port ni $clocks} {
     continue
   }
@@ -303,30 +305,12 @@ foreach pin [sta::all_registers -clock_pins] {
     error "[get_full_name $pin] is behind $gate, which is no regional gate"
   }
   dict set sinks [$term getId] [list $port $group $time [get_full_name $pin]]
+  if {$bank ne ""} {
+    dict lappend bank_flops $bank $time
+  }
 }
 
 # bank gates: arrival at the gate and at the earliest and latest flop behind it
-set bank_flops {}
-dict for {id sink} $sinks {
-  set net [[odb::dbITerm_getITerm $block $id] getNet]
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq "NULL" || [dict exists $gate_region [$driver getName]]} {
-      break
-    }
-    if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} {
-      dict lappend bank_flops [$driver getName] [lindex $sink 2]
-      break
-    }
-    set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    set net [[lindex $inputs 0] getNet]
-  }
-}
 dict for {gate times} $bank_flops {
   lassign [arrival [get_pins $gate/CLK]] clock time
   puts "trunk-data: [list bank $gate $time [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]"
