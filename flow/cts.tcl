@@ -791,19 +791,29 @@ foreach net [clock_nets] {
 foreach name $sizable {
   lappend ordered [list $name [buffer_height $name height]]
 }
+# A replaced cell takes the estimated wires off the nets at its inputs, and
+# a slew measured on such a net counts its pins alone: sized so, level by
+# level without a new estimate, 2,918 of 2,923 buffers came out
+# sg13g2_buf_4 in the release run rel15, and clkbuf_3_7__f_clk_adc drove
+# 1.2 mm to four leaves with 0.44 ns of slew, 0.44 ns of skew inside
+# clk_adc that missed hold in shift. The wires are estimated again before
+# each level.
 set sizes [dict create]
-foreach item [lsort -integer -index 1 $ordered] {
-  lassign $item name level
-  if {![dict exists $clock_buffer_slew $level]} {
-    continue
-  }
-  foreach cell $clock_buffer_sizes {
-    replace_cell $name $cell
-    if {[load_slew $name] <= [dict get $clock_buffer_slew $level]} {
-      break
+dict for {level slew} $clock_buffer_slew {
+  estimate_parasitics -placement
+  foreach item $ordered {
+    lassign $item name item_level
+    if {$item_level != $level} {
+      continue
     }
+    foreach cell $clock_buffer_sizes {
+      replace_cell $name $cell
+      if {[load_slew $name] <= $slew} {
+        break
+      }
+    }
+    dict incr sizes $cell
   }
-  dict incr sizes $cell
 }
 puts "clock: [tcl::mathop::+ {*}[dict values $sizes]] buffers sized: [join [lmap {cell count} $sizes {format "%d %s" $count $cell}] {, }]"
 detailed_placement
