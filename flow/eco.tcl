@@ -81,6 +81,7 @@ puts "eco: [isolate_weak_drivers $eco_setup_margin 0.4 200 sg13g2_buf_8] weak dr
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 20 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+puts "eco: [buffer_far_delay_cells 40.0] SRAM inputs buffered behind far delay cells"
 
 set locked {}
 foreach inst [$block getInsts] {

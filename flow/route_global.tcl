@@ -154,6 +154,7 @@ puts "repair after timing repair: [repair_sram_inputs 0]"
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_last_gasp \
   -repair_tns $repair_tns
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+puts "repair: [buffer_far_delay_cells 40.0] SRAM inputs buffered behind far delay cells"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_global_sram.rpt
 global_connect

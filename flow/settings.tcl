@@ -225,7 +225,55 @@ proc read_constraints {{mode func}} {
   set_input_delay -clock clk_core 0.0 $test_ports
   set_max_delay 40.0 -from $test_ports
   set_false_path -hold -from $test_ports
+  # Hold in both modes. Shift gives the clk_adc inputs a minimum delay of
+  # 0.0 ns where func gives 2.0 ns, and the release run rel15 missed hold in
+  # shift alone, from adc_data to the sample FIFO's capture flops (-0.177 ns
+  # at slow), which the flow's repairs in func never saw.
+  if {$mode eq "func"} {
+    set_input_delay {*}[at_mean_arrival clk_adc] -min 0.0 [get_ports {adc_data[*] adc_valid scan_in[7]}]
+  }
   source $rc_script
+}
+
+# SRAM inputs behind far delay cells. The hold repair puts its delay cells
+# beside their drivers, far from an SRAM input at times, and a
+# sg13g2_dlygate4sd3_1 257 um from u_estimates A_DIN[36] gave it 0.608 ns of
+# slew at sign-off's slow corner in the release run rel15, against the pin's
+# limit of 0.595 ns; 66 SRAM inputs there had a delay cell over 40 um away.
+# Each such input gets a buffer beside the pin, just outside the SRAM's
+# edge, which adds delay and so keeps hold.
+proc buffer_far_delay_cells {reach} {
+  set block [ord::get_db_block]
+  set clearance [ord::microns_to_dbu 4.0]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [string match *CLK [[$term getMTerm] getName]]} {
+        continue
+      }
+      lassign [$term getAvgXY] found x y
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_dlygate* [[[$other getInst] getMaster] getName]]} {
+          lassign [$other getAvgXY] found driver_x driver_y
+          if {[ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $reach} {
+            set box [$inst getBBox]
+            set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $clearance : [$box yMax] + $clearance}]
+            lappend pins [list [$inst getName]/[[$term getMTerm] getName] $x $y]
+          }
+        }
+      }
+    }
+  }
+  foreach item $pins {
+    lassign $item name x y
+    insert_buffer -load_pins [sta::find_pin $name] -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_input_buffer
+  }
+  return [llength $pins]
 }
 
 proc write_stage {odb} {
