@@ -57,7 +57,8 @@ while {$chan_pin eq ""} {
     if {![$term isInputSignal] || [[$inst getMaster] isBlock]} {
       continue
     }
-    if {[[$term getMTerm] getName] eq "CLK"} {
+    # a bank gate's CLK is a gate's pin, not a sink: its flops lie below
+    if {[[$term getMTerm] getName] eq "CLK" && [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
       set chan_pin [get_full_name [get_pins [$inst getName]/CLK]]
       break
     }
