@@ -103,8 +103,9 @@ clocked with the rest of the ungated branch again.
 The tree builder puts ``sg13g2_buf_16`` on every level. From the leaves up,
 the buffers of the two lowest levels are sized to the smallest cell whose
 edge at its loads stays within 0.12 ns (leaves) or 0.08 ns (the level
-above) at the slow corner; the upper levels, repeaters and splits drive
-long wires and keep their size. Each branch is then brought to the latest
+above) at the slow corner, with the wires estimated again before each
+level; the upper levels, repeaters and splits drive long wires and keep
+their size. Each branch is then brought to the latest
 flop branch less 0.05 ns by a chain of ``sg13g2_buf_2`` ahead of its root,
 leaves far later than the rest are moved one level up the tree, and only
 the leaves still earlier than 0.45 ns before the latest get delay buffers

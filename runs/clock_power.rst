@@ -179,6 +179,17 @@ and no error::
 against -0.083 and +0.072 ns in rel14. Its detailed route was running when
 the session ended.
 
+Trial ``p4``'s ECO was started again over its global route, at
+``THREADS=6``, and ended (``make eco``)::
+
+   before: slack: setup WNS -0.408 ns TNS -36.3 ns (slow), hold WNS -0.041 ns TNS -0.1 ns (fast)
+   eco: 0 delay buffers ahead of SRAM capture flops, 0 sized up ahead of SRAMs
+   eco: 58 weak drivers isolated
+   eco: 170 cells new, resized or moved
+   after: slack: setup WNS 0.129 ns TNS 0.0 ns (slow), hold WNS 0.038 ns TNS 0.0 ns (fast)
+
+The tree had built the SRAM clock order: the ECO raised no capture flop.
+
 On ``p4``'s tree, the trunk report's session printed each bank gate's
 arrival and the spread of its flops (gates at 0.61 to 1.10 ns, their flops
 from 2.65 to 2.83 ns, slow corner with placement parasitics and the late
@@ -190,3 +201,40 @@ from rel14's stages up to the scan stitching (copied into ``p1``'s build),
 with main's detailed placement and every stage after it: the global route had no
 overflow and ended at setup WNS -0.059 ns and hold +0.064 ns (rel14:
 -0.083 and +0.072 ns), with no far driver resized in the last step.
+
+Sizing measured on nets without wires
+-------------------------------------
+
+Release run rel15 (b1f13a4, ``runs/release.rst``) missed hold in ``shift``
+behind an ``sg13g2_buf_4`` of the ``clk_adc`` tree that drove 1.2 mm with
+0.445 ns of slew. The sizing had measured each buffer's slew right after
+``replace_cell``, which takes the estimated wires off the nets of the
+replaced cell: resizing one leaf of rel15's tree took the slew at
+``clkbuf_leaf_30_clk_adc/A`` from 0.385 to 0.058 ns, and a new
+``estimate_parasitics`` brought it back. So every tree sized in the trials
+above, and in ``p2``, ``p4`` and rel15, was sized as if its nets had no
+wire, and 2,918 of rel15's 2,923 sized buffers came out ``sg13g2_buf_4``.
+Their power, insertion and skew figures were read after a new estimate and
+hold for the trees as built, but those trees are not what the sizing
+meant: 59 clock nets of rel15's tree had more than 0.15 ns of slew at their
+loads at placement, 43 of them driven by an ``sg13g2_buf_4`` (the worst
+0.385 ns); the others are driven by repeaters, taps and upper levels that
+the sizing leaves alone.
+
+The sizing now estimates the wires before each level. On rel15's placement
+(trial ``p5``) it gave 2,501 ``sg13g2_buf_4``, 365 ``sg13g2_buf_8`` and 57
+``sg13g2_buf_16``, every sized buffer within its slew or at
+``sg13g2_buf_16``; 24 clock nets had more than 0.15 ns of slew at their
+loads, none of them driven by an ``sg13g2_buf_4``. At the tree, with rel15's workload activity and placement
+parasitics at typical, the clock took 27.7 mW against 25.8 mW for rel15's
+tree, and the whole block 85.8 against 83.9 mW. The ``clk_core`` leaves
+came between 2.270 and 2.771 ns (rel15: 2.313 to 2.792 ns).
+
+Routed and extracted, with the ECO's changes (trunk report at the slow
+corner, ``runs/release.rst``), ``p5``'s ``clk_core`` sinks came between
+2.278 and 2.869 ns, a skew of 0.591 ns (rel15: 2.309 to 3.026 ns, 0.717
+ns), and ``clk_adc`` spans 0.164 ns (rel15: 0.437 ns). The skew is within
+the specification's 0.6 ns but above the aim of 0.55 ns: the latest sinks
+are the sync unit's (2.869 ns) and the channelizer's (2.828 ns), the
+earliest the SRAM ports and the ungated branch (2.278 ns), which the tree
+had put at 2.270 to 2.771 ns with placement parasitics.

@@ -641,13 +641,33 @@ Hold is at the fast corner. Cell area excludes macros.
      -
      -
      - ``clock_power.rst``
-   * - trial ``p4``: the gated RTL of ``p2`` with each bank gate 50 um from the hub, over ``p2``'s placement at ``THREADS=7``
+   * - trial ``p4``: the gated RTL of ``p2`` with each bank gate 50 um from the hub, over ``p2``'s placement at ``THREADS=7``; its ECO started again at ``THREADS=6`` after the session ended in its detailed route
      - 0574227 and later (off main)
-     - detailed route, running when the session ended; global route stopped twice by EST-0104 in its last step before its script took the first round's order
-     - -1.659 after the tree; -1.366 at global route, -0.101 after its second repair round, -0.101 at its end
-     - -11.0; -176.2; -3.1; -0.5
-     - +0.069 (end of global route)
+     - ECO (``make eco``); global route stopped twice by EST-0104 in its last step before its script took the first round's order
+     - -1.659 after the tree; -1.366 at global route, -0.101 after its second repair round, -0.101 at its end; -0.408 before the ECO, +0.129 after
+     - -11.0; -176.2; -3.1; -0.5; -36.3, 0.0
+     - +0.069 (end of global route); +0.038 after the ECO
      - 0
-     -
+     - 0 after the ECO's route
      -
      - ``clock_power.rst``
+   * - release run ``rel15``: ``make signoff`` from a clean checkout, empty build and home folders
+     - b1f13a4
+     - sign-off (``SIGNOFF FAIL``: hold in ``shift`` -0.177 ns at slow, adc_data to the sample FIFO; slew at u_estimates A_DIN[36] 0.608 ns against 0.595; the power goal's pending row); ``--release`` and ``make power-slow`` not run
+     - +0.047 (placement); -0.069 (global route); -0.457 before the ECO, +0.218 after, +0.218 at finish; +0.218 at sign-off
+     - 0.0; -3.5; -35.0, 0.0; 0.0 (sign-off)
+     - +0.056 (global route), +0.051 after the ECO; -0.177 (sign-off, ``shift`` at slow), +0.017 (``func`` at fast)
+     - 0
+     - 0 after two diode rounds and the ECO's route; sign-off's DRC 0 markers
+     - 2,153,018 (sign-off)
+     - ``release.rst``
+   * - trial ``p5``: the sizing with wires estimated before each level, hold against ``shift``'s minimum input delay on the ``clk_adc`` inputs, SRAM inputs buffered behind far delay cells; over rel15's build up to detailed placement, stages run directly at ``THREADS=7``, then ``signoff run -j 12`` and the trunk report
+     - 6b50719 (off main, on b1f13a4)
+     - sign-off's checks but DRC passed (DRC running when recorded), trunk report passed (skew 0.591 ns, insertion 2.869 ns), scan shift and the clock report's fault trial passed; ``--release`` and ``make power-slow`` not run
+     - -1.667 after the tree, +0.210 after its repair; -1.123 at global route, -0.107 after its second repair round, -0.157 at its end; -0.427 before the ECO, +0.128 after, +0.128 at finish; +0.128 at sign-off
+     - -13.5; 0.0; -127.9; -4.0; -4.4; -15.2, 0.0
+     - +0.010 after the tree's repair, +0.079 (global route), +0.049 after the ECO; +0.049 (sign-off, fast, both modes)
+     - 0
+     - 0 after the ECO's route; sign-off's routing check passed
+     -
+     - ``release.rst``

@@ -49,24 +49,30 @@ specifications, review table, model and test vectors, RTL, testbench,
 constraints, flow to GDS and hand-off views are complete, and in `rel14` every
 check passed. Open items:
 
-* `clk_core` skew is 0.599 ns against 0.6, set by capture flops that the ECO
-  raised for the SRAM clock order, which the clock-tree stage does not meet.
+* In release 1.1, `clk_core` skew is 0.599 ns against 0.6, set by capture
+  flops that the ECO raised for the SRAM clock order, which its clock-tree
+  stage does not meet (main's tree now builds the order).
   Trial `t5` (0745191, off main) reaches 0.545 ns with hold at +0.031 ns, under
   the ECO's 0.05 ns (`runs/release.rst`, `runs/clock_tree.rst`).
 * The ECO's setup repair sizes cells, swaps pins and isolates weak drivers,
   because the resizer's buffer moves stop on RSZ-0074 (`runs/eco.rst`).
 * Setup keeps 0.076 ns at the slow corner. Path classes under 0.3 ns were left
   as they are, with ABC's adders as ripple chains (`runs/worst_paths.rst`).
-* The sign-off configuration now sets a goal of at most 130 mW of workload
-  power at typical, against 164.5 mW in `rel14` (`runs/power_breakdown.rst`);
-  it stands in `signoff/pending` until a release run meets it.
-* Main after release 1.1 holds the work for release 1.2, which has had no
-  release run yet and is not signed off: the clock tree sized to its loads
-  with the SRAM clock order built in, ten bank clock gates in the RTL
-  (the specification, Bank clock gates), and stamps with digests of the kit
-  and the tools. On rel14's placement the sized tree's clock power came to
-  37.2 mW against 79.1 mW, estimated at the tree; trials `p2` and `p4` of
-  the gated RTL are in `runs/clock_power.rst`.
+* Release 1.2 is not signed off. Its first release run, `rel15` (b1f13a4),
+  met the new power goal at 84.65 mW against 130 (rel14: 164.5 mW; clock
+  26.3 against 79.6 mW, sequential 43.8 against 70.4), and the tree built
+  the SRAM clock order with no capture-flop buffer from the ECO. It failed
+  sign-off on hold in `shift` at the `clk_adc` inputs (-0.177 ns) and on
+  one SRAM input's slew (0.608 ns against 0.595), and the trunk report on
+  insertion (3.026 ns against 3.0) and `clk_core` skew (0.717 ns against
+  0.6). All came from the flow: the tree's sizing measured slews on nets
+  that had lost their estimated wires, and left 2,918 of 2,923 buffers at
+  `sg13g2_buf_4`, and the hold repair ran in `func` alone
+  (`runs/release.rst`). Trial `p5` ran the fixes over rel15's placement:
+  27 of sign-off's checks passed on its block, and DRC and the goals were
+  still running when this was written (setup +0.128 ns, hold +0.049 ns, power 86.51 mW), and the
+  trunk report passed with insertion 2.869 ns and `clk_core` skew 0.591 ns,
+  above the 0.55 ns aim (`runs/release.rst`). A release run of main from a clean checkout is next.
 * The flow's timing reads +0.042 ns against sign-off's +0.076 ns in `rel14`,
   since it frees `scan_enable` and `test_mode` (`runs/sta_inputs.rst`).
 * Fitted wire parasitics stopped global-route repair at the utilization limit,
