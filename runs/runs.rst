@@ -663,7 +663,7 @@ Hold is at the fast corner. Cell area excludes macros.
      - ``release.rst``
    * - trial ``p5``: the sizing with wires estimated before each level, hold against ``shift``'s minimum input delay on the ``clk_adc`` inputs, SRAM inputs buffered behind far delay cells; over rel15's build up to detailed placement, stages run directly at ``THREADS=7``, then ``signoff run -j 12`` and the trunk report
      - 6b50719 (off main, on b1f13a4)
-     - sign-off's checks but DRC passed (DRC running when recorded), trunk report passed (skew 0.591 ns, insertion 2.869 ns), scan shift and the clock report's fault trial passed; ``--release`` and ``make power-slow`` not run
+     - sign-off: 29 checks passed, DRC and the power goal included; ``record`` failed against release 1.1's figures (cell area, power); trunk report passed (skew 0.591 ns, insertion 2.869 ns), scan shift and the clock report's fault trial passed; ``--release`` and ``make power-slow`` not run
      - -1.667 after the tree, +0.210 after its repair; -1.123 at global route, -0.107 after its second repair round, -0.157 at its end; -0.427 before the ECO, +0.128 after, +0.128 at finish; +0.128 at sign-off
      - -13.5; 0.0; -127.9; -4.0; -4.4; -15.2, 0.0
      - +0.010 after the tree's repair, +0.079 (global route), +0.049 after the ECO; +0.049 (sign-off, fast, both modes)

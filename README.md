@@ -69,8 +69,9 @@ check passed. Open items:
   that had lost their estimated wires, and left 2,918 of 2,923 buffers at
   `sg13g2_buf_4`, and the hold repair ran in `func` alone
   (`runs/release.rst`). Trial `p5` ran the fixes over rel15's placement:
-  27 of sign-off's checks passed on its block, and DRC and the goals were
-  still running when this was written (setup +0.128 ns, hold +0.049 ns, power 86.51 mW), and the
+  every sign-off check of its block passed, DRC and the power goal
+  included, and only `record` failed, against release 1.1's figures
+  (setup +0.128 ns, hold +0.049 ns, power 86.51 mW); the
   trunk report passed with insertion 2.869 ns and `clk_core` skew 0.591 ns,
   above the 0.55 ns aim (`runs/release.rst`). A release run of main from a clean checkout is next.
 * The flow's timing reads +0.042 ns against sign-off's +0.076 ns in `rel14`,
