@@ -82,42 +82,24 @@ repair_design -slew_margin 25 -cap_margin 20
 # the legalization and the new routes round them.
 set sram_pin_slew 0.3
 set sram_pin_reach 150.0
-set pin_clearance [ord::microns_to_dbu 4.0]
 proc repair_sram_inputs {insert} {
-  global block sram_pin_slew sram_pin_reach pin_clearance
+  global block sram_pin_slew sram_pin_reach
   set buffered 0
   set resized {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
     foreach term [$inst getITerms] {
-      set name [[$term getMTerm] getName]
-      set net [$term getNet]
-      if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [string match *CLK $name]} {
+      if {![is_sram_input $term]} {
         continue
       }
-      lassign [$term getAvgXY] found x y
-      set reach 0.0
-      set driver NULL
-      foreach load [$net getITerms] {
-        if {[$load isOutputSignal]} {
-          set driver [$load getInst]
-          lassign [$load getAvgXY] found_driver driver_x driver_y
-          set reach [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-        }
-      }
-      set pin [sta::find_pin [$inst getName]/$name]
-      if {$insert && [get_property $pin slew_max] > $sram_pin_slew} {
-        set box [$inst getBBox]
-        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $pin_clearance : [$box yMax] + $pin_clearance}]
-        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_input_buffer
+      lassign [sram_input_driver $term] driver reach
+      if {$insert && [get_property [sta::find_pin [$inst getName]/[[$term getMTerm] getName]] slew_max] > $sram_pin_slew} {
+        buffer_beside_sram_pin $term
         incr buffered
       } elseif {$reach > $sram_pin_reach && $driver ne "NULL" &&
-                [regexp {^sg13g2_(buf|inv)_[124]$} [[$driver getMaster] getName] match kind]} {
-        replace_cell [sta::find_instance [$driver getName]] sg13g2_${kind}_8
-        lappend resized [$driver getName]
+                [regexp {^sg13g2_(buf|inv)_[124]$} [[[$driver getInst] getMaster] getName] match kind]} {
+        set name [[$driver getInst] getName]
+        replace_cell [sta::find_instance $name] sg13g2_${kind}_8
+        lappend resized $name
       }
     }
   }

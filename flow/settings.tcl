@@ -235,45 +235,63 @@ proc read_constraints {{mode func}} {
   source $rc_script
 }
 
+# SRAM inputs: data, address and control pins, clock pins aside
+proc is_sram_input {term} {
+  return [expr {[[[$term getInst] getMaster] isBlock] && [$term getIoType] eq "INPUT" &&
+                [$term getNet] ne "NULL" && ![string match *CLK [[$term getMTerm] getName]]}]
+}
+
+# The driver of an SRAM input (NULL if none) and its distance from the pin
+# in um
+proc sram_input_driver {term} {
+  lassign [$term getAvgXY] found x y
+  set driver NULL
+  set reach 0.0
+  foreach other [[$term getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+      lassign [$other getAvgXY] found driver_x driver_y
+      set reach [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    }
+  }
+  return [list $driver $reach]
+}
+
+# A buffer beside an SRAM input, 4 um outside the SRAM's edge nearest the pin
+proc buffer_beside_sram_pin {term} {
+  set inst [$term getInst]
+  set clearance [ord::microns_to_dbu 4.0]
+  lassign [$term getAvgXY] found x y
+  set box [$inst getBBox]
+  set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $clearance : [$box yMax] + $clearance}]
+  insert_buffer -load_pins [sta::find_pin [$inst getName]/[[$term getMTerm] getName]] -buffer_cell sg13g2_buf_4 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_input_buffer
+}
+
 # SRAM inputs behind far delay cells. The hold repair puts its delay cells
 # beside their drivers, far from an SRAM input at times, and a
 # sg13g2_dlygate4sd3_1 257 um from u_estimates A_DIN[36] gave it 0.608 ns of
 # slew at sign-off's slow corner in the release run rel15, against the pin's
 # limit of 0.595 ns; 66 SRAM inputs there had a delay cell over 40 um away.
-# Each such input gets a buffer beside the pin, just outside the SRAM's
-# edge, which adds delay and so keeps hold.
+# Each such input gets a buffer beside the pin, which adds delay and so
+# keeps hold.
 proc buffer_far_delay_cells {reach} {
-  set block [ord::get_db_block]
-  set clearance [ord::microns_to_dbu 4.0]
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
+  set terms {}
+  foreach inst [[ord::get_db_block] getInsts] {
     foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [string match *CLK [[$term getMTerm] getName]]} {
-        continue
-      }
-      lassign [$term getAvgXY] found x y
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [string match sg13g2_dlygate* [[[$other getInst] getMaster] getName]]} {
-          lassign [$other getAvgXY] found driver_x driver_y
-          if {[ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $reach} {
-            set box [$inst getBBox]
-            set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $clearance : [$box yMax] + $clearance}]
-            lappend pins [list [$inst getName]/[[$term getMTerm] getName] $x $y]
-          }
+      if {[is_sram_input $term]} {
+        lassign [sram_input_driver $term] driver distance
+        if {$driver ne "NULL" && [string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]] &&
+            $distance > $reach} {
+          lappend terms $term
         }
       }
     }
   }
-  foreach item $pins {
-    lassign $item name x y
-    insert_buffer -load_pins [sta::find_pin $name] -buffer_cell sg13g2_buf_4 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_input_buffer
+  foreach term $terms {
+    buffer_beside_sram_pin $term
   }
-  return [llength $pins]
+  return [llength $terms]
 }
 
 proc write_stage {odb} {
