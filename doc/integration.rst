@@ -7,15 +7,11 @@ Its die is 2509.92 x 1803.06 um, with the origin at the south-west corner.
 The files handed to the chip are written by ``make views``, and the document
 "Hand-off views" describes each of them, its corners and how it is made.
 
-Figures below come from the release run rel14 (``make signoff THREADS=8``
-from a clean checkout of commit 1d98701, release 1.1, described in the run
+Figures below come from the release run rel16 (``make signoff THREADS=8``
+from a clean checkout of commit dfbb3f6, release 1.2, described in the run
 record "Release runs") unless another run is named. Sign-off ended with
 ``SIGNOFF PASS`` with the kit's cell Liberty, revision 0.1.4, at the slow,
-typical and fast corners, and every own check of the project passed. The
-pin table and the clock table were derived on the block of the earlier
-release run rel11 (f7f23ed), whose floorplan, placement, clock tree and
-routes up to the ECO are the same to the byte; they were not derived again
-on rel14's.
+typical and fast corners, and every own check of the project passed.
 
 Pins
 ====
@@ -38,19 +34,19 @@ south-west corner (y on the west and east edges, x on the south edge).
    * - rst_adc_n, adc_valid
      - west
      - Metal3
-     - 1473.78, 1494.78
+     - 1477.98, 1503.18
    * - adc_data[23:0]
      - west
      - Metal3
-     - 1536.78 to 1650.18
+     - 1534.68 to 1656.48
    * - clk_adc
      - west
      - Metal3
-     - 1666.98
+     - 1671.18
    * - mac_data, mac_status, mac_channel, mac_last, mac_valid, mac_ready
      - east
      - Metal3
-     - 154.98 to 346.08
+     - 154.98 to 335.58
    * - mac_tx_active
      - east
      - Metal3
@@ -63,21 +59,21 @@ south-west corner (y on the west and east edges, x on the south edge).
      - east
      - Metal3
      - 948.78, 950.88
-   * - test_mode, rst_core_n, scan_enable
+   * - rst_core_n, scan_enable, test_mode
      - south
      - Metal2
-     - 820.32, 822.72, 825.12
+     - 820.32, 822.72, 863.52
    * - scan_in[7:0], scan_out[7:0]
      - south
      - Metal2
-     - 827.52 to 844.32, 846.72 to 863.52
+     - 825.12 to 841.92, 844.32 to 861.12
    * - clk_core
      - south
      - Metal2
      - 1254.72
 
 The pin placer puts each bit where its logic is, so the bits of a bus are not
-in order along the edge (``cfg_araddr`` spreads from 617 to 1155 um, with
+in order along the edge (``cfg_araddr`` spreads from 617 to 1150 um, with
 other AXI pins between its bits). ``python3 scripts/pin_table.py --pins
 build/caloocan_rx/final.def`` lists every pin with its coordinates, and the
 positions must be taken again from each new layout.
@@ -103,16 +99,16 @@ VSS 5 um above it), fed at every crossing with a TopMetal1 strap of the same
 net, 297 points a rail. A chip grid with fewer crossings than these must be
 checked again with its own points (``scripts/power_sources.tcl`` writes them).
 
-In the release run rel14 (1d98701) the workload draws 164.5 mW at the
+In the release run rel16 (dfbb3f6) the workload draws 86.5 mW at the
 typical corner, with the activity of the bench's ``workload`` run on the
-final netlist (100% of 461,966 pins annotated, no glitch power). The SRAMs'
+final netlist (100% of 463,647 pins annotated, no glitch power). The SRAMs'
 share (3.6 mW) rests on the kit's SRAM views and is an estimate. Static IR
-drop at the typical supply, fed over every TopMetal1 pin, is 1.21 mV on VDD
-(0.101%) and 1.06 mV on VSS (0.089%). At the slow corner (``make
+drop at the typical supply, fed over every TopMetal1 pin, is 1.12 mV on VDD
+(0.093%) and 1.17 mV on VSS (0.097%). At the slow corner (``make
 power-slow`` in the release run's checkout, ``runs/power_slow.rst``) the
-workload draws 132.2 mW (SRAMs 3.2 mW, an estimate; leakage 0.15 mW), and the
-drop at the 200 um crossings is 1.16 mV on VDD (0.107%) and 1.01 mV on VSS
-(0.094%).
+workload draws 70.4 mW (SRAMs 3.2 mW, an estimate; leakage 0.13 mW), and the
+drop at the 200 um crossings is 1.09 mV on VDD (0.101%) and 1.14 mV on VSS
+(0.105%).
 
 Clocks
 ======
@@ -127,22 +123,22 @@ Clocks
    * - clk_core
      - 144 MHz
      - chip PLL
-     - 2.295 / 0.999
+     - 2.470 / 1.048
    * - clk_cfg
      - 72 MHz
      - derived from the clk_core PLL, its rising edges aligned with every
        second clk_core rising edge at the pins
-     - 2.301 / 0.972
+     - 2.463 / 1.043
    * - clk_adc
      - 16 MHz
      - the ADC, asynchronous to both
-     - 0.706 / 0.302
+     - 0.781 / 0.327
 
 Arrival times are sign-off's mean register arrivals on the release run's
 final database, in ``func`` mode with extracted parasitics. At the slow corner
-the ``clk_core`` registers and SRAM clock pins see the clock between 2.234 and
-2.833 ns after the pin, against a limit of 3.0 ns, and the clock pins of the
-four regional gates arrive together (window 0.000 ns, limit 0.25 ns), as the
+the ``clk_core`` registers and SRAM clock pins see the clock between 2.278 and
+2.869 ns after the pin, against a limit of 3.0 ns, and the clock pins of the
+four regional gates arrive together (window 0.004 ns, limit 0.25 ns), as the
 trunk report gives them.
 
 Behind the four regional gates, ten bank gates stop the clock of the
@@ -264,7 +260,7 @@ on the release run's ``final.def`` lists what crosses the square:
      - Over the keep-out
    * - Metal5
      - five horizontal grid straps, 2.2 um wide, at y = 754.11, 807.03 and
-       859.95 um (VDD) and 780.57 and 833.49 um (VSS), and 60 signal nets
+       859.95 um (VDD) and 780.57 and 833.49 um (VSS), and 85 signal nets
    * - TopMetal1
      - four vertical supply straps, 4.0 um wide, at x = 942.48 and 1018.08 um
        (VSS) and 980.28 and 1055.88 um (VDD)
@@ -343,21 +339,20 @@ newer revision must time it again from the SPEF.
 Known limitations
 =================
 
-In the release run rel14 (1d98701, a clean checkout) sign-off passed with
+In the release run rel16 (dfbb3f6, a clean checkout) sign-off passed with
 the kit's Liberty 0.1.4 (see Timing model and port budgets), and every own
 check passed. What affects the chip:
 
-* Setup at the slow corner has 0.076 ns to spare as sign-off reads it, on
-  the MAC unit's path from ``mac_ready`` to its FIFO's full flag, after the
-  input's 3.1 ns budget. The chip must keep ``mac_ready`` inside that
-  budget.
-* The SRAM clock order is met by delay buffers that the ECO puts ahead of
-  the capture flops' clock pins on the routed block, and by two delay
-  buffers of u_estimates' clock that it sizes up, not by the clock tree
-  itself; the trunk report on the routed, extracted block is the figure to
-  use. ``clk_core`` skew inside the block is 0.599 ns at the slow corner,
-  against the block's own limit of 0.6 ns, its latest sink one of those
-  raised flops.
+* Setup at the slow corner has 0.128 ns to spare as sign-off reads it,
+  inside the ring writer. At the typical and fast corners the worst setup
+  path is ``mac_ready`` into the MAC output (1.755 and 2.448 ns to spare),
+  after the input's 3.1 ns budget. The chip must keep ``mac_ready`` inside
+  that budget.
+* The clock tree builds the SRAM clock order itself: every SRAM port is
+  clocked ahead of its capture flops, by at least 0.209 ns at the slow
+  corner and 0.084 ns at the fast corner (the trunk report on the routed,
+  extracted block). ``clk_core`` skew inside the block is 0.591 ns at the
+  slow corner, against the block's own limit of 0.6 ns.
 * LVS passes with the SRAMs as the kit's black boxes, so their contents are
   not compared.
 * Sign-off's IR check feeds the block over every TopMetal1 pin; the

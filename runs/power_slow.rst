@@ -174,3 +174,22 @@ the committed ``signoff/caloocan_rx_slow.toml``, to the byte::
      - 0.094%
 
 The SRAMs' share is an estimate, as above.
+
+Release run rel16
+=================
+
+``make power-slow`` ran in the release run's checkout of dfbb3f6 after its
+sign-off, with the committed ``signoff/caloocan_rx_slow.toml`` (its feed
+points were not written again from this block, whose grid and floorplan are
+rel11's)::
+
+   PASS  power        5 of 5 items passed, 1305 s
+   drop/VDD 0.1012 % (at most 3), 1.09 mV at clkbuf_3_7__f_clk_core_mac33502 (2089.68, 605.307)
+   drop/VSS 0.10546 % (at most 3), 1.14 mV at clkbuf_3_0__f_clk_core_mac33502 (2127.6, 608.19)
+   figures: power_mw=70.356
+   SIGNOFF PARTIAL caloocan_rx_slow (not signed off): 2 passed
+
+The bank gates and the sized tree of release 1.2 take the slow corner's
+workload power from 132.2 mW (rel11) to 70.4 mW: clock 22.8 mW, sequential
+35.4, combinational 9.0, SRAMs 3.2 (an estimate) and leakage 0.13. The
+worst drop now sits at two of the MAC clock's leaf buffers.

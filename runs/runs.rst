@@ -671,3 +671,13 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0 after the ECO's route; sign-off's routing check passed
      -
      - ``release.rst``
+   * - release run ``rel16``: ``make signoff`` from a clean checkout, empty build and home folders, then ``signoff run --release`` and ``make power-slow``
+     - dfbb3f6
+     - sign-off (``SIGNOFF PASS``, 29 passed); ``signoff run --release`` ``SIGNOFF PASS`` (30 passed); ``make power-slow`` passed; every own check passed
+     - +0.047 (placement); -1.667 after the tree, +0.210 after its repair; -1.123 at global route, -0.107 after its second repair round, -0.157 at its end; -0.427 before the ECO, +0.128 after, +0.128 at finish; +0.128 at sign-off
+     - 0.0; -13.5; 0.0; -127.9; -4.0; -4.4; -15.2, 0.0; 0.0 (sign-off)
+     - +0.010 after the tree's repair, +0.079 (global route), +0.049 after the ECO; +0.049 (sign-off, fast, both modes)
+     - 0
+     - 0 after the ECO's route; sign-off's DRC 0 markers
+     - 2,158,105 (sign-off)
+     - ``release.rst``

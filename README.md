@@ -8,78 +8,95 @@ on a 32-bit MAC stream. It is one flat block, `caloocan_rx`, in IHP SG13G2 at
 144 MHz, with ten SRAMs, four regional clock gates on a planned `clk_core`
 trunk, and an AXI4-Lite register port.
 
-<img src="runs/layout.png" width="480" alt="Routed layout of release run rel14 (1d98701)">
+<img src="runs/layout.png" width="480" alt="Routed layout of release run rel16 (dfbb3f6)">
 
 ## Targets and results
 
 Each figure comes from the run named, whose record in `runs/` gives its
-command. The picture above is the routed block of release run `rel14` (1d98701).
+command. The picture above is the routed block of release run `rel16` (dfbb3f6).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | `rel14`, 1d98701 |
-| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | `rel14`, 1d98701 |
-| Bench runs (twelve, on RTL) | all pass | 12 of 12 | `rel14`, 1d98701 |
-| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | `rel14`, 1d98701 |
-| Final netlist against the RTL (sign-off `rtl`) | proved equal | 83 outputs, 2,728 SRAM inputs and 15,958 of 15,964 registers proved, the rest by random runs | `rel14`, 1d98701 |
-| Coverage of lines and branches | 90% | 97.700% and 96.871% | `rel14`, 1d98701 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `rel14`, 1d98701 |
-| Cells | 214,000 | 105,553 (buffers and ties aside) | `rel14`, 1d98701 |
-| Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um (4,525,536 um2) | RTL freeze, `rel14`, 1d98701 |
-| Starting utilization | 54% at 1.4:1 | 54.5% | `rel14`, 1d98701, floorplan checks |
-| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.264 ns | `rel14`, 1d98701 |
-| Routed setup and hold, every mode and corner | met | setup in `func` +0.076 ns (slow), +1.431 ns (typical), +2.213 ns (fast), `shift` +4.488 ns. Hold +0.034 ns (`shift`, fast), +0.043 ns (`func`, fast) | `rel14`, 1d98701 |
-| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.833 ns, `clk_core` skew 0.599 ns, window 0.000 ns (slow). Every SRAM port ahead of its capture flops, the least u_ring1 port A by 0.074 ns (slow) and u_contexts by 0.044 ns (fast), u_estimates by 0.141 and 0.054 ns | `rel14`, 1d98701, trunk report |
-| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | 62.3 ps, at most 8, at most 0.243 ns (`clk_cfg`, slow) | `rel14`, 1d98701 |
-| Slew and capacitance | Liberty limits | met (19 items), worst slew 0.462 ns against 0.595 at an SRAM input | `rel14`, 1d98701 |
-| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS clean (283,187 instances, 137,778 nets), routing clean | `rel14`, 1d98701 |
-| Antennas | clean | clean | `rel14`, 1d98701 |
-| Workload power | reported | 164.5 mW at typical (clock 79.6, sequential 70.4, combinational 10.9, SRAMs 3.6 estimated, leakage 0.03), 100% of 461,966 pins annotated. 132.2 mW at slow (clock 63.1, SRAMs 3.2 estimated, leakage 0.15) | `rel14`, 1d98701. Slow: `make power-slow` in its checkout |
-| Static IR drop | 3% per rail at slow | VDD 0.107%, VSS 0.094% at slow (297 assumed TopMetal2 crossings a rail, 200 um pitch). VDD 0.101%, VSS 0.089% at typical (every TopMetal1 pin) | slow: `make power-slow` in `rel14`'s checkout. Typical: `rel14`, 1d98701 |
-| Scan shift through every chain | passes | eight chains pass (2,559 x5, 2,555, 150, 240 flops) | `rel14`, 1d98701 |
-| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | `rel14`, 1d98701 |
-| Same block from two runs of one commit | identical | databases from synthesis to `final.odb`, DEF and netlist byte-identical, GDS and SPEF equal but for timestamps, the same sign-off timing (`runs/repeatability.rst`). Same flow lines and trunk report from a clean checkout at eight threads and over a kept build at six | `rel11`, `rel11b` (f7f23ed). `rel13`, `rel13c` (b41c7cd). `rel14`, `t4` (1d98701's code) |
+| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | `rel16`, dfbb3f6 |
+| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | `rel16`, dfbb3f6 |
+| Bench runs (twelve, on RTL) | all pass | 12 of 12 | `rel16`, dfbb3f6 |
+| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | `rel16`, dfbb3f6 |
+| Final netlist against the RTL (sign-off `rtl`) | proved equal | 83 outputs, 2,728 SRAM inputs and 15,958 of 15,964 registers proved, the rest by random runs | `rel16`, dfbb3f6 |
+| Coverage of lines and branches | 90% | 97.704% and 96.680% | `rel16`, dfbb3f6 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `rel16`, dfbb3f6 |
+| Cells | 214,000 | 106,186 (buffers and ties aside) | `rel16`, dfbb3f6 |
+| Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um (4,525,536 um2) | RTL freeze, `rel16`, dfbb3f6 |
+| Starting utilization | 54% at 1.4:1 | 54.5% | `rel16`, dfbb3f6, floorplan checks |
+| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.047 ns | `rel16`, dfbb3f6 |
+| Routed setup and hold, every mode and corner | met | setup in `func` +0.128 ns (slow), +1.755 ns (typical), +2.448 ns (fast), `shift` +4.612 ns. Hold +0.049 ns (both modes, fast) | `rel16`, dfbb3f6 |
+| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.869 ns, `clk_core` skew 0.591 ns, window 0.004 ns (slow). Every SRAM port ahead of its capture flops, the least u_ring0 port A by 0.209 ns (slow) and 0.084 ns (fast), built by the tree with no ECO buffer | `rel16`, dfbb3f6, trunk report |
+| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | 78.5 ps, at most 8, at most 0.199 ns (`clk_core`, slow) | `rel16`, dfbb3f6 |
+| Slew and capacitance | Liberty limits | met (19 items), worst slew 0.437 ns against 0.595 at an SRAM input | `rel16`, dfbb3f6 |
+| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS clean (290,994 instances, 138,294 nets), routing clean | `rel16`, dfbb3f6 |
+| Antennas | clean | clean | `rel16`, dfbb3f6 |
+| Workload power | at most 130 mW at typical (goal) | 86.5 mW at typical (clock 28.1, sequential 43.8, combinational 11.0, SRAMs 3.6 estimated, leakage 0.03), 100% of 463,647 pins annotated. 70.4 mW at slow (clock 22.8, SRAMs 3.2 estimated, leakage 0.13) | `rel16`, dfbb3f6. Slow: `make power-slow` in its checkout |
+| Static IR drop | 3% per rail at slow | VDD 0.101%, VSS 0.105% at slow (297 assumed TopMetal2 crossings a rail, 200 um pitch). VDD 0.093%, VSS 0.097% at typical (every TopMetal1 pin) | slow: `make power-slow` in `rel16`'s checkout. Typical: `rel16`, dfbb3f6 |
+| Scan shift through every chain | passes | eight chains pass (2,559 x5, 2,555, 150, 240 flops) | `rel16`, dfbb3f6 |
+| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | `rel16`, dfbb3f6 |
+| Same block from two runs of one commit | identical | databases from synthesis to `final.odb`, DEF and netlist byte-identical, GDS and SPEF equal but for timestamps, the same sign-off timing (`runs/repeatability.rst`). Same flow lines and trunk report from a clean checkout at eight threads and over a kept build at six. The same slack lines from the tree to the finish, and the same sign-off slack, in `rel16` (clean checkout, eight threads) and `p5` (the same flow code over rel15's placement, seven threads) | `rel11`, `rel11b` (f7f23ed). `rel13`, `rel13c` (b41c7cd). `rel14`, `t4` (1d98701's code). `rel16` (dfbb3f6), `p5` (6b50719) |
 
 ## Status
 
 The RTL is frozen at 472220e, and a later change, such as the filter
-accumulation of f7f23ed, needs a reason from a report, a review or a failing
-test, named in its commit (the physical design document, RTL freeze). The
-specifications, review table, model and test vectors, RTL, testbench,
-constraints, flow to GDS and hand-off views are complete, and in `rel14` every
-check passed. Open items:
+accumulation of f7f23ed or the bank clock gates of release 1.2, needs a reason
+from a report, a review or a failing test, named in its commit (the physical
+design document, RTL freeze). The specifications, review table, model and test
+vectors, RTL, testbench, constraints, flow to GDS and hand-off views are
+complete, and in `rel16` every check passed. Open items:
 
-* In release 1.1, `clk_core` skew is 0.599 ns against 0.6, set by capture
-  flops that the ECO raised for the SRAM clock order, which its clock-tree
-  stage does not meet (main's tree now builds the order).
-  Trial `t5` (0745191, off main) reaches 0.545 ns with hold at +0.031 ns, under
-  the ECO's 0.05 ns (`runs/release.rst`, `runs/clock_tree.rst`).
+* In release 1.2, `clk_core` skew is 0.591 ns against 0.6, above the 0.55 ns
+  aim (the trunk report; the sync and channelizer leaves come latest, the
+  SRAM ports and the ungated branch earliest).
 * The ECO's setup repair sizes cells, swaps pins and isolates weak drivers,
   because the resizer's buffer moves stop on RSZ-0074 (`runs/eco.rst`).
-* Setup keeps 0.076 ns at the slow corner. Path classes under 0.3 ns were left
+* Setup keeps 0.128 ns at the slow corner. Path classes under 0.3 ns were left
   as they are, with ABC's adders as ripple chains (`runs/worst_paths.rst`).
-* Release 1.2 is not signed off. Its first release run, `rel15` (b1f13a4),
-  met the new power goal at 84.65 mW against 130 (rel14: 164.5 mW; clock
-  26.3 against 79.6 mW, sequential 43.8 against 70.4), and the tree built
-  the SRAM clock order with no capture-flop buffer from the ECO. It failed
-  sign-off on hold in `shift` at the `clk_adc` inputs (-0.177 ns) and on
-  one SRAM input's slew (0.608 ns against 0.595), and the trunk report on
-  insertion (3.026 ns against 3.0) and `clk_core` skew (0.717 ns against
-  0.6). All came from the flow: the tree's sizing measured slews on nets
-  that had lost their estimated wires, and left 2,918 of 2,923 buffers at
-  `sg13g2_buf_4`, and the hold repair ran in `func` alone
-  (`runs/release.rst`). Trial `p5` ran the fixes over rel15's placement:
-  every sign-off check of its block passed, DRC and the power goal
-  included, and only `record` failed, against release 1.1's figures
-  (setup +0.128 ns, hold +0.049 ns, power 86.51 mW); the
-  trunk report passed with insertion 2.869 ns and `clk_core` skew 0.591 ns,
-  above the 0.55 ns aim (`runs/release.rst`). A release run of main from a clean checkout is next.
-* The flow's timing reads +0.042 ns against sign-off's +0.076 ns in `rel14`,
-  since it frees `scan_enable` and `test_mode` (`runs/sta_inputs.rst`).
+* The flow frees `scan_enable` and `test_mode`, so its timing can read below
+  sign-off's (+0.042 against +0.076 ns in `rel14`; both +0.128 ns in `rel16`,
+  `runs/sta_inputs.rst`).
+* The flow's hold repair covers `shift` by copying that mode's minimum input
+  delay of 0.0 ns on `adc_data`, `adc_valid` and `scan_in[7]` into `func`
+  (`flow/settings.tcl`), so a change of those constraints must be made in
+  both places.
 * Fitted wire parasitics stopped global-route repair at the utilization limit,
   so the flow keeps the platform's values (`runs/parasitic_estimates.rst`).
+* Scan capture does not observe the bank gates' enables (the specification,
+  Bank clock gates).
 
 ## Releases
+
+**Release 1.2** is commit dfbb3f6, signed off with the kit's cell Liberty 0.1.4
+at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. To build it, run
+`make signoff THREADS=8` in a clean checkout of dfbb3f6. Its release run
+`rel16` did so, with `SIGNOFF_FLAGS=--record` and empty build and home
+folders. It ended with `SIGNOFF PASS` (29 passed, and 30 in
+`signoff run --release` after it), every own check passed, and
+`runs/signoff.csv` is its record. Release 1.2 cuts the workload power at
+typical from 164.5 mW (release 1.1, run `rel14`) to 86.5 mW, below the
+project's goal of 130 mW. Ten bank clock gates behind the regional gates
+stop the clock of register banks that load in a small share of cycles, and
+the clock tree sizes its two lowest levels to their loads and builds the SRAM
+clock order itself, where release 1.1's ECO delayed 96 capture flops.
+
+| Power at typical (mW) | Release 1.1 (`rel14`) | Release 1.2 (`rel16`) |
+|---|---|---|
+| Clock tree | 79.6 | 28.1 |
+| Registers | 70.4 | 43.8 |
+| Logic | 10.9 | 11.0 |
+| SRAMs (estimate) | 3.6 | 3.6 |
+| Total | 164.5 | 86.5 |
+
+The clock tree's share fell with fewer, sized buffers behind the gates and
+the SRAM order built into the tree, and the registers' share with clock pins
+that the bank gates hold still. The changes and the earlier runs of 1.2 are in
+`runs/release.rst`. Chip integration takes the views of this block (`make
+views`), with the open items above. Release 1.1 is built the same way from a
+clean checkout of 1d98701.
 
 **Release 1.1** is commit 1d98701, signed off with the kit's cell Liberty 0.1.4
 at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. To build it, run
@@ -88,8 +105,7 @@ at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. To build it, run
 folders. It ended with `SIGNOFF PASS` (29 passed, and 30 in
 `signoff run --release` after it), every own check passed, and
 `runs/signoff.csv` is its record. The changes from release 1.0 and the
-earlier runs of 1.1 are in `runs/release.rst`. Chip integration takes the
-views of this block (`make views`), with the open items above.
+earlier runs of 1.1 are in `runs/release.rst`.
 
 **Release 1.0** is commit 07c9e7a, signed off with the flow installation's
 cell Liberty 0.1.3. To build it, run `make signoff THREADS=8` in a clean
