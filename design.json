@@ -32,6 +32,7 @@
     "rtl/mac_output.sv",
     "rtl/region_clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/ring_writer.sv",
     "rtl/sample_fifo.sv",
     "rtl/scheduler.sv",

@@ -30,10 +30,6 @@ set registers [concat [all_registers -async_pins] [all_registers -data_pins]]
 set_max_delay 6.944 -ignore_clock_latency -from $reset_ports -to $registers
 set_false_path -hold -from $reset_ports
 
-# In shift the bypassed rst_core_n also gates the AXI ready outputs. That path
-# gets the same period on top of the port's output budget.
-set_max_delay 16.944 -ignore_clock_latency -from $reset_ports -to [all_outputs]
-
 # clk_adc is unrelated to clk_core. Only the sample FIFO crosses: its Gray
 # pointers and single-bit levels pass two-flop synchronizers, and its storage
 # is read only after the write pointer has crossed. Every crossing path gets

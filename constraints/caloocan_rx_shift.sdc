@@ -18,7 +18,6 @@ source [file join [file dirname [info script]] caloocan_rx_common.sdc]
 # reset tree, and the tester changes it with the scan inputs. It gets the
 # shift period less the tester's 10 ns in place of one clk_core period.
 set_max_delay 30.0 -ignore_clock_latency -from $reset_ports -to $registers
-set_max_delay 30.0 -ignore_clock_latency -from $reset_ports -to [all_outputs]
 
 # scan chains: 0 to 5 on clk_core, 6 on clk_cfg, 7 on clk_adc
 set core_outside [at_mean_arrival clk_core]

@@ -191,7 +191,8 @@ is set by the slowest synchronizer that a reset must pass (``rst_core_n`` into
 ``clk_adc``). What each reset clears is given in the specification
 ("Caloocan-RX specification", section Resets). After ``rst_core_n`` the
 channelizer zeroes its delay line for 64 ``clk_core`` cycles before it takes
-samples, and while ``rst_core_n`` is low the AXI ready outputs are low.
+samples, and from the third ``clk_cfg`` edge after ``rst_core_n`` falls until
+the third edge after it rises the AXI ready outputs are low.
 
 The constraints give each reset pin one ``clk_core`` period (6.944 ns) from
 the pin to every register in ``func`` and 30 ns in ``shift``, and no hold

@@ -182,8 +182,11 @@ ignored, every write is a whole register. Bits 1:0 of ``cfg_awaddr`` and
 ``cfg_araddr`` are not decoded either, so an access to 0x005 reaches CONTROL.
 Register fields not listed read 0.
 
-While ``rst_core_n`` is asserted ``cfg_awready``, ``cfg_wready`` and
-``cfg_arready`` are low. Registers never wait on a gated region, since the
+The slave sees ``rst_core_n`` through two flops on ``clk_cfg``, so
+``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` fall at the third
+``clk_cfg`` edge after ``rst_core_n`` is asserted (the fourth if it falls close
+to an edge) and stay low until the third edge after it is released. An access
+accepted before they fall is answered SLVERR. Registers never wait on a gated region, since the
 register block and the coefficient port are on the ungated branch.
 
 .. list-table:: Registers

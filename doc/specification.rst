@@ -266,7 +266,10 @@ registers that the receive path uses live in the ``clk_core`` domain. An AXI
 access reaches them as a request that toggles a ``clk_cfg`` flop and is seen by
 ``clk_core`` one cycle later. The toggle, address and data flops on the
 ``clk_cfg`` side have no asynchronous reset, so no ``clk_cfg`` flop with an
-asynchronous reset drives ``clk_core`` logic. Only the sample FIFO's Gray
+asynchronous reset drives ``clk_core`` logic. The same holds for the response
+flops on the ``clk_core`` side. The logic in front of these flops is reset on
+clock edges (see Resets), so each access crosses whole or not at all. Only the
+sample FIFO's Gray
 pointers and single-bit levels cross ``clk_adc``, each through a two-flop
 synchronizer behind a wrapper.
 
@@ -710,6 +713,15 @@ Each clock has its own active-low reset, asserted asynchronously and released
 through a two-flop synchronizer on its clock. In ``test_mode`` the synchronizer
 is bypassed and the pin drives the flops directly.
 
+The register path is the exception. The AXI slave, its view of ``rst_core_n``,
+the ``clk_core`` half of the register bridge, the register block and the
+coefficient port take their reset through two flops without reset, so it is
+asserted on a clock edge as well, two or three cycles after the pin falls. The
+flops that carry a request or a response across the bridge have no reset and
+load from this logic. A reset that reached the logic between two edges could
+let some of them load and not others, and the other side would then take an
+access or answer with mixed fields.
+
 .. list-table:: What each reset does when it is asserted alone
    :header-rows: 1
 
@@ -720,14 +732,18 @@ is bypassed and the pin drives the flops directly.
      - every ``clk_core`` flop: scheduler, all four regions, context port, MAC
        output, register block (bank select and thresholds return to their reset
        values). Both sample FIFO pointers: the write side sees the reset through
-       a synchronizer on ``clk_adc`` and clears its pointer. The AXI slave holds
-       ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low, and ends an
-       access that was already accepted with SLVERR.
+       a synchronizer on ``clk_adc`` and clears its pointer. The AXI slave sees
+       the reset on ``clk_cfg`` edges. It holds ``cfg_awready``,
+       ``cfg_wready`` and ``cfg_arready`` low from the third ``clk_cfg`` edge
+       after the pin falls (the fourth if the fall is close to an edge) until
+       the third edge after it rises, and ends an access that was already
+       accepted with SLVERR.
      - the AXI slave's own state, the ``clk_adc`` capture register
    * - rst_cfg_n
      - the AXI slave and its half of the register bridge. The ``clk_core`` half
        sees the reset through a synchronizer on ``clk_core`` and drops a request
-       that has not yet been applied.
+       that has not yet been applied, such as a coefficient access that waits
+       for a bank swap.
      - all receive-path registers, the coefficient bank select, traffic
    * - rst_adc_n
      - the capture register and the FIFO write pointer at once. A synchronizer

@@ -198,11 +198,7 @@ single number cannot serve, so the file must be used for setup at the slow
 corner and hold at the fast corner only. Elsewhere its port paths are off by
 the difference between the corners' clock arrivals (for ``clk_core`` 1.1 ns
 in hold at the slow corner, 1.3 ns in setup at the fast corner), pessimistic
-from inputs and optimistic to outputs. Port paths under
-``set_max_delay -ignore_clock_latency`` to an output differ as well, because
-that option drops the reference register's arrival at the output but cannot
-drop a number in the output delay. The reset bypass to the AXI ready outputs
-in shift reads 2.0 ns more slack for that reason.
+from inputs and optimistic to outputs.
 
 Each corner times the stand-alone SDC of both modes against the project's
 SDC on the same SPEF (the ``arrival`` sessions record the project's slack).

@@ -3,7 +3,9 @@
 // flop, and one access at a time is passed to the bridge by flipping
 // request_toggle, a read first when both arrived together. Ready outputs are
 // flops, low while anything is held or in service. An access that rst_core_n
-// cuts is answered SLVERR by the slave itself.
+// cuts is answered SLVERR by the slave itself. Both resets reach us on
+// clk_cfg edges, so a master and the slave always agree on a handshake, and
+// the request flops load from settled state.
 module axi_slave (
   input  logic        clk,
   input  logic        rst_n,
@@ -63,18 +65,12 @@ module axi_slave (
   logic        issued_write;
   logic        read_cut;
   logic        write_cut;
-  logic        awready_flop;
-  logic        wready_flop;
-  logic        arready_flop;
 
   // handshakes
   logic aw_take;
   logic w_take;
   logic ar_take;
 
-  assign awready = awready_flop & core_rst_n;
-  assign wready = wready_flop & core_rst_n;
-  assign arready = arready_flop & core_rst_n;
   assign aw_take = awvalid & awready;
   assign w_take = wvalid & wready;
   assign ar_take = arvalid & arready;
@@ -136,9 +132,9 @@ module axi_slave (
       rvalid <= 1'b0;
       rresp <= RESPONSE_OKAY;
       rdata <= '0;
-      awready_flop <= 1'b0;
-      wready_flop <= 1'b0;
-      arready_flop <= 1'b0;
+      awready <= 1'b0;
+      wready <= 1'b0;
+      arready <= 1'b0;
     end else begin
       synced <= 1'b1;
       read_held <= read_held_next;
@@ -210,9 +206,9 @@ module axi_slave (
 
       // Ready for a new access only when nothing is held or in service in
       // the next cycle, so one access is served at a time.
-      arready_flop <= ready_next & ~read_held_next & ~write_address_held_next & ~write_data_held_next;
-      awready_flop <= ready_next & ~read_held_next & ~write_address_held_next;
-      wready_flop <= ready_next & ~read_held_next & ~write_data_held_next;
+      arready <= core_rst_n & ready_next & ~read_held_next & ~write_address_held_next & ~write_data_held_next;
+      awready <= core_rst_n & ready_next & ~read_held_next & ~write_address_held_next;
+      wready <= core_rst_n & ready_next & ~read_held_next & ~write_data_held_next;
     end
   end
 

@@ -66,7 +66,10 @@ module caloocan_rx #(
     .rst_out_n(core_rst_n)
   );
 
-  reset_sync u_rst_cfg (
+  // The AXI slave and the register path behind the bridge take resets that
+  // assert on clock edges too. The flops that cross the bridge have no reset,
+  // and a reset arriving between edges would let part of them load.
+  reset_sync_clocked u_rst_cfg (
     .clk(clk_cfg),
     .rst_in_n(rst_cfg_n),
     .test_mode(test_mode),
@@ -80,6 +83,15 @@ module caloocan_rx #(
     .rst_out_n(adc_rst_n)
   );
 
+  logic regs_rst_n;
+
+  reset_sync_clocked u_rst_regs (
+    .clk(clk_core),
+    .rst_in_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_out_n(regs_rst_n)
+  );
+
   // rst_core_n seen on the clk_adc and clk_cfg sides
   reset_sync u_rst_core_adc (
     .clk(clk_adc),
@@ -88,7 +100,7 @@ module caloocan_rx #(
     .rst_out_n(adc_core_rst_n)
   );
 
-  reset_sync u_rst_core_cfg (
+  reset_sync_clocked u_rst_core_cfg (
     .clk(clk_cfg),
     .rst_in_n(rst_core_n),
     .test_mode(test_mode),
@@ -692,6 +704,7 @@ module caloocan_rx #(
   logic [11:0] register_address;
   logic [31:0] register_write_data;
   logic        register_done;
+  logic        register_drop;
   logic [1:0]  register_code;
   logic [31:0] register_read_data;
 
@@ -700,7 +713,7 @@ module caloocan_rx #(
 
   sync_bit u_rst_cfg_core (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(regs_rst_n),
     .data_in(rst_cfg_n),
     .data_out(core_cfg_rst_n)
   );
@@ -737,7 +750,7 @@ module caloocan_rx #(
 
   cfg_bridge u_cfg_bridge (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(regs_rst_n),
     .cfg_rst_n(core_cfg_rst_n),
     .request_toggle(request_toggle),
     .request_write(request_write),
@@ -751,6 +764,7 @@ module caloocan_rx #(
     .register_address(register_address),
     .register_write_data(register_write_data),
     .register_done(register_done),
+    .register_drop(register_drop),
     .register_code(register_code),
     .register_read_data(register_read_data)
   );
@@ -769,12 +783,13 @@ module caloocan_rx #(
 
   core_regs u_core_regs (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(regs_rst_n),
     .request(register_request),
     .write(register_write),
     .address(register_address),
     .write_data(register_write_data),
     .done(register_done),
+    .drop(register_drop),
     .code(register_code),
     .read_data(register_read_data),
     .rx_enable(rx_enable),
@@ -802,7 +817,7 @@ module caloocan_rx #(
 
   coef_port u_coef_port (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(regs_rst_n),
     .chan_enable(chan_enable),
     .chan_read(coef_read),
     .chan_address(coef_read_address),

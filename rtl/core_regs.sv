@@ -2,7 +2,8 @@
 // Each access from the bridge is answered once: register accesses in the
 // next cycle, coefficient accesses when the coefficient port is done. A
 // coefficient access waits while a bank swap is pending, so that it always
-// reaches the new idle bank.
+// reaches the new idle bank, and one still waiting when the bridge drops it
+// (rst_cfg_n) is ended without reaching the store.
 module core_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +14,7 @@ module core_regs (
   input  logic [11:0] address,
   input  logic [31:0] write_data,
   output logic        done,
+  input  logic        drop,
   output logic [1:0]  code,
   output logic [31:0] read_data,
 
@@ -128,8 +130,12 @@ module core_regs (
       if (request & coefficient & ~coef_wait) begin
         coef_wait <= 1'b1;
       end
-      if (coef_wait & ~coef_request & ~swap_pending) begin
+      if (coef_wait & ~coef_request & ~swap_pending & ~drop) begin
         coef_request <= 1'b1;
+      end
+      if (coef_wait & ~coef_request & drop) begin
+        coef_wait <= 1'b0;
+        done <= 1'b1;
       end
       if (coef_done) begin
         coef_wait <= 1'b0;

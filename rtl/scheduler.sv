@@ -106,6 +106,7 @@ module scheduler
 
   // per-channel state
   logic [15:0] discard;
+  logic [15:0] busy_before;
   logic [15:0] sig_done;
   logic [15:0] drop_request;
   logic [15:0] abort_pending;
@@ -216,7 +217,10 @@ module scheduler
     end
   end
 
-  assign new_drop = (busy_drop | overrun_drop | sig_drop) & ~discard & ~drop_request;
+  logic [15:0] busy_rise;
+
+  assign busy_rise = channel_busy & ~busy_before;
+  assign new_drop = (busy_drop | overrun_drop | sig_drop) & ~(discard & ~busy_rise) & ~drop_request;
 
   // drop one channel every second cycle
   // The channel is picked from the requests in one cycle and dropped in the
@@ -615,6 +619,7 @@ module scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discard <= '0;
+      busy_before <= '0;
       sig_done <= '0;
       drop_request <= '0;
       abort_pending <= '0;
@@ -625,6 +630,11 @@ module scheduler
         remaining[c] <= '0;
       end
     end else begin
+      // A detection ends the discard as well, so that a drop of the new
+      // packet before its LTF-A is not taken for one of the old packet.
+      busy_before <= channel_busy;
+      discard <= discard & ~busy_rise;
+
       for (int c = 0; c < 16; c++) begin
         if (new_drop[c]) begin
           drop_request[c] <= 1'b1;
