@@ -28,13 +28,13 @@ ci-early: $(BUILD)/place_detail.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place_detail.odb
 
 ci: ci-model ci-function four-state four-state-fault bank-gates bank-gates-fault ci-unit-cosim unit-cosim-fault \
-  ci-flow ci-early
+  reset-paths reset-paths-fault ci-flow ci-early
 
 # Sign-off: the signoff command on the final database, then the project's
 # own checks, each with its run on a bad input, and the hand-off views.
 # Every one runs, and the target fails if any of them failed.
 OWN_CHECKS := four-state four-state-fault bank-gates bank-gates-fault unit-cosim unit-cosim-fault four-state-netlist \
-  scan-shift scan-shift-fault trunk-report gated-share clock-faults views views-faults
+  reset-paths reset-paths-fault scan-shift scan-shift-fault trunk-report gated-share clock-faults views views-faults
 
 # make -n runs this recipe for its $(MAKE) calls, and with it the sign-off
 # command, so that command is only echoed then.
@@ -44,7 +44,8 @@ signoff: flow-final
 	@status=0; \
 	$(DRY_RUN_ECHO) $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check RESET_PATHS_NETLIST=$(BUILD)/final.v \
+	    || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -71,6 +72,30 @@ four-state-fault:
 
 four-state-netlist: $(BUILD)/final.v
 	$(PYTHON) scripts/four_state.py --work $(BUILD)/four_state_netlist --netlist $(BUILD)/final.v
+
+# Reset ports reaching the AXI outputs or the bridge's crossing flops through
+# clear arcs, on the synthesized netlist (the final one at sign-off). The
+# fault trial's netlist has the ready gate and request enable that did so.
+STA ?= sta
+RESET_PATHS_NETLIST ?= $(BUILD)/synth.v
+RESET_PATHS_FAULT := NETLIST=tests/cases/reset_paths/reset_paths_fault.v TOP=reset_paths_fault \
+  SDC=tests/cases/reset_paths/reset_paths_fault.sdc
+.PHONY: reset-paths reset-paths-fault
+
+reset-paths: $(RESET_PATHS_NETLIST)
+	@mkdir -p $(BUILD)
+	@NETLIST=$(RESET_PATHS_NETLIST) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/reset_paths.tcl \
+	  > $(BUILD)/reset_paths.log 2>&1; status=$$?; \
+	  grep '^reset path' $(BUILD)/reset_paths.log; \
+	  [ $$status -eq 0 ] && tail -1 $(BUILD)/reset_paths.log | grep -q '^reset paths: PASS$$'
+
+reset-paths-fault:
+	@mkdir -p $(BUILD)
+	@if $(RESET_PATHS_FAULT) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/reset_paths.tcl \
+	  > $(BUILD)/reset_paths_fault.log 2>&1; then echo "reset path fault: not caught"; exit 1; fi
+	@grep '^reset path: cfg_awready from rst_cfg_n rst_core_n$$' $(BUILD)/reset_paths_fault.log
+	@grep '^reset path: u_axi_slave.request_toggle/D from rst_cfg_n$$' $(BUILD)/reset_paths_fault.log
+	@tail -1 $(BUILD)/reset_paths_fault.log | grep '^reset paths: FAIL 2 endpoints'
 
 # Bank gate enables on the RTL: every bench run with the gates open and a
 # watch on each bank. The fault trial leaves detections out of the ring

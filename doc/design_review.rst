@@ -7,8 +7,10 @@ area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. A second
 review of the plan followed. Each finding below has its failing case, its
 severity, the fix (or the reason for none) and the test or run that covers it.
-The third group lists faults found while the design was being built, and the
-last one the review of the bank clock gates that came after release 1.1.
+The third group lists faults found while the design was being built, the
+fourth the review of the bank clock gates that came after release 1.1, and the
+last one faults of the register port and the abort count found after the
+gated block was laid out.
 
 Bench runs are the ``+test=`` runs of the top-level testbench. A finding whose
 test is not yet passing is listed in ``tb/pending`` or ``signoff/pending``.
@@ -356,3 +358,64 @@ and B10 in a trial of the full flow with them.
        with the rest of the ungated branch, as the requirements describe it.
        The check expects ten gates and has no MAC FIFO watches.
      - the next release run (setup at the slow corner)
+
+Register port and abort count under resets
+==========================================
+
+Four faults were found in the RTL of the gated block at its register port and
+in the abort count. Faults P3 and P4 need the delays of the netlist, which a
+zero-delay RTL simulation does not have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``rst_cfg_n`` during a coefficient write that waits for a bank swap,
+       while a transmission holds the swap back. The register block kept the
+       write waiting and the bridge stayed busy, so an ID read in the first
+       cycle after the reset was answered only 2.4 us after the transmission
+       ended, and the cut write then reached the idle bank.
+     - high
+     - The bridge drops a request that the register block has not yet
+       handed to the coefficient port when it sees ``rst_cfg_n``, and the
+       register block ends it without reaching the store.
+     - ``reset_cfg`` run
+   * - P2
+     - A packet cut by a transmission before its LTF-A, on a channel whose
+       previous packet had been dropped, was not counted in ``ABORTS``. The
+       scheduler's discard flag of the old packet lasted until the new
+       packet's LTF-A and hid the new drop.
+     - medium
+     - A detection on the channel ends the discard as well.
+     - ``tx_sweep`` run (three packets on channel 9, each cut before its
+       LTF-A)
+   * - P3
+     - ``rst_core_n`` falling a few nanoseconds before a ``clk_cfg`` edge.
+       The ready outputs were ANDed with a reset that falls at once, so a
+       master that sampled them before the edge saw a handshake that the
+       slave's flops did not take, and the access was never answered.
+     - high
+     - The ready outputs are flops, and the slave sees ``rst_core_n``
+       through two flops on ``clk_cfg``. The bridge clears its response
+       toggle with SLVERR, so a waiting access is answered once.
+     - ``reset_core`` run (a master that samples the ready outputs 3 ns
+       before the edge), reset path check
+   * - P4
+     - ``rst_cfg_n`` falling just before the ``clk_cfg`` edge at which a
+       write issues. The request flops have no reset and loaded on an
+       enable built from flops that the reset clears asynchronously, so the
+       bridge could take the new toggle with the last access's address.
+       The response flops of the bridge had the same structure under
+       ``rst_core_n``.
+     - high
+     - The AXI slave, the bridge, the register block and the coefficient
+       port take resets that assert on clock edges (the specification,
+       Resets).
+     - reset path check (``make reset-paths``) on the synthesized and final
+       netlists

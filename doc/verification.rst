@@ -8,16 +8,20 @@ against the packets of its case. A case is a folder of ``tests/cases`` that the
 case generator (``model/make_cases.py``) writes from the reference model. It
 holds the ADC samples, the packets with their PSDU bytes and expected outcome,
 and events at given sample lines: resets, ``mac_tx_active``, stalls of
-``mac_ready`` and register writes. A packet must arrive byte-exact, may arrive,
-or must not complete, and the generator checks each packet against the model
-before it writes the case. Besides the stream, the bench checks the AXI
-responses, the registers after every reset, the counters and ``STATUS`` at the
-end, and the 60 us latency of every packet that no event delays.
+``mac_ready``, register writes and reads of ``ABORTS``. A packet must arrive
+byte-exact, may arrive, or must not complete, and the generator checks each
+packet against the model before it writes the case. Besides the stream, the
+bench checks the AXI responses, the registers after every reset, the counters
+and ``STATUS`` at the end, and the 60 us latency of every packet that no event
+delays.
 
 Each run plays one case, named by ``+test=``. The sign-off bench check allows
 40 s for the twelve runs together. They took 25.8 s (the bench check's
 ``rtl_simulation_s``), of which ``lone`` took 1.90 s, in the run of the last
-row of the table under Mutants.
+row of the table under Mutants. Since ``tx_sweep`` grew to 62,240 lines, a
+bench check with three cores gives 26.5 s, against 20.0 s for the bench and
+cases before the change in a check run straight before it on the same
+machine. ``tx_sweep`` alone takes about 5 s.
 
 The twelve runs of ``design.json`` are all the runs there are, since it holds
 twelve at most and the sign-off configuration has no extra bench. The two
@@ -49,11 +53,14 @@ Bench runs
    * - ``reset_core``
      - Short packets, four 60-byte packets cut by ``rst_core_n`` at 720 us,
        then eight single-symbol packets from 100 us after the reset, 1 us apart
-       on channels 1, 2, 3, 8, 9, 10, 11 and 15.
+       on channels 1, 2, 3, 8, 9, 10, 11 and 15. Ahead of the case,
+       ``rst_core_n`` cuts AXI handshakes just before a clk_cfg edge.
    * - ``reset_cfg``
      - ``rx_enable`` cleared on the plateau of sixteen short training fields,
        ``rst_cfg_n``, and ``rx_enable`` set again during their SIG. None of
-       those packets may arrive, and the sixteen that follow must.
+       those packets may arrive, and the sixteen that follow must. Ahead of
+       the case, ``rst_cfg_n`` cuts a coefficient write that waits for a
+       swap held back by a transmission.
    * - ``reset_adc``
      - The ``reset_core`` case with ``rst_adc_n`` in place of ``rst_core_n``.
    * - ``reset_min``
@@ -70,7 +77,9 @@ Bench runs
        packets still on the air are aborted.
    * - ``tx_sweep``
      - Seven 5 us transmissions stepped across the decoding of sixteen last
-       symbols, in two rounds.
+       symbols, in two rounds. Then three 60-byte MCS 7 packets on channel 9
+       alone, each cut before its LTF-A by a 10 us transmission, and
+       ``ABORTS`` must grow by one with each.
    * - ``coef_swap``
      - Bank swaps and coefficient loads during packets and during a
        transmission, after a swap at each of 72 clk_cfg steps of a frame.
@@ -82,6 +91,50 @@ of channel 15, which is the case where the count must act on the state that the
 sample has just produced. This depends on the slot length of the present RTL
 (277 cycles for these symbols). The bench cannot see the coincidence, so a
 change of the slot length moves it without any run failing.
+
+A master samples the ready outputs a few nanoseconds before the clk_cfg edge at
+which the slave's flops take the handshake. Ahead of the ``reset_core`` case,
+the bench models such a master, which decides each handshake from
+``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` 3 ns before the rising
+clk_cfg edge. In the cut cycle, ``rst_core_n`` falls 1 ns before that edge and
+is held low for 250 ns. This is done for a read of ID and a write of DETECT
+offered in the cut cycle, for the same two offered a cycle later, while the
+ready outputs may still be high, and for a write with its data a cycle ahead of
+the cut. Every access that the master saw accepted must be answered exactly
+once, with SLVERR if it was accepted during ``rst_core_n`` and OKAY if after
+it. No response may come for any other access, and DETECT must then read its
+reset value (or the write's value if that was accepted after the reset) and
+take a write as usual. Each wait is bounded by 80 clk_cfg cycles, so a lost
+response fails the run instead of stopping it.
+
+The slave sees ``rst_core_n`` through two clk_cfg flops, so its ready outputs
+fall on the third rising clk_cfg edge after ``rst_core_n`` falls, or on the
+fourth when the fall is close to an edge, and they rise no earlier than the
+third edge after it is released. The bench's AXI monitor therefore fails a
+ready output that is high during ``rst_core_n`` from the fourth rising clk_cfg
+edge of the reset on, or before the third rising edge after it. An access that
+the slave takes before its ready outputs fall is answered SLVERR.
+
+Ahead of the ``reset_cfg`` case, the idle bank is loaded with the taps, and a
+transmission starts. Once the channelizer has stopped (5 us later), ``CONTROL``
+selects the idle bank, so the swap waits for the channelizer. A write of 0x1234
+to tap 5 follows, and 3 us later ``rst_cfg_n`` is held low for 250 ns. The
+clk_core side must drop the write, which is still waiting. An ID read sent in
+the first clk_cfg cycle after the reset must therefore be answered within 16
+clk_cfg cycles while the transmission lasts. It takes 10 when the write is
+dropped as specified. Once the transmission has ended and the swap is done, tap
+5 of the now idle bank must still hold its tap.
+
+The last stretch of ``tx_sweep`` checks that ``ABORTS`` counts a packet cut
+before its LTF-A also when the channel's previous packet was itself aborted. On
+channel 9 the packet is detected about 168 us after its first sample, and its
+LTF-A is complete at about 282 us. The transmissions rise 180, 225 and 270 us
+after the first sample of the three packets, which start 790 us apart. The case
+marks ``ABORTS`` 10 us before the first packet and 40 us after each rise, and
+at every mark after the first the bench must read one more than at the mark
+before. Three packets are the fewest that check the count twice after an
+aborted packet, and they make the case 62,240 lines long (3.9 ms), where the
+others have 24,000. The bench holds cases of up to 65,536 lines.
 
 The MCS 3 packets of ``lone`` are on channels 4 and 11. They start at 20 us
 and 80 us, beside the stations on channels 1, 5 and 9, and end before the
@@ -232,3 +285,36 @@ ratio of the specification (at another ratio it could at most move the channel
 samples by a cycle). The check replaces a mutant only when its
 proof finishes within about a minute, which these sequential arguments do not
 on a design of this size.
+
+Reset paths in the netlist
+==========================
+
+A reset that takes effect between two clock edges cannot be seen in a
+zero-delay RTL simulation, so we look for it in the netlist's timing graph.
+The reset path check (``make reset-paths``) times the synthesized netlist in
+``func`` at the slow corner with OpenSTA, with the clear and preset arcs of
+the flops enabled. A path that starts at ``rst_core_n``, ``rst_cfg_n`` or
+``rst_adc_n`` and passes through such an arc is a reset that acts as soon as
+the pin falls. No such path may end at:
+
+* an AXI output (``cfg_*``), since a master that samples a ready or valid
+  before the edge and the slave's flops at the edge could then disagree on a
+  handshake, or
+* the data pin of a flop that carries a request or a response across the
+  register bridge (``u_axi_slave.request_*`` and ``u_cfg_bridge.response_*``).
+  These flops have no reset, and their bits could load from different sides
+  of the reset.
+
+The check prints each such endpoint with the reset ports that reach it. It
+fails when it finds no AXI output, no request flop or no response flop, and
+when no path through a clear arc reaches any other endpoint, since the arcs
+would then not be in use. Scan data and enable pins are not endpoints, because
+``scan_enable`` holds them off in ``func`` while their setup checks in the
+kit's Liberty carry no condition.
+
+CI runs the check on ``synth.v`` and sign-off on ``final.v``. Its fault trial
+(``make reset-paths-fault``) runs it on a small netlist of kit cells in
+``tests/cases/reset_paths``, with a ready output gated by a synchronizer
+that ``rst_core_n`` clears and a request toggle enabled by a flop that
+``rst_cfg_n`` clears. The trial passes only if the check fails on exactly
+those two endpoints.

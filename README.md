@@ -118,19 +118,20 @@ passed. With the kit's Liberty 0.1.4 its block misses setup by 0.191 ns
 
 The test command is `make ci`, which `.ci/run` calls. It needs the IHP SG13G2
 PDK at `$PDK_ROOT/ihp-sg13g2` with its SRAM macros, Yosys (with `read_slang`),
-OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and
-`tclsh`, in which the stamps resolve the kit's paths. It also needs `signoff`,
+OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog, KLayout, Python 3 with
+NumPy, and `tclsh`, in which the stamps resolve the kit's paths. It also needs `signoff`,
 the project's sign-off command, which is not part of this repository. Only its
 `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | test vectors against the model, sign-off's lock, design, bench, coverage and mutant checks, the co-simulation of the decoder and demodulator against their own netlists with its fault trial, the four-state run on RTL with its fault trial, the bank gate check on RTL with its fault trial, the flow through detailed placement with the floorplan checks, and `signoff run --early` on the placed database |
+| `make ci` | test vectors against the model, sign-off's lock, design, bench, coverage and mutant checks, the co-simulation of the decoder and demodulator against their own netlists with its fault trial, the four-state run on RTL with its fault trial, the bank gate check on RTL with its fault trial, the reset path check on the synthesized netlist with its fault trial, the flow through detailed placement with the floorplan checks, and `signoff run --early` on the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis to detailed placement in `build/caloocan_rx/` |
-| `make signoff` | the whole flow to GDS, every sign-off check, then the unit co-simulation, four-state, bank gate, scan shift, trunk report and gated share checks with their fault trials, and the hand-off views (about four hours at eight threads) |
+| `make signoff` | the whole flow to GDS, every sign-off check, then the unit co-simulation, four-state, bank gate, reset path, scan shift, trunk report and gated share checks with their fault trials, and the hand-off views (about four hours at eight threads) |
 | `make views` | the hand-off views of a finished block in `build/caloocan_rx/views/` |
 | `make bank-gates` | every bench run on the RTL with the bank gates open and a watch on each gated register; `make bank-gates-fault` is its fault trial |
+| `make reset-paths` | asynchronous reset paths to the AXI outputs and the register bridge's crossing flops in the synthesized netlist (`RESET_PATHS_NETLIST` names another); `make reset-paths-fault` is its fault trial |
 | `make power-slow` | sign-off's power and IR checks at the slow corner, each rail fed at the assumed TopMetal2 crossings (`signoff/caloocan_rx_slow.toml`, written by `scripts/power_sources.tcl`) |
 | `make eco` | the detailed route followed by the ECO on the routed block, in one session (in the chain to GDS) |
 
