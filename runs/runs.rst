@@ -681,3 +681,13 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0 after the ECO's route; sign-off's DRC 0 markers
      - 2,158,105 (sign-off)
      - ``release.rst``
+   * - trial ``p6``: the mends of findings P1 to P4, ``make signoff THREADS=4`` from a clean checkout beside ``rel16``
+     - 0a6aa2e's RTL and constraints (off main)
+     - sign-off stopped by the out-of-memory killer after its coverage check (bench, equivalence, structure, grid, antenna passed); own checks: trunk report failed (``clk_core`` skew 0.673 ns), scan shift, four-state, bank gates, unit co-simulation, gated share and the reset path check passed
+     - +0.021 (placement); -1.478 after the tree, -0.011 after its repair; -1.497 at global route, -0.091 after its second repair round, -0.023 at its end; -0.485 before the ECO, -0.010 after, -0.010 at finish
+     - -10.5; -0.0; -260.5; -1.1; -0.1; -88.5, -0.0
+     - -0.008 after the tree's repair, +0.031 (global route), +0.036 after the ECO (fast)
+     - 0
+     - 0 after the ECO's route
+     -
+     - ``release.rst``

@@ -67,6 +67,12 @@ complete, and in `rel16` every check passed. Open items:
   so the flow keeps the platform's values (`runs/parasitic_estimates.rst`).
 * Scan capture does not observe the bank gates' enables (the specification,
   Bank clock gates).
+* Main after release 1.2 mends four faults of the register port and the
+  abort count under resets (design review P1 to P4) and is not signed off.
+  Its trial `p6` missed setup by 0.010 ns after the ECO (a channelizer
+  filter path, outside the changed logic) and the trunk report's skew limit
+  (0.673 ns against 0.6, at a MAC output flop), and its sign-off was
+  stopped by the out-of-memory killer (`runs/release.rst`).
 
 ## Releases
 
