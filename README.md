@@ -101,8 +101,7 @@ The clock tree's share fell with fewer, sized buffers behind the gates and
 the SRAM order built into the tree, and the registers' share with clock pins
 that the bank gates hold still. The changes and the earlier runs of 1.2 are in
 `runs/release.rst`. Chip integration takes the views of this block (`make
-views`), with the open items above. Release 1.1 is built the same way from a
-clean checkout of 1d98701.
+views`), with the open items above.
 
 **Release 1.1** is commit 1d98701, signed off with the kit's cell Liberty 0.1.4
 at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. To build it, run
