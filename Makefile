@@ -34,7 +34,7 @@ ci: ci-model ci-function four-state four-state-fault bank-gates bank-gates-fault
 # own checks, each with its run on a bad input, and the hand-off views.
 # Every one runs, and the target fails if any of them failed.
 OWN_CHECKS := four-state four-state-fault bank-gates bank-gates-fault unit-cosim unit-cosim-fault four-state-netlist \
-  reset-paths reset-paths-fault scan-shift scan-shift-fault trunk-report gated-share clock-faults views views-faults
+  reset-paths-netlist reset-paths-fault scan-shift scan-shift-fault trunk-report gated-share clock-faults views views-faults
 
 # make -n runs this recipe for its $(MAKE) calls, and with it the sign-off
 # command, so that command is only echoed then.
@@ -44,8 +44,7 @@ signoff: flow-final
 	@status=0; \
 	$(DRY_RUN_ECHO) $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check RESET_PATHS_NETLIST=$(BUILD)/final.v \
-	    || { echo "own check $$check: FAIL"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -80,7 +79,7 @@ STA ?= sta
 RESET_PATHS_NETLIST ?= $(BUILD)/synth.v
 RESET_PATHS_FAULT := NETLIST=tests/cases/reset_paths/reset_paths_fault.v TOP=reset_paths_fault \
   SDC=tests/cases/reset_paths/reset_paths_fault.sdc
-.PHONY: reset-paths reset-paths-fault
+.PHONY: reset-paths reset-paths-netlist reset-paths-fault
 
 reset-paths: $(RESET_PATHS_NETLIST)
 	@mkdir -p $(BUILD)
@@ -88,6 +87,9 @@ reset-paths: $(RESET_PATHS_NETLIST)
 	  > $(BUILD)/reset_paths.log 2>&1; status=$$?; \
 	  grep '^reset path' $(BUILD)/reset_paths.log; \
 	  [ $$status -eq 0 ] && tail -1 $(BUILD)/reset_paths.log | grep -q '^reset paths: PASS$$'
+
+reset-paths-netlist: $(BUILD)/final.v
+	@$(MAKE) --no-print-directory reset-paths RESET_PATHS_NETLIST=$(BUILD)/final.v
 
 reset-paths-fault:
 	@mkdir -p $(BUILD)

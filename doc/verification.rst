@@ -312,7 +312,8 @@ would then not be in use. Scan data and enable pins are not endpoints, because
 ``scan_enable`` holds them off in ``func`` while their setup checks in the
 kit's Liberty carry no condition.
 
-CI runs the check on ``synth.v`` and sign-off on ``final.v``. Its fault trial
+CI runs the check on ``synth.v`` and sign-off on ``final.v`` (``make
+reset-paths-netlist``). Its fault trial
 (``make reset-paths-fault``) runs it on a small netlist of kit cells in
 ``tests/cases/reset_paths``, with a ready output gated by a synchronizer
 that ``rst_core_n`` clears and a request toggle enabled by a flop that

@@ -136,7 +136,7 @@ the project's sign-off command, which is not part of this repository. Only its
 | `make signoff` | the whole flow to GDS, every sign-off check, then the unit co-simulation, four-state, bank gate, reset path, scan shift, trunk report and gated share checks with their fault trials, and the hand-off views (about four hours at eight threads) |
 | `make views` | the hand-off views of a finished block in `build/caloocan_rx/views/` |
 | `make bank-gates` | every bench run on the RTL with the bank gates open and a watch on each gated register; `make bank-gates-fault` is its fault trial |
-| `make reset-paths` | asynchronous reset paths to the AXI outputs and the register bridge's crossing flops in the synthesized netlist (`RESET_PATHS_NETLIST` names another); `make reset-paths-fault` is its fault trial |
+| `make reset-paths` | asynchronous reset paths to the AXI outputs and the register bridge's crossing flops in the synthesized netlist (`make reset-paths-netlist` in the final one, `RESET_PATHS_NETLIST` names another); `make reset-paths-fault` is its fault trial |
 | `make power-slow` | sign-off's power and IR checks at the slow corner, each rail fed at the assumed TopMetal2 crossings (`signoff/caloocan_rx_slow.toml`, written by `scripts/power_sources.tcl`) |
 | `make eco` | the detailed route followed by the ECO on the routed block, in one session (in the chain to GDS) |
 
