@@ -30,9 +30,11 @@ ci-early: $(BUILD)/place_detail.odb
 ci: ci-model ci-function four-state four-state-fault bank-gates bank-gates-fault ci-unit-cosim unit-cosim-fault \
   reset-paths reset-paths-fault ci-flow ci-early
 
-# Sign-off: the signoff command on the final database, then the project's
-# own checks, each with its run on a bad input, and the hand-off views.
-# Every one runs, and the target fails if any of them failed.
+# Sign-off: the signoff command on the final database, and beside it the
+# project's own checks, each with its run on a bad input, and the hand-off
+# views. The signoff command's output is kept in $(BUILD)/signoff_run.log and
+# shown once the own checks have ended. Every one runs, and the target fails
+# if any of them failed.
 OWN_CHECKS := four-state four-state-fault bank-gates bank-gates-fault unit-cosim unit-cosim-fault four-state-netlist \
   reset-paths-netlist reset-paths-fault scan-shift scan-shift-fault trunk-report gated-share clock-faults views views-faults
 
@@ -42,10 +44,14 @@ DRY_RUN_ECHO := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo)
 
 signoff: flow-final
 	@status=0; \
-	$(DRY_RUN_ECHO) $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	{ $(DRY_RUN_ECHO) $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_run.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_run.status; } & \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
+	wait; \
+	cat $(BUILD)/signoff_run.log; \
+	test "$$(cat $(BUILD)/signoff_run.status)" = 0 || { echo "signoff run: FAIL"; status=1; }; \
 	exit $$status
 
 # Power and static IR drop at the slow corner: sign-off's power and ir checks

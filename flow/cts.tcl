@@ -985,11 +985,18 @@ estimate_parasitics -placement
 # ns after theirs at the slow corner, with sign-off's scaled extraction, and
 # a skew of 0.548 ns against the 0.6 ns target: its flops came out about
 # 0.05 ns earlier than the floor, its SRAMs about 0.02 ns later than their
-# target. The spread is therefore 0.45 ns and the lead 0.12 ns, which should
-# leave each SRAM about 0.05 ns ahead of its capture flops and the skew near
-# 0.55 ns.
-set spread_limit 0.45
-set sram_floor_lead 0.12
+# target. The spread was therefore 0.45 ns and the lead 0.12 ns. Since the
+# capture flops hang behind their SRAM's clock net, the routed leads came
+# out larger than the floor lead (0.209 ns slow, 0.084 ns fast at the least
+# in the release run of dfbb3f6). The routed skew was spread and lead plus
+# the routing's delay on the latest leaf: 0.591 ns there, and 0.673 ns in
+# trial p6, whose latest flop came 0.10 ns later than its estimate here
+# while its earliest SRAM pin kept its estimate. The spread is now 0.38 ns
+# and the lead 0.07 ns, which take 0.12 ns from the estimated skew: on
+# p6's placement 1,590 leaves, with 461 buffers, come before the floor,
+# against 86 leaves and 79 buffers before.
+set spread_limit 0.38
+set sram_floor_lead 0.07
 set leaf_arrival [clock_leaf_arrivals]
 set floor [expr {[tcl::mathfunc::max {*}[dict values $leaf_arrival]] - $spread_limit}]
 proc leaf_floor {name} {
