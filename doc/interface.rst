@@ -118,8 +118,10 @@ Ports
 Sample input
 ============
 
-A sample is taken on each rising ``clk_adc`` edge with ``adc_valid`` high. The
-sample rate must be 16 Msps with gaps of at most one sample between frames.
+A sample is taken on each rising ``clk_adc`` edge with ``adc_valid`` high, and
+each valid sample is taken as the next one. Samples must arrive at 16 Msps. At
+a 16 MHz ``clk_adc``, ``adc_valid`` is high in every cycle. A faster
+``clk_adc`` may leave out at most one cycle in each 16 samples.
 Samples are ignored while ``rst_adc_n`` or ``rst_core_n`` is asserted, and from
 ``mac_tx_active`` rising until it falls. Samples that arrive while the
 channelizer is stopped are dropped at the sample FIFO and counted in
@@ -152,7 +154,9 @@ PSDU order.
      - aborted by ``rst_adc_n``. No bytes, ``mac_last`` high
 
 An abort, overrun or reset word is sent only for a packet of which at least one
-word has been sent, so every packet that has started ends with ``mac_last``.
+word has been sent, so every packet that has started ends with ``mac_last``,
+unless ``rst_core_n`` is asserted first. The MAC output then drops its open
+packets.
 A packet whose SIG is in error is never started.
 
 A stall of ``mac_ready`` loses nothing as long as no ring slot is overwritten
@@ -166,8 +170,11 @@ delivered with wrong bytes.
 
 ``mac_tx_active`` may change on any cycle. A packet whose last sample arrived
 at least 1 us before it rises is finished and delivered during the
-transmission, within the usual 60 us. A packet that is still on the air is
-aborted, and one that ends less than 1 us before the rise may be either.
+transmission, within the usual 60 us. A packet whose last symbol window is
+complete at the end of the flush is finished too, so complete, correct
+packets that end up to about 4 us after the rise are delivered. A packet that
+ends more than 5 us after the rise is aborted, and one that ends between 1 us
+before and 5 us after the rise may be either.
 Detection restarts on every channel when it falls.
 
 AXI4-Lite
@@ -211,7 +218,7 @@ register block and the coefficient port are on the ungated branch.
    * - 0x008
      - STATUS
      - RO
-     - 0
+     - 0x0003_0000
      - [0] swap_pending; [4] active_bank; [8] tx_active as seen; [16]
        channelizer, [17] sync, [18] demodulator and [19] decoder clock
        enabled
@@ -219,7 +226,9 @@ register block and the coefficient port are on the ungated branch.
      - DETECT
      - RW
      - 0x0100_000C
-     - [4:0] DETECT_THRESHOLD (sixteenths); [31:16] DETECT_FLOOR
+     - [4:0] DETECT_THRESHOLD (sixteenths); [31:16] DETECT_FLOOR, at least
+       1: at 0 the truncated sums of silence pass the test (0 >= 0), and noise
+       is detected as packets on every channel
    * - 0x010
      - CHANNEL_ENABLE
      - RW
@@ -244,8 +253,9 @@ register block and the coefficient port are on the ungated branch.
      - ABORTS
      - RO, write clears
      - 0
-     - packets on the air when a transmission or rst_adc_n ended them,
-       whether or not their bytes had started
+     - packets that had been detected when a transmission or rst_adc_n ended
+       them, whether or not their bytes had started. A packet cut during its
+       short training field is unknown to the block and is not counted
    * - 0x030
      - OVERRUNS
      - RO, write clears
@@ -256,13 +266,21 @@ register block and the coefficient port are on the ungated branch.
      - RO, write clears
      - 0
      - samples dropped at a full sample FIFO. The FIFO fills, and drops
-       samples, whenever the channelizer is stopped (during a transmission)
+       samples, whenever the channelizer is stopped (during a transmission).
+       A transmission of ``n`` samples adds ``n - 56`` to ``n - 38``, since
+       the samples of the two-frame flush and the eight that fill the FIFO
+       are not counted
    * - 0x400 to 0x5FC
      - COEFFICIENT[0:127]
      - RW
      - unknown
      - [15:0] tap ``i`` of the idle bank (the one not in use), at
        ``0x400 + 4 i``
+
+After power-up the coefficient store holds unknown values while ``rx_enable``
+is 1, so detection runs on an unknown filter. Software brings the block up in
+this order: it clears ``rx_enable``, loads the idle bank, swaps the banks,
+loads the other bank, and then sets ``rx_enable``.
 
 Ordering outcomes
 =================
@@ -290,7 +308,9 @@ Coefficient bank swap against AXI writes
    combinational path from the AXI inputs to the ready outputs. A
    coefficient access never reaches the bank in use. While the channelizer is
    stopped (during a transmission) a swap waits until it runs again, and
-   coefficient accesses wait with it only if a swap is pending.
+   coefficient accesses wait with it only if a swap is pending. Writing the
+   active bank back into ``bank_select`` while the swap is pending withdraws
+   it.
 
 AXI access while a region is gated or in reset
    Served at once, since no register or the coefficient store is behind a

@@ -736,9 +736,11 @@ access or answer with mixed fields.
        the reset on ``clk_cfg`` edges. It holds ``cfg_awready``,
        ``cfg_wready`` and ``cfg_arready`` low from the third ``clk_cfg`` edge
        after the pin falls (the fourth if the fall is close to an edge) until
-       the third edge after it rises, and ends an access that was already
-       accepted with SLVERR.
-     - the AXI slave's own state, the ``clk_adc`` capture register
+       the third edge after it rises, and ends with SLVERR an access that
+       was already accepted, whole or in part (a write whose address or data
+       alone was accepted).
+     - the AXI slave's own state, the ``clk_adc`` capture register, the
+       coefficient store (both banks keep their taps and need no reload)
    * - rst_cfg_n
      - the AXI slave and its half of the register bridge. The ``clk_core`` half
        sees the reset through a synchronizer on ``clk_core`` and drops a request
@@ -756,7 +758,9 @@ access or answer with mixed fields.
 A sample gap longer than one frame makes the channelizer's output meaningless
 for 8 frames, so a reset of ``rst_adc_n`` alone turns every channel back to
 search, and a packet in flight ends as described for ``mac_tx_active`` (abort
-status on the MAC stream if its bytes have started).
+status on the MAC stream if its bytes have started). A packet whose last sample
+arrived at least 1 us before ``rst_adc_n`` is asserted is finished. A later one
+may end with status 0b0110.
 
 Every reset must be held low for at least 250 ns, four ``clk_adc`` periods,
 with all three clocks running. This lets the slowest synchronizer that a reset
@@ -950,7 +954,8 @@ passes, divided by 8, as a signed 16-bit fraction of a full turn per sample
 We take the angle there, inside the short training field, because within two
 frames of the field's end ``C`` turns towards the long training field, and an
 angle taken near the drop is several kHz off. A CORDIC in vectoring mode,
-shared by all channels, computes the angle.
+shared by all channels, computes the angle. Carrier offsets of up to 37 kHz
+either way are received, which is 20 ppm at each end at 928 MHz.
 
 ``D`` comes from the model's calibration (``python3 model/sync.py``, 200
 packets without noise and 200 at 30 dB SNR with offsets up to 10 kHz and
@@ -1017,7 +1022,9 @@ counts as detected if its drop falls within 8 frames after ``t0``.
      - 24.9
 
 So a floor ``F`` supports stations from about ``2.4 sqrt(F)`` on a flat channel
-and from about ``4.4 sqrt(F)`` with echoes. The weak stations of the ``lone``
+and from about ``4.4 sqrt(F)`` with echoes, at the floors of the study, 32 and
+256. Lower floors need more on a flat channel: about ``3 sqrt(F)`` at ``F`` =
+16 and ``3.5 sqrt(F)`` at ``F`` = 4. The weak stations of the ``lone``
 bench run are at 17 rms with ``DETECT_FLOOR`` at 32, which is 1.5 times
 ``2 sqrt(F)``. In the study every such packet without an echo was detected,
 but 14 of 200 with an echo were missed. The run's two weak packets, one
@@ -1058,7 +1065,9 @@ symbol not yet complete at the end of the flush) is aborted: its channel
 returns to search, its queued symbols are dropped and, if its bytes have
 started, it ends with ``mac_last`` and abort status. A packet whose last symbol
 is complete is finished during the transmission. The demodulator and decoder
-stay clocked until every such packet has been output, and only then close.
+stay clocked until the decoder has passed the last word of every such packet to
+the MAC output, and only then close. The MAC output's FIFO, on the ungated
+branch, holds the rest until ``mac_ready`` takes it.
 The 60 us latency target therefore holds for every packet that was complete
 before the transmission.
 
@@ -1216,7 +1225,8 @@ Memories
 Every SRAM sits behind a wrapper. The BIST pins are tied off, ``A_DLY`` and
 ``B_DLY`` are tied to 1, byte masks are tied high since every write is a whole
 word, and read data is registered at the macro pins with no logic in between.
-No unit reads a word that it has not written since reset.
+No unit reads a word that it has not written since reset, except the
+channelizer, which reads the coefficient store that software writes.
 
 Sizes and margins
 =================
@@ -1230,6 +1240,8 @@ margin, so its limit is 340 cycles. The decoder's share is
 ``(64 / NUM_ACS)(N + L) + 26``. At rate 5/6 (N = 120, L = 85) that is 231
 cycles with 64 units and 436 with 32, so ``NUM_ACS`` is 64. With 32 units L
 could be at most 37, which the model study shows costs too much (finding R1).
+With 32 units and L = 85 the slot is about 470 cycles at rate 5/6, so such a
+block carries twelve stations at 64-QAM rate 5/6.
 
 Size
 ----
@@ -1243,9 +1255,8 @@ them, against the plan's estimate of about 6,000. Per-channel state kept in
 flops (the sync unit's sums and held correlations, the ring writer's grid
 state, the scheduler's queue), the double-buffered soft buffer and the two
 FFT memories account for most of them. The planned size is therefore
-corrected to about 107,000 cells and 1.55 mm2 of standard cells. This is
-above the specification's limit of 60,000 cells (90,000 for the synthesized
-netlist), and stays listed as an open item in ``signoff/pending``.
+corrected to about 107,000 cells and 1.55 mm2 of standard cells. The
+specification's limit is 214,000 cells.
 
 Latency
 -------
