@@ -164,10 +164,12 @@ between ``clk_adc`` and ``clk_core``, through two-flop synchronizers.
 Resets
 ======
 
-Each reset is active low. It may be asserted at any time, clears its flops
-asynchronously and is released through a two-flop synchronizer on each clock
-that it reaches, so its flops leave reset on the second rising edge of that
-clock after the pin rises.
+Each reset is active low. It may be asserted at any time and clears its flops
+asynchronously, except the register path, which is reset on a clock edge two
+or three cycles after the pin falls ("Caloocan-RX specification", section
+Resets). It is released through a two-flop synchronizer on each clock that it
+reaches, so its flops leave reset on the second rising edge of that clock
+after the pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +193,9 @@ is set by the slowest synchronizer that a reset must pass (``rst_core_n`` into
 ``clk_adc``). What each reset clears is given in the specification
 ("Caloocan-RX specification", section Resets). After ``rst_core_n`` the
 channelizer zeroes its delay line for 64 ``clk_core`` cycles before it takes
-samples, and from the third ``clk_cfg`` edge after ``rst_core_n`` falls until
-the third edge after it rises the AXI ready outputs are low.
+samples. When the AXI ready outputs fall and rise under ``rst_core_n`` is
+given in the interface specification ("Caloocan-RX interface specification",
+section AXI4-Lite).
 
 The constraints give each reset pin one ``clk_core`` period (6.944 ns) from
 the pin to every register in ``func`` and 30 ns in ``shift``, and no hold

@@ -192,9 +192,14 @@ Register fields not listed read 0.
 The slave sees ``rst_core_n`` through two flops on ``clk_cfg``, so
 ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` fall at the third
 ``clk_cfg`` edge after ``rst_core_n`` is asserted (the fourth if it falls close
-to an edge) and stay low until the third edge after it is released. An access
-accepted before they fall is answered SLVERR. Registers never wait on a gated region, since the
-register block and the coefficient port are on the ungated branch.
+to an edge) and stay low until the third edge after it is released. The slave
+answers SLVERR to every access that it has not answered by the second
+``clk_cfg`` edge after ``rst_core_n`` falls (the third if the fall is close to
+an edge), and to every access accepted after the fall. An earlier answer is
+the register block's own, and the reset then clears what a write set. An
+access accepted in part, such as a write whose address or data alone was
+accepted, counts as accepted. Registers never wait on a gated region, since
+the register block and the coefficient port are on the ungated branch.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -314,7 +319,8 @@ Coefficient bank swap against AXI writes
 
 AXI access while a region is gated or in reset
    Served at once, since no register or the coefficient store is behind a
-   gate. During ``rst_core_n`` the slave accepts nothing. During ``rst_adc_n``
+   gate. During ``rst_core_n`` the slave accepts nothing once its ready
+   outputs have fallen (see AXI4-Lite for when). During ``rst_adc_n``
    or ``rst_cfg_n`` alone (the latter after it ends) accesses are served.
 
 Same-cycle read and write

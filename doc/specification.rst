@@ -733,12 +733,10 @@ access or answer with mixed fields.
        output, register block (bank select and thresholds return to their reset
        values). Both sample FIFO pointers: the write side sees the reset through
        a synchronizer on ``clk_adc`` and clears its pointer. The AXI slave sees
-       the reset on ``clk_cfg`` edges. It holds ``cfg_awready``,
-       ``cfg_wready`` and ``cfg_arready`` low from the third ``clk_cfg`` edge
-       after the pin falls (the fourth if the fall is close to an edge) until
-       the third edge after it rises, and ends with SLVERR an access that
-       was already accepted, whole or in part (a write whose address or data
-       alone was accepted).
+       the reset on ``clk_cfg`` edges. When its ready outputs fall and rise,
+       and which accesses it answers SLVERR (among them one accepted in part,
+       such as a write whose address or data alone was accepted), are given in
+       the interface specification (AXI4-Lite).
      - the AXI slave's own state, the ``clk_adc`` capture register, the
        coefficient store (both banks keep their taps and need no reload)
    * - rst_cfg_n
@@ -768,7 +766,9 @@ must pass (``rst_core_n`` into ``clk_adc``) see it, and is far longer than any
 ``clk_core`` or ``clk_cfg`` pipeline that the reset clears asynchronously. After
 ``rst_core_n`` is released the channelizer zeroes the delay line (64 cycles)
 before it accepts samples. No port accepts a transfer while the logic behind it
-is in reset. An access in the first cycle after a reset ends is served normally.
+is in reset, except the AXI slave at the first ``clk_cfg`` edges of
+``rst_core_n`` that the interface specification gives (AXI4-Lite). It answers
+SLVERR to what it accepts there. An access in the first cycle after a reset ends is served normally.
 
 Modes
 -----

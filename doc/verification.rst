@@ -107,13 +107,10 @@ reset value (or the write's value if that was accepted after the reset) and
 take a write as usual. Each wait is bounded by 80 clk_cfg cycles, so a lost
 response fails the run instead of stopping it.
 
-The slave sees ``rst_core_n`` through two clk_cfg flops, so its ready outputs
-fall on the third rising clk_cfg edge after ``rst_core_n`` falls, or on the
-fourth when the fall is close to an edge, and they rise no earlier than the
-third edge after it is released. The bench's AXI monitor therefore fails a
-ready output that is high during ``rst_core_n`` from the fourth rising clk_cfg
-edge of the reset on, or before the third rising edge after it. An access that
-the slave takes before its ready outputs fall is answered SLVERR.
+The bench's AXI monitor fails a ready output that is high during
+``rst_core_n`` from the fourth rising clk_cfg edge of the reset on, or before
+the third rising edge after it, the latest and earliest edges that the
+interface specification allows (AXI4-Lite).
 
 Ahead of the ``reset_cfg`` case, the idle bank is loaded with the taps, and a
 transmission starts. Once the channelizer has stopped (5 us later), ``CONTROL``
