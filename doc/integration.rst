@@ -7,9 +7,10 @@ Its die is 2509.92 x 1803.06 um, with the origin at the south-west corner.
 The files handed to the chip are written by ``make views``, and the document
 "Hand-off views" describes each of them, its corners and how it is made.
 
-Figures below come from the release run rel16 (``make signoff THREADS=8``
-from a clean checkout of commit dfbb3f6, release 1.2, described in the run
-record "Release runs") unless another run is named. Sign-off ended with
+Figures below come from the release run rel17 (``make signoff THREADS=8``
+from a clean checkout of commit 6d5b07e, release 1.3, then ``signoff run
+--record``, described in the run record "Release runs") unless another run
+is named. Sign-off ended with
 ``SIGNOFF PASS`` with the kit's cell Liberty, revision 0.1.4, at the slow,
 typical and fast corners, and every own check of the project passed.
 
@@ -34,11 +35,11 @@ south-west corner (y on the west and east edges, x on the south edge).
    * - rst_adc_n, adc_valid
      - west
      - Metal3
-     - 1477.98, 1503.18
+     - 1492.68, 1494.78
    * - adc_data[23:0]
      - west
      - Metal3
-     - 1534.68 to 1656.48
+     - 1528.38 to 1652.28
    * - clk_adc
      - west
      - Metal3
@@ -46,7 +47,7 @@ south-west corner (y on the west and east edges, x on the south edge).
    * - mac_data, mac_status, mac_channel, mac_last, mac_valid, mac_ready
      - east
      - Metal3
-     - 154.98 to 335.58
+     - 154.98 to 329.28
    * - mac_tx_active
      - east
      - Metal3
@@ -73,7 +74,7 @@ south-west corner (y on the west and east edges, x on the south edge).
      - 1254.72
 
 The pin placer puts each bit where its logic is, so the bits of a bus are not
-in order along the edge (``cfg_araddr`` spreads from 617 to 1150 um, with
+in order along the edge (``cfg_araddr`` spreads from 617 to 1136 um, with
 other AXI pins between its bits). ``python3 scripts/pin_table.py --pins
 build/caloocan_rx/final.def`` lists every pin with its coordinates, and the
 positions must be taken again from each new layout.
@@ -99,16 +100,16 @@ VSS 5 um above it), fed at every crossing with a TopMetal1 strap of the same
 net, 297 points a rail. A chip grid with fewer crossings than these must be
 checked again with its own points (``scripts/power_sources.tcl`` writes them).
 
-In the release run rel16 (dfbb3f6) the workload draws 86.5 mW at the
+In the release run rel17 (6d5b07e) the workload draws 87.4 mW at the
 typical corner, with the activity of the bench's ``workload`` run on the
-final netlist (100% of 463,647 pins annotated, no glitch power). The SRAMs'
+final netlist (100% of 462,574 pins annotated, no glitch power). The SRAMs'
 share (3.6 mW) rests on the kit's SRAM views and is an estimate. Static IR
-drop at the typical supply, fed over every TopMetal1 pin, is 1.12 mV on VDD
-(0.093%) and 1.17 mV on VSS (0.097%). At the slow corner (``make
+drop at the typical supply, fed over every TopMetal1 pin, is 1.28 mV on VDD
+(0.107%) and 1.49 mV on VSS (0.124%). At the slow corner (``make
 power-slow`` in the release run's checkout, ``runs/power_slow.rst``) the
-workload draws 70.4 mW (SRAMs 3.2 mW, an estimate; leakage 0.13 mW), and the
-drop at the 200 um crossings is 1.09 mV on VDD (0.101%) and 1.14 mV on VSS
-(0.105%).
+workload draws 71.1 mW (SRAMs 3.2 mW, an estimate; leakage 0.13 mW), and the
+drop at the 200 um crossings is 1.25 mV on VDD (0.116%) and 1.40 mV on VSS
+(0.130%).
 
 Clocks
 ======
@@ -123,22 +124,22 @@ Clocks
    * - clk_core
      - 144 MHz
      - chip PLL
-     - 2.470 / 1.048
+     - 2.431 / 1.030
    * - clk_cfg
      - 72 MHz
      - derived from the clk_core PLL, its rising edges aligned with every
        second clk_core rising edge at the pins
-     - 2.463 / 1.043
+     - 2.650 / 1.102
    * - clk_adc
      - 16 MHz
      - the ADC, asynchronous to both
-     - 0.781 / 0.327
+     - 1.035 / 0.447
 
 Arrival times are sign-off's mean register arrivals on the release run's
 final database, in ``func`` mode with extracted parasitics. At the slow corner
-the ``clk_core`` registers and SRAM clock pins see the clock between 2.278 and
-2.869 ns after the pin, against a limit of 3.0 ns, and the clock pins of the
-four regional gates arrive together (window 0.004 ns, limit 0.25 ns), as the
+the ``clk_core`` registers and SRAM clock pins see the clock between 2.364 and
+2.879 ns after the pin, against a limit of 3.0 ns, and the clock pins of the
+four regional gates arrive together (window 0.000 ns, limit 0.25 ns), as the
 trunk report gives them.
 
 Behind the four regional gates, ten bank gates stop the clock of the
@@ -343,19 +344,19 @@ newer revision must time it again from the SPEF.
 Known limitations
 =================
 
-In the release run rel16 (dfbb3f6, a clean checkout) sign-off passed with
+In the release run rel17 (6d5b07e, a clean checkout) sign-off passed with
 the kit's Liberty 0.1.4 (see Timing model and port budgets), and every own
 check passed. What affects the chip:
 
-* Setup at the slow corner has 0.128 ns to spare as sign-off reads it,
-  inside the ring writer. At the typical and fast corners the worst setup
-  path is ``mac_ready`` into the MAC output (1.755 and 2.448 ns to spare),
+* Setup at the slow corner has 0.112 ns to spare as sign-off reads it,
+  inside the channelizer's filter. At the typical and fast corners the worst
+  setup path is ``mac_ready`` into the MAC output (1.653 and 2.376 ns to spare),
   after the input's 3.1 ns budget. The chip must keep ``mac_ready`` inside
   that budget.
 * The clock tree builds the SRAM clock order itself: every SRAM port is
-  clocked ahead of its capture flops, by at least 0.209 ns at the slow
-  corner and 0.084 ns at the fast corner (the trunk report on the routed,
-  extracted block). ``clk_core`` skew inside the block is 0.591 ns at the
+  clocked ahead of its capture flops, by at least 0.055 ns at the slow
+  corner and 0.020 ns at the fast corner (the trunk report on the routed,
+  extracted block). ``clk_core`` skew inside the block is 0.515 ns at the
   slow corner, against the block's own limit of 0.6 ns.
 * LVS passes with the SRAMs as the kit's black boxes, so their contents are
   not compared.

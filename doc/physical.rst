@@ -135,16 +135,16 @@ pins are its TopMetal1 straps. Static drop is held to 3% per rail, with feed
 points where the chip's TopMetal2 straps cross the TopMetal1 straps, assumed at
 a 200 um pitch (integration notes). Sign-off's own IR check does not use those
 points: it feeds each rail over all of its TopMetal1 pins, and there the
-sign-off of the release run rel16 (dfbb3f6) read 0.093% on VDD and 0.097% on
-VSS at the typical supply, with 86.5 mW of workload power at the typical
-corner (clock 28.1 mW, SRAMs 3.6 mW as an estimate from the kit's SRAM
+sign-off of the release run rel17 (6d5b07e) read 0.107% on VDD and 0.124% on
+VSS at the typical supply, with 87.4 mW of workload power at the typical
+corner (clock 28.9 mW, SRAMs 3.6 mW as an estimate from the kit's SRAM
 views, leakage 0.03 mW; activity from the bench's ``workload`` run on the
-final netlist, 100% of 463,647 pins annotated, no glitch power). At the slow
+final netlist, 100% of 462,574 pins annotated, no glitch power). At the slow
 corner, with each rail fed at 297 points where TopMetal2 straps at a 200 um
 pitch a rail would cross its TopMetal1 straps (``make power-slow`` on the
-release block, ``runs/power_slow.rst``), the workload draws 70.4 mW
-(clock 22.8 mW, SRAMs 3.2 mW as an estimate, leakage 0.13 mW) and the static
-drop is 0.101% on VDD and 0.105% on VSS.
+release block, ``runs/power_slow.rst``), the workload draws 71.1 mW
+(clock 23.4 mW, SRAMs 3.2 mW as an estimate, leakage 0.13 mW) and the static
+drop is 0.116% on VDD and 0.130% on VSS.
 
 RTL freeze
 ==========

@@ -193,3 +193,25 @@ The bank gates and the sized tree of release 1.2 take the slow corner's
 workload power from 132.2 mW (rel11) to 70.4 mW: clock 22.8 mW, sequential
 35.4, combinational 9.0, SRAMs 3.2 (an estimate) and leakage 0.13. The
 worst drop now sits at two of the MAC clock's leaf buffers.
+
+Release run rel17
+=================
+
+``make power-slow THREADS=4`` ran in the release run's checkout of 6d5b07e
+once its flow had ended, beside its own checks, with the committed
+``signoff/caloocan_rx_slow.toml`` (the grid and floorplan are rel11's, so its
+feed points were not written again)::
+
+   PASS  power        5 of 5 items passed, 459 s
+   PASS  ir           2 of 2 items passed, 964 s
+   drop/VDD: 0.11611 % (at most 3), 1.25 mV at wire34984 (737.237, 1451.97)
+   drop/VSS: 0.12991 % (at most 3), 1.4 mV at hold35657 (739.398, 1221.15)
+   figures: power_mw=71.068
+   SIGNOFF PARTIAL caloocan_rx_slow (not signed off): 2 passed
+
+Against rel16, the slow corner's workload power rises from 70.4 to 71.1 mW:
+clock 23.4 mW (22.8), sequential 35.6, combinational 8.9, SRAMs 3.2 (an
+estimate), leakage 0.13. The clock's share grows with the tree's 461 delay
+buffers ahead of early leaves (79 in rel16's run of the same steps) and the
+ECO's 120 delay buffers ahead of SRAM capture flops. The worst drop has moved
+into the core, beside ECO cells, at 0.116% and 0.130%.

@@ -691,3 +691,33 @@ Hold is at the fast corner. Cell area excludes macros.
      - 0 after the ECO's route
      -
      - ``release.rst``
+   * - trial ``c1``: the tree of d2b3e00 with a spread limit of 0.33 ns, from ``p6``'s placement, four threads
+     - d2b3e00 with one value changed (off main)
+     - clock tree (1,287 buffers ahead of 6,731 early leaves); stopped in the tree's repair
+     - -1.548 after the tree
+     - -10.3
+     - -1.250 after the tree, before its repair
+     -
+     -
+     -
+     - ``release.rst``
+   * - trial ``p7``: the tree with a spread limit of 0.38 ns and a floor lead of 0.07 ns, from ``p6``'s placement, four threads
+     - d2b3e00 with two values changed for the tree (6d5b07e's), 6d5b07e from the tree's repair on (off main)
+     - global route; stopped in the detailed route, since ``rel17`` reproduces it
+     - -1.548 after the tree, -0.037 after its repair; -1.490 at global route, -0.186 after its second repair round, -0.091 at its end
+     - -10.1; -0.0; -267.4; -8.6; -4.2
+     - +0.010 after the tree's repair, +0.056 (global route)
+     - 0
+     -
+     -
+     - ``release.rst``
+   * - release run ``rel17``: ``make flow-final`` and ``make signoff`` from a clean checkout, empty build and home folders, then ``signoff run --record`` and ``--release``, ``make power-slow``
+     - 6d5b07e
+     - sign-off (``SIGNOFF PASS``, 29 passed, ``signoff run --record`` by hand after ``make signoff``'s combined flags were refused); every own check passed; ``make power-slow`` passed; ``signoff run --release`` not ended
+     - +0.021 (placement); -1.548 after the tree, -0.037 after its repair; -1.490 at global route, -0.186 after its second repair round, -0.091 at its end; -0.706 before the ECO, +0.095 after its first round, +0.095 at finish; +0.112 at sign-off
+     - 0.0; -10.1; -0.0; -267.4; -8.6; -4.2; -259.9, 0.0; 0.0 (sign-off)
+     - +0.010 after the tree's repair, +0.056 (global route), +0.023 after the ECO; +0.023 (sign-off, fast, both modes)
+     - 0
+     - 0 after the ECO's route; sign-off's DRC 0 markers
+     - 2,155,103 (sign-off)
+     - ``release.rst``

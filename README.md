@@ -8,37 +8,37 @@ on a 32-bit MAC stream. It is one flat block, `caloocan_rx`, in IHP SG13G2 at
 144 MHz, with ten SRAMs, four regional clock gates on a planned `clk_core`
 trunk, and an AXI4-Lite register port.
 
-<img src="runs/layout.png" width="480" alt="Routed layout of release run rel16 (dfbb3f6)">
+<img src="runs/layout.png" width="480" alt="Routed layout of release run rel17 (6d5b07e)">
 
 ## Targets and results
 
 Each figure comes from the run named, whose record in `runs/` gives its
-command. The picture above is the routed block of release run `rel16` (dfbb3f6).
+command. The picture above is the routed block of release run `rel17` (6d5b07e).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | `rel16`, dfbb3f6 |
-| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | `rel16`, dfbb3f6 |
-| Bench runs (twelve, on RTL) | all pass | 12 of 12 | `rel16`, dfbb3f6 |
-| Bench runs on the synthesized and final netlists | all pass | all pass (24 items) | `rel16`, dfbb3f6 |
-| Final netlist against the RTL (sign-off `rtl`) | proved equal | 83 outputs, 2,728 SRAM inputs and 15,958 of 15,964 registers proved, the rest by random runs | `rel16`, dfbb3f6 |
-| Coverage of lines and branches | 90% | 97.704% and 96.680% | `rel16`, dfbb3f6 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `rel16`, dfbb3f6 |
-| Cells | 214,000 | 106,186 (buffers and ties aside) | `rel16`, dfbb3f6 |
-| Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um (4,525,536 um2) | RTL freeze, `rel16`, dfbb3f6 |
-| Starting utilization | 54% at 1.4:1 | 54.5% | `rel16`, dfbb3f6, floorplan checks |
-| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.047 ns | `rel16`, dfbb3f6 |
-| Routed setup and hold, every mode and corner | met | setup in `func` +0.128 ns (slow), +1.755 ns (typical), +2.448 ns (fast), `shift` +4.612 ns. Hold +0.049 ns (both modes, fast) | `rel16`, dfbb3f6 |
-| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.869 ns, `clk_core` skew 0.591 ns, window 0.004 ns (slow). Every SRAM port ahead of its capture flops, the least u_ring0 port A by 0.209 ns (slow) and 0.084 ns (fast), built by the tree with no ECO buffer | `rel16`, dfbb3f6, trunk report |
-| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | 78.5 ps, at most 8, at most 0.199 ns (`clk_core`, slow) | `rel16`, dfbb3f6 |
-| Slew and capacitance | Liberty limits | met (19 items), worst slew 0.437 ns against 0.595 at an SRAM input | `rel16`, dfbb3f6 |
-| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS clean (290,994 instances, 138,294 nets), routing clean | `rel16`, dfbb3f6 |
-| Antennas | clean | clean | `rel16`, dfbb3f6 |
-| Workload power | at most 130 mW at typical (goal) | 86.5 mW at typical (clock 28.1, sequential 43.8, combinational 11.0, SRAMs 3.6 estimated, leakage 0.03), 100% of 463,647 pins annotated. 70.4 mW at slow (clock 22.8, SRAMs 3.2 estimated, leakage 0.13) | `rel16`, dfbb3f6. Slow: `make power-slow` in its checkout |
-| Static IR drop | 3% per rail at slow | VDD 0.101%, VSS 0.105% at slow (297 assumed TopMetal2 crossings a rail, 200 um pitch). VDD 0.093%, VSS 0.097% at typical (every TopMetal1 pin) | slow: `make power-slow` in `rel16`'s checkout. Typical: `rel16`, dfbb3f6 |
-| Scan shift through every chain | passes | eight chains pass (2,559 x5, 2,555, 150, 240 flops) | `rel16`, dfbb3f6 |
-| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | `rel16`, dfbb3f6 |
-| Same block from two runs of one commit | identical | databases from synthesis to `final.odb`, DEF and netlist byte-identical, GDS and SPEF equal but for timestamps, the same sign-off timing (`runs/repeatability.rst`). Same flow lines and trunk report from a clean checkout at eight threads and over a kept build at six. The same slack lines from the tree to the finish, and the same sign-off slack, in `rel16` (clean checkout, eight threads) and `p5` (the same flow code over rel15's placement, seven threads) | `rel11`, `rel11b` (f7f23ed). `rel13`, `rel13c` (b41c7cd). `rel14`, `t4` (1d98701's code). `rel16` (dfbb3f6), `p5` (6b50719) |
+| Slot of the demodulator and decoder pair (`symbol_cycles`) | at most 340 cycles | 276 | `rel17`, 6d5b07e |
+| Last byte after last sample, all channels busy (`last_byte_ns`) | at most 60 us | 33.8 us | `rel17`, 6d5b07e |
+| Bench runs (twelve, on RTL) | all pass | 12 of 12 | `rel17`, 6d5b07e |
+| Bench runs on the synthesized and final netlists | all pass | all pass | `rel17`, 6d5b07e |
+| Final netlist against the RTL (sign-off `rtl`) | proved equal | 83 outputs, 2,728 SRAM inputs and 15,976 of 15,982 registers proved, the rest by random runs | `rel17`, 6d5b07e |
+| Coverage of lines and branches | 90% | 97.711% and 96.619% | `rel17`, 6d5b07e |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `rel17`, 6d5b07e |
+| Cells | 214,000 | 106,347 (buffers and ties aside) | `rel17`, 6d5b07e |
+| Die | 4,525,000 to 4,526,000 um2 | 2509.92 x 1803.06 um (4,525,536 um2) | RTL freeze, `rel17`, 6d5b07e |
+| Starting utilization | 54% at 1.4:1 | 54.6% | `rel17`, 6d5b07e, gated share check |
+| Placed setup WNS in `func`, slow corner | -0.35 ns or better | +0.021 ns | `rel17`, 6d5b07e |
+| Routed setup and hold, every mode and corner | met | setup in `func` +0.112 ns (slow), +1.653 ns (typical), +2.376 ns (fast), `shift` +4.594 ns. Hold +0.023 ns (both modes, fast) | `rel17`, 6d5b07e |
+| Insertion delay, skew, gate window, SRAM clock order | 3.0 ns, 0.6 ns, 0.25 ns, met | insertion 2.907 ns, `clk_core` skew 0.515 ns, window 0.000 ns (slow). Every SRAM port ahead of its capture flops, the least u_survivor1 by 0.055 ns (slow) and 0.020 ns (fast), with 120 ECO delay buffers ahead of capture flops | `rel17`, 6d5b07e, trunk report |
+| Clock-pin slew at typical, clock fanout, port skew | 150 ps, 8, 0.5 ns | 78.0 ps, at most 8, at most 0.250 ns (`clk_adc`, slow) | `rel17`, 6d5b07e |
+| Slew and capacitance | Liberty limits | met, worst slew 0.426 ns against 0.595 at an SRAM input | `rel17`, 6d5b07e |
+| DRC, LVS, routing | clean | DRC 0 markers (862 rules), LVS clean (291,083 instances, 137,734 nets), routing clean | `rel17`, 6d5b07e |
+| Antennas | clean | clean | `rel17`, 6d5b07e |
+| Workload power | at most 130 mW at typical (goal) | 87.4 mW at typical (clock 28.9, sequential 44.0, combinational 11.0, SRAMs 3.6 estimated, leakage 0.03), 100% of 462,574 pins annotated. 71.1 mW at slow (clock 23.4, SRAMs 3.2 estimated, leakage 0.13) | `rel17`, 6d5b07e. Slow: `make power-slow` in its checkout |
+| Static IR drop | 3% per rail at slow | VDD 0.116%, VSS 0.130% at slow (297 assumed TopMetal2 crossings a rail, 200 um pitch). VDD 0.107%, VSS 0.124% at typical (every TopMetal1 pin) | slow: `make power-slow` in `rel17`'s checkout. Typical: `rel17`, 6d5b07e |
+| Scan shift through every chain | passes | eight chains pass (2,562 x5, 2,559, 150, 240 flops) | `rel17`, 6d5b07e |
+| No unknown control output after reset | passes | 14 outputs on RTL, 13 on the final netlist | `rel17`, 6d5b07e |
+| Same block from two runs of one commit | identical | databases from synthesis to `final.odb`, DEF and netlist byte-identical, GDS and SPEF equal but for timestamps, the same sign-off timing (`runs/repeatability.rst`). Same flow lines and trunk report from a clean checkout at eight threads and over a kept build at six. The same slack lines from the tree to the finish, and the same sign-off slack, in `rel16` (clean checkout, eight threads) and `p5` (the same flow code over rel15's placement, seven threads). `rel17` (eight threads) repeated `p6`'s placement (four threads) and `p7`'s tree and global route line for line | `rel11`, `rel11b` (f7f23ed). `rel13`, `rel13c` (b41c7cd). `rel14`, `t4` (1d98701's code). `rel16` (dfbb3f6), `p5` (6b50719) |
 
 ## Status
 
@@ -47,14 +47,21 @@ accumulation of f7f23ed or the bank clock gates of release 1.2, needs a reason
 from a report, a review or a failing test, named in its commit (the physical
 design document, RTL freeze). The specifications, review table, model and test
 vectors, RTL, testbench, constraints, flow to GDS and hand-off views are
-complete, and in `rel16` every check passed. Open items:
+complete, and in `rel17` every check passed. Open items:
 
-* In release 1.2, `clk_core` skew is 0.591 ns against 0.6, above the 0.55 ns
-  aim (the trunk report; the sync and channelizer leaves come latest, the
-  SRAM ports and the ungated branch earliest).
+* The tree's SRAM floor lead of 0.07 ns leaves the least SRAM port
+  (u_survivor1) 0.055 ns ahead of its capture flops at slow and 0.020 ns at
+  fast in `rel17` (0.209 and 0.084 ns with 0.12 in `rel16`), and the ECO
+  raised 208 capture flops with 120 delay buffers to keep 0.04 ns at slow.
+* The tree's latest leaf estimate (2.824 ns, on the MAC tap) lies above its
+  late-leaf step's threshold and is left there; why was not traced
+  (`runs/release.rst`, trials c1 and p7).
+* The ECO's sizing moves resized cells up to 51 um, which its own figure
+  does not see, so it repairs a second round from the extraction when the
+  first leaves under +0.02 ns (not needed in `rel17`).
 * The ECO's setup repair sizes cells, swaps pins and isolates weak drivers,
   because the resizer's buffer moves stop on RSZ-0074 (`runs/eco.rst`).
-* Setup keeps 0.128 ns at the slow corner. Path classes under 0.3 ns were left
+* Setup keeps 0.112 ns at the slow corner. Path classes under 0.3 ns were left
   as they are, with ABC's adders as ripple chains (`runs/worst_paths.rst`).
 * The flow frees `scan_enable` and `test_mode`, so its timing can read below
   sign-off's (+0.042 against +0.076 ns in `rel14`; both +0.128 ns in `rel16`,
@@ -67,14 +74,26 @@ complete, and in `rel16` every check passed. Open items:
   so the flow keeps the platform's values (`runs/parasitic_estimates.rst`).
 * Scan capture does not observe the bank gates' enables (the specification,
   Bank clock gates).
-* Main after release 1.2 mends four faults of the register port and the
-  abort count under resets (design review P1 to P4) and is not signed off.
-  Its trial `p6` missed setup by 0.010 ns after the ECO (a channelizer
-  filter path, outside the changed logic) and the trunk report's skew limit
-  (0.673 ns against 0.6, at a MAC output flop), and its sign-off was
-  stopped by the out-of-memory killer (`runs/release.rst`).
 
 ## Releases
+
+**Release 1.3** is commit 6d5b07e, signed off with the kit's cell Liberty
+0.1.4 at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. It mends four
+faults of the register port and the abort count under resets (design review
+P1 to P4), and its flow builds the clock tree to a tighter span and repairs
+in a second ECO round when the first leaves too little. To build it, run
+`make signoff THREADS=8` in a clean checkout of 6d5b07e. Its release run
+`rel17` did so with empty build and home folders; its combined
+`SIGNOFF_FLAGS="--record --release"` was refused by the signoff command, so
+`signoff run signoff/caloocan_rx.toml --record` ran by hand in the same
+checkout after it. That ended with `SIGNOFF PASS` (29 passed), every own check
+passed, and `runs/signoff.csv` is its record. `signoff run --release` had not
+ended when this was written, so for release 1.3 it was not run to its end.
+No ECO or metal patch outside the flow belongs to release 1.2's layout, so
+none is kept: `rel17` lays the block out anew. Commits after 6d5b07e change
+documents and run records only: the interface specification and the
+specification (bd1d2a6) and the register port under `rst_core_n`
+(7fa2e5b). The changes and the runs of 1.3 are in `runs/release.rst`.
 
 **Release 1.2** is commit dfbb3f6, signed off with the kit's cell Liberty 0.1.4
 at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. To build it, run
@@ -133,7 +152,7 @@ the project's sign-off command, which is not part of this repository. Only its
 | `make ci` | test vectors against the model, sign-off's lock, design, bench, coverage and mutant checks, the co-simulation of the decoder and demodulator against their own netlists with its fault trial, the four-state run on RTL with its fault trial, the bank gate check on RTL with its fault trial, the reset path check on the synthesized netlist with its fault trial, the flow through detailed placement with the floorplan checks, and `signoff run --early` on the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis to detailed placement in `build/caloocan_rx/` |
-| `make signoff` | the whole flow to GDS, every sign-off check, then the unit co-simulation, four-state, bank gate, reset path, scan shift, trunk report and gated share checks with their fault trials, and the hand-off views (about four hours at eight threads) |
+| `make signoff` | the whole flow to GDS, then every sign-off check and beside it the unit co-simulation, four-state, bank gate, reset path, scan shift, trunk report and gated share checks with their fault trials, and the hand-off views (about four and a half hours at eight threads). `SIGNOFF_FLAGS` takes `--record` or `--release`, one at a time |
 | `make views` | the hand-off views of a finished block in `build/caloocan_rx/views/` |
 | `make bank-gates` | every bench run on the RTL with the bank gates open and a watch on each gated register; `make bank-gates-fault` is its fault trial |
 | `make reset-paths` | asynchronous reset paths to the AXI outputs and the register bridge's crossing flops in the synthesized netlist (`make reset-paths-netlist` in the final one, `RESET_PATHS_NETLIST` names another); `make reset-paths-fault` is its fault trial |
