@@ -10,9 +10,9 @@ The files handed to the chip are written by ``make views``, and the document
 Figures below come from the release run rel17 (``make signoff THREADS=8``
 from a clean checkout of commit 6d5b07e, release 1.3, then ``signoff run
 --record``, described in the run record "Release runs") unless another run
-is named. Sign-off ended with
-``SIGNOFF PASS`` with the kit's cell Liberty, revision 0.1.4, at the slow,
-typical and fast corners, and every own check of the project passed.
+is named. Sign-off ended with ``SIGNOFF PASS`` with the kit's cell Liberty,
+revision 0.1.4, at the slow, typical and fast corners, and every own check
+of the project passed.
 
 Pins
 ====

@@ -212,6 +212,6 @@ feed points were not written again)::
 Against rel16, the slow corner's workload power rises from 70.4 to 71.1 mW:
 clock 23.4 mW (22.8), sequential 35.6, combinational 8.9, SRAMs 3.2 (an
 estimate), leakage 0.13. The clock's share grows with the tree's 461 delay
-buffers ahead of early leaves (79 in rel16's run of the same steps) and the
-ECO's 120 delay buffers ahead of SRAM capture flops. The worst drop has moved
-into the core, beside ECO cells, at 0.116% and 0.130%.
+buffers ahead of early leaves (9 in rel16) and the ECO's 120 delay buffers
+ahead of SRAM capture flops. The worst drop has moved into the core, beside
+repair buffers (``wire34984``, ``hold35657``), at 0.116% and 0.130%.

@@ -47,7 +47,11 @@ accumulation of f7f23ed or the bank clock gates of release 1.2, needs a reason
 from a report, a review or a failing test, named in its commit (the physical
 design document, RTL freeze). The specifications, review table, model and test
 vectors, RTL, testbench, constraints, flow to GDS and hand-off views are
-complete, and in `rel17` every check passed. Open items:
+complete, and in `rel17` sign-off and every own check passed. Open items:
+
+* `signoff run --release` was not run to its end for release 1.3: it started
+  after `rel17`'s record run and was stopped with the session
+  (`runs/release.rst`).
 
 * The tree's SRAM floor lead of 0.07 ns leaves the least SRAM port
   (u_survivor1) 0.055 ns ahead of its capture flops at slow and 0.020 ns at
